@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile: build, check and sign-off entry points
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        := build
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+
+SLICE_PLACED := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb
+TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
+
+.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make model         Murphi models of the hazard protocol"
+	@echo "make perf          throughput model"
+	@echo "make slice-place   slice to placement"
+	@echo "make top-place     top to placement"
+
+include flow/sge_slice.mk
+include flow/sge_top.mk
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi check
+
+perf:
+	$(PYTHON) model/sge_perf.py
+
+refmodel:
+	$(PYTHON) model/sge_ref.py --self-test
+
+# ----------------------------------------------------------------------------
+# Sign-off groups
+# ----------------------------------------------------------------------------
+
+lock:
+	$(SIGNOFF) run signoff/sge_top.toml --only lock --out $(BUILD)/signoff_lock
+
+bench-top:
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench --out $(BUILD)/signoff_bench_top
+
+bench-slice:
+	$(SIGNOFF) run signoff/sge_slice.toml --only lock,design,bench --out $(BUILD)/signoff_bench_slice
+
+early-slice: $(SLICE_PLACED)
+	$(SIGNOFF) run signoff/sge_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
+
+early-top: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff_early_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: refmodel bench-top bench-slice slice-ci early-slice

@@ -1,0 +1,73 @@
+{
+ "top": "sge_slice",
+ "files": [
+  "rtl/sge_clock_gate.sv",
+  "rtl/sge_tag_ram.sv",
+  "rtl/sge_data_ram.sv",
+  "rtl/sge_insert.sv",
+  "rtl/sge_lane_fifos.sv",
+  "rtl/sge_bucket_table.sv",
+  "rtl/sge_refetch_queue.sv",
+  "rtl/sge_bank_port.sv",
+  "rtl/sge_lane_rob.sv",
+  "rtl/sge_slice.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "sge_tb",
+  "files": [
+   "rtl/sge_sync.sv",
+   "rtl/sge_reset_sync.sv",
+   "rtl/sge_cmd_queue.sv",
+   "rtl/sge_index_unit.sv",
+   "rtl/sge_dist_xbar.sv",
+   "rtl/sge_store_sort.sv",
+   "rtl/sge_issue_alloc.sv",
+   "rtl/sge_out_xbar.sv",
+   "rtl/sge_emit.sv",
+   "rtl/sge_ring.sv",
+   "rtl/sge_top.sv",
+   "tb/sge_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload +seed=1"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/sge_ref.py",
+ "macros": [
+  "fakeregfile_64x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/sge_slice/config.mk",
+  "sdc": [
+   "constraints/sge_slice_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_elements_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,260 @@
+=======================================
+Embayment-SGE implementation plan
+=======================================
+
+.. sectnum::
+
+Design
+======
+
+Embayment-SGE gathers eight 32-bit elements per cycle for one DSP core of the
+imaging-radar processor. An index unit turns index vectors into element
+addresses, a distribution bus sends each address to the slice that owns its
+bank, and each of the eight slices loads its elements, tracks them in a bucket
+table and checks them against the core's stores. The output crossbar brings
+each returned word to the reorder buffer of its lane, and the emitter releases
+whole vectors in order. The block is built in ASAP7 for ``clk`` at 850 MHz
+(1.176 ns) in two hardened levels: eight copies of ``sge_slice`` in a row
+along the south edge and ``sge_top``, whose own logic fills a strip along the
+north edge. The ports and registers are defined in the interface document.
+
+Units
+=====
+
+The units, one module each, are listed below.
+
+=======================  =====  ==================================================================
+Unit                     Level  Function
+=======================  =====  ==================================================================
+``sge_cmd_queue``        top    four descriptors
+``sge_index_unit``       top    addresses, vector ids (vids), lane masks, slice credits
+``sge_dist_xbar``        top    broadcast of the eight lane addresses to every slice
+``sge_store_sort``       top    capture of two stores per cycle, broadcast to every slice
+``sge_issue_alloc``      top    one grant per slice per cycle, refetches first
+``sge_out_xbar``         top    each slice's return to the slice of its lane, by vid parity
+``sge_emit``             top    landed state, in-order release, ``gv`` output, replay
+``sge_ring``             top    ring node, registers, handshakes between the clocks
+``sge_slice``            slice  partition top
+``sge_insert``           slice  arrival queue and insert stage
+``sge_lane_fifos``       slice  inserted elements by lane and vid parity
+``sge_bucket_table``     slice  tag SRAMs, valid and marked flops, store compare, refetch pick, free
+``sge_refetch_queue``    slice  elements waiting for a refetch grant
+``sge_bank_port``        slice  bank request, return, discard of marked returns
+``sge_lane_rob``         slice  reorder buffer of the slice's own lane
+``sge_tag_ram``          both   wrapper of ``fakeregfile_64x64``
+``sge_data_ram``         both   wrapper of ``fakeregfile_128x64``
+``sge_clock_gate``       both   wrapper of the ICG cell
+``sge_sync``             both   two-flop synchronizer
+``sge_reset_sync``       both   reset synchronizer with test bypass
+=======================  =====  ==================================================================
+
+Element life
+============
+
+An element goes through the following steps.
+
+1. The index unit forms the address ``base + (index << scale)`` and the vid of
+   its vector. A vid is eight bits, so at most 256 vectors are in flight. A
+   vector is admitted when every slice it targets has room in its arrival
+   queue (credits, returned as elements leave the queue) and fewer than 256
+   vids are in flight. A vid stays in flight until every slice has freed it
+   (step 7), not just until its transfer.
+2. The distribution bus carries the vid, the lane mask and all eight
+   addresses to every slice in one cycle. Each slice writes the lanes of its
+   own bank into its arrival queue (24 entries), in lane order. Every slice
+   also records, for the vid, that it is live and whether its own lane holds
+   an element.
+3. The insert stage takes one element per cycle in vid order. It finds a free
+   way of the element's bucket in the valid flops, writes the tag, vid and
+   lane into that way through the write mask, pushes the bucket and way on
+   the free-order queue and pushes the element into the lane FIFO of its lane
+   and vid parity. It stalls while the bucket has no free way, the free-order
+   queue is full or the lane FIFO is full. Every occupant of a full bucket is
+   older, so it is freed without help.
+4. Each slice reports its inserts (lane and parity) and the lane and parity of
+   its refetch-queue head to the allocator every cycle. The allocator keeps a
+   count per slice, lane and parity, and grants each slice at most one lane
+   and parity per cycle, and each lane and parity at most one slice, so a lane
+   receives at most one even-vid and one odd-vid return per cycle. A slice
+   with a refetch waiting requests only that. The count, the request and one
+   wavefront pass form one cycle; only the grant distribution is pipelined.
+5. The granted slice sends the load to its bank. A refused request is
+   withdrawn and its element moves to the refetch queue, so a refused request
+   never shifts a later return. The return is checked against the marked flop
+   of its way: a marked return is discarded, since a refetch will follow.
+6. The return crosses the output crossbar to the slice of its lane and is
+   written into that slice's reorder buffer, even vids in one 128x64 SRAM and
+   odd vids in the other. The emitter sets the landed bit of the vid and
+   lane. It releases vid h when all eight lanes have landed and no slice
+   holds unreported marks. Each slice reads its lane at h, and the top
+   presents the 256 bits on ``gv``.
+7. When the vector is transferred, the emitter tells every slice. After a fixed
+   delay that outlasts any load still in flight, each slice frees that vid's
+   tags in order, at most two per cycle, and reports the vid freed.
+
+Each way of a bucket holds the 21-bit tag (address bits [31:11]), the 8-bit
+vid and the 3-bit lane in exactly 32 bits, so a refetch is built from the row
+register alone. The bucket index is address bits [10:5] XORed with bits
+[16:11], so the address is rebuilt from the tag, the bucket and the slice
+number.
+
+Hazard loop
+===========
+
+Each slice compares one store per cycle. The store pipeline is given in the
+following table, with cycle 0 the cycle in which the store is on the link.
+
+=====  ==================================================================================
+Cycle  Step
+=====  ==================================================================================
+0      store port register (north-east corner of the top)
+1      broadcast to the slices, slice input register
+2      bucket index, tag SRAM read address
+3      tag SRAM data, row register
+4      compare of eight tags and the last two inserts, marked-flop update, refetch pick,
+       report register
+5      report crosses to the top, top register
+6      emitter acts: release stages, skid buffer and ``gv`` register
+=====  ==================================================================================
+
+The compare, bypass, mark update and pick form one single-cycle loop across
+the 256-bit row register and the 1,024 valid and marked flops. Back-to-back
+stores to one bucket see each other's marks through the flops.
+
+A pick takes one marked way of the bucket in the row register, enqueues its
+refetch, clears its marked flop and reports its vid and lane. A store that
+hits more ways than the pick takes leaves the rest marked and sets the
+bucket's pending bit. When both stores of a cycle go to one slice, the first is
+compared and the second marks every valid way of its bucket in the same cycle
+and sets the pending bit. A pending bucket is read again in any cycle in which
+no store needs the read port, and its marked ways are picked one per cycle.
+While any bucket is pending, the slice raises ``hold``, and the emitter drops
+every vector that is not yet transferred and releases nothing. No store waits,
+so the bound holds for every store, at the cost of a few extra refetches and
+pauses of ``gv``.
+
+A report clears the landed bit of its vid and lane. If the vid is in the
+release pipeline, skid buffer or ``gv`` register, that vector and the ones
+behind it are dropped and release restarts from it. A report for a vid that
+is not in flight is ignored. A return and a report that leave a slice in the
+same cycle reach the emitter in the same cycle, and the clear wins. Any return
+that passed the discard check before the mark was set therefore lands before
+its clear, and a stale word never completes a vector.
+
+Freeing a way kills any lane FIFO or refetch entry that names it, and a killed
+entry uses its grant without a bank request. A slice also drops a refetch or
+load whose vid is no longer live. A vid is reused only after every slice has
+freed it, and the free waits eight cycles after the transfer, so no load of
+the old vector can land in the new one.
+
+Slice interface
+===============
+
+The slice is hardened once and placed eight times, so its bank number comes in
+on ``slice_id``. Every slice input goes to a register and every output comes
+from one. The ports are listed below.
+
+==================  =====  ======  ===========================================================
+Port                Dir    Width   Function
+==================  =====  ======  ===========================================================
+``clk``             in     1       block clock
+``rst_n``           in     1       synchronous reset from the top's reset pipeline
+``scan_en``         in     1       scan shift enable
+``test_mode``       in     1       clock-gate test enable
+``scan_in``         in     2       scan chain inputs
+``scan_out``        out    2       scan chain outputs
+``slice_id``        in     3       bank number
+``dist_valid``      in     8       lane holds an element
+``dist_vid``        in     8       vid of the vector on the bus
+``dist_addr``       in     240     word address (byte bits [31:2]) of lane l in [30l+29:30l]
+``st_valid``        in     2       store valid
+``st_addr``         in     60      store word address, store i in [30i+29:30i]
+``grant_valid``     in     1       grant for this slice
+``grant_lane``      in     3       granted lane
+``grant_parity``    in     1       granted vid parity
+``grant_refetch``   in     1       grant is for the refetch head
+``ins_valid``       out    1       one element entered a lane FIFO
+``ins_lane``        out    3       its lane
+``ins_parity``      out    1       its vid parity
+``rf_valid``        out    1       refetch head waiting
+``rf_lane``         out    3       its lane
+``rf_parity``       out    1       its vid parity
+``fifo_stop``       out    1       no lane FIFO grants until it falls
+``arr_credit``      out    1       one element left the arrival queue
+``ret_valid``       out    1       return passed the discard check
+``ret_vid``         out    8       its vid
+``ret_lane``        out    3       its lane
+``ret_data``        out    32      its word
+``mk_valid``        out    1       mark report
+``mk_vid``          out    8       vid of the marked element
+``mk_lane``         out    3       lane of the marked element
+``hold``            out    1       unreported marks remain
+``land_valid``      in     2       return for this slice's lane, even [0] and odd [1] vid
+``land_row``        in     14      vid bits [7:1] of each
+``land_data``       in     64      word of each
+``rel_valid``       in     1       read request of the lane at a vid
+``rel_vid``         in     8       that vid
+``rd_valid``        out    1       read data valid
+``rd_used``         out    1       lane holds an element at that vid
+``rd_data``         out    32      word read
+``xfer_valid``      in     1       the next vid in order was transferred
+``freed``           out    1       the next vid in order was freed here
+``bank_req_valid``  out    1       bank request
+``bank_req_addr``   out    32      its byte address
+``bank_req_ready``  in     1       bank accepts
+``bank_rsp_valid``  in     1       bank return
+``bank_rsp_data``   in     32      returned word
+``stat_refetch``    out    1       a refetch was accepted by the bank
+``stat_hit``        out    1       an element was marked
+``stat_refusal``    out    1       a request was refused
+==================  =====  ======  ===========================================================
+
+Edges are counted at the slice's ports, at which the top samples outputs and
+drives inputs. The timing between them is given below.
+
+==============================================  ==============================================
+Event at the slice port                         Consequence
+==============================================  ==============================================
+store sampled on ``st`` at edge n               ``mk_*`` and ``hold`` sampled by the top at
+                                                edge n + 4
+grant sampled at edge G                         bank request presented in the cycle ending at
+                                                G + 2, return sampled at G + 4, ``ret_*``
+                                                sampled by the top at G + 6
+refetch grant sampled at edge G                 ``rf_*`` sampled at G + 3 or later shows the
+                                                pop; the allocator grants a slice's refetch
+                                                at most once in five cycles
+``land_*`` sampled at edge L                    reorder buffer written at edge L + 1
+``rel_*`` sampled at edge R                     reorder buffer read at edge R + 1, ``rd_*``
+                                                sampled by the top at R + 3
+``xfer_valid`` sampled at edge X                the vid's tags are freed from edge X + 8 on
+==============================================  ==============================================
+
+The allocator never grants one lane and parity to two slices for the same
+edge, never grants a lane FIFO to a slice that shows ``fifo_stop``, and
+grants a refetch only for the head that ``rf_*`` shows. A slice that gets a
+refetch grant whose lane and parity no longer match its head makes no
+request. Each slice starts with 24 arrival-queue credits at the index unit.
+
+Sizes
+=====
+
+The planned sizes before trial synthesis are about 22,000 cells per slice
+and 15,000 in the top's own logic. ``REFETCH_DEPTH`` (planned 16, range 8 to
+32) is set after the first synthesis to bring the slice nearest 22,000. The
+flops of one slice are estimated below.
+
+==================================================  ======
+Slice item                                          Flops
+==================================================  ======
+Arrival queue, 24 x 38 bits                          912
+Lane FIFOs, 8 lanes x 2 parities x 4 x 44 bits      2,816
+Valid and marked flops                              1,024
+Free-order queue, 64 x 17 bits                      1,088
+Refetch queue, 16 x 47 bits                          752
+Live and used bits, 2 x 256                          512
+Row register, bypass, stores, bank port, reports     700
+==================================================  ======
+
+This is about 7,800 flops, so the slice may come out above 22,000 cells. If it
+does with ``REFETCH_DEPTH`` in range, the planned size is corrected and
+nothing is cut or padded.

@@ -1,0 +1,46 @@
+# ============================================================================
+# sge_slice.toml: sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/sge_slice.limits.toml"
+design  = "designs/sge_slice.json"
+
+[files]
+synth = "build/flow/sge_slice/results/asap7/sge_slice/base/1_2_yosys.v"
+odb   = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.odb"
+gds   = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sge_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sge_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# The kit's models of the register files have other ports, so own models stand in.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched by location after placement"
