@@ -11,7 +11,7 @@ SIGNOFF      ?= signoff
 SLICE_PLACED := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb
 TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
 
-.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel
+.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -35,6 +35,9 @@ perf:
 
 refmodel:
 	$(PYTHON) model/sge_ref.py --self-test
+
+xprop:
+	scripts/run_xprop.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off groups

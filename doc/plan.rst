@@ -61,7 +61,7 @@ An element goes through the following steps.
    (step 7), not just until its transfer.
 2. The distribution bus carries the vid, the lane mask and all eight
    addresses to every slice in one cycle. Each slice writes the lanes of its
-   own bank into its arrival queue (24 entries), in lane order. Every slice
+   own bank into its arrival queue (32 entries), in lane order. Every slice
    also records, for the vid, that it is live and whether its own lane holds
    an element.
 3. The insert stage takes one element per cycle in vid order. It finds a free
@@ -136,7 +136,11 @@ pauses of ``gv``.
 A report clears the landed bit of its vid and lane. If the vid is in the
 release pipeline, skid buffer or ``gv`` register, that vector and the ones
 behind it are dropped and release restarts from it. A report for a vid that
-is not in flight is ignored. A return and a report that leave a slice in the
+is not in flight is ignored. The emitter learns of a transfer one cycle
+late, from registered copies of ``gv_valid`` and ``gv_ready``, so a vector
+can be taken in the cycle in which it is dropped. Release therefore restarts
+from the reported vid or from the oldest vid not transferred, whichever is
+later, counting a transfer in the cycle of the drop. A return and a report that leave a slice in the
 same cycle reach the emitter in the same cycle, and the clear wins. Any return
 that passed the discard check before the mark was set therefore lands before
 its clear, and a stale word never completes a vector.
@@ -233,7 +237,7 @@ The allocator never grants one lane and parity to two slices for the same
 edge, never grants a lane FIFO to a slice that shows ``fifo_stop``, and
 grants a refetch only for the head that ``rf_*`` shows. A slice that gets a
 refetch grant whose lane and parity no longer match its head makes no
-request. Each slice starts with 24 arrival-queue credits at the index unit.
+request. Each slice starts with 32 arrival-queue credits at the index unit.
 
 Sizes
 =====
@@ -246,15 +250,15 @@ flops of one slice are estimated below.
 ==================================================  ======
 Slice item                                          Flops
 ==================================================  ======
-Arrival queue, 24 x 38 bits                          912
+Arrival queue, 32 x 38 bits                        1,216
 Lane FIFOs, 8 lanes x 2 parities x 4 x 44 bits      2,816
 Valid and marked flops                              1,024
-Free-order queue, 64 x 17 bits                      1,088
+Free-order queue, 128 x 17 bits                     2,176
 Refetch queue, 16 x 47 bits                          752
 Live and used bits, 2 x 256                          512
 Row register, bypass, stores, bank port, reports     700
 ==================================================  ======
 
-This is about 7,800 flops, so the slice may come out above 22,000 cells. If it
+This is about 9,200 flops, so the slice may come out above 22,000 cells. If it
 does with ``REFETCH_DEPTH`` in range, the planned size is corrected and
 nothing is cut or padded.

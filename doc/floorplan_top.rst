@@ -1,0 +1,219 @@
+=====================================
+Embayment-SGE top-level floorplan
+=====================================
+
+.. sectnum::
+
+Outline
+=======
+
+The top level ``sge_top`` is a rectangle of about 3.5:1. The eight hardened
+slices stand in one row along the south edge, each above its own bank port,
+and the top's own logic fills a strip along the north edge. A narrow gap
+under the slices holds the bank port buffers. The slices use M1 to M6, so the
+top's horizontal wires run only in the strip, and the top crosses a slice
+only on M7, which is vertical. M8 and M9 carry power only.
+
+The die follows from the slice outline in the slice LEF, so it moves with
+the slice. The flow computes it in ``flow/sge_top/outline.tcl`` from the
+inputs below, and every figure in this document is for the current slice
+outline of 99.36 x 185.76 um.
+
+=============================  ============  ==========================================
+Item                           Value         Derivation
+=============================  ============  ==========================================
+Slice outline                  99.36 x       slice LEF
+                               185.76 um
+Slice pitch                    104.544 um    slice width plus 5 um, rounded up to a
+                                             0.432 um step
+Channel between slices         5.184 um      pitch less slice width (limit 10 um)
+Side margin                    1.296 um      three 0.432 um steps, clear of the core
+                                             edge at 0.54 um
+South gap                      4.32 um       16 rows
+North strip                    50 um         section `North strip`_
+Die width                      833.76 um     2 x 1.296 + 7 x 104.544 + 99.36
+Die height                     240.30 um     4.32 + 185.76 + 50, rounded up to a row
+Aspect ratio                   3.47:1
+Core                           die less      rows on the 0.27 um grid
+                               0.54 um
+=============================  ============  ==========================================
+
+Slice row
+=========
+
+The slices are placed by ``flow/sge_top/slices.tcl``, which finds them by
+master and name. ``u_slice0`` is at the west end and ``u_slice7`` at the east
+end, so the vid order and the bank order run west to east and slice k stands
+over bank k. Every copy is R0, since the slice is hardened once and its pins
+and supply straps must meet the top's tracks in the same way in every copy.
+
+Slice origins lie on a 0.432 um step in x, the least common multiple of the
+site width (0.054 um) and the M3 and M5 pitches (0.036 and 0.048 um), so each
+slice pin falls on a top track. The origins are given below.
+
+=========  ===============  ===========
+Slice      x (um)           y (um)
+=========  ===============  ===========
+u_slice0   1.296            4.32
+u_slice1   105.840          4.32
+u_slice2   210.384          4.32
+u_slice3   314.928          4.32
+u_slice4   419.472          4.32
+u_slice5   524.016          4.32
+u_slice6   628.560          4.32
+u_slice7   733.104          4.32
+=========  ===============  ===========
+
+Rows are cut 2.7 um to each side of a slice and 1.08 um above and below it.
+The cut clears the channels completely, so no cell is placed between the
+slices and the channels carry only wires.
+
+North strip
+===========
+
+The strip height is set by the horizontal wires that cross its busiest cut,
+which lies at the centre of the die between ``u_slice3`` and ``u_slice4``.
+The wires that cross that cut are counted below from the slice ports.
+
+=============================================  =======  =========================================
+Wires                                          Count    Reason for crossing
+=============================================  =======  =========================================
+Distribution bus (valid, vid, 8 x 30 address)  256      broadcast to all eight slices
+Store broadcast (2 valid, 2 x 30 address)      62       from the north-east corner to every slice
+Release and transfer (``rel_*``, ``xfer``)     10       broadcast
+Private signals of four slices, less the       4 x 162  grants, reports, returns, landings and
+read data that stays in its lane column                 status to the centre units
+Total                                          976
+=============================================  =======  =========================================
+
+M4 and M6 are the top's horizontal layers in the strip, with 20.8 and 15.6
+tracks per um (pitches of 0.048 and 0.064 um), or 36.4 tracks per um
+together. With 60% of them planned for long wires, 976 wires need 44.7 um.
+The 1.08 um row cut above the slices and the M6 supply straps bring this to
+50 um, of which 48.6 um (180 rows) hold cells.
+
+The strip is laid out by lane column. The index adder and the ``gv`` register
+of lane l follow their pins and their slice and need no region. The command
+queue, index control, allocator and emitter gather at the centre around the
+clock and command pins. The ring, the reset synchronizers and the test
+control sit at the west end by their pins. The store capture registers of
+``u_store_sort`` (62 flops) are held by an inclusive region in the north-east
+corner, 40 um wide and the height of the strip, so that both the east store
+pins and the north-east pins of the late change reach them in the same
+distance.
+
+South gap
+=========
+
+The slices stand 4.32 um above the south edge. After the row cut, ten rows
+(0.54 to 3.24 um) remain under the slices for the bank port buffers. Each bank
+pin stands directly below the slice pin that it feeds, so its wire is a
+vertical M5 stub of about 4 um.
+
+Pins
+====
+
+Every pin is placed by ``flow/sge_top/pins.tcl``, by port name and edge.
+Horizontal edges use M5 and the side edges M4. Within a lane group the pins
+are on every eighth M5 track (0.384 um), in the centre group on every fourth
+(0.192 um) and on the side edges on every fifth M4 track (0.24 um). The order
+and position of each group, for the core and bank teams, is given below.
+Coordinates are pin centres from the die's south-west corner.
+
+=====  =======================================  ===================  =============================
+Edge   Group, in order west to east or south    Position (um)        Rule
+       to north
+=====  =======================================  ===================  =============================
+South  bank k: ``bank_req_valid``,              x 44.652 + 104.544k  under the slice's own pin
+       ``bank_req_ready``, ``bank_req_addr``    to 59.100 + 104.544k
+       [32k to 32k+31], ``bank_rsp_valid``,
+       ``bank_rsp_data`` [32k to 32k+31]
+North  lane l: ``idx_data`` [32l to 32l+31],    x 38.700 + 104.544l  centred over slice l
+       ``gv_mask`` [l], ``gv_data``             to 63.276 + 104.544l
+       [32l to 32l+31]
+North  ``cmd_data`` [0 to 95], ``cmd_valid``,   x 398.076 to 416.700 west of ``clk``
+       ``cmd_ready``
+North  ``clk``                                  x 416.892            centre track of the die
+North  ``rst_n``, ``idx_valid``, ``idx_ready``,  x 417.084 to 417.852 east of ``clk``
+       ``gv_valid``, ``gv_ready``
+North  kept free for the late change's 66       x 807.648 to 833.760 no pin
+       store pins
+East   ``st_valid`` [0], ``st_addr`` [0 to 31],  y 207.372 to 222.972 centred on the strip
+       ``st_valid`` [1], ``st_addr`` [32 to 63]
+West   ``ring_clk``, ``ring_rst_n``,            y 198.492 to 231.852 centred on the strip
+       ``ring_in_valid``, ``ring_in_data``
+       [0 to 47], ``ring_out_valid``,
+       ``ring_out_data`` [0 to 47], ``scan_en``,
+       ``test_mode``, ``scan_in`` [0 to 18],
+       ``scan_out`` [0 to 18]
+=====  =======================================  ===================  =============================
+
+The bank group follows the slice's own south-edge pin plan, so its span is
+that of the slice's pins. The side-edge pins all lie beside the strip,
+because no horizontal top wire may cross a slice.
+
+Power grid
+==========
+
+The grid is built by ``flow/sge_top/pdn.tcl``. The rails and the M5 and M6
+straps feed the rows of the strip and the south gap. M7 straps cross the
+whole die, the slices included, and drop onto each slice's M6 supply pins. M8
+and M9 form a mesh over the whole die, and the M9 straps are the supply pins.
+The layers are listed below.
+
+=====  ==========  =========  =========  ===========================================
+Layer  Width (um)  Pitch      Offset     Use
+                   (um)       (um)
+=====  ==========  =========  =========  ===========================================
+M1     0.018       0.54       0          rails, with the rows
+M2     0.018       0.54       0          rails, with the rows
+M5     0.12        5.4        0.3        strip and south gap
+M6     0.288       10.8       1.6        strip and south gap
+M7     0.544       10.8       2.0        whole die, joins the slices' M6 pins
+M8     1.6         8.64       1.0        whole die
+M9     1.6         8.64       1.0        whole die, supply pins under the bumps
+=====  ==========  =========  =========  ===========================================
+
+Each entry is a VDD and VSS pair. The M9 pair repeats every 8.64 um, so every
+bump pad of 16 um at the 50 um bump pitch covers at least one M9 strap of its
+own net. The V6 arrays between M6 and M7, in the strip and on the slices, use
+a cut pitch of 0.34 by 0.08 um, and the V8 arrays between M8 and M9 a cut
+pitch of 0.114 um, because the tool's default arrays break the spacing rules.
+The platform gives M8 and M9 no resistance, so ``layer_rc.tcl`` sets the
+extraction rules' values (8.4e-3 and 8.9e-3) before the flow's own drop
+analysis. Of the 3% drop allowed, 2.0% is the top's and 1.0% the slice's.
+
+Checks
+======
+
+``scripts/check_floorplan.tcl`` holds a placed database of either level to
+the targets below, with that level's ``config.mk``, and fails on any miss or
+on anything that it cannot read.
+
+==========================  =====================================  =========================================
+Target                      Slice                                  Top
+==========================  =====================================  =========================================
+Routing layers              ``MAX_ROUTING_LAYER`` M6, no pin or    ``MAX_ROUTING_LAYER`` M7, no pin or
+                            signal wire above                      signal wire above
+Utilization (cells, taps    46% to 54% at placement, before the    reported only, since the strip is sized
+and macros over the core)   clock tree (52% routed)                by its wires
+Macros                      6 SRAMs, west column MY, east column   8 slices, R0, x on the 0.432 um step,
+                            R0, y on the 2.16 um step              y on the row grid
+Keep-outs                   no row or cell within the row halo     no row or cell within the row halo
+                            (2 by 2 um) of an SRAM                 (2.7 by 1.08 um) of a slice
+Channels                                                           ``u_slice0`` to ``u_slice7`` west to
+                                                                   east in one row, channels at most 10 um
+Pin edges                   ``bank_*`` south, all others north     ``bank_*`` south under their slice,
+                                                                   lanes north over their slice,
+                                                                   ``cmd_*``, ``clk``, ``rst_n`` north,
+                                                                   ``st_*`` east, ring and test west,
+                                                                   north-east stretch free
+Scan chains                 each chain from ``scan_in`` [i] to     each chain from ``scan_in`` [i] to
+                            ``scan_out`` [i], every scan flop on   ``scan_out`` [i] through the slices or
+                            one chain                              the top's flops, every scan flop on one
+                                                                   chain, none ending on a synchronizer's
+                                                                   first stage
+==========================  =====================================  =========================================
+
+The slice band lies below the routed target of 52% because the clock tree,
+hold buffers and repair add 2 to 6 points after placement.

@@ -1,0 +1,121 @@
+# ============================================================================
+# sge_slice.mk: slice partition flow targets
+# ============================================================================
+
+SLICE_WORK     = build/flow/sge_slice
+SLICE_RESULTS  = $(SLICE_WORK)/results/asap7/sge_slice/base
+SLICE_STAMPS   = $(SLICE_WORK)/stamps
+SLICE_CONFIG   = flow/sge_slice/config.mk
+SLICE_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sge_slice.json'))['files']))")
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+             NUM_CORES=4 SLICE_RTL="$(SLICE_RTL)"
+
+# ----------------------------------------------------------------------------
+# Stage inputs and outputs
+# ----------------------------------------------------------------------------
+
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/sge_slice.sdc $(SLICE_CONFIG)
+SLICE_FLOOR_INPUTS = $(SLICE_CONFIG) flow/sge_slice/pins.tcl flow/sge_slice/macros.tcl \
+                     flow/sge_slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_GPL_INPUTS   = $(SLICE_CONFIG) flow/sge_slice/global_place.tcl flow/common/scan_stitch.tcl
+SLICE_PLACE_INPUTS = $(SLICE_CONFIG)
+SLICE_VIEW_INPUTS  = constraints/sge_slice.sdc flow/common/write_abstract.tcl
+
+SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
+                      1_synth.odb 1_synth.sdc
+SLICE_FLOOR_OUTPUTS = 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
+                      2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
+SLICE_GPL_OUTPUTS   = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb
+SLICE_PLACE_OUTPUTS = 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs, chained to the previous
+# stage's stamp, changes. Otherwise its outputs are touched in stage order,
+# because a fresh checkout makes every source look newer than the build.
+# An input edited during the run leaves the stage without a stamp.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS
+# target
+define slice_stage
+	@mkdir -p $(SLICE_STAMPS)
+	@set -e; \
+	hash() { { cat $(SLICE_STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1; }; \
+	stamp=$$(hash); \
+	present=1; \
+	for output in $(4); do [ -f $(SLICE_RESULTS)/$$output ] || present=0; done; \
+	if [ $$present = 1 ] && [ "$$stamp" = "$$(cat $(SLICE_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+	    echo "slice $(1): inputs unchanged, outputs kept"; \
+	    for output in $(4); do touch $(SLICE_RESULTS)/$$output; done; \
+	else \
+	    rm -f $(SLICE_STAMPS)/$(1).sha; \
+	    for output in $(4); do rm -f $(SLICE_RESULTS)/$$output; done; \
+	    start=$$(date +%s); \
+	    $(SLICE_ORFS) $(5); \
+	    echo "slice $(1): $$(( $$(date +%s) - start )) s"; \
+	    if [ "$$(hash)" = "$$stamp" ]; then echo $$stamp > $(SLICE_STAMPS)/$(1).sha; \
+	    else echo "slice $(1): inputs changed during the run, no stamp written"; fi; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract slice-report slice-ci
+
+slice-synth:
+	$(call slice_stage,synth,none,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_OUTPUTS),synth)
+
+slice-floorplan: slice-synth
+	$(call slice_stage,floorplan,synth,$(SLICE_FLOOR_INPUTS),$(SLICE_FLOOR_OUTPUTS),floorplan)
+
+slice-gpl: slice-floorplan
+	$(call slice_stage,gpl,floorplan,$(SLICE_GPL_INPUTS),$(SLICE_GPL_OUTPUTS),3_3_place_gp)
+
+slice-place: slice-gpl
+	$(call slice_stage,place,gpl,$(SLICE_PLACE_INPUTS),$(SLICE_PLACE_OUTPUTS),place)
+
+# ----------------------------------------------------------------------------
+# Timing views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner is written in its own session, so that the fast view never
+# takes the slow corner's clock-to-output.
+slice-abstract: slice-place
+	@rm -f $(SLICE_WORK)/abstract/*.ok
+	@mkdir -p $(SLICE_WORK)/abstract
+	@for corner in slow fast; do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	        ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(SLICE_WORK)/abstract \
+	        ABSTRACT_SDC=$(CURDIR)/constraints/sge_slice.sdc || exit 1; \
+	    test -f $(SLICE_WORK)/abstract/$$corner.ok || { echo "slice-abstract: $$corner view failed"; exit 1; }; \
+	done
+	@ls -l $(SLICE_WORK)/abstract
+
+# ----------------------------------------------------------------------------
+# Reports and CI
+# ----------------------------------------------------------------------------
+
+slice-report: slice-place
+	@rm -f $(SLICE_WORK)/reports/timing.ok
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_report REPORT_STAGE=3_place REPORT_DIR=$(CURDIR)/$(SLICE_WORK)/reports
+	@test -f $(SLICE_WORK)/reports/timing.ok || { echo "slice-report: timing report failed"; exit 1; }
+
+# Synthesis, floorplan and global placement, then the checks on every SDC.
+slice-ci: slice-gpl
+	@rm -rf $(SLICE_WORK)/ci
+	@mkdir -p $(SLICE_WORK)/ci
+	@for sdc in sge_slice sge_slice_func sge_slice_shift; do \
+	    free=$$( [ $$sdc = sge_slice_shift ] && echo test_mode || true ); \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	        RUN_LOG_NAME_STEM=ci_$$sdc CHECK_STAGE=3_3_place_gp CHECK_FREE_PORTS="$$free" \
+	        CHECK_SDC=$(CURDIR)/constraints/$$sdc.sdc CHECK_DIR=$(CURDIR)/$(SLICE_WORK)/ci || exit 1; \
+	    test -f $(SLICE_WORK)/ci/$$sdc.ok || { echo "slice-ci: checks failed with $$sdc.sdc"; exit 1; }; \
+	done
+	@echo "slice-ci: all checks passed"

@@ -1,0 +1,8 @@
+# =============================================================================
+# layer_rc.tcl: resistance of the M8 and M9 supply layers
+# =============================================================================
+
+# The platform gives M8 and M9 no resistance, and the flow's own drop
+# analysis stops on that (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

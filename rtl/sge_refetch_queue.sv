@@ -1,0 +1,221 @@
+// ============================================================================
+// sge_refetch_queue.sv: elements waiting for a refetch grant
+// ============================================================================
+
+module sge_refetch_queue #(
+  parameter int REFETCH_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         refusal_valid,
+  input  logic         refusal_to_head,
+  input  logic [46:0]  refusal_entry,
+  input  logic         pick_valid,
+  input  logic [46:0]  pick_entry,
+
+  input  logic         grant_pop,
+  output logic         head_valid,
+  output logic [46:0]  head_entry,
+  output logic         head_dead,
+
+  input  logic [255:0] live,
+  input  logic [1:0]   kill_valid,
+  input  logic [17:0]  kill_target,
+
+  output logic         rf_valid,
+  output logic [2:0]   rf_lane,
+  output logic         rf_parity,
+  output logic         fifo_stop
+);
+
+  localparam int POINTER_WIDTH = $clog2(REFETCH_DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(REFETCH_DEPTH + 1);
+
+  // A lane grant is at most 6 cycles from the allocator's decision to the
+  // slice's acceptance, so at most 6 refusals can still arrive once the
+  // allocator has seen fifo_stop. Keeping 6 entries free for them is why the
+  // stop and the pick share the threshold.
+  localparam int REFUSAL_RESERVE = 6;
+
+  logic [POINTER_WIDTH-1:0] head;
+  logic [POINTER_WIDTH-1:0] tail;
+  logic [COUNT_WIDTH-1:0]   count;
+
+  logic [46:0]              entry_data   [REFETCH_DEPTH];
+  logic                     entry_killed [REFETCH_DEPTH];
+  logic                     entry_clock  [REFETCH_DEPTH];
+  logic [REFETCH_DEPTH-1:0] entry_write;
+  logic [REFETCH_DEPTH-1:0] entry_from_pick;
+
+  function automatic logic [POINTER_WIDTH-1:0] next_slot(input logic [POINTER_WIDTH-1:0] slot);
+    if (slot == POINTER_WIDTH'(REFETCH_DEPTH - 1))
+      next_slot = '0;
+    else
+      next_slot = slot + 1'b1;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] previous_slot(input logic [POINTER_WIDTH-1:0] slot);
+    if (slot == '0)
+      previous_slot = POINTER_WIDTH'(REFETCH_DEPTH - 1);
+    else
+      previous_slot = slot - 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Pushes
+  // ==========================================================================
+
+  // The pick leaves the hazard loop late in its cycle, so it is held in a
+  // register and written one cycle later. The stop counts it as taken from
+  // the cycle of the pick on.
+  logic        pick_held_valid;
+  logic [46:0] pick_held;
+  logic        pick_held_killed;
+
+  // A refused refetch goes back to the head, into the slot of a head granted
+  // in the same cycle or else in front of it. A refused lane element takes
+  // the tail, and a pick of the same cycle the slot after it.
+  logic                     pop;
+  logic                     drop;
+  logic                     refusal_head;
+  logic                     refusal_tail;
+  logic [POINTER_WIDTH-1:0] head_slot;
+  logic [POINTER_WIDTH-1:0] pick_slot;
+
+  assign refusal_head = refusal_valid && refusal_to_head;
+  assign refusal_tail = refusal_valid && !refusal_to_head;
+  assign head_slot    = grant_pop ? head : previous_slot(head);
+  assign pick_slot    = refusal_tail ? next_slot(tail) : tail;
+
+  always_comb begin
+    for (int slot = 0; slot < REFETCH_DEPTH; slot++) begin
+      entry_from_pick[slot] = pick_held_valid && (pick_slot == POINTER_WIDTH'(slot));
+      entry_write[slot]     = entry_from_pick[slot]
+                              || (refusal_tail && (tail == POINTER_WIDTH'(slot)))
+                              || (refusal_head && (head_slot == POINTER_WIDTH'(slot)));
+    end
+  end
+
+  function automatic logic killed_by(input logic [8:0] target_of_entry, input logic [1:0] valid, input logic [17:0] target);
+    killed_by = (valid[0] && (target_of_entry == target[8:0])) || (valid[1] && (target_of_entry == target[17:9]));
+  endfunction
+
+  // A pick is checked against the frees of its own cycle and of the cycle
+  // it waits in the register.
+  logic refusal_killed;
+  logic pick_killed;
+  logic pick_held_killed_now;
+  assign refusal_killed       = killed_by(refusal_entry[8:0], kill_valid, kill_target);
+  assign pick_killed          = killed_by(pick_entry[8:0], kill_valid, kill_target);
+  assign pick_held_killed_now = pick_held_killed || killed_by(pick_held[8:0], kill_valid, kill_target);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_held_valid <= 1'b0;
+    else
+      pick_held_valid <= pick_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_held        <= pick_entry;
+    pick_held_killed <= pick_killed;
+  end
+
+  for (genvar slot = 0; slot < REFETCH_DEPTH; slot++) begin : g_slot
+    sge_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock[slot])
+    );
+
+    logic [46:0] stored;
+
+    always_ff @(posedge entry_clock[slot]) begin
+      stored <= entry_from_pick[slot] ? pick_held : refusal_entry;
+    end
+
+    assign entry_data[slot] = stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry_killed[slot] <= 1'b0;
+      else if (entry_from_pick[slot])
+        entry_killed[slot] <= pick_held_killed_now;
+      else if (entry_write[slot])
+        entry_killed[slot] <= refusal_killed;
+      else if (killed_by(entry_data[slot][8:0], kill_valid, kill_target))
+        entry_killed[slot] <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Head and drop
+  // ==========================================================================
+
+  assign head_valid = count != '0;
+  assign head_entry = entry_data[head];
+  assign head_dead  = entry_killed[head] || !live[head_entry[19:12]];
+
+  // A dead head waits in a cycle that returns a refusal to the head.
+  assign drop = head_valid && head_dead && !grant_pop && !refusal_head;
+  assign pop  = grant_pop || drop;
+
+  // ==========================================================================
+  // Pointers and stop
+  // ==========================================================================
+
+  // The drop and the new pick settle late, so they select among counts and
+  // stop flags prepared from the registers.
+  logic [COUNT_WIDTH:0] count_option [2];
+  logic                 stop_option  [2][2];
+
+  always_comb begin
+    for (int popped = 0; popped < 2; popped++) begin
+      count_option[popped] = {1'b0, count} + (COUNT_WIDTH+1)'(refusal_valid)
+                             + (COUNT_WIDTH+1)'(pick_held_valid) - (COUNT_WIDTH+1)'(popped);
+      for (int picked = 0; picked < 2; picked++)
+        stop_option[picked][popped] = count_option[popped] + (COUNT_WIDTH+1)'(picked)
+                                      >= (COUNT_WIDTH+1)'(REFETCH_DEPTH - REFUSAL_RESERVE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      fifo_stop <= 1'b0;
+    end else begin
+      if (pop && !refusal_head)
+        head <= next_slot(head);
+      else if (refusal_head && !grant_pop)
+        head <= previous_slot(head);
+      if (refusal_tail && pick_held_valid)
+        tail <= next_slot(next_slot(tail));
+      else if (refusal_tail || pick_held_valid)
+        tail <= next_slot(tail);
+      count     <= COUNT_WIDTH'(count_option[pop]);
+      fifo_stop <= stop_option[pick_valid][pop];
+    end
+  end
+
+  // ==========================================================================
+  // Head report
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rf_valid <= 1'b0;
+    else
+      rf_valid <= head_valid && !head_dead;
+  end
+
+  always_ff @(posedge clk) begin
+    rf_lane   <= head_entry[11:9];
+    rf_parity <= head_entry[12];
+  end
+
+endmodule

@@ -1,0 +1,2388 @@
+// ============================================================================
+// sge_tb.sv: top-level self-checking testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sge_tb;
+
+  import sge_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         cmd_valid;
+  wire          cmd_ready;
+  logic [95:0]  cmd_data;
+  logic         idx_valid;
+  wire          idx_ready;
+  logic [255:0] idx_data;
+  wire          gv_valid;
+  logic         gv_ready;
+  wire  [255:0] gv_data;
+  wire  [7:0]   gv_mask;
+  logic [1:0]   st_valid;
+  logic [63:0]  st_addr;
+  logic [63:0]  st_data;
+  wire  [7:0]   bank_req_valid;
+  wire  [7:0]   bank_req_ready;
+  wire  [255:0] bank_req_addr;
+  wire  [7:0]   bank_rsp_valid;
+  wire  [255:0] bank_rsp_data;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [47:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [18:0]  scan_in;
+  wire  [18:0]  scan_out;
+
+  sge_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .idx_valid      (idx_valid),
+    .idx_ready      (idx_ready),
+    .idx_data       (idx_data),
+    .gv_valid       (gv_valid),
+    .gv_ready       (gv_ready),
+    .gv_data        (gv_data),
+    .gv_mask        (gv_mask),
+    .st_valid       (st_valid),
+    .st_addr        (st_addr),
+    .bank_req_valid (bank_req_valid),
+    .bank_req_ready (bank_req_ready),
+    .bank_req_addr  (bank_req_addr),
+    .bank_rsp_valid (bank_rsp_valid),
+    .bank_rsp_data  (bank_rsp_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bank models
+  // ==========================================================================
+
+  logic [29:0] salt;
+  logic        armed_clk;
+  int          bank_refuse_pct;
+  logic        bank_junk;
+  int          bank_errors [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    sge_bank_model #(.BANK(k)) u_bank (
+      .clk           (clk),
+      .salt          (salt),
+      .check_enable  (armed_clk),
+      .refuse_pct    (bank_refuse_pct),
+      .junk_response (bank_junk),
+      .st_valid      (st_valid),
+      .st_addr       (st_addr),
+      .st_data       (st_data),
+      .req_valid     (bank_req_valid[k]),
+      .req_addr      (bank_req_addr[32*k +: 32]),
+      .req_ready     (bank_req_ready[k]),
+      .rsp_valid     (bank_rsp_valid[k]),
+      .rsp_data      (bank_rsp_data[32*k +: 32]),
+      .errors        (bank_errors[k])
+    );
+  end
+
+  // ==========================================================================
+  // Run control and failure reporting
+  // ==========================================================================
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  real     ring_phase_ns;
+  int      errors;
+  int      cycle;
+  int      ring_cycle;
+  bit      finished;
+
+  function automatic int total_errors();
+    int sum;
+    sum = errors;
+    for (int k = 0; k < 8; k++)
+      sum += bank_errors[k];
+    return sum;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s seed %0d ended at cycle %0d with %0d errors", test_name, seed, cycle, total_errors());
+    if (total_errors() != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Print the first failures in full, then only count them
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60)
+      $display("BENCH FAIL cycle %0d (%0t): %s", cycle, $realtime, message);
+    else if (errors == 61)
+      $display("BENCH FAIL: further failures are counted, not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    errors = 0;
+    finished = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    void'($urandom(seed));
+    salt = 30'($urandom);
+    ring_phase_ns = 2.3 + 0.37 * real'(seed % 11);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase_ns);
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // ==========================================================================
+  // Knobs
+  // ==========================================================================
+
+  int   cmd_gap_pct;
+  int   idx_gap_pct;
+  bit   hold_cmd;
+  int   gv_mode;                // 0 ready, 1 random, 2 held low
+  int   gv_ready_pct;
+  int   st_hit_permille;        // per store slot, aimed at an element in flight
+  int   st_share_permille;      // stores aimed at elements in flight, per element taken
+  bit   st_front;               // store pairs to one bucket, aimed at the oldest vectors
+  int   st_random_permille;     // per store slot, anywhere
+  int   st_bank;                // both slots aimed at this bank, or -1
+  int   st_quiet_after_reset;
+  int   clk_reset_remaining;
+  int   ring_reset_remaining;
+
+  // ==========================================================================
+  // Traffic generation
+  // ==========================================================================
+
+  localparam int UNIFORM     = 0;
+  localparam int PERMUTATION = 1;
+  localparam int STRIDE      = 2;
+  localparam int SPLAT       = 3;
+  localparam int OTHER_BANKS = 4;
+  localparam int LIST        = 5;
+
+  logic [95:0]  cmd_queue [$];
+  logic [255:0] idx_queue [$];
+  vector_t      expected_queue [$];
+  logic [29:0]  word_list [$];
+  int           next_vector_id;
+  int           inflight_vectors;
+  longint       descriptor_vectors;
+
+  function automatic logic [29:0] random_word();
+    return 30'($urandom);
+  endfunction
+
+  function automatic logic [29:0] word_in_bank(int bank);
+    logic [29:0] word;
+    word = random_word();
+    word[2:0] = bank[2:0];
+    return word;
+  endfunction
+
+  // Index that reaches the word from base and scale, with random bits that the
+  // shift discards.  Scale 3 reaches only words of one parity, so the word's
+  // low bit follows the base there.
+  function automatic logic [31:0] index_for(logic [31:0] base, logic [1:0] scale, inout logic [29:0] word);
+    logic [31:0] target;
+    logic [31:0] index;
+    if (scale == 2'd3)
+      word[0] = base[2];
+    target = {word, base[1:0]};
+    index = (target - base) >> scale;
+    if (scale != 0)
+      index = index | (32'($urandom) << (32 - scale));
+    return index;
+  endfunction
+
+  function automatic void add_gather(int kind, logic [31:0] base, logic [1:0] scale,
+                                     logic [31:0] count, int parameter_word, int max_vectors = -1);
+    longint vectors;
+    logic [29:0] stride_word;
+    vectors = (longint'(count) + 7) / 8;
+    if (max_vectors >= 0 && vectors > max_vectors)
+      vectors = max_vectors;
+    cmd_queue.push_back({count, 30'($urandom), scale, base});
+    stride_word = 30'(parameter_word);
+    for (longint v = 0; v < vectors; v++) begin
+      logic [255:0] indices;
+      vector_t      vector;
+      int           permutation [8];
+      for (int j = 0; j < 8; j++)
+        permutation[j] = j;
+      permutation.shuffle();
+      vector.id = next_vector_id++;
+      vector.mask = '0;
+      vector.addr = '0;
+      for (int j = 0; j < 8; j++) begin
+        longint element;
+        logic [29:0] word;
+        logic [31:0] address;
+        element = v * 8 + j;
+        indices[32*j +: 32] = $urandom;
+        if (element < longint'(count)) begin
+          case (kind)
+            PERMUTATION: word = word_in_bank(permutation[j]);
+            STRIDE:      word = stride_word + 30'(8 * element);
+            SPLAT:       word = 30'(parameter_word);
+            OTHER_BANKS: word = word_in_bank((parameter_word + 1 + $urandom_range(6)) % 8);
+            LIST:        word = word_list.pop_front();
+            default:     word = random_word();
+          endcase
+          indices[32*j +: 32] = index_for(base, scale, word);
+          address = base + (indices[32*j +: 32] << scale);
+          vector.mask[j] = 1'b1;
+          vector.addr[32*j +: 32] = address;
+        end
+      end
+      idx_queue.push_back(indices);
+      expected_queue.push_back(vector);
+    end
+  endfunction
+
+  function automatic logic [31:0] random_base();
+    return $urandom;
+  endfunction
+
+  function automatic logic [31:0] lane_address(vector_t vector, int lane);
+    return vector.addr[32*lane +: 32];
+  endfunction
+
+  // Background feeder
+  bit feed_enable;
+  int feed_kind;
+  int feed_parameter;
+  int feed_scale_max;
+
+  always @(negedge clk) begin
+    if (feed_enable && rst_n && cmd_queue.size() < 2 && idx_queue.size() < 64)
+      add_gather(feed_kind, random_base(), 2'($urandom_range(feed_scale_max)),
+                 32'(8 * $urandom_range(24, 64) - ($urandom_range(3) == 0 ? $urandom_range(7) : 0)),
+                 feed_parameter);
+  end
+
+  // ==========================================================================
+  // Stores
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [0:0]  slot;
+    logic [31:0] addr;
+  } directed_store_t;
+
+  directed_store_t directed_stores [$];
+  int          store_counter;
+  int          stores_aimed;
+  longint      elements_taken;
+  int          last_rise_cycle;
+
+  function automatic void schedule_store(int at_cycle, int slot, logic [31:0] addr);
+    if (at_cycle <= cycle)
+      fail($sformatf("bench: store scheduled for past cycle %0d", at_cycle));
+    directed_stores.push_back({32'(at_cycle), 1'(slot), addr});
+  endfunction
+
+  // Random element of a vector already taken on idx
+  function automatic bit pick_inflight(int bank, output logic [31:0] addr);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int v;
+      int lane;
+      if (inflight_vectors == 0)
+        return 1'b0;
+      v = $urandom_range(inflight_vectors - 1);
+      lane = $urandom_range(7);
+      if (expected_queue[v].mask[lane]) begin
+        addr = lane_address(expected_queue[v], lane);
+        if (bank < 0 || addr[4:2] == bank[2:0])
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Element of one of the three oldest vectors taken on idx
+  function automatic bit pick_front(output logic [31:0] addr);
+    int v;
+    int lane;
+    if (inflight_vectors == 0)
+      return 1'b0;
+    v = $urandom_range(inflight_vectors < 3 ? inflight_vectors - 1 : 2);
+    lane = $urandom_range(7);
+    for (int n = 0; n < 8; n++) begin
+      if (expected_queue[v].mask[(lane + n) % 8]) begin
+        addr = lane_address(expected_queue[v], (lane + n) % 8);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_stores();
+    int next_cycle;
+    logic [31:0] front_pair;
+    bit          paired;
+    front_pair = '0;
+    paired = 1'b0;
+    next_cycle = cycle + 1;
+    st_valid = '0;
+    st_addr  = {$urandom, $urandom};
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] addr;
+      bit          drive;
+      drive = 1'b0;
+      foreach (directed_stores[n]) begin
+        if (directed_stores[n].cycle == next_cycle && directed_stores[n].slot == i) begin
+          drive = 1'b1;
+          addr = directed_stores[n].addr;
+        end
+      end
+      if (!drive && !rst_n) begin
+        drive = $urandom_range(1) == 1;
+        addr = $urandom;
+      end else if (!drive && next_cycle > last_rise_cycle + st_quiet_after_reset) begin
+        if (st_bank >= 0) begin
+          drive = 1'b1;
+          if (pick_inflight(st_bank, addr))
+            stores_aimed++;
+          else
+            addr = {word_in_bank(st_bank), 2'($urandom)};
+        end else if (st_front && i == 0 && $urandom_range(999) < st_hit_permille && pick_front(addr)) begin
+          drive = 1'b1;
+          stores_aimed++;
+          front_pair = addr;
+          paired = 1'b1;
+        end else if (st_front && i == 1 && paired) begin
+          drive = 1'b1;
+          addr = {word_in_bucket(front_pair[4:2], bucket_of(front_pair)), 2'b00};
+        end else if (st_share_permille > 0 && longint'(stores_aimed) * 1000 < longint'(st_share_permille) * elements_taken
+                     && pick_inflight(-1, addr)) begin
+          drive = 1'b1;
+          stores_aimed++;
+        end else if ($urandom_range(999) < st_hit_permille && pick_inflight(-1, addr)) begin
+          drive = 1'b1;
+          stores_aimed++;
+        end else if ($urandom_range(999) < st_random_permille) begin
+          drive = 1'b1;
+          addr = $urandom;
+        end
+      end
+      if (drive) begin
+        st_valid[i] = 1'b1;
+        st_addr[32*i +: 32] = addr;
+        st_data[32*i +: 32] = {1'b1, 31'(store_counter)};
+        store_counter++;
+      end else begin
+        st_data[32*i +: 32] = $urandom;
+      end
+    end
+    while (directed_stores.size() > 0 && directed_stores[0].cycle <= next_cycle)
+      void'(directed_stores.pop_front());
+  endfunction
+
+  // ==========================================================================
+  // Driver, after the falling edge
+  // ==========================================================================
+
+  bit   cmd_presenting;
+  bit   idx_presenting;
+  logic next_rst_n;
+  logic next_ring_rst_n;
+
+  always @(negedge clk) begin
+    logic rising;
+    rising = !rst_n && next_rst_n;
+    rst_n = next_rst_n;
+    if (rising)
+      last_rise_cycle = cycle + 1;
+
+    if (!rst_n) begin
+      cmd_valid = 1'b1;
+      cmd_data = {$urandom, $urandom, $urandom};
+      idx_valid = 1'b1;
+      idx_data = {8{$urandom}};
+      cmd_presenting = 1'b0;
+      idx_presenting = 1'b0;
+      gv_ready = $urandom_range(1);
+    end else begin
+      if (!cmd_presenting && cmd_queue.size() > 0 && !hold_cmd && $urandom_range(99) >= cmd_gap_pct)
+        cmd_presenting = 1'b1;
+      cmd_valid = cmd_presenting;
+      cmd_data = cmd_presenting ? cmd_queue[0] : {$urandom, $urandom, $urandom};
+
+      if (!idx_presenting && idx_queue.size() > 0 && $urandom_range(99) >= idx_gap_pct)
+        idx_presenting = 1'b1;
+      idx_valid = idx_presenting;
+      for (int j = 0; j < 8; j++)
+        idx_data[32*j +: 32] = idx_presenting ? idx_queue[0][32*j +: 32] : $urandom;
+
+      case (gv_mode)
+        0:       gv_ready = 1'b1;
+        1:       gv_ready = $urandom_range(99) < gv_ready_pct;
+        default: gv_ready = 1'b0;
+      endcase
+    end
+
+    drive_stores();
+
+    if (rising) begin
+      st_valid = 2'b11;
+      st_addr = {$urandom, $urandom};
+      st_data = {1'b1, 31'(store_counter), 1'b1, 31'(store_counter + 1)};
+      store_counter += 2;
+    end
+  end
+
+  // ==========================================================================
+  // Monitor, at the rising edge
+  // ==========================================================================
+
+  event         sampled;
+  logic         rst_n_seen;
+  int           reset_low_cycles;
+  store_t       store_history [$];
+  logic [31:0]  lag_memory [logic [29:0]];
+  int           store_cycle_of [int];
+  int           last_store_cycle;
+  int           accept_count [logic [29:0]];
+  int           last_accept_cycle [logic [29:0]];
+  int           first_accept_cycle [logic [29:0]];
+  int           clk_resets;
+  logic [3:0]   reset_active_outputs;
+  int           reset_active_last;
+  int           reset_transfers;
+  int           taken_cycle [int];
+  int           transfer_cycle [int];
+
+  // Counters since the last clk reset
+  int           vectors_since_reset;
+  int           elements_since_reset;
+  int           accepts_since_reset;
+  int           refusals_since_reset;
+  int           stores_since_reset;
+  longint       vectors_total;
+  longint       elements_total;
+  int           gv_falls;
+  int           cmd_ready_after_reset_cycle;
+
+  // Histories for the copies read on the ring
+  sample_t      vectors_history [$];
+  sample_t      refusals_history [$];
+  sample_t      stores_history [$];
+
+  // gv tracking
+  logic         previous_gv_valid;
+  logic         previous_gv_fire;
+  logic [255:0] previous_gv_data;
+  logic [7:0]   previous_gv_mask;
+
+  // Throughput window
+  int           window_start;
+  int           window_end;
+  longint       window_elements;
+  int           window_idx_starved;
+
+  // ENABLE as last written on the ring
+  bit           enable_model;
+  longint       enable_change_ps;
+
+  function automatic void push_sample(ref sample_t history [$], input int value);
+    sample_t entry;
+    entry.time_ps = 64'(now_ps());
+    entry.value = 32'(value);
+    if (history.size() > 0 && history[history.size() - 1].value == entry.value)
+      return;
+    history.push_back(entry);
+    while (history.size() > 2 && longint'(history[1].time_ps) < now_ps() - 4000000)
+      void'(history.pop_front());
+  endfunction
+
+  function automatic bit history_holds(ref sample_t history [$], input longint from_ps, input longint to_ps,
+                                       input logic [31:0] value);
+    for (int n = 0; n < history.size(); n++) begin
+      bit later_starts_before;
+      later_starts_before = (n + 1 < history.size()) && longint'(history[n + 1].time_ps) <= from_ps;
+      if (!later_starts_before && longint'(history[n].time_ps) <= to_ps && history[n].value == value)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit history_all_zero(ref sample_t history [$], input longint from_ps, input longint to_ps);
+    for (int n = 0; n < history.size(); n++) begin
+      bit later_starts_before;
+      later_starts_before = (n + 1 < history.size()) && longint'(history[n + 1].time_ps) <= from_ps;
+      if (!later_starts_before && longint'(history[n].time_ps) <= to_ps && history[n].value != 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] lag_read(logic [29:0] word);
+    if (lag_memory.exists(word))
+      return lag_memory[word];
+    return initial_word(word, salt);
+  endfunction
+
+  function automatic string describe_word(logic [29:0] word, logic [31:0] value);
+    if (value == initial_word(word, salt))
+      return "the initial word";
+    if (value[31] && store_cycle_of.exists(int'(value[30:0])))
+      return $sformatf("the word of the store in cycle %0d", store_cycle_of[int'(value[30:0])]);
+    return "a word never written to this address";
+  endfunction
+
+  function automatic void clear_on_reset();
+    expected_queue.delete();
+    cmd_queue.delete();
+    idx_queue.delete();
+    cmd_presenting = 1'b0;
+    idx_presenting = 1'b0;
+    inflight_vectors = 0;
+    descriptor_vectors = 0;
+    vectors_since_reset = 0;
+    elements_since_reset = 0;
+    accepts_since_reset = 0;
+    refusals_since_reset = 0;
+    stores_since_reset = 0;
+    previous_gv_valid = 1'b0;
+    previous_gv_fire = 1'b0;
+    push_sample(vectors_history, 0);
+    push_sample(refusals_history, 0);
+    push_sample(stores_history, 0);
+  endfunction
+
+  function automatic void check_vector(vector_t vector);
+    if (gv_mask !== vector.mask)
+      fail($sformatf("vector %0d: gv_mask %02h, expected %02h", vector.id, gv_mask, vector.mask));
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] data;
+      data = gv_data[32*lane +: 32];
+      if (!vector.mask[lane]) begin
+        if (data !== 32'h0)
+          fail($sformatf("vector %0d lane %0d: masked lane carries %08h", vector.id, lane, data));
+      end else begin
+        logic [29:0] word;
+        logic [31:0] settled;
+        bit          allowed;
+        word = vector.addr[32*lane+2 +: 30];
+        settled = lag_read(word);
+        allowed = data === settled;
+        foreach (store_history[n])
+          if (store_history[n].word == word && store_history[n].data === data)
+            allowed = 1'b1;
+        if (!allowed)
+          fail($sformatf("vector %0d lane %0d address %08h: carries %08h (%s), memory held %08h (%s) after the stores up to cycle %0d",
+                         vector.id, lane, {word, 2'b00}, data, describe_word(word, data),
+                         settled, describe_word(word, settled), cycle - STORE_BOUND));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!armed_clk && rst_n && rst_n_seen === 1'b0)
+      armed_clk = 1'b1;
+
+    // Reset behaviour
+    if (armed_clk && !rst_n) begin
+      if (rst_n_seen) begin
+        clear_on_reset();
+        reset_active_outputs = '0;
+        reset_active_last = 0;
+        reset_transfers = 0;
+      end
+      reset_low_cycles++;
+      if (cmd_ready || idx_ready || gv_valid || (|bank_req_valid)) begin
+        reset_active_outputs |= {cmd_ready, idx_ready, gv_valid, |bank_req_valid};
+        reset_active_last = reset_low_cycles;
+        reset_transfers += (cmd_valid && cmd_ready) + (idx_valid && idx_ready) + (gv_valid && gv_ready)
+                           + $countones(bank_req_valid & bank_req_ready);
+      end
+    end
+    if (armed_clk && rst_n && !rst_n_seen) begin
+      if (reset_low_cycles < CLK_RESET_CYCLES && clk_resets > 0)
+        fail($sformatf("bench: rst_n was low for only %0d cycles", reset_low_cycles));
+      if (reset_active_outputs != 0)
+        fail($sformatf("rst_n low in cycles %0d to %0d: cmd_ready %s, idx_ready %s, gv_valid %s, bank_req_valid %s high in some of its first %0d cycles, %0d transfers taken",
+                       cycle - reset_low_cycles, cycle - 1,
+                       reset_active_outputs[3] ? "was" : "not", reset_active_outputs[2] ? "was" : "not",
+                       reset_active_outputs[1] ? "was" : "not", reset_active_outputs[0] ? "was" : "not",
+                       reset_active_last, reset_transfers));
+      clk_resets++;
+      if (clk_resets > 1)
+        note($sformatf("rst_n low for %0d cycles, first cycle after is %0d", reset_low_cycles, cycle));
+      reset_low_cycles = 0;
+      cmd_ready_after_reset_cycle = -1;
+    end
+    if (armed_clk && rst_n && cmd_ready && cmd_ready_after_reset_cycle < 0)
+      cmd_ready_after_reset_cycle = cycle;
+
+    // Stores, in the cycle they are on the link
+    for (int i = 0; i < 2; i++) begin
+      if (armed_clk && st_valid[i]) begin
+        store_t entry;
+        entry.cycle = 32'(cycle);
+        entry.word = st_addr[32*i+2 +: 30];
+        entry.data = st_data[32*i +: 32];
+        store_history.push_back(entry);
+        store_cycle_of[int'(entry.data[30:0])] = cycle;
+        last_store_cycle = cycle;
+        if (rst_n)
+          stores_since_reset++;
+      end
+    end
+    while (store_history.size() > 0 && int'(store_history[0].cycle) <= cycle - STORE_BOUND) begin
+      lag_memory[store_history[0].word] = store_history[0].data;
+      void'(store_history.pop_front());
+    end
+
+    if (armed_clk && rst_n) begin
+      // Bank requests
+      for (int k = 0; k < 8; k++) begin
+        if (bank_req_valid[k] && bank_req_ready[k]) begin
+          logic [29:0] word;
+          word = bank_req_addr[32*k+2 +: 30];
+          if (!accept_count.exists(word)) begin
+            accept_count[word] = 0;
+            first_accept_cycle[word] = cycle;
+          end
+          accept_count[word]++;
+          last_accept_cycle[word] = cycle;
+          accepts_since_reset++;
+        end
+        if (bank_req_valid[k] && !bank_req_ready[k])
+          refusals_since_reset++;
+      end
+
+      // Descriptors and index vectors
+      if (cmd_valid && cmd_ready) begin
+        descriptor_vectors += (longint'(cmd_data[95:64]) + 7) / 8;
+        void'(cmd_queue.pop_front());
+        cmd_presenting = 1'b0;
+        if (!enable_model && now_ps() >= enable_change_ps + 100000)
+          fail("descriptor taken while ENABLE is clear");
+      end
+      if (idx_valid && idx_ready) begin
+        if (descriptor_vectors == 0)
+          fail("index vector taken before its descriptor");
+        else
+          descriptor_vectors--;
+        void'(idx_queue.pop_front());
+        idx_presenting = 1'b0;
+        if (inflight_vectors < expected_queue.size()) begin
+          taken_cycle[int'(expected_queue[inflight_vectors].id)] = cycle;
+          elements_taken += $countones(expected_queue[inflight_vectors].mask);
+        end
+        inflight_vectors++;
+      end
+      if (!enable_model && now_ps() >= enable_change_ps + 100000 && cmd_ready)
+        fail("cmd_ready high more than 100 ns after ENABLE was cleared");
+
+      // Gathered vectors
+      if (previous_gv_valid && !previous_gv_fire) begin
+        if (gv_valid && (gv_data !== previous_gv_data || gv_mask !== previous_gv_mask))
+          fail("gv_data or gv_mask changed while gv_valid stayed high");
+        if (!gv_valid) begin
+          gv_falls++;
+          if (cycle - last_store_cycle > 64)
+            fail($sformatf("gv_valid fell without a transfer, and the last store was in cycle %0d", last_store_cycle));
+        end
+      end
+      if (gv_valid && gv_ready) begin
+        if (expected_queue.size() == 0 || inflight_vectors == 0) begin
+          fail("gathered vector transferred with none expected");
+        end else begin
+          vector_t vector;
+          vector = expected_queue.pop_front();
+          inflight_vectors--;
+          check_vector(vector);
+          transfer_cycle[int'(vector.id)] = cycle;
+          vectors_since_reset++;
+          vectors_total++;
+          elements_since_reset += $countones(vector.mask);
+          elements_total += $countones(vector.mask);
+          if (cycle > window_start && cycle <= window_end)
+            window_elements += $countones(vector.mask);
+        end
+      end
+      if (cycle > window_start && cycle <= window_end && !idx_valid)
+        window_idx_starved++;
+      previous_gv_valid = gv_valid;
+      previous_gv_fire = gv_valid && gv_ready;
+      previous_gv_data = gv_data;
+      previous_gv_mask = gv_mask;
+
+      push_sample(vectors_history, vectors_since_reset);
+      push_sample(refusals_history, refusals_since_reset);
+      push_sample(stores_history, stores_since_reset);
+    end
+
+    rst_n_seen = rst_n;
+
+    // Reset plan for the next cycle
+    next_rst_n = 1'b1;
+    if (clk_reset_remaining > 0) begin
+      next_rst_n = 1'b0;
+      clk_reset_remaining--;
+    end
+    bank_junk = armed_clk && (!next_rst_n || !rst_n);
+
+    if (total_errors() > 500) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+
+    ->sampled;
+  end
+
+  // ==========================================================================
+  // Register ring master
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        bubble;
+    logic [47:0] packet;
+    logic [31:0] sequence_number;
+  } ring_item_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        optional;
+    logic [47:0] packet;
+    logic [31:0] sequence_number;
+    logic [63:0] time_ps;
+  } ring_flight_t;
+
+  event         ring_sampled;
+  ring_item_t   ring_send_queue [$];
+  ring_flight_t ring_stage [2];
+  int           ring_driven_sequence;
+  int           ring_next_sequence;
+  logic [47:0]  ring_result [int];
+  int           ring_state [int];          // 1 answered, 2 dropped
+  logic         armed_ring;
+  logic         ring_rst_n_seen;
+  int           ring_rise_cycle;
+  int           ring_low_cycles;
+  int           ring_active_last;
+  int           ring_resets;
+  logic [31:0]  ctrl_model;
+  logic [31:0]  scratch_model;
+  int           ring_packets_checked;
+  longint       ring_arrival_ps [int];
+
+  function automatic void ring_reset_model();
+    ctrl_model = 32'h1;
+    scratch_model = 32'h0;
+    enable_model = 1'b1;
+  endfunction
+
+  function automatic void ring_drop(ring_flight_t flight);
+    if (flight.valid && !ring_state.exists(int'(flight.sequence_number)))
+      ring_state[int'(flight.sequence_number)] = 2;
+  endfunction
+
+  function automatic void ring_check(ring_flight_t flight, logic [47:0] out);
+    logic [47:0] packet;
+    logic [47:0] expected;
+    logic [7:0]  addr;
+    bit          data_free;
+    packet = flight.packet;
+    expected = packet;
+    addr = packet[39:32];
+    data_free = 1'b0;
+    if (packet[45]) begin
+      expected = packet;
+    end else if (packet[43:40] != 4'd0) begin
+      expected[43:40] = packet[43:40] - 4'd1;
+    end else begin
+      expected[45] = 1'b1;
+      expected[46] = 1'b0;
+      if (!register_mapped(addr) || (packet[44] && !register_writable(addr))) begin
+        expected[46] = 1'b1;
+        expected[31:0] = 32'h0;
+      end else if (!packet[44]) begin
+        case (addr)
+          REG_ID:      expected[31:0] = ID_VALUE;
+          REG_CTRL:    expected[31:0] = ctrl_model;
+          REG_SCRATCH: expected[31:0] = scratch_model;
+          default:     data_free = 1'b1;
+        endcase
+      end
+    end
+
+    if ((data_free ? out[47:32] : out) !== (data_free ? expected[47:32] : expected))
+      fail($sformatf("ring packet %0d in %012h: out %012h, expected %012h%s", flight.sequence_number,
+                     packet, out, expected, data_free ? " (data not compared)" : ""));
+
+    // Copies from the clk domain
+    if (data_free && !packet[45] && packet[43:40] == 0) begin
+      longint from_ps;
+      longint to_ps;
+      logic [31:0] value;
+      from_ps = longint'(flight.time_ps) - 200000;
+      to_ps = now_ps();
+      value = out[31:0];
+      case (addr)
+        REG_STATUS: begin
+          if (value[16:8] > 9'd256)
+            fail($sformatf("STATUS %08h: %0d vectors in flight", value, value[16:8]));
+          if (value[0] && value[16:8] != 0)
+            fail($sformatf("STATUS %08h: IDLE with vectors in flight", value));
+        end
+        REG_VECTORS:
+          if (!history_holds(vectors_history, from_ps, to_ps, value))
+            fail($sformatf("VECTORS read %0d, not a count of the last 200 ns", value));
+        REG_BANK_REFUSALS:
+          if (!history_holds(refusals_history, from_ps, to_ps, value))
+            fail($sformatf("BANK_REFUSALS read %0d, not a count of the last 200 ns", value));
+        default:
+          if (history_all_zero(stores_history, from_ps, to_ps) && value != 0)
+            fail($sformatf("register %02h read %0d with no store since rst_n", addr, value));
+      endcase
+    end
+
+    // Writes take effect in arrival order
+    if (!packet[45] && packet[43:40] == 0 && packet[44] && out[46] == 1'b0) begin
+      if (addr == REG_CTRL) begin
+        ctrl_model = packet[31:0];
+        if (enable_model != packet[0]) begin
+          enable_model = packet[0];
+          enable_change_ps = now_ps();
+        end
+      end
+      if (addr == REG_SCRATCH)
+        scratch_model = packet[31:0];
+    end
+
+    ring_result[int'(flight.sequence_number)] = out;
+    ring_state[int'(flight.sequence_number)] = 1;
+    ring_packets_checked++;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_flight_t arrival;
+    ring_cycle++;
+    if (!armed_ring && ring_rst_n && ring_rst_n_seen === 1'b0)
+      armed_ring = 1'b1;
+
+    arrival = '0;
+    if (armed_ring && !ring_rst_n) begin
+      if (ring_rst_n_seen)
+        ring_active_last = 0;
+      if (ring_out_valid)
+        ring_active_last = ring_low_cycles + 1;
+      ring_drop(ring_stage[0]);
+      ring_drop(ring_stage[1]);
+      ring_stage[0] = '0;
+      ring_stage[1] = '0;
+      ring_reset_model();
+      ring_low_cycles++;
+    end else if (armed_ring) begin
+      if (!ring_rst_n_seen) begin
+        if (ring_low_cycles < RING_RESET_CYCLES && ring_resets > 0)
+          fail($sformatf("bench: ring_rst_n was low for only %0d cycles", ring_low_cycles));
+        if (ring_active_last != 0)
+          fail($sformatf("ring_rst_n low in ring cycles %0d to %0d: ring_out_valid high as late as its cycle %0d",
+                         ring_cycle - ring_low_cycles, ring_cycle - 1, ring_active_last));
+        ring_resets++;
+        ring_low_cycles = 0;
+        ring_rise_cycle = ring_cycle;
+      end
+      if (ring_stage[1].valid) begin
+        if (ring_out_valid)
+          ring_check(ring_stage[1], ring_out_data);
+        else if (ring_stage[1].optional)
+          ring_drop(ring_stage[1]);
+        else begin
+          fail($sformatf("ring packet %0d (%012h) did not leave two ring cycles after it arrived",
+                         ring_stage[1].sequence_number, ring_stage[1].packet));
+          ring_drop(ring_stage[1]);
+        end
+      end else if (ring_out_valid) begin
+        fail($sformatf("ring_out_valid high with no packet two ring cycles before (%012h)", ring_out_data));
+      end
+      if (ring_in_valid) begin
+        arrival.valid = 1'b1;
+        arrival.optional = ring_cycle - ring_rise_cycle < RING_RESET_GRACE;
+        arrival.packet = ring_in_data;
+        arrival.sequence_number = 32'(ring_driven_sequence);
+        arrival.time_ps = 64'(now_ps());
+        ring_arrival_ps[ring_driven_sequence] = now_ps();
+
+        // The node may set ENABLE as soon as the write arrives
+        if (ring_in_data[45:44] == 2'b01 && ring_in_data[43:40] == 4'd0 && ring_in_data[39:32] == REG_CTRL && ring_in_data[0])
+          enable_model = 1'b1;
+      end
+      ring_stage[1] = ring_stage[0];
+      ring_stage[0] = arrival;
+    end
+    ring_rst_n_seen = ring_rst_n;
+
+    next_ring_rst_n = 1'b1;
+    if (ring_reset_remaining > 0) begin
+      next_ring_rst_n = 1'b0;
+      ring_reset_remaining--;
+    end
+    ->ring_sampled;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_rst_n = next_ring_rst_n;
+    if (!ring_rst_n)
+      enable_model = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = {$urandom, $urandom};
+    ring_driven_sequence = -1;
+    if (!ring_rst_n) begin
+      ring_in_valid = $urandom_range(1);
+    end else if (ring_send_queue.size() > 0) begin
+      ring_item_t item;
+      item = ring_send_queue.pop_front();
+      if (!item.bubble) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = item.packet;
+        ring_driven_sequence = int'(item.sequence_number);
+      end
+    end
+  end
+
+  function automatic logic [47:0] ring_packet(bit write, logic [7:0] addr, logic [31:0] data, logic [3:0] hop);
+    return {1'b0, 1'b0, 1'b0, write, hop, addr, data};
+  endfunction
+
+  function automatic int ring_send(logic [47:0] packet);
+    int sequence_number;
+    sequence_number = ring_next_sequence++;
+    ring_send_queue.push_back({1'b0, packet, 32'(sequence_number)});
+    return sequence_number;
+  endfunction
+
+  function automatic void ring_bubble();
+    ring_send_queue.push_back({1'b1, 48'h0, 32'h0});
+  endfunction
+
+  task automatic ring_wait(int sequence_number, output logic [47:0] result, output bit answered);
+    int waited;
+    waited = 0;
+    while (!ring_state.exists(sequence_number)) begin
+      @(ring_sampled);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("ring packet %0d was never sent or answered", sequence_number));
+        answered = 1'b0;
+        result = '0;
+        return;
+      end
+    end
+    answered = ring_state[sequence_number] == 1;
+    result = answered ? ring_result[sequence_number] : 48'h0;
+  endtask
+
+  task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+    logic [47:0] result;
+    bit answered;
+    ring_wait(ring_send(ring_packet(1'b0, addr, 32'h0, 4'd0)), result, answered);
+    if (!answered)
+      fail($sformatf("ring read of %02h was dropped", addr));
+    value = result[31:0];
+  endtask
+
+  task automatic ring_write(logic [7:0] addr, logic [31:0] value);
+    logic [47:0] result;
+    bit answered;
+    ring_wait(ring_send(ring_packet(1'b1, addr, value, 4'd0)), result, answered);
+    if (!answered)
+      fail($sformatf("ring write of %02h was dropped", addr));
+  endtask
+
+  // ==========================================================================
+  // Common steps of the test programs
+  // ==========================================================================
+
+  // Register copies are at most 200 ns old, so 200 cycles (235 ns) of quiet
+  // make every read-only register final.
+  localparam int COPY_SETTLE_CYCLES = 200;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(ring_sampled);
+  endtask
+
+  function automatic bit drained();
+    return cmd_queue.size() == 0 && idx_queue.size() == 0 && expected_queue.size() == 0;
+  endfunction
+
+  task automatic wait_drain(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d descriptors, %0d index vectors, %0d vectors left, %0d taken on idx)",
+                       what, limit, cmd_queue.size(), idx_queue.size(), expected_queue.size(), inflight_vectors));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Wait until no bank request for a while
+  task automatic wait_bank_quiet(int quiet, int limit, string what);
+    int idle;
+    int waited;
+    idle = 0;
+    waited = 0;
+    while (idle < quiet) begin
+      @(sampled);
+      idle = (bank_req_valid == 8'h0 && !(idx_valid && idx_ready)) ? idle + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: banks still busy after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_taken(int vector_id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (expected_queue.size() > 0 && int'(expected_queue[0].id) <= vector_id) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: vector %0d not transferred after %0d cycles", what, vector_id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic clk_reset(int length);
+    clk_reset_remaining = length;
+    while (clk_reset_remaining > 0 || rst_n_seen !== 1'b0)
+      @(sampled);
+  endtask
+
+  function automatic void quiet_knobs();
+    cmd_gap_pct = 0;
+    idx_gap_pct = 0;
+    hold_cmd = 1'b0;
+    gv_mode = 0;
+    gv_ready_pct = 100;
+    st_hit_permille = 0;
+    st_share_permille = 0;
+    st_front = 1'b0;
+    st_random_permille = 0;
+    st_bank = -1;
+    bank_refuse_pct = 0;
+    feed_enable = 1'b0;
+    feed_kind = UNIFORM;
+    feed_parameter = 0;
+    feed_scale_max = 2;
+  endfunction
+
+  function automatic int accepts_of(logic [31:0] addr);
+    logic [29:0] word;
+    word = addr[31:2];
+    return accept_count.exists(word) ? accept_count[word] : 0;
+  endfunction
+
+  // Refetch count check at quiescence: every accepted request beyond the
+  // first load of each element is a load after a store.
+  task automatic check_refetch_count(string what);
+    logic [31:0] refetches;
+    logic [31:0] hits;
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_REFETCHES, refetches);
+    ring_read(REG_STORE_HITS, hits);
+    note($sformatf("%s: %0d requests accepted for %0d elements, REFETCHES %0d, STORE_HITS %0d",
+                   what, accepts_since_reset, elements_since_reset, refetches, hits));
+    if (int'(refetches) != accepts_since_reset - elements_since_reset)
+      fail($sformatf("%s: REFETCHES %0d, but %0d requests were accepted for %0d elements",
+                     what, refetches, accepts_since_reset, elements_since_reset));
+  endtask
+
+  task automatic check_idle_status(string what);
+    logic [31:0] status;
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[16:8] !== 9'd0)
+      fail($sformatf("%s: STATUS %08h with the block idle", what, status));
+  endtask
+
+  task automatic check_vectors_register(string what);
+    logic [31:0] value;
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_VECTORS, value);
+    if (int'(value) != vectors_since_reset)
+      fail($sformatf("%s: VECTORS %0d, %0d transferred since rst_n", what, value, vectors_since_reset));
+  endtask
+
+  // ==========================================================================
+  // Directed building blocks
+  // ==========================================================================
+
+  function automatic logic [29:0] word_in_bucket(int bank, int bucket);
+    logic [31:0] addr;
+    addr = {random_word(), 2'b00};
+    addr[4:2] = bank[2:0];
+    addr[10:5] = bucket[5:0] ^ addr[16:11];
+    return addr[31:2];
+  endfunction
+
+  function automatic int crossing_lane_bank(int lane);
+    return (lane + 3) % 8;
+  endfunction
+
+  // One vector of eight elements in eight banks, none in its own lane's bank
+  function automatic int add_crossing_vector(output logic [31:0] lane_addresses [8]);
+    int id;
+    for (int j = 0; j < 8; j++)
+      word_list.push_back(word_in_bank(crossing_lane_bank(j)));
+    id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    for (int j = 0; j < 8; j++)
+      lane_addresses[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
+    return id;
+  endfunction
+
+  task automatic wait_taken(int vector_id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!taken_cycle.exists(vector_id)) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: index vector of vector %0d not taken after %0d cycles", what, vector_id, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic settle(string what);
+    wait_drain(4000, what);
+    wait_bank_quiet(8, 2000, what);
+  endtask
+
+  // ==========================================================================
+  // Store at every stage of an element's life
+  // ==========================================================================
+
+  task automatic stage_sweep(bit hold_gv);
+    logic [31:0] lanes [8];
+    int id;
+    int taken;
+    int full_latency;
+    int first_sweep;
+    int last_sweep;
+
+    settle("stage sweep probe");
+    id = add_crossing_vector(lanes);
+    wait_taken(id, 200, "stage sweep probe");
+    wait_drain(400, "stage sweep probe");
+    full_latency = transfer_cycle[id] - taken_cycle[id];
+    note($sformatf("stage sweep: idle vector taken in cycle %0d, first load accepted %0d cycles later, transferred %0d cycles later",
+                   taken_cycle[id], first_accept_cycle[lanes[0][31:2]] - taken_cycle[id], full_latency));
+
+    first_sweep = hold_gv && full_latency > 11 ? full_latency - 10 : 1;
+    last_sweep = hold_gv ? full_latency + 14 : full_latency + 2;
+    for (int delay = first_sweep; delay <= last_sweep; delay++) begin
+      int lane;
+      settle("stage sweep");
+      lane = delay % 8;
+      gv_mode = hold_gv ? 2 : 0;
+      id = add_crossing_vector(lanes);
+      wait_taken(id, 200, "stage sweep");
+      taken = taken_cycle[id];
+      schedule_store(taken + delay, delay % 2, lanes[lane]);
+      if (hold_gv) begin
+        while (cycle < taken + delay + 12)
+          @(sampled);
+        gv_mode = 0;
+      end
+      wait_drain(600, "stage sweep");
+      if (accepts_of(lanes[lane]) < 1)
+        fail("stage sweep: element never loaded");
+    end
+    note($sformatf("stage sweep with gv_ready %s: stores %0d to %0d cycles after the index vector",
+                   hold_gv ? "held low" : "high", first_sweep, last_sweep));
+  endtask
+
+  // ==========================================================================
+  // Conflicting stores while gv_ready is held low
+  // ==========================================================================
+
+  task automatic held_vectors_case();
+    int first_id;
+    settle("held vectors");
+    gv_mode = 2;
+    first_id = next_vector_id;
+    add_gather(UNIFORM, random_base(), 2'd1, 32'd48, 0);
+    wait_bank_quiet(20, 2000, "held vectors");
+    for (int v = 0; v < 6; v++) begin
+      schedule_store(cycle + 1 + v, 0, lane_address(expected_queue[v], v));
+      schedule_store(cycle + 1 + v, 1, lane_address(expected_queue[5 - v], 7 - v));
+    end
+    wait_cycles(30);
+    schedule_store(cycle + 2, 0, lane_address(expected_queue[0], 3));
+    wait_cycles(3);
+    gv_mode = 1;
+    gv_ready_pct = 50;
+    wait_drain(1000, "held vectors");
+    gv_mode = 0;
+  endtask
+
+  // ==========================================================================
+  // Two stores of one cycle to one bank, different buckets
+  // ==========================================================================
+
+  task automatic second_store_case(int bank, bit swap, bit in_flight, bit same_bucket);
+    logic [29:0] words [8];
+    logic [31:0] first_addr;
+    logic [31:0] second_addr;
+    int id;
+    int first_bucket;
+    int second_bucket;
+
+    settle("second store");
+    first_bucket = $urandom_range(63);
+    second_bucket = same_bucket ? first_bucket : (first_bucket + 1 + $urandom_range(61)) % 64;
+    words[0] = word_in_bucket(bank, first_bucket);
+    for (int j = 1; j < 4; j++)
+      words[j] = word_in_bucket(bank, second_bucket);
+    for (int j = 4; j < 8; j++)
+      words[j] = word_in_bank((bank + j) % 8);
+    gv_mode = 2;
+    for (int v = 0; v < 2; v++) begin
+      for (int j = 0; j < 8; j++)
+        word_list.push_back(v == 0 ? words[j] : (j < 4 ? word_in_bucket(bank, second_bucket) : words[j]));
+      add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    end
+    id = next_vector_id - 2;
+    first_addr = lane_address(expected_queue[expected_queue.size() - 2], 0);
+    second_addr = lane_address(expected_queue[expected_queue.size() - 2], 1);
+    wait_taken(id + 1, 200, "second store");
+    if (in_flight)
+      wait_cycles($urandom_range(2, 5));
+    else
+      wait_bank_quiet(20, 1000, "second store");
+    schedule_store(cycle + 1, swap ? 1 : 0, first_addr);
+    schedule_store(cycle + 1, swap ? 0 : 1, second_addr);
+    wait_cycles(30);
+    gv_mode = 0;
+    wait_drain(1000, "second store");
+  endtask
+
+  // ==========================================================================
+  // Three stores that each hit a full bucket of eight elements
+  // ==========================================================================
+
+  task automatic full_bucket_case(int bank, bit in_flight);
+    logic [31:0] addresses [3];
+    logic [29:0] common_words [3];
+    int loads_before [3];
+    int id;
+    int store_cycle;
+    int buckets [3];
+    logic [31:0] refetches_before;
+    logic [31:0] refetches_after;
+
+    settle("full buckets");
+    buckets[0] = $urandom_range(63);
+    buckets[1] = (buckets[0] + 1 + $urandom_range(20)) % 64;
+    buckets[2] = (buckets[1] + 1 + $urandom_range(20)) % 64;
+    if (buckets[2] == buckets[0])
+      buckets[2] = (buckets[2] + 1) % 64;
+    for (int n = 0; n < 3; n++)
+      common_words[n] = word_in_bucket(bank, buckets[n]);
+    if (!in_flight)
+      ring_read(REG_REFETCHES, refetches_before);
+    gv_mode = 2;
+    id = next_vector_id;
+    for (int v = 0; v < 8; v++) begin
+      for (int j = 0; j < 8; j++)
+        word_list.push_back(j < 3 ? common_words[j] : word_in_bank((bank + 1 + $urandom_range(6)) % 8));
+      add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    end
+    for (int n = 0; n < 3; n++)
+      addresses[n] = lane_address(expected_queue[expected_queue.size() - 1], n);
+    if (in_flight) begin
+      wait_taken(id + 7, 400, "full buckets");
+      wait_cycles($urandom_range(1, 6));
+    end else begin
+      wait_taken(id + 7, 400, "full buckets");
+      wait_bank_quiet(20, 1000, "full buckets");
+    end
+    for (int n = 0; n < 3; n++)
+      loads_before[n] = accepts_of(addresses[n]);
+    store_cycle = cycle + 1;
+    for (int n = 0; n < 3; n++)
+      schedule_store(store_cycle + n, 0, addresses[n]);
+    wait_cycles(4);
+    if (!in_flight) begin
+      int waited;
+      waited = 0;
+      while (waited < 1500 && (accepts_of(addresses[0]) - loads_before[0] < 8 || accepts_of(addresses[1]) - loads_before[1] < 8
+                               || accepts_of(addresses[2]) - loads_before[2] < 8)) begin
+        @(sampled);
+        waited++;
+      end
+      note($sformatf("full buckets: with gv_ready low, %0d, %0d and %0d elements loaded again within %0d cycles of the stores",
+                     accepts_of(addresses[0]) - loads_before[0], accepts_of(addresses[1]) - loads_before[1],
+                     accepts_of(addresses[2]) - loads_before[2], waited + 4));
+      for (int n = 0; n < 3; n++)
+        if (accepts_of(addresses[n]) - loads_before[n] < 8)
+          fail($sformatf("full buckets: store to %08h hit 8 elements, %0d were loaded again",
+                         addresses[n], accepts_of(addresses[n]) - loads_before[n]));
+    end else begin
+      wait_cycles(40);
+    end
+    gv_mode = 0;
+    wait_drain(1000, "full buckets");
+    if (!in_flight) begin
+      wait_cycles(COPY_SETTLE_CYCLES);
+      ring_read(REG_REFETCHES, refetches_after);
+      note($sformatf("full buckets: REFETCHES rose by %0d", refetches_after - refetches_before));
+      if (refetches_after - refetches_before < 24)
+        fail($sformatf("full buckets: REFETCHES rose by %0d for 24 elements loaded again", refetches_after - refetches_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // Store and load of one word around the cycle the bank accepts the load
+  // ==========================================================================
+
+  task automatic stale_return_case();
+    logic [31:0] lanes [8];
+    int id;
+    int latency;
+    bit covered [int];
+    int tries;
+    int lane;
+
+    lane = 2;
+    settle("stale return probe");
+    id = add_crossing_vector(lanes);
+    wait_taken(id, 200, "stale return probe");
+    wait_drain(400, "stale return probe");
+    latency = first_accept_cycle[lanes[lane][31:2]] - taken_cycle[id];
+    note($sformatf("stale return: load of lane %0d accepted by bank %0d %0d cycles after its index vector",
+                   lane, crossing_lane_bank(lane), latency));
+
+    tries = 0;
+    for (int offset = -3; offset <= 3 || (tries < 40 && covered.size() < 5); offset++) begin
+      int store_cycle;
+      int accepted;
+      settle("stale return");
+      id = add_crossing_vector(lanes);
+      wait_taken(id, 200, "stale return");
+      store_cycle = taken_cycle[id] + latency + (offset > 3 ? $urandom_range(7) - 3 : offset);
+      if (store_cycle <= cycle)
+        store_cycle = cycle + 1;
+      schedule_store(store_cycle, offset & 1, lanes[lane]);
+      wait_drain(600, "stale return");
+      accepted = first_accept_cycle[lanes[lane][31:2]];
+      if (store_cycle - accepted >= -2 && store_cycle - accepted <= 2)
+        covered[store_cycle - accepted] = 1'b1;
+      tries++;
+    end
+    for (int difference = -2; difference <= 2; difference++)
+      if (!covered.exists(difference))
+        fail($sformatf("stale return: no store landed %0d cycles from the load's acceptance", difference));
+  endtask
+
+  // ==========================================================================
+  // Two stores of one cycle to one word
+  // ==========================================================================
+
+  task automatic same_word_case();
+    logic [31:0] lanes [8];
+    int id;
+    int loads_before;
+    settle("same word");
+    gv_mode = 2;
+    id = add_crossing_vector(lanes);
+    wait_taken(id, 200, "same word");
+    wait_bank_quiet(20, 1000, "same word");
+    loads_before = accepts_of(lanes[4]);
+    schedule_store(cycle + 1, 0, lanes[4]);
+    schedule_store(cycle + 1, 1, lanes[4]);
+    wait_cycles(60);
+    if (accepts_of(lanes[4]) - loads_before != 1)
+      fail($sformatf("same word: element loaded again %0d times after two stores to its word in one cycle",
+                     accepts_of(lanes[4]) - loads_before));
+    gv_mode = 0;
+    wait_drain(400, "same word");
+  endtask
+
+  // ==========================================================================
+  // Reuse of a vid whose old tags may still be valid
+  // ==========================================================================
+
+  task automatic vid_reuse_case(int bank, bit same_buckets);
+    vector_t old_vector;
+    int first_id;
+    int waited;
+    logic [29:0] base_word;
+
+    settle("vid reuse");
+    clk_reset(CLK_RESET_CYCLES);
+    wait_cycles(CLK_RESET_GRACE + 2);
+    gv_mode = 2;
+    first_id = next_vector_id;
+    base_word = word_in_bank(bank);
+    add_gather(STRIDE, random_base(), 2'd2, 32'd256, int'(base_word));
+    add_gather(OTHER_BANKS, random_base(), 2'($urandom_range(2)), 32'd1792, bank);
+    old_vector = expected_queue[31];
+    wait_bank_quiet(40, 4000, "vid reuse");
+    note($sformatf("vid reuse: %0d of 256 index vectors taken with gv_ready low", inflight_vectors));
+
+    // Vectors 256 to 295 reuse vids 0 to 39
+    for (int v = 0; v < 40; v++) begin
+      for (int j = 0; j < 8; j++) begin
+        logic [31:0] old_addr;
+        old_addr = lane_address(old_vector, j);
+        word_list.push_back(same_buckets ? word_in_bucket(bank, bucket_of(old_addr)) : word_in_bank(bank));
+      end
+      add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    end
+    gv_mode = 0;
+    wait_until_taken(first_id + 31, 3000, "vid reuse");
+    for (int c = 1; c <= 30; c++)
+      schedule_store(cycle + c, c % 2, lane_address(old_vector, (c / 2) % 8));
+    wait_taken(first_id + 256 + 28, 3000, "vid reuse");
+    for (int c = 1; c <= 60; c++)
+      schedule_store(cycle + c, c % 2, lane_address(old_vector, (c / 2) % 8));
+    wait_drain(3000, "vid reuse");
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the hazard protocol models
+  // ==========================================================================
+
+  // A mark report that reaches the emitter after its vid is freed: store
+  // pairs to one bucket aimed at the oldest vectors, across vid wraps.
+  task automatic late_report_case();
+    settle("late report");
+    feed_kind = PERMUTATION;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    st_front = 1'b1;
+    st_hit_permille = 80;
+    gv_mode = 0;
+    wait_cycles(500);
+    gv_mode = 1;
+    gv_ready_pct = 70;
+    wait_cycles(300);
+    feed_enable = 1'b0;
+    st_front = 1'b0;
+    st_hit_permille = 0;
+    gv_mode = 0;
+    wait_drain(2000, "late report");
+  endtask
+
+  // A vector taken in the cycle in which a report drops it
+  task automatic transfer_drop_case();
+    logic [31:0] lanes [4][8];
+    int first_id;
+    int offsets [4];
+
+    settle("transfer and drop probe");
+    first_id = next_vector_id;
+    for (int v = 0; v < 4; v++)
+      void'(add_crossing_vector(lanes[v]));
+    wait_taken(first_id, 200, "transfer and drop probe");
+    wait_drain(400, "transfer and drop probe");
+    for (int v = 0; v < 4; v++)
+      offsets[v] = transfer_cycle[first_id + v] - taken_cycle[first_id];
+    note($sformatf("transfer and drop: four idle vectors transferred %0d, %0d, %0d and %0d cycles after the first index vector",
+                   offsets[0], offsets[1], offsets[2], offsets[3]));
+
+    for (int target = 0; target < 3; target++) begin
+      for (int delta = -2; delta <= 2; delta++) begin
+        int store_cycle;
+        settle("transfer and drop");
+        first_id = next_vector_id;
+        for (int v = 0; v < 4; v++)
+          void'(add_crossing_vector(lanes[v]));
+        wait_taken(first_id, 200, "transfer and drop");
+        store_cycle = taken_cycle[first_id] + offsets[target] - STORE_BOUND + 1 + delta;
+        if (store_cycle <= cycle)
+          store_cycle = cycle + 1;
+        schedule_store(store_cycle, delta & 1, lanes[target][(delta + 2 + target) % 8]);
+        wait_drain(600, "transfer and drop");
+      end
+    end
+  endtask
+
+  // A way freed and refilled between the tag read and the compare
+  task automatic freed_way_case(int bank);
+    logic [31:0] old_addresses [8];
+    int bucket;
+    int first_id;
+
+    bucket = $urandom_range(63);
+    for (int offset = 1; offset <= 14; offset++) begin
+      int transfer;
+      settle("freed way");
+      gv_mode = 2;
+      first_id = next_vector_id;
+      for (int v = 0; v < 9; v++) begin
+        word_list.push_back(word_in_bucket(bank, bucket));
+        for (int j = 1; j < 8; j++)
+          word_list.push_back(word_in_bank((bank + j) % 8));
+        add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+        if (v < 8)
+          old_addresses[v] = lane_address(expected_queue[expected_queue.size() - 1], 0);
+      end
+      wait_taken(first_id + 8, 400, "freed way");
+      wait_bank_quiet(20, 1000, "freed way");
+      gv_mode = 0;
+      while (!transfer_cycle.exists(first_id))
+        @(sampled);
+      transfer = transfer_cycle[first_id];
+      for (int v = 0; v < 3; v++)
+        schedule_store(transfer + v + offset, 0, old_addresses[v]);
+      wait_drain(600, "freed way");
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic report_throughput(real minimum);
+    real rate;
+    rate = real'(window_elements) / real'(window_end - window_start);
+    $display("FIGURE elements_per_cycle %.3f", rate);
+    note($sformatf("%0d elements in cycles %0d to %0d, %0d vectors in all, %0d stores aimed at elements in flight (%.2f%% of elements), gv_valid fell %0d times",
+                   window_elements, window_start, window_end, vectors_total, stores_aimed,
+                   100.0 * real'(stores_aimed) / real'(elements_total > 0 ? elements_total : 1), gv_falls));
+    if (window_idx_starved != 0)
+      fail($sformatf("bench: idx_valid low in %0d cycles of the window, so the figure does not hold", window_idx_starved));
+    if (rate < minimum)
+      fail($sformatf("throughput %.3f elements per cycle, below %.1f", rate, minimum));
+  endtask
+
+  task automatic test_workload();
+    watchdog_cycles = 16000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    if (!$value$plusargs("store_share=%d", st_share_permille))
+      st_share_permille = 20;
+    st_random_permille = 30;
+    wait_cycles(500);
+    window_start = cycle;
+    window_end = cycle + 4000;
+    wait_cycles(4000);
+    feed_enable = 1'b0;
+    wait_drain(4000, "workload");
+    report_throughput(7.0);
+    check_refetch_count("workload");
+    check_vectors_register("workload");
+    check_idle_status("workload");
+  endtask
+
+  task automatic test_peak();
+    watchdog_cycles = 12000;
+    feed_kind = PERMUTATION;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    wait_cycles(300);
+    window_start = cycle;
+    window_end = cycle + 2500;
+    wait_cycles(2500);
+    feed_enable = 1'b0;
+    wait_drain(3000, "peak");
+    report_throughput(7.9);
+    check_refetch_count("peak");
+  endtask
+
+  task automatic test_hazard();
+    logic [31:0] hits;
+    watchdog_cycles = 40000;
+    stage_sweep(1'b0);
+    stage_sweep(1'b1);
+    held_vectors_case();
+    for (int n = 0; n < 4; n++)
+      second_store_case($urandom_range(7), n[0], n[1], 1'b0);
+    second_store_case($urandom_range(7), 1'b0, 1'b0, 1'b1);
+    full_bucket_case(6, 1'b0);
+    full_bucket_case(1, 1'b1);
+    stale_return_case();
+    same_word_case();
+
+    // Random traffic under stores with gv_ready toggling
+    feed_kind = UNIFORM;
+    feed_scale_max = 3;
+    feed_enable = 1'b1;
+    gv_mode = 1;
+    gv_ready_pct = 40;
+    st_hit_permille = 150;
+    wait_cycles(600);
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    wait_drain(4000, "hazard traffic");
+    gv_mode = 0;
+    check_refetch_count("hazard");
+    ring_read(REG_STORE_HITS, hits);
+    if (hits == 0)
+      fail("STORE_HITS is 0 after stores that hit elements in flight");
+  endtask
+
+  task automatic test_same_bank_stores();
+    watchdog_cycles = 10000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    gv_mode = 1;
+    gv_ready_pct = 85;
+    wait_cycles(300);
+    st_bank = $urandom_range(7);
+    wait_cycles(200);
+    st_bank = -1;
+    wait_cycles(100);
+    gv_mode = 2;
+    st_bank = $urandom_range(7);
+    wait_cycles(100);
+    gv_mode = 1;
+    wait_cycles(100);
+    st_bank = -1;
+    feed_enable = 1'b0;
+    wait_drain(4000, "same-bank stores");
+    gv_mode = 0;
+    check_refetch_count("same-bank stores");
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] refusals;
+    watchdog_cycles = 12000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    bank_refuse_pct = 10;
+    gv_mode = 1;
+    gv_ready_pct = 60;
+    st_hit_permille = 73;
+    cmd_gap_pct = 20;
+    idx_gap_pct = 10;
+    for (int n = 0; n < 6; n++) begin
+      logic [31:0] value;
+      wait_cycles(400);
+      ring_read(REG_BANK_REFUSALS, value);
+      ring_read(REG_VECTORS, value);
+    end
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    wait_drain(4000, "backpressure");
+    bank_refuse_pct = 0;
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_BANK_REFUSALS, refusals);
+    note($sformatf("backpressure: %0d refusals, BANK_REFUSALS %0d", refusals_since_reset, refusals));
+    if (int'(refusals) != refusals_since_reset)
+      fail($sformatf("BANK_REFUSALS %0d, %0d requests were withdrawn", refusals, refusals_since_reset));
+    check_refetch_count("backpressure");
+    check_vectors_register("backpressure");
+  endtask
+
+  task automatic test_stride_splat();
+    logic [31:0] status;
+    logic [29:0] word;
+    int taken_before;
+    watchdog_cycles = 16000;
+
+    // All lanes in one bank
+    add_gather(STRIDE, random_base(), 2'd2, 32'd320, int'(word_in_bank($urandom_range(7))));
+    add_gather(STRIDE, random_base(), 2'd0, 32'd75, int'(random_word()));
+    wait_drain(3000, "stride");
+
+    // All indices equal, with stores to that word
+    word = random_word();
+    add_gather(SPLAT, random_base(), 2'd0, 32'd245, int'(word));
+    wait_cycles(10);
+    schedule_store(cycle + 3, 0, {word, 2'b00});
+    schedule_store(cycle + 9, 1, {word, 2'b00});
+    wait_drain(2000, "splat");
+
+    // More than 256 vectors with gv_ready low
+    gv_mode = 2;
+    taken_before = inflight_vectors;
+    add_gather(UNIFORM, random_base(), 2'd1, 32'd2400, 0);
+    wait_bank_quiet(100, 6000, "stalled gv");
+    ring_read(REG_STATUS, status);
+    note($sformatf("stalled gv: %0d index vectors taken, STATUS %08h", inflight_vectors, status));
+    if (status[0] !== 1'b0 || status[16:8] == 0)
+      fail($sformatf("stalled gv: STATUS %08h with vectors waiting", status));
+    if (inflight_vectors == 300)
+      fail("stalled gv: all 300 index vectors were taken with gv_ready low");
+    gv_mode = 0;
+    wait_drain(3000, "stalled gv");
+
+    vid_reuse_case(5, 1'b0);
+  endtask
+
+  task automatic test_reset_clk();
+    watchdog_cycles = 12000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 3;
+    gv_mode = 1;
+    gv_ready_pct = 80;
+    bank_refuse_pct = 5;
+    st_hit_permille = 73;
+    for (int n = 0; n < 3; n++) begin
+      logic [31:0] value;
+      int rise;
+      feed_enable = 1'b1;
+      wait_cycles($urandom_range(200, 400));
+
+      // A gather that never ends, so the reset cuts it
+      if (n == 1) begin
+        feed_enable = 1'b0;
+        add_gather(UNIFORM, random_base(), 2'd2, 32'hFFFF_FFFF, 0, 40);
+        wait_cycles(100);
+      end
+      feed_enable = 1'b0;
+      clk_reset_remaining = CLK_RESET_CYCLES;
+      while (rst_n_seen !== 1'b0)
+        @(sampled);
+
+      // Ring answers during the clk reset
+      fork
+        begin
+          logic [31:0] id_value;
+          ring_read(REG_ID, id_value);
+          ring_write(REG_SCRATCH, 32'h1234_0000 + n);
+          ring_read(REG_SCRATCH, id_value);
+        end
+      join_none
+
+      // Traffic on every input in the first cycle after the reset
+      add_gather(UNIFORM, random_base(), 2'd1, 32'd200, 0);
+      while (rst_n_seen !== 1'b1)
+        @(sampled);
+      rise = cycle;
+      if (!cmd_valid || !idx_valid || st_valid != 2'b11 || bank_rsp_valid != 8'hFF)
+        fail("bench: inputs not all active in the first cycle after rst_n");
+      wait_cycles(CLK_RESET_GRACE + 2);
+      if (cmd_ready_after_reset_cycle < 0 || cmd_ready_after_reset_cycle > rise + CLK_RESET_GRACE)
+        fail($sformatf("cmd_ready not high within %0d cycles of rst_n rising in cycle %0d", CLK_RESET_GRACE, rise));
+      wait_cycles(200);
+      ring_read(REG_VECTORS, value);
+    end
+    feed_enable = 1'b1;
+    wait_cycles(300);
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    wait_drain(4000, "reset_clk");
+    bank_refuse_pct = 0;
+    check_vectors_register("reset_clk");
+    check_refetch_count("reset_clk");
+  endtask
+
+  // Ring packets sent without waiting, checked by the ring monitor
+  bit ring_background;
+
+  always @(ring_sampled) begin
+    if (ring_background && ring_rst_n && ring_send_queue.size() < 2) begin
+      logic [7:0] addr;
+      addr = 8'(4 * $urandom_range(7));
+      if ($urandom_range(3) == 0)
+        void'(ring_send(ring_packet(1'b1, REG_SCRATCH, $urandom, 4'd0)));
+      else
+        void'(ring_send(ring_packet(1'b0, addr, 32'h0, 4'($urandom_range(1) ? 0 : $urandom_range(15)))));
+      if ($urandom_range(1))
+        ring_bubble();
+    end
+  end
+
+  task automatic wait_cmd_ready(longint limit_ps, string what);
+    while (!cmd_ready) begin
+      @(sampled);
+      if (now_ps() > limit_ps) begin
+        fail($sformatf("%s: cmd_ready still low", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_reset_ring();
+    watchdog_cycles = 14000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    gv_mode = 0;
+    st_hit_permille = 73;
+    wait_cycles(200);
+    for (int n = 0; n < 4; n++) begin
+      longint vectors_before;
+      longint rise_ps;
+      logic [31:0] value;
+      bit clear_enable;
+      clear_enable = n[0];
+      ring_background = 1'b1;
+      if (clear_enable) begin
+        feed_enable = 1'b0;
+        ring_background = 1'b0;
+        ring_write(REG_CTRL, 32'h0);
+        feed_enable = 1'b1;
+        wait_cycles(700);
+      end
+      ring_background = 1'b1;
+      wait_ring_cycles($urandom_range(3, 9));
+      ring_background = 1'b0;
+      vectors_before = vectors_total;
+      ring_reset_remaining = RING_RESET_CYCLES;
+      while (ring_rst_n_seen !== 1'b0)
+        @(ring_sampled);
+
+      // Reads in the first ring cycles after the reset
+      void'(ring_send(ring_packet(1'b0, REG_ID, 32'h0, 4'd0)));
+      void'(ring_send(ring_packet(1'b0, REG_CTRL, 32'h0, 4'd0)));
+      void'(ring_send(ring_packet(1'b0, REG_SCRATCH, 32'h0, 4'd0)));
+      void'(ring_send(ring_packet(1'b0, REG_VECTORS, 32'h0, 4'd2)));
+      while (ring_rst_n_seen !== 1'b1)
+        @(ring_sampled);
+      rise_ps = now_ps();
+      if (!clear_enable && vectors_total == vectors_before)
+        fail("no vector transferred while ring_rst_n was low");
+      if (clear_enable)
+        wait_cmd_ready(rise_ps + 100000, "ENABLE not back in the clk domain 100 ns after ring_rst_n");
+      wait_ring_cycles(8);
+      ring_read(REG_CTRL, value);
+      if (value != 32'h1)
+        fail($sformatf("CTRL %08h after ring_rst_n", value));
+      ring_read(REG_SCRATCH, value);
+      if (value != 32'h0)
+        fail($sformatf("SCRATCH %08h after ring_rst_n", value));
+      ring_write(REG_SCRATCH, $urandom);
+      wait_cycles(200);
+    end
+    ring_background = 1'b0;
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    wait_drain(4000, "reset_ring");
+    check_vectors_register("reset_ring");
+  endtask
+
+  task automatic test_reset_both();
+    watchdog_cycles = 30000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    gv_mode = 1;
+    gv_ready_pct = 70;
+    st_hit_permille = 73;
+
+    // Both resets together
+    for (int n = 0; n < 2; n++) begin
+      int rise;
+      feed_enable = 1'b1;
+      ring_background = 1'b1;
+      wait_cycles($urandom_range(200, 400));
+      feed_enable = 1'b0;
+      ring_background = 1'b0;
+      clk_reset_remaining = CLK_RESET_CYCLES;
+      ring_reset_remaining = RING_RESET_CYCLES;
+      while (rst_n_seen !== 1'b0)
+        @(sampled);
+      add_gather(UNIFORM, random_base(), 2'd1, 32'd100, 0);
+      while (rst_n_seen !== 1'b1)
+        @(sampled);
+      rise = cycle;
+      wait_cycles(CLK_RESET_GRACE + 2);
+      if (cmd_ready_after_reset_cycle < 0 || cmd_ready_after_reset_cycle > rise + CLK_RESET_GRACE)
+        fail($sformatf("cmd_ready not high within %0d cycles of rst_n rising in cycle %0d", CLK_RESET_GRACE, rise));
+      while (ring_rst_n_seen !== 1'b1)
+        @(ring_sampled);
+      wait_ring_cycles(6);
+    end
+
+    // rst_n in each clk cycle of an ENABLE transfer
+    for (int offset = 0; offset < 24; offset++) begin
+      int sequence_number;
+      bit enable;
+      longint written_ps;
+      longint check_ps;
+      enable = offset[0];
+      feed_enable = 1'b1;
+      wait_cycles($urandom_range(10, 30));
+      feed_enable = 1'b0;
+      sequence_number = ring_send(ring_packet(1'b1, REG_CTRL, {31'h0, enable}, 4'd0));
+      while (!ring_arrival_ps.exists(sequence_number))
+        @(sampled);
+      wait_cycles(offset);
+      clk_reset_remaining = CLK_RESET_CYCLES;
+      while (rst_n_seen !== 1'b0)
+        @(sampled);
+      while (rst_n_seen !== 1'b1)
+        @(sampled);
+      written_ps = ring_arrival_ps[sequence_number] + 20000;
+      check_ps = now_ps() + longint'(period_ns * 1000.0) * (CLK_RESET_GRACE + 1);
+      if (check_ps < written_ps + 100000)
+        check_ps = written_ps + 100000;
+      while (now_ps() < check_ps)
+        @(sampled);
+      wait_cycles(1);
+      if (enable && !cmd_ready)
+        fail($sformatf("cmd_ready low after rst_n %0d cycles into an ENABLE set", offset));
+    end
+    ring_write(REG_CTRL, 32'h1);
+
+    // ring_rst_n in each ring cycle of an ENABLE clear and of the copies
+    for (int offset = 0; offset < 6; offset++) begin
+      int sequence_number;
+      longint rise_ps;
+      feed_kind = PERMUTATION;
+      feed_enable = 1'b1;
+      ring_background = 1'b1;
+      wait_cycles($urandom_range(30, 60));
+      ring_background = 1'b0;
+      sequence_number = ring_send(ring_packet(1'b1, REG_CTRL, 32'h0, 4'd0));
+      while (!ring_arrival_ps.exists(sequence_number))
+        @(ring_sampled);
+      wait_ring_cycles(offset);
+      feed_enable = 1'b0;
+      ring_reset_remaining = RING_RESET_CYCLES;
+      while (ring_rst_n_seen !== 1'b0)
+        @(ring_sampled);
+      while (ring_rst_n_seen !== 1'b1)
+        @(ring_sampled);
+      rise_ps = now_ps();
+      add_gather(UNIFORM, random_base(), 2'd0, 32'd16, 0);
+      wait_cmd_ready(rise_ps + 100000 + longint'(period_ns * 1000.0) * 40,
+                     $sformatf("ENABLE not back 100 ns after ring_rst_n %0d ring cycles into a clear", offset));
+      wait_ring_cycles(6);
+      ring_background = 1'b1;
+      wait_ring_cycles(8);
+    end
+    ring_background = 1'b0;
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    wait_drain(4000, "reset_both");
+    check_vectors_register("reset_both");
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [47:0] result;
+    bit answered;
+    int last;
+    watchdog_cycles = 30000;
+
+    // Every register after reset
+    ring_read(REG_ID, value);
+    ring_read(REG_CTRL, value);
+    ring_read(REG_SCRATCH, value);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[16:8] !== 9'd0)
+      fail($sformatf("STATUS %08h after reset", status));
+    ring_read(REG_VECTORS, value);
+    ring_read(REG_REFETCHES, value);
+    ring_read(REG_STORE_HITS, value);
+    ring_read(REG_BANK_REFUSALS, value);
+
+    // Every register and a spread of other addresses, read and write, back to back
+    for (int n = 0; n < 48; n++) begin
+      logic [7:0] addr;
+      addr = n < 32 ? 8'(n) : 8'($urandom_range(32, 255));
+      void'(ring_send(ring_packet(1'b0, addr, $urandom, 4'd0)));
+      last = ring_send(ring_packet(1'b1, addr, addr == REG_CTRL ? 32'h1 : $urandom, 4'd0));
+    end
+    ring_wait(last, result, answered);
+    ring_write(REG_SCRATCH, 32'hA5A5_5A5A);
+    ring_read(REG_SCRATCH, value);
+
+    // Hop forwarding and responses passing through
+    for (int n = 0; n < 100; n++) begin
+      logic [47:0] packet;
+      packet = {$urandom, $urandom};
+      case ($urandom_range(3))
+        0: packet[45] = 1'b1;
+        1: begin
+          packet[45] = 1'b0;
+          if (packet[43:40] == 4'd0)
+            packet[43:40] = 4'd1;
+        end
+        default: begin
+          packet[47:45] = 3'b000;
+          packet[43:40] = 4'd0;
+          packet[39:32] = 8'(4 * $urandom_range(9));
+        end
+      endcase
+
+      // CTRL is written with 1 only, so ENABLE stays set
+      if (packet[45:44] == 2'b01 && packet[43:40] == 4'd0 && packet[39:32] == REG_CTRL)
+        packet[31:0] = 32'h1;
+      last = ring_send(packet);
+      if ($urandom_range(3) == 0)
+        ring_bubble();
+    end
+    ring_wait(last, result, answered);
+
+    // ENABLE cleared with descriptors accepted
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    bank_refuse_pct = 5;
+    gv_mode = 1;
+    gv_ready_pct = 80;
+    wait_cycles(300);
+    ring_write(REG_CTRL, 32'h0);
+    ring_read(REG_CTRL, value);
+    begin
+      int waited;
+      waited = 0;
+      while (descriptor_vectors != 0 || inflight_vectors != 0) begin
+        @(sampled);
+        waited++;
+        if (waited > 6000) begin
+          fail("accepted descriptors did not finish with ENABLE clear");
+          break;
+        end
+      end
+    end
+    wait_cycles(200);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[16:8] !== 9'd0)
+      fail($sformatf("STATUS %08h with ENABLE clear and every accepted descriptor finished", status));
+    ring_read(REG_BANK_REFUSALS, value);
+    ring_read(REG_VECTORS, value);
+    ring_write(REG_CTRL, 32'h1);
+    wait_cmd_ready(now_ps() + 1000000, "cmd_ready after ENABLE was set");
+    wait_cycles(200);
+
+    // Vectors in flight while gv_ready is low
+    feed_enable = 1'b0;
+    wait_drain(4000, "ring");
+    bank_refuse_pct = 0;
+    gv_mode = 2;
+    add_gather(PERMUTATION, random_base(), 2'd2, 32'd160, 0);
+    wait_bank_quiet(50, 2000, "ring status");
+    wait_cycles(300);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || status[16:8] !== 9'd20)
+      fail($sformatf("STATUS %08h with 20 vectors waiting for gv_ready", status));
+    gv_mode = 0;
+    wait_drain(1000, "ring");
+    check_vectors_register("ring");
+    check_idle_status("ring");
+  endtask
+
+  task automatic test_partial();
+    int counts [] = '{0, 1, 7, 8, 9, 15, 16, 17, 0, 0, 3, 1003, 64, 0, 2, 6, 257};
+    watchdog_cycles = 12000;
+
+    // Back to back, every length
+    foreach (counts[n])
+      add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'(counts[n]), 0);
+    wait_drain(3000, "partial lengths");
+
+    // Index vectors ahead of their descriptors, behind descriptors of count 0
+    for (int n = 0; n < 4; n++) begin
+      hold_cmd = 1'b1;
+      add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'd0, 0);
+      add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'(1 + $urandom_range(40)), 0);
+      add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'd0, 0);
+      add_gather(PERMUTATION, random_base(), 2'd2, 32'(1 + $urandom_range(30)), 0);
+      wait_cycles(40);
+      if (idx_ready)
+        fail("idx_ready high with no descriptor taken");
+      hold_cmd = 1'b0;
+      wait_drain(2000, "index vectors first");
+    end
+
+    // Gaps on every link
+    cmd_gap_pct = 50;
+    idx_gap_pct = 40;
+    gv_mode = 1;
+    gv_ready_pct = 50;
+    for (int n = 0; n < 30; n++)
+      add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'($urandom_range(0, 70)), 0);
+    wait_drain(6000, "partial with gaps");
+    check_vectors_register("partial");
+  endtask
+
+  task automatic test_model_cases();
+    watchdog_cycles = 12000;
+    late_report_case();
+    transfer_drop_case();
+    freed_way_case($urandom_range(7));
+    vid_reuse_case(0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  // One initial block per run keeps each program in its own coroutine, which
+  // keeps the generated C++ files small enough to compile in parallel.
+  bit tests_started;
+
+  task automatic end_test();
+    wait_cycles(20);
+    if (!drained())
+      fail("run ended with traffic left");
+    finish_run();
+  endtask
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "peak") begin
+      test_peak();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "hazard") begin
+      test_hazard();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "same_bank_stores") begin
+      test_same_bank_stores();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "stride_splat") begin
+      test_stride_splat();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "reset_clk") begin
+      test_reset_clk();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "ring") begin
+      test_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "partial") begin
+      test_partial();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (!(test_name inside {"workload", "peak", "hazard", "same_bank_stores", "backpressure", "stride_splat", "reset_clk", "reset_ring", "reset_both", "ring", "partial", "model_cases"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Initial state and watchdog
+  // ==========================================================================
+
+  int watchdog_cycles;
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    next_rst_n = 1'b0;
+    next_ring_rst_n = 1'b0;
+    rst_n_seen = 1'b0;
+    ring_rst_n_seen = 1'b0;
+    clk_reset_remaining = 20;
+    ring_reset_remaining = 5;
+    armed_clk = 1'b0;
+    armed_ring = 1'b0;
+    cycle = 0;
+    ring_cycle = 0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    idx_valid = 1'b0;
+    idx_data = '0;
+    gv_ready = 1'b0;
+    st_valid = '0;
+    st_addr = '0;
+    st_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    bank_junk = 1'b0;
+    quiet_knobs();
+    st_quiet_after_reset = CLK_RESET_GRACE;
+    last_rise_cycle = 0;
+    next_vector_id = 0;
+    inflight_vectors = 0;
+    descriptor_vectors = 0;
+    store_counter = 0;
+    stores_aimed = 0;
+    elements_taken = 0;
+    last_store_cycle = -1000;
+    clk_resets = 0;
+    reset_active_outputs = '0;
+    reset_active_last = 0;
+    reset_transfers = 0;
+    reset_low_cycles = 0;
+    vectors_since_reset = 0;
+    elements_since_reset = 0;
+    accepts_since_reset = 0;
+    refusals_since_reset = 0;
+    stores_since_reset = 0;
+    vectors_total = 0;
+    elements_total = 0;
+    gv_falls = 0;
+    cmd_ready_after_reset_cycle = -1;
+    previous_gv_valid = 1'b0;
+    previous_gv_fire = 1'b0;
+    previous_gv_data = '0;
+    previous_gv_mask = '0;
+    window_start = 1 << 30;
+    window_end = 1 << 30;
+    window_elements = 0;
+    window_idx_starved = 0;
+    cmd_presenting = 1'b0;
+    idx_presenting = 1'b0;
+    ring_stage[0] = '0;
+    ring_stage[1] = '0;
+    ring_driven_sequence = -1;
+    ring_next_sequence = 0;
+    ring_rise_cycle = 0;
+    ring_low_cycles = 0;
+    ring_active_last = 0;
+    ring_resets = 0;
+    ring_packets_checked = 0;
+    ring_reset_model();
+    enable_change_ps = 0;
+    ring_background = 1'b0;
+    tests_started = 1'b0;
+    watchdog_cycles = 60000;
+    push_sample(vectors_history, 0);
+    push_sample(refusals_history, 0);
+    push_sample(stores_history, 0);
+  end
+
+  always @(sampled) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (armed_clk === 1'b1 && armed_ring === 1'b1);
+    wait_ring_cycles(RING_RESET_GRACE + 1);
+    wait_cycles(CLK_RESET_GRACE + 1);
+    tests_started = 1'b1;
+  end
+
+endmodule

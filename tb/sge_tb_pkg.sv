@@ -1,0 +1,66 @@
+// ============================================================================
+// sge_tb_pkg.sv: types and memory contents of the testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package sge_tb_pkg;
+
+  // Register ring
+  localparam logic [7:0] REG_ID            = 8'h00;
+  localparam logic [7:0] REG_CTRL          = 8'h04;
+  localparam logic [7:0] REG_SCRATCH       = 8'h08;
+  localparam logic [7:0] REG_STATUS        = 8'h0C;
+  localparam logic [7:0] REG_VECTORS       = 8'h10;
+  localparam logic [7:0] REG_REFETCHES     = 8'h14;
+  localparam logic [7:0] REG_STORE_HITS    = 8'h18;
+  localparam logic [7:0] REG_BANK_REFUSALS = 8'h1C;
+  localparam logic [31:0] ID_VALUE         = 32'h5347_4501;
+
+  // Store bound and reset lengths
+  localparam int STORE_BOUND       = 7;
+  localparam int CLK_RESET_CYCLES  = 16;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int CLK_RESET_GRACE   = 8;
+  localparam int RING_RESET_GRACE  = 4;
+
+  typedef struct packed {
+    logic [31:0]  id;
+    logic [7:0]   mask;
+    logic [255:0] addr;
+  } vector_t;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [29:0] word;
+    logic [31:0] data;
+  } store_t;
+
+  typedef struct packed {
+    logic [63:0] time_ps;
+    logic [31:0] value;
+  } sample_t;
+
+  // Words never stored hold a pattern of their own address with bit 31 clear.
+  // Store data always has bit 31 set, so a stale word can never match new data.
+  function automatic logic [31:0] initial_word(logic [29:0] word, logic [29:0] salt);
+    return {2'b00, word ^ salt};
+  endfunction
+
+  function automatic logic [5:0] bucket_of(logic [31:0] addr);
+    return addr[10:5] ^ addr[16:11];
+  endfunction
+
+  function automatic logic [2:0] bank_of(logic [31:0] addr);
+    return addr[4:2];
+  endfunction
+
+  function automatic bit register_mapped(logic [7:0] addr);
+    return addr[1:0] == 2'b00 && addr <= REG_BANK_REFUSALS;
+  endfunction
+
+  function automatic bit register_writable(logic [7:0] addr);
+    return addr == REG_CTRL || addr == REG_SCRATCH;
+  endfunction
+
+endpackage
