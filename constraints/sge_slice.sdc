@@ -36,9 +36,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # ----------------------------------------------------------------------------
 
 set strip_inputs [get_ports {
-    rst_n scan_en test_mode scan_in[*] slice_id[*]
+    rst_n scan_in[*] slice_id[*]
     dist_* st_* grant_* land_* rel_* xfer_valid
 }]
+set test_inputs  [get_ports {scan_en test_mode}]
 set strip_outputs [get_ports {
     scan_out[*] ins_* rf_* fifo_stop arr_credit ret_* mk_* hold
     rd_* freed stat_*
@@ -55,6 +56,7 @@ set bank_outputs [get_ports {bank_req_valid bank_req_addr[*]}]
 if {![info exists abstract_view] || !$abstract_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $strip_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $bank_inputs
 }
 
@@ -78,6 +80,12 @@ set_input_delay  {*}$outside -max 760 $strip_inputs
 set_input_delay  {*}$outside -min 0   $strip_inputs
 set_output_delay {*}$outside -max 760 $strip_outputs
 set_output_delay {*}$outside -min 0   $strip_outputs
+
+# Scan enable and test mode change only between modes and during shift at
+# 10 ns, so they take a short budget and leave the slice the cycle for
+# their fanout trees to every scan flop and clock gate.
+set_input_delay  {*}$outside -max 200 $test_inputs
+set_input_delay  {*}$outside -min 0   $test_inputs
 
 # Bank ports take the block's 410 ps bank budget plus 20 ps for the top's
 # port buffer and the short wire between the block edge and the slice.

@@ -51,14 +51,28 @@
  "bench": {
   "top": "sge_tb",
   "files": [
+   "tb/sge_tb_pkg.sv",
+   "tb/sge_bank_model.sv",
    "tb/sge_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1"
-  ]
+   "+test=workload +seed=1",
+   "+test=peak +seed=2",
+   "+test=hazard +seed=3",
+   "+test=same_bank_stores +seed=4",
+   "+test=backpressure +seed=5",
+   "+test=stride_splat +seed=6",
+   "+test=reset_clk +seed=7",
+   "+test=reset_ring +seed=8",
+   "+test=reset_both +seed=9",
+   "+test=ring +seed=10",
+   "+test=partial +seed=11",
+   "+test=model_cases +seed=12"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/sge_ref.py",

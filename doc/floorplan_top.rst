@@ -97,18 +97,28 @@ of lane l follow their pins and their slice and need no region. The command
 queue, index control, allocator and emitter gather at the centre around the
 clock and command pins. The ring, the reset synchronizers and the test
 control sit at the west end by their pins. The store capture registers of
-``u_store_sort`` (62 flops) are held by an inclusive region in the north-east
-corner, 40 um wide and the height of the strip, so that both the east store
-pins and the north-east pins of the late change reach them in the same
-distance.
+``u_store_sort`` (62 flops) and the buffers of the 62 store ports that are
+read are held by an inclusive region in the north-east corner, 20 um wide
+and the height of the strip, so that both the east store pins and the
+north-east pins of the late change reach them in the same distance. The
+region is kept narrow because the detailed placer moves other cells out of
+it by at most 500 sites (27 um).
 
 South gap
 =========
 
 The slices stand 4.32 um above the south edge. After the row cut, ten rows
-(0.54 to 3.24 um) remain under the slices for the bank port buffers. Each bank
-pin stands directly below the slice pin that it feeds, so its wire is a
-vertical M5 stub of about 4 um.
+(0.54 to 3.24 um) remain under the slices. They are an exclusive region that
+holds only the 536 bank port buffers, so no strip logic spreads into them and
+no top wire has to cross a slice to reach it. Each bank pin stands directly
+below the slice pin that it feeds, so its wire is a vertical M5 stub of about
+4 um.
+
+The port buffers are inserted by ``flow/sge_top/regions.tcl`` before global
+placement, in place of the flow's own port buffering, so that they can join
+their regions. Timing-driven placement removes every buffer before it
+starts, so the port buffers are held with ``dont_touch`` until global
+placement ends and then released for repair.
 
 Pins
 ====

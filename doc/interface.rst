@@ -249,11 +249,16 @@ Reset            Minimum length         Effect
                                         ENABLE returns to 1 there within 100 ns.
 ===============  =====================  ===========================================================
 
-While ``rst_n`` is low, and for up to eight cycles after it rises, ``cmd_ready``,
-``idx_ready``, ``gv_valid`` and ``bank_req_valid`` are low, and ``st`` and
-``bank_rsp`` inputs are ignored. While ``ring_rst_n`` is low, and for up to four
-``ring_clk`` cycles after it rises, ``ring_out_valid`` is low and ``ring_in``
-is ignored. No port takes a transfer while the logic behind it is in reset.
+Each reset reaches the logic through its synchronizer and a short reset
+pipeline. The block enters reset within six ``clk`` cycles after ``rst_n``
+falls, and a transfer taken in those cycles is lost. From the sixth cycle
+after ``rst_n`` falls until up to eight cycles after it rises, ``cmd_ready``,
+``idx_ready``, ``gv_valid`` and ``bank_req_valid`` are low, and the ``st`` and
+``bank_rsp`` inputs are ignored. Likewise the ring node enters reset within
+three ``ring_clk`` cycles after ``ring_rst_n`` falls, and from the third cycle
+until up to four ``ring_clk`` cycles after it rises, ``ring_out_valid`` is low
+and ``ring_in`` is ignored. No port takes a transfer while the logic behind it
+is in reset.
 
 In ``test_mode`` the reset synchronizers are bypassed, so both resets act
 directly.

@@ -19,7 +19,7 @@ module sge_bank_port (
 
   output logic         refetch_pop,
   input  logic         refetch_head_valid,
-  input  logic [46:0]  refetch_head_entry,
+  input  logic [47:0]  refetch_head_entry,
   input  logic         refetch_head_dead,
 
   input  logic [255:0] live,
@@ -27,7 +27,7 @@ module sge_bank_port (
 
   output logic         refusal_valid,
   output logic         refusal_to_head,
-  output logic [46:0]  refusal_entry,
+  output logic [47:0]  refusal_entry,
 
   output logic         bank_req_valid,
   output logic [31:0]  bank_req_addr,
@@ -51,8 +51,8 @@ module sge_bank_port (
   logic        refetch_match;
   logic        fifo_request;
   logic        refetch_request;
-  logic [46:0] fifo_element;
-  logic [46:0] grant_element;
+  logic [47:0] fifo_element;
+  logic [47:0] grant_element;
 
   assign refetch_match = grant_valid && grant_refetch && refetch_head_valid
                          && (refetch_head_entry[11:9] == grant_lane)
@@ -64,14 +64,14 @@ module sge_bank_port (
   assign fifo_pop     = grant_valid && !grant_refetch;
   assign fifo_request = fifo_pop && fifo_head_valid && !fifo_head_killed && live[fifo_head_entry[16:9]];
 
-  assign fifo_element  = {fifo_head_entry[43:9], grant_lane, fifo_head_entry[8:0]};
+  assign fifo_element  = {1'b0, fifo_head_entry[43:9], grant_lane, fifo_head_entry[8:0]};
   assign grant_element = grant_refetch ? refetch_head_entry : fifo_element;
 
   // ==========================================================================
   // Request
   // ==========================================================================
 
-  logic [46:0] request_element;
+  logic [47:0] request_element;
   logic        request_refetch;
 
   always_ff @(posedge clk) begin
@@ -92,7 +92,7 @@ module sge_bank_port (
   // ==========================================================================
 
   logic        offered_valid;
-  logic [46:0] offered_element;
+  logic [47:0] offered_element;
   logic        offered_refetch;
   logic        accepted;
 
@@ -121,7 +121,7 @@ module sge_bank_port (
       stat_refetch <= 1'b0;
       stat_refusal <= 1'b0;
     end else begin
-      stat_refetch <= accepted && offered_refetch;
+      stat_refetch <= accepted && offered_refetch && offered_element[47];
       stat_refusal <= refusal_valid;
     end
   end

@@ -17,8 +17,9 @@ module sge_bucket_table #(
 
   input  logic [5:0]   insert_bucket,
   input  logic [63:0]  insert_bucket_select,
-  input  logic [63:0]  lookup_select,
-  output logic [7:0]   lookup_valid,
+  input  logic [63:0]  head_bucket_select,
+  output logic [7:0]   head_bucket_ways,
+  output logic [7:0]   stage_bucket_ways,
   output logic         order_full,
   input  logic         insert_fire,
   input  logic [2:0]   insert_way,
@@ -73,10 +74,14 @@ module sge_bucket_table #(
     );
   end
 
+  // valid rows for the insert stage, of its bucket and of the queue head
   always_comb begin
-    lookup_valid = '0;
-    for (int bucket = 0; bucket < 64; bucket++)
-      lookup_valid = lookup_valid | ({8{lookup_select[bucket]}} & valid_flops[bucket]);
+    head_bucket_ways  = '0;
+    stage_bucket_ways = '0;
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      head_bucket_ways  = head_bucket_ways  | ({8{head_bucket_select[bucket]}}   & valid_flops[bucket]);
+      stage_bucket_ways = stage_bucket_ways | ({8{insert_bucket_select[bucket]}} & valid_flops[bucket]);
+    end
   end
 
   // ==========================================================================

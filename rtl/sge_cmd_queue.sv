@@ -18,8 +18,7 @@ module sge_cmd_queue (
   output logic [31:0] head_count,
   input  logic        head_pop,
 
-  output logic        accepted,
-  output logic [29:0] accepted_vectors,
+  output logic [2:0]  queued_vectors,
 
   output logic        empty
 );
@@ -119,11 +118,29 @@ module sge_cmd_queue (
   assign empty      = (fill == 3'd0) & !staged;
 
   // --------------------------------------------------------------------------
-  // Index vectors owed by the staged descriptor
+  // Index vectors owed by the queued descriptors, counted up to 4
   // --------------------------------------------------------------------------
 
-  assign accepted         = staged;
-  assign accepted_vectors = {1'b0, port_data[95:67]} + {29'd0, port_data[66:64] != 3'd0};
+  function automatic logic [2:0] few_vectors(input logic [31:0] count);
+    if (count[31:5] != 27'd0) begin
+      few_vectors = 3'd4;
+    end else begin
+      few_vectors = {1'b0, count[4:3]} + {2'b00, count[2:0] != 3'd0};
+    end
+  endfunction
+
+  always_comb begin
+    logic [4:0] total;
+    total = {2'b00, staged ? few_vectors(port_data[95:64]) : 3'd0};
+    for (int index = 0; index < DEPTH; index++) begin
+      logic [1:0] position;
+      position = 2'(index) - read_pointer;
+      if ({1'b0, position} < fill) begin
+        total = total + {2'b00, few_vectors(entry[index][65:34])};
+      end
+    end
+    queued_vectors = (total > 5'd4) ? 3'd4 : total[2:0];
+  end
 
   // Bits [63:34] of a descriptor are reserved.
   logic unused_reserved;

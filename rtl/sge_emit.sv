@@ -308,17 +308,23 @@ module sge_emit #(
       if (rollback_first[distance]) begin
         rollback_head     = rollback_head | window_vid[distance];
         rollback_after    = rollback_after | window_vid[distance + 1];
-        rollback_released = rollback_released | 4'(distance);
+        rollback_released = rollback_released | (4'(distance) - {3'd0, transferred & (distance != 0)});
       end
     end
     if (transferred & rollback_first[0]) begin
-      rollback_head     = transfer_next;
-      rollback_after    = window_vid[2];
-      rollback_released = 4'd1;
+      rollback_head  = transfer_next;
+      rollback_after = window_vid[2];
     end
   end
 
   assign rollback = hold_any | ((released_base != 4'd0) & threshold[released_base - 4'd1]);
+
+  // Both counts are formed ahead of the release decision.
+  logic [3:0] released_keep;
+  logic [3:0] released_step;
+
+  assign released_keep = released_base - {3'd0, transferred};
+  assign released_step = released_base + {3'd0, !transferred};
 
   // The landed bit is set two edges after the return is sampled, when the
   // slice is writing its reorder buffer, and the slice reads two edges
@@ -350,7 +356,7 @@ module sge_emit #(
       if (rollback) begin
         head_base     <= rollback_head;
         head_next     <= rollback_after;
-        released_base <= rollback_released - {3'd0, transferred};
+        released_base <= rollback_released;
       end else if (clamp) begin
         head_base     <= transfer_next;
         head_next     <= window_vid[2];
@@ -358,9 +364,9 @@ module sge_emit #(
       end else if (release_ok) begin
         head_base     <= head_next;
         head_next     <= head_next + 8'd1;
-        released_base <= released_base + 4'd1 - {3'd0, transferred};
+        released_base <= released_step;
       end else begin
-        released_base <= released_base - {3'd0, transferred};
+        released_base <= released_keep;
       end
     end
   end

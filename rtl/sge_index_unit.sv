@@ -18,8 +18,7 @@ module sge_index_unit #(
   input  logic [1:0]   head_scale,
   input  logic [31:0]  head_count,
   output logic         head_pop,
-  input  logic         descriptor_accepted,
-  input  logic [29:0]  descriptor_vectors,
+  input  logic [2:0]   queued_vectors,
 
   input  logic [7:0]   arr_credit,
   input  logic [7:0]   freed,
@@ -119,42 +118,6 @@ module sge_index_unit #(
   end
 
   // --------------------------------------------------------------------------
-  // Ready
-  // --------------------------------------------------------------------------
-
-  // Vectors owed by accepted descriptors. idx_ready is raised only for a
-  // vector that some accepted descriptor still needs, and only with room
-  // for the vector staged now and one taken in this cycle.
-  logic [31:0] vectors_owed;
-  logic [31:0] vectors_added;
-  logic [2:0]  committed;
-  logic        room;
-  logic        owed_enough;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      vectors_added <= 32'd0;
-      vectors_owed  <= 32'd0;
-    end else begin
-      vectors_added <= descriptor_accepted ? {2'b00, descriptor_vectors} : 32'd0;
-      vectors_owed  <= vectors_owed + vectors_added - {31'd0, staged};
-    end
-  end
-
-  assign committed   = {1'b0, skid_fill} + {2'b00, staged} + {2'b00, idx_ready};
-  assign room        = committed <= {2'b00, take} + 3'd1;
-  assign owed_enough = (vectors_owed[31:2] != 30'd0) |
-                       ({1'b0, vectors_owed[1:0]} > {2'b00, staged} + {2'b00, idx_ready});
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      idx_ready <= 1'b0;
-    end else begin
-      idx_ready <= room & owed_enough;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Descriptor in progress
   // --------------------------------------------------------------------------
 
@@ -209,6 +172,36 @@ module sge_index_unit #(
     remaining <= current_count - 32'd8;
     base      <= current_base;
     scale     <= current_scale;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  // Vectors owed by accepted descriptors, counted up to 4. idx_ready is
+  // raised only for a vector that some accepted descriptor still needs,
+  // beyond those staged, buffered and possibly taken in this cycle, and
+  // only with room for them.
+  logic [2:0] committed;
+  logic [3:0] owed;
+  logic [2:0] active_vectors;
+  logic       room;
+  logic       owed_enough;
+
+  assign active_vectors    = !active ? 3'd0 :
+                             (remaining[31:5] != 27'd0) ? 3'd4 :
+                             {1'b0, remaining[4:3]} + {2'b00, remaining[2:0] != 3'd0};
+  assign owed              = {1'b0, queued_vectors} + {1'b0, active_vectors};
+  assign committed         = {1'b0, skid_fill} + {2'b00, staged} + {2'b00, idx_ready};
+  assign room              = committed <= {2'b00, take} + 3'd1;
+  assign owed_enough       = owed > {1'b0, committed};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idx_ready <= 1'b0;
+    end else begin
+      idx_ready <= room & owed_enough;
+    end
   end
 
   // --------------------------------------------------------------------------

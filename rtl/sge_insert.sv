@@ -14,8 +14,9 @@ module sge_insert #(
   input  logic [7:0]   dist_vid,
   input  logic [239:0] dist_addr,
 
-  output logic [63:0]  lookup_select,
-  input  logic [7:0]   lookup_valid,
+  output logic [63:0]  head_bucket_select,
+  input  logic [7:0]   head_bucket_ways,
+  input  logic [7:0]   stage_bucket_ways,
   input  logic         order_full,
   input  logic [15:0]  lane_full,
 
@@ -201,12 +202,12 @@ module sge_insert #(
   logic [7:0] fired_way;
   logic       same_bucket;
 
-  assign lookup_select = pop ? head_select : stage_bucket_select;
-  assign fired_way     = insert_fire ? (8'b1 << insert_way) : 8'b0;
-  assign same_bucket   = !pop || (head_bucket == stage_bucket);
+  assign head_bucket_select = head_select;
+  assign fired_way          = insert_fire ? (8'b1 << insert_way) : 8'b0;
+  assign same_bucket        = !pop || (head_bucket == stage_bucket);
 
   always_ff @(posedge clk) begin
-    stage_ways <= lookup_valid | (same_bucket ? fired_way : 8'b0);
+    stage_ways <= (pop ? head_bucket_ways : stage_bucket_ways) | (same_bucket ? fired_way : 8'b0);
   end
 
   // lowest free way

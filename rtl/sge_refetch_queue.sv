@@ -11,13 +11,13 @@ module sge_refetch_queue #(
 
   input  logic         refusal_valid,
   input  logic         refusal_to_head,
-  input  logic [46:0]  refusal_entry,
+  input  logic [47:0]  refusal_entry,
   input  logic         pick_valid,
   input  logic [46:0]  pick_entry,
 
   input  logic         grant_pop,
   output logic         head_valid,
-  output logic [46:0]  head_entry,
+  output logic [47:0]  head_entry,
   output logic         head_dead,
 
   input  logic [255:0] live,
@@ -43,7 +43,7 @@ module sge_refetch_queue #(
   logic [POINTER_WIDTH-1:0] tail;
   logic [COUNT_WIDTH-1:0]   count;
 
-  logic [46:0]              entry_data   [REFETCH_DEPTH];
+  logic [47:0]              entry_data   [REFETCH_DEPTH];
   logic                     entry_killed [REFETCH_DEPTH];
   logic                     entry_clock  [REFETCH_DEPTH];
   logic [REFETCH_DEPTH-1:0] entry_write;
@@ -68,10 +68,11 @@ module sge_refetch_queue #(
   // ==========================================================================
 
   // The pick leaves the hazard loop late in its cycle, so it is held in a
-  // register and written one cycle later. The stop counts it as taken from
+  // register and written one cycle later. Bit 47 tells a refetch after a
+  // store from the retry of a refused load, for the REFETCHES count. The stop counts it as taken from
   // the cycle of the pick on.
   logic        pick_held_valid;
-  logic [46:0] pick_held;
+  logic [47:0] pick_held;
   logic        pick_held_killed;
 
   // A refused refetch goes back to the head, into the slot of a head granted
@@ -81,20 +82,23 @@ module sge_refetch_queue #(
   logic                     drop;
   logic                     refusal_head;
   logic                     refusal_tail;
-  logic [POINTER_WIDTH-1:0] head_slot;
   logic [POINTER_WIDTH-1:0] pick_slot;
+  logic [REFETCH_DEPTH-1:0] tail_write;
+  logic [REFETCH_DEPTH-1:0] head_write_popped;
+  logic [REFETCH_DEPTH-1:0] head_write_kept;
 
   assign refusal_head = refusal_valid && refusal_to_head;
   assign refusal_tail = refusal_valid && !refusal_to_head;
-  assign head_slot    = grant_pop ? head : previous_slot(head);
   assign pick_slot    = refusal_tail ? next_slot(tail) : tail;
 
+  // The grant settles late, so it selects between the two head slots last.
   always_comb begin
     for (int slot = 0; slot < REFETCH_DEPTH; slot++) begin
-      entry_from_pick[slot] = pick_held_valid && (pick_slot == POINTER_WIDTH'(slot));
-      entry_write[slot]     = entry_from_pick[slot]
-                              || (refusal_tail && (tail == POINTER_WIDTH'(slot)))
-                              || (refusal_head && (head_slot == POINTER_WIDTH'(slot)));
+      entry_from_pick[slot]   = pick_held_valid && (pick_slot == POINTER_WIDTH'(slot));
+      tail_write[slot]        = entry_from_pick[slot] || (refusal_tail && (tail == POINTER_WIDTH'(slot)));
+      head_write_popped[slot] = refusal_head && (head == POINTER_WIDTH'(slot));
+      head_write_kept[slot]   = refusal_head && (previous_slot(head) == POINTER_WIDTH'(slot));
+      entry_write[slot]       = tail_write[slot] || (grant_pop ? head_write_popped[slot] : head_write_kept[slot]);
     end
   end
 
@@ -119,7 +123,7 @@ module sge_refetch_queue #(
   end
 
   always_ff @(posedge clk) begin
-    pick_held        <= pick_entry;
+    pick_held        <= {1'b1, pick_entry};
     pick_held_killed <= pick_killed;
   end
 
@@ -131,7 +135,7 @@ module sge_refetch_queue #(
       .gated_clk   (entry_clock[slot])
     );
 
-    logic [46:0] stored;
+    logic [47:0] stored;
 
     always_ff @(posedge entry_clock[slot]) begin
       stored <= entry_from_pick[slot] ? pick_held : refusal_entry;
@@ -139,15 +143,26 @@ module sge_refetch_queue #(
 
     assign entry_data[slot] = stored;
 
+    logic killed_unless_refused;
+    logic killed_if_popped;
+    logic killed_if_kept;
+
+    always_comb begin
+      if (entry_from_pick[slot])
+        killed_unless_refused = pick_held_killed_now;
+      else if (tail_write[slot])
+        killed_unless_refused = refusal_killed;
+      else
+        killed_unless_refused = entry_killed[slot] || killed_by(entry_data[slot][8:0], kill_valid, kill_target);
+      killed_if_popped = head_write_popped[slot] ? refusal_killed : killed_unless_refused;
+      killed_if_kept   = head_write_kept[slot]   ? refusal_killed : killed_unless_refused;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         entry_killed[slot] <= 1'b0;
-      else if (entry_from_pick[slot])
-        entry_killed[slot] <= pick_held_killed_now;
-      else if (entry_write[slot])
-        entry_killed[slot] <= refusal_killed;
-      else if (killed_by(entry_data[slot][8:0], kill_valid, kill_target))
-        entry_killed[slot] <= 1'b1;
+      else
+        entry_killed[slot] <= grant_pop ? killed_if_popped : killed_if_kept;
     end
   end
 

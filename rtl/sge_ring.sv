@@ -47,34 +47,39 @@ module sge_ring (
   // Status counters (clk)
   // ==========================================================================
 
-  logic [3:0]  refetch_step;
-  logic [3:0]  hit_step;
-  logic [3:0]  refusal_step;
-  logic        vector_step;
-  logic [31:0] vectors;
-  logic [31:0] refetches;
-  logic [31:0] store_hits;
-  logic [31:0] bank_refusals;
+  // Each counter is two 16-bit halves with the carry registered between
+  // them, to keep a 32-bit carry chain out of one cycle. The snapshot is
+  // not taken while a carry is on its way.
+  logic [3:0]  step [4];
+  logic [15:0] low  [4];
+  logic [15:0] high [4];
+  logic        carry [4];
+  logic        carry_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      refetch_step  <= 4'd0;
-      hit_step      <= 4'd0;
-      refusal_step  <= 4'd0;
-      vector_step   <= 1'b0;
-      vectors       <= 32'd0;
-      refetches     <= 32'd0;
-      store_hits    <= 32'd0;
-      bank_refusals <= 32'd0;
+      for (int counter = 0; counter < 4; counter++) begin
+        step[counter]  <= 4'd0;
+        low[counter]   <= 16'd0;
+        high[counter]  <= 16'd0;
+        carry[counter] <= 1'b0;
+      end
     end else begin
-      refetch_step  <= population(stat_refetch);
-      hit_step      <= population(stat_hit);
-      refusal_step  <= population(stat_refusal);
-      vector_step   <= vector_transferred;
-      vectors       <= vectors + {31'd0, vector_step};
-      refetches     <= refetches + {28'd0, refetch_step};
-      store_hits    <= store_hits + {28'd0, hit_step};
-      bank_refusals <= bank_refusals + {28'd0, refusal_step};
+      step[0] <= {3'd0, vector_transferred};
+      step[1] <= population(stat_refetch);
+      step[2] <= population(stat_hit);
+      step[3] <= population(stat_refusal);
+      for (int counter = 0; counter < 4; counter++) begin
+        {carry[counter], low[counter]} <= {1'b0, low[counter]} + {13'd0, step[counter]};
+        high[counter] <= high[counter] + {15'd0, carry[counter]};
+      end
+    end
+  end
+
+  always_comb begin
+    carry_pending = 1'b0;
+    for (int counter = 0; counter < 4; counter++) begin
+      carry_pending = carry_pending | carry[counter];
     end
   end
 
@@ -108,7 +113,7 @@ module sge_ring (
       if (!settled) begin
         settle_count <= settle_count + 6'd1;
       end
-      if (!request & !acknowledge_seen & settled) begin
+      if (!request & !acknowledge_seen & settled & !carry_pending) begin
         request <= 1'b1;
       end else if (request & acknowledge_seen) begin
         request <= 1'b0;
@@ -120,13 +125,13 @@ module sge_ring (
 
   sge_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (!request & !acknowledge_seen & settled),
+    .enable      (!request & !acknowledge_seen & settled & !carry_pending),
     .test_enable (test_mode),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= {idle, vids_in_flight, vectors, refetches, store_hits, bank_refusals};
+    snapshot <= {idle, vids_in_flight, high[0], low[0], high[1], low[1], high[2], low[2], high[3], low[3]};
   end
 
   // ==========================================================================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sge_slice #(
-  parameter int REFETCH_DEPTH = 16
+  parameter int REFETCH_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -151,8 +151,9 @@ module sge_slice #(
   // Insert
   // ==========================================================================
 
-  logic [63:0] lookup_select;
-  logic [7:0]  lookup_valid;
+  logic [63:0] head_bucket_select;
+  logic [7:0]  head_bucket_ways;
+  logic [7:0]  stage_bucket_ways;
   logic        order_full;
   logic [15:0] lane_full;
   logic        insert_fire;
@@ -173,8 +174,9 @@ module sge_slice #(
     .dist_valid           (dist_valid_q),
     .dist_vid             (dist_vid_q),
     .dist_addr            (dist_addr_q),
-    .lookup_select        (lookup_select),
-    .lookup_valid         (lookup_valid),
+    .head_bucket_select   (head_bucket_select),
+    .head_bucket_ways     (head_bucket_ways),
+    .stage_bucket_ways    (stage_bucket_ways),
     .order_full           (order_full),
     .lane_full            (lane_full),
     .insert_fire          (insert_fire),
@@ -213,8 +215,9 @@ module sge_slice #(
     .xfer_valid           (xfer_valid_q),
     .insert_bucket        (insert_bucket),
     .insert_bucket_select (insert_bucket_select),
-    .lookup_select        (lookup_select),
-    .lookup_valid         (lookup_valid),
+    .head_bucket_select   (head_bucket_select),
+    .head_bucket_ways     (head_bucket_ways),
+    .stage_bucket_ways    (stage_bucket_ways),
     .order_full           (order_full),
     .insert_fire          (insert_fire),
     .insert_way           (insert_way),
@@ -271,10 +274,10 @@ module sge_slice #(
 
   logic         refusal_valid;
   logic         refusal_to_head;
-  logic [46:0]  refusal_entry;
+  logic [47:0]  refusal_entry;
   logic         refetch_pop;
   logic         refetch_head_valid;
-  logic [46:0]  refetch_head_entry;
+  logic [47:0]  refetch_head_entry;
   logic         refetch_head_dead;
   logic [255:0] live;
 

@@ -631,8 +631,7 @@ module sge_top (
   logic [1:0]   head_scale;
   logic [31:0]  head_count;
   logic         head_pop;
-  logic         descriptor_accepted;
-  logic [29:0]  descriptor_vectors;
+  logic [2:0]   queued_vectors;
   logic         command_empty;
   logic         admit;
   logic [7:0]   admit_vid;
@@ -654,8 +653,7 @@ module sge_top (
     .head_scale       (head_scale),
     .head_count       (head_count),
     .head_pop         (head_pop),
-    .accepted         (descriptor_accepted),
-    .accepted_vectors (descriptor_vectors),
+    .queued_vectors   (queued_vectors),
     .empty            (command_empty)
   );
 
@@ -673,8 +671,7 @@ module sge_top (
     .head_scale          (head_scale),
     .head_count          (head_count),
     .head_pop            (head_pop),
-    .descriptor_accepted (descriptor_accepted),
-    .descriptor_vectors  (descriptor_vectors),
+    .queued_vectors      (queued_vectors),
     .arr_credit          (arr_credit),
     .freed               (freed),
     .xfer_valid          (xfer_valid),

@@ -644,7 +644,9 @@ module sge_tb;
         reset_transfers = 0;
       end
       reset_low_cycles++;
-      if (cmd_ready || idx_ready || gv_valid || (|bank_req_valid)) begin
+
+      // the reset reaches the ports through its synchronizer and pipeline
+      if (reset_low_cycles > CLK_RESET_ENTRY && (cmd_ready || idx_ready || gv_valid || (|bank_req_valid))) begin
         reset_active_outputs |= {cmd_ready, idx_ready, gv_valid, |bank_req_valid};
         reset_active_last = reset_low_cycles;
         reset_transfers += (cmd_valid && cmd_ready) + (idx_valid && idx_ready) + (gv_valid && gv_ready)
@@ -922,7 +924,7 @@ module sge_tb;
     if (armed_ring && !ring_rst_n) begin
       if (ring_rst_n_seen)
         ring_active_last = 0;
-      if (ring_out_valid)
+      if (ring_out_valid && ring_low_cycles + 1 > RING_RESET_ENTRY)
         ring_active_last = ring_low_cycles + 1;
       ring_drop(ring_stage[0]);
       ring_drop(ring_stage[1]);
@@ -1606,10 +1608,10 @@ module sge_tb;
   // Runs
   // ==========================================================================
 
-  task automatic report_throughput(real minimum);
+  task automatic report_throughput(string figure, real minimum);
     real rate;
     rate = real'(window_elements) / real'(window_end - window_start);
-    $display("FIGURE elements_per_cycle %.3f", rate);
+    $display("FIGURE %s %.3f", figure, rate);
     note($sformatf("%0d elements in cycles %0d to %0d, %0d vectors in all, %0d stores aimed at elements in flight (%.2f%% of elements), gv_valid fell %0d times",
                    window_elements, window_start, window_end, vectors_total, stores_aimed,
                    100.0 * real'(stores_aimed) / real'(elements_total > 0 ? elements_total : 1), gv_falls));
@@ -1633,7 +1635,7 @@ module sge_tb;
     wait_cycles(4000);
     feed_enable = 1'b0;
     wait_drain(4000, "workload");
-    report_throughput(7.0);
+    report_throughput("elements_per_cycle", 7.0);
     check_refetch_count("workload");
     check_vectors_register("workload");
     check_idle_status("workload");
@@ -1650,7 +1652,7 @@ module sge_tb;
     wait_cycles(2500);
     feed_enable = 1'b0;
     wait_drain(3000, "peak");
-    report_throughput(7.9);
+    report_throughput("peak_elements_per_cycle", 7.9);
     check_refetch_count("peak");
   endtask
 

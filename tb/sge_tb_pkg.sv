@@ -23,6 +23,8 @@ package sge_tb_pkg;
   localparam int RING_RESET_CYCLES = 4;
   localparam int CLK_RESET_GRACE   = 8;
   localparam int RING_RESET_GRACE  = 4;
+  localparam int CLK_RESET_ENTRY   = 6;
+  localparam int RING_RESET_ENTRY  = 3;
 
   typedef struct packed {
     logic [31:0]  id;

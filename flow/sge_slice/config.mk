@@ -42,8 +42,8 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform assigns DONT_USE_CELLS itself, so the override keeps this
-# list. Scan flops (SDFH) and clock gates (ICG) stay usable. DFFHQx4 has no
-# scan twin, and the asynchronous-reset flop has none either.
+# list. Scan flops (SDFH) and clock gates (ICG) stay usable. DFFHQx4, the
+# falling-edge flops and the asynchronous-reset flop have no SDFH twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQNx1_ASAP7*
 
 # ----------------------------------------------------------------------------
@@ -61,8 +61,8 @@ export ABC_AREA                = 0
 # ----------------------------------------------------------------------------
 
 # Outline and margins are derived in the slice floorplan document.
-export SLICE_WIDTH  = 99.36
-export SLICE_HEIGHT = 185.76
+export SLICE_WIDTH  = 104.76
+export SLICE_HEIGHT = 196.02
 export SLICE_MARGIN = 0.54
 
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -80,7 +80,8 @@ export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
 
 # The floorplan-stage repair would time unbuffered fanouts of the valid and
 # marked flops with wire-load models, for hours. Only the synthesis buffers
-# are removed here, and timing is repaired on placed wires.
+# are removed here. Placement is timing-driven, and setup and hold are
+# repaired after the tree.
 export REMOVE_ABC_BUFFERS = 1
 
 # Supply straps: width, spacing, pitch and offset from the core edge in um.
@@ -106,6 +107,8 @@ export SCAN_CHAINS           = 2
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_DIR)/post_cts.tcl
+export SLICE_SDC              = $(SGE_ROOT)/constraints/sge_slice.sdc
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # Macro origins snap to 2.16 um, a multiple of both the row height and the
 # M4 track pitch, so every SRAM pin lies on an M4 track.
 set snap        2.16
-set north_band  20.0
+set north_band  24.0
 set stack_gap   4.32
 
 proc snap_down {value step} {

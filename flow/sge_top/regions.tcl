@@ -1,48 +1,108 @@
 # =============================================================================
-# regions.tcl: placement region of the store capture registers
+# regions.tcl: port buffers and placement regions before global placement
 # =============================================================================
 
-# Only the store capture registers get a region. They must stay in the
-# north-east corner, between the east store pins of the base revision and the
-# north-east pins of the late change. Every other unit follows its pins and
-# the slices without help.
+# The bank port buffers must stay in the south gap under the slices, and
+# nothing else may go there, so they are created here and fenced in. The
+# flow's own port buffering is off (DONT_BUFFER_PORTS), and timing-driven
+# placement starts by removing every buffer, so the port buffers are held
+# with dont_touch until global placement ends (global_place.tcl).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# Strip bottom: the lowest row above the slices
-set slice_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sge_slice"} {
-    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
-  }
-}
-set strip_bottom [$core yMax]
-foreach row [$block getRows] {
-  set bottom [[$row getBBox] yMin]
-  if {$bottom >= $slice_top} {
-    set strip_bottom [expr {min($strip_bottom, $bottom)}]
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+buffer_ports
+
+# Each port's buffer, found by connectivity
+set port_buffers [dict create]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set port_buffers [$term getName] $inst
+      $inst setDoNotTouch 1
+    }
   }
 }
 
-# North-east corner of the strip, 40 um wide
-set corner_width [expr {round(40.0 * $dbu)}]
+# -----------------------------------------------------------------------------
+# South gap
+# -----------------------------------------------------------------------------
+
+set slice_bottom [$core yMax]
+set slice_top    0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sge_slice"} {
+    set slice_bottom [expr {min($slice_bottom, [[$inst getBBox] yMin])}]
+    set slice_top    [expr {max($slice_top,    [[$inst getBBox] yMax])}]
+  }
+}
+set gap_top [$core yMin]
+set strip_bottom [$core yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $slice_bottom} {
+    set gap_top [expr {max($gap_top, [$box yMax])}]
+  }
+  if {[$box yMin] >= $slice_top} {
+    set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+  }
+}
+
+set region [odb::dbRegion_create $block south_gap]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $gap_top
+set group [odb::dbGroup_create $region south_gap]
+set members 0
+dict for {name inst} $port_buffers {
+  if {[string match bank_* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members != 536} {
+  utl::error FLW 921 "south gap: found $members bank port buffers, expected 536"
+}
+
+# -----------------------------------------------------------------------------
+# Store capture corner
+# -----------------------------------------------------------------------------
+
+# The 62 store capture registers and their port buffers keep to the
+# north-east corner of the strip, 20 um wide, where both the east store pins
+# and the north-east pins of the late change reach them. The region is kept
+# narrow because the detailed placer moves other cells out of it by at most
+# 500 sites.
+set corner_width [expr {round(20.0 * $dbu)}]
 set region [odb::dbRegion_create $block store_capture]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {[$core xMax] - $corner_width}] $strip_bottom [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region store_capture]
 
-# Capture registers by query: the flops of u_store_sort
-set members 0
+set flops 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match u_store_sort/* $name]} continue
+  if {![string match u_store_sort/* [$inst getName]]} continue
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   $group addInst $inst
-  incr members
+  incr flops
 }
-if {$members != 62} {
-  utl::error FLW 921 "store capture region: found $members u_store_sort flops, expected 62"
+set buffers 0
+dict for {name inst} $port_buffers {
+  if {[string match st_* $name]} {
+    $group addInst $inst
+    incr buffers
+  }
 }
-utl::info FLW 922 "store capture region: $members flops in the north-east corner"
+# The byte offsets st_addr[1:0] and [33:32] are read by nothing and have no
+# buffer, so 62 of the 66 store ports have one.
+if {$flops != 62 || $buffers != 62} {
+  utl::error FLW 922 "store capture corner: found $flops u_store_sort flops and $buffers store port buffers, expected 62 and 62"
+}
+utl::info FLW 923 "regions: $members bank port buffers in the south gap, $flops capture flops and $buffers port buffers in the north-east corner"

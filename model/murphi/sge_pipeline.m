@@ -878,7 +878,8 @@ ruleset arrive : 0..ADDRS; st0 : 0..ADDRS; st1 : 0..ADDRS;
         ready : boolean; gv_ready : boolean do
   rule "clock"
     (arrive = ADDRS | (arrivals_left > 0 & vid_state[admit_ptr] = IDLE
-                       & arrival_count < ARRIVAL))
+                       & arrival_count < ARRIVAL
+                       & (arrivals_left > 1 | (arrive = 0 & valid_flop[0][0] & valid_flop[0][1]))))
     & (st0 < ADDRS | st1 = ADDRS)
     & (st0 = ADDRS | (stores_left >= (st1 < ADDRS ? 2 : 1)
                       & exists v : vid_t do vid_state[v] = ADMITTED endexists))
@@ -890,7 +891,7 @@ ruleset arrive : 0..ADDRS; st0 : 0..ADDRS; st1 : 0..ADDRS;
     if st0 < ADDRS then stores_left := stores_left - 1; endif;
     if st1 < ADDRS then stores_left := stores_left - 1; endif;
     clock(arrive, st0, st1, grant_choice(), ready, gv_ready);
-    if arrivals_left = 0 & idle() then
+    if arrivals_left <= 1 & idle() then
       arrivals_left := ARRIVE_BUDGET;
       stores_left   := STORE_BUDGET;
     endif;

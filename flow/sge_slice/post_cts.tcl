@@ -1,0 +1,15 @@
+# ============================================================================
+# post_cts.tcl: constraints on the built tree, then repair
+# ============================================================================
+
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the SDC is read again here. The flow has unset SDC_FILE
+# by this stage, hence the own variable.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,19 @@
+# =============================================================================
+# global_place.tcl: port buffers freed, scan chains, supplies after placement
+# =============================================================================
+
+# The port buffers were held through global placement (regions.tcl). Repair
+# may size them from here on.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
+
+source [file join $::env(SGE_TOP_FLOW) scan_stitch.tcl]
+
+# Buffers added by timing-driven placement join the supply nets here
+global_connect
