@@ -114,11 +114,11 @@ no top wire has to cross a slice to reach it. Each bank pin stands directly
 below the slice pin that it feeds, so its wire is a vertical M5 stub of about
 4 um.
 
-The port buffers are inserted by ``flow/sge_top/regions.tcl`` before global
-placement, in place of the flow's own port buffering, so that they can join
-their regions. Timing-driven placement removes every buffer before it
-starts, so the port buffers are held with ``dont_touch`` until global
-placement ends and then released for repair.
+The bank and store port buffers are inserted by ``flow/sge_top/regions.tcl``
+before global placement, ahead of the flow's own port buffering, so that they
+can join their regions. Timing-driven placement removes every buffer before
+it starts, so these are held with ``dont_touch`` until global placement ends
+and then released for repair. The flow buffers the other ports itself.
 
 Pins
 ====

@@ -171,8 +171,8 @@ Several lanes of one vector in one bank         All are loaded. That bank takes 
 Several lanes with one address                  Each lane is its own element and receives the word.
 A refused bank request                          The element is requested again later. The order of requests
                                                 to a bank is free.
-``gv_ready`` low for any time                   No vector is lost or repeated. Loads go on until 256 vectors
-                                                are in flight or the queues are full.
+``gv_ready`` low for any time                   No vector is lost or repeated. Loads go on until 128 vectors
+                                                wait for transfer or the queues are full.
 Eight or more in-flight elements of one bucket  The ninth waits until an older element of that bucket is freed
                                                 after its vector is transferred. It cannot deadlock.
 ==============================================  ==============================================================

@@ -56,9 +56,12 @@ An element goes through the following steps.
 1. The index unit forms the address ``base + (index << scale)`` and the vid of
    its vector. A vid is eight bits, so at most 256 vectors are in flight. A
    vector is admitted when every slice it targets has room in its arrival
-   queue (credits, returned as elements leave the queue) and fewer than 256
-   vids are in flight. A vid stays in flight until every slice has freed it
-   (step 7), not just until its transfer.
+   queue (credits, returned as elements leave the queue), fewer than 256
+   vids are in flight and fewer than 128 wait for transfer. A vid stays in
+   flight until every slice has freed it (step 7), not just until its
+   transfer. The 128 rows of the emitter's landed bitmap set the second
+   limit, which costs nothing in the throughput model (peak 154 vectors
+   waiting with 256 rows, the same throughput with 128).
 2. The distribution bus carries the vid, the lane mask and all eight
    addresses to every slice in one cycle. Each slice writes the lanes of its
    own bank into its arrival queue (32 entries), in lane order. Every slice
@@ -128,6 +131,10 @@ bucket's pending bit. When both stores of a cycle go to one slice, the first is
 compared and the second marks every valid way of its bucket in the same cycle
 and sets the pending bit. A pending bucket is read again in any cycle in which
 no store needs the read port, and its marked ways are picked one per cycle.
+The refetch queue keeps one entry free for every lane FIFO grant that can
+still be refused, so a pick waits, with its way marked and its bucket
+pending, when no other entry is free, and ``fifo_stop`` is raised when no
+entry can be kept for a new grant.
 While any bucket is pending, the slice raises ``hold``, and the emitter drops
 every vector that is not yet transferred and releases nothing. No store waits,
 so the bound holds for every store, at the cost of a few extra refetches and
@@ -140,7 +147,11 @@ is not in flight is ignored. The emitter learns of a transfer one cycle
 late, from registered copies of ``gv_valid`` and ``gv_ready``, so a vector
 can be taken in the cycle in which it is dropped. Release therefore restarts
 from the reported vid or from the oldest vid not transferred, whichever is
-later, counting a transfer in the cycle of the drop. A return and a report that leave a slice in the
+later, counting a transfer in the cycle of the drop. A report or ``hold``
+in the top's registers also blocks release in the same cycle, and nothing is
+released in a cycle that drops, so a release never uses a landed bit that a
+report of that cycle clears. Returns and reports of a vid never reach the
+emitter after the vid is freed. A return and a report that leave a slice in the
 same cycle reach the emitter in the same cycle, and the clear wins. Any return
 that passed the discard check before the mark was set therefore lands before
 its clear, and a stale word never completes a vector.

@@ -21,7 +21,6 @@ SLICE_FLOOR_INPUTS = $(SLICE_CONFIG) flow/sge_slice/pins.tcl flow/sge_slice/macr
                      flow/sge_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_GPL_INPUTS   = $(SLICE_CONFIG) flow/sge_slice/global_place.tcl flow/common/scan_stitch.tcl
 SLICE_PLACE_INPUTS = $(SLICE_CONFIG)
-SLICE_VIEW_INPUTS  = constraints/sge_slice.sdc flow/common/write_abstract.tcl
 
 SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
                       1_synth.odb 1_synth.sdc

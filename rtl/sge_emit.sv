@@ -60,12 +60,12 @@ module sge_emit #(
   logic [7:0] transfer_next;
   logic [7:0] head_base;
   logic [7:0] head_next;
-  logic [3:0] released_base;
+  logic [RELEASE_LIMIT:0] released;
   logic [8:0] pending_base;
   logic       clamp;
 
   assign transferred   = gv_ready_seen & gv_valid_seen;
-  assign clamp         = transferred & (released_base == 4'd0);
+  assign clamp         = transferred & released[0];
   assign transfer_base = window_vid[0];
   assign transfer_next = window_vid[1];
 
@@ -91,22 +91,23 @@ module sge_emit #(
   // Every stage from the rel register to the gv register holds a vid of
   // [transfer pointer, release pointer), in order, so a drop is a
   // threshold on the distance from the transfer pointer. threshold[k] is
-  // set when some source asks to drop the vid at distance k.
-  logic       track_valid [STAGES];
-  logic [7:0] track_vid   [STAGES];
-  logic       skid_valid;
-  logic [7:0] skid_vid;
+  // set when a mark report, a missing rd_valid or a return lost at a full
+  // output stage asks to drop the vid at distance k or an earlier one.
+  logic         track_valid [STAGES];
+  logic [7:0]   track_vid   [STAGES];
+  logic         skid_valid;
+  logic [7:0]   skid_vid;
   logic [255:0] skid_data;
-  logic [7:0] skid_mask;
-  logic [7:0] gv_vid;
+  logic [7:0]   skid_mask;
+  logic [7:0]   gv_vid;
 
-  logic       arrival_valid;
-  logic       arrival_complete;
-  logic [7:0] arrival_vid;
-  logic       lost_candidate;
-  logic [7:0] lost_vid;
-  logic       lost;
-  logic       hold_any;
+  logic         arrival_valid;
+  logic         arrival_complete;
+  logic [7:0]   arrival_vid;
+  logic         lost_candidate;
+  logic [7:0]   lost_vid;
+  logic         lost;
+  logic         hold_any;
 
   logic [RELEASE_LIMIT:0] near;
   logic [RELEASE_LIMIT:0] threshold;
@@ -290,7 +291,7 @@ module sge_emit #(
   logic [8:0] rollback_first;
   logic [7:0] rollback_head;
   logic [7:0] rollback_after;
-  logic [3:0] rollback_released;
+  logic [RELEASE_LIMIT:0] rollback_released;
   logic       release_ok;
   logic       staged_mark;
 
@@ -301,30 +302,47 @@ module sge_emit #(
     for (int distance = 1; distance <= RELEASE_LIMIT; distance++) begin
       rollback_first[distance] = !hold_any & threshold[distance] & !threshold[distance - 1];
     end
-    rollback_head     = '0;
-    rollback_after    = '0;
-    rollback_released = '0;
+    rollback_head  = '0;
+    rollback_after = '0;
     for (int distance = 0; distance <= RELEASE_LIMIT; distance++) begin
       if (rollback_first[distance]) begin
-        rollback_head     = rollback_head | window_vid[distance];
-        rollback_after    = rollback_after | window_vid[distance + 1];
-        rollback_released = rollback_released | (4'(distance) - {3'd0, transferred & (distance != 0)});
+        rollback_head  = rollback_head | window_vid[distance];
+        rollback_after = rollback_after | window_vid[distance + 1];
       end
     end
+    rollback_released = transferred ? (rollback_first >> 1) | {{RELEASE_LIMIT{1'b0}}, rollback_first[0]}
+                                    : rollback_first;
     if (transferred & rollback_first[0]) begin
       rollback_head  = transfer_next;
       rollback_after = window_vid[2];
     end
   end
 
-  assign rollback = hold_any | ((released_base != 4'd0) & threshold[released_base - 4'd1]);
+  // The count of released vectors not yet transferred is kept one-hot, so
+  // its updates are shifts and its compares are AND-OR terms.
+  logic [RELEASE_LIMIT:0] released_keep;
+  logic [RELEASE_LIMIT:0] released_step;
+  logic                   threshold_at_head;
+  logic                   threshold_below_head;
+  logic                   head_admitted;
 
-  // Both counts are formed ahead of the release decision.
-  logic [3:0] released_keep;
-  logic [3:0] released_step;
+  assign released_keep = transferred ? released >> 1 : released;
+  assign released_step = transferred ? released : released << 1;
 
-  assign released_keep = released_base - {3'd0, transferred};
-  assign released_step = released_base + {3'd0, !transferred};
+  always_comb begin
+    threshold_at_head    = 1'b0;
+    threshold_below_head = 1'b0;
+    head_admitted        = 1'b0;
+    for (int distance = 0; distance <= RELEASE_LIMIT; distance++) begin
+      threshold_at_head = threshold_at_head | (released[distance] & threshold[distance]);
+      head_admitted     = head_admitted | (released[distance] & (pending_base > 9'(distance)));
+      if (distance > 0) begin
+        threshold_below_head = threshold_below_head | (released[distance] & threshold[distance - 1]);
+      end
+    end
+  end
+
+  assign rollback = hold_any | threshold_below_head;
 
   // The landed bit is set two edges after the return is sampled, when the
   // slice is writing its reorder buffer, and the slice reads two edges
@@ -340,33 +358,33 @@ module sge_emit #(
                       !staged_mark &
                       !hold_any &
                       !clamp &
-                      !threshold[released_base] &
+                      !threshold_at_head &
                       !skid_valid &
-                      (released_base < 4'(RELEASE_LIMIT)) &
-                      ({5'd0, released_base} < pending_base);
+                      !released[RELEASE_LIMIT] &
+                      head_admitted;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_base     <= 8'd0;
       head_next     <= 8'd1;
-      released_base <= 4'd0;
-      pending_base  <= 9'd0;
+      released     <= (RELEASE_LIMIT + 1)'(1);
+      pending_base <= 9'd0;
     end else begin
       pending_base <= pending_base + {8'd0, admit_valid} - {8'd0, transferred};
       if (rollback) begin
         head_base     <= rollback_head;
         head_next     <= rollback_after;
-        released_base <= rollback_released;
+        released      <= rollback_released;
       end else if (clamp) begin
         head_base     <= transfer_next;
         head_next     <= window_vid[2];
-        released_base <= 4'd0;
+        released      <= (RELEASE_LIMIT + 1)'(1);
       end else if (release_ok) begin
         head_base     <= head_next;
         head_next     <= head_next + 8'd1;
-        released_base <= released_step;
+        released      <= released_step;
       end else begin
-        released_base <= released_keep;
+        released      <= released_keep;
       end
     end
   end

@@ -36,7 +36,7 @@ module sge_index_unit #(
   localparam int LANES          = 8;
   localparam int SLICES         = 8;
   localparam int SKID_DEPTH     = 2;
-  localparam int ARRIVAL_CREDIT = 24;
+  localparam int ARRIVAL_CREDIT = 32;
 
   // --------------------------------------------------------------------------
   // Port registers
@@ -132,7 +132,7 @@ module sge_index_unit #(
   logic        drop_empty;
   logic        last_vector;
   logic [7:0]  lane_mask;
-  logic        stage_a_free;
+  logic        stage_s_free;
 
   assign descriptor_valid = active | head_valid;
   assign current_count    = active ? remaining : head_count;
@@ -141,7 +141,7 @@ module sge_index_unit #(
   assign drop_empty       = !active & head_valid & (head_count == 32'd0);
   assign last_vector      = (current_count[31:4] == 28'd0) &
                             !(current_count[3] & (current_count[2:0] != 3'd0));
-  assign take             = descriptor_valid & !drop_empty & source_valid & stage_a_free;
+  assign take             = descriptor_valid & !drop_empty & source_valid & stage_s_free;
   assign head_pop         = drop_empty | (take & !active);
 
   always_comb begin
@@ -205,7 +205,42 @@ module sge_index_unit #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage A: scale and low half of the address
+  // Stage S: scaled indices
+  // --------------------------------------------------------------------------
+
+  logic        s_valid;
+  logic [7:0]  s_mask;
+  logic [31:0] s_base;
+  logic [31:0] s_index [LANES];
+  logic        stage_a_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s_valid <= 1'b0;
+    end else if (stage_s_free) begin
+      s_valid <= take;
+    end
+  end
+
+  logic stage_s_clk;
+
+  sge_clock_gate u_stage_s_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (stage_s_clk)
+  );
+
+  always_ff @(posedge stage_s_clk) begin
+    s_mask <= lane_mask;
+    s_base <= current_base;
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_index[lane] <= source_data[32*lane +: 32] << current_scale;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage A: low half of the address
   // --------------------------------------------------------------------------
 
   logic        a_valid;
@@ -215,13 +250,11 @@ module sge_index_unit #(
   logic        a_carry [LANES];
   logic [15:0] a_high  [LANES];
 
-  logic [31:0] shifted [LANES];
   logic [16:0] low_sum [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      shifted[lane] = source_data[32*lane +: 32] << current_scale;
-      low_sum[lane] = {1'b0, current_base[15:0]} + {1'b0, shifted[lane][15:0]};
+      low_sum[lane] = {1'b0, s_base[15:0]} + {1'b0, s_index[lane][15:0]};
     end
   end
 
@@ -229,7 +262,7 @@ module sge_index_unit #(
     if (!reset_n) begin
       a_valid <= 1'b0;
     end else if (stage_a_free) begin
-      a_valid <= take;
+      a_valid <= s_valid;
     end
   end
 
@@ -237,18 +270,18 @@ module sge_index_unit #(
 
   sge_clock_gate u_stage_a_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (stage_a_free & s_valid),
     .test_enable (test_mode),
     .gated_clk   (stage_a_clk)
   );
 
   always_ff @(posedge stage_a_clk) begin
-    a_mask      <= lane_mask;
-    a_base_high <= current_base[31:16];
+    a_mask      <= s_mask;
+    a_base_high <= s_base[31:16];
     for (int lane = 0; lane < LANES; lane++) begin
       a_low[lane]   <= low_sum[lane][15:2];
       a_carry[lane] <= low_sum[lane][16];
-      a_high[lane]  <= shifted[lane][31:16];
+      a_high[lane]  <= s_index[lane][31:16];
     end
   end
 
@@ -309,13 +342,13 @@ module sge_index_unit #(
   // Admission
   // --------------------------------------------------------------------------
 
-  logic [4:0] credit [SLICES];
+  logic [5:0] credit [SLICES];
   logic [7:0] fits;
   logic [7:0] vid;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      fits[slice] = {1'b0, b_count[slice]} <= credit[slice];
+      fits[slice] = {2'b0, b_count[slice]} <= credit[slice];
     end
   end
 
@@ -334,17 +367,18 @@ module sge_index_unit #(
   assign admit        = b_valid & (&fits) & !vids_in_flight[8] & (vids_waiting < 9'(WINDOW));
   assign stage_b_free = !b_valid | admit;
   assign stage_a_free = !a_valid | stage_b_free;
+  assign stage_s_free = !s_valid | stage_a_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        credit[slice] <= 5'(ARRIVAL_CREDIT);
+        credit[slice] <= 6'(ARRIVAL_CREDIT);
       end
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         credit[slice] <= credit[slice]
-                         - (admit ? {1'b0, b_count[slice]} : 5'd0)
-                         + {4'd0, arr_credit[slice]};
+                         - (admit ? {2'b0, b_count[slice]} : 6'd0)
+                         + {5'd0, arr_credit[slice]};
       end
     end
   end
@@ -392,7 +426,7 @@ module sge_index_unit #(
     end
   end
 
-  assign busy = active | a_valid | b_valid;
+  assign busy = active | s_valid | a_valid | b_valid;
 
   // The byte offset of the low sum only feeds its carry.
   logic unused_offsets;

@@ -44,7 +44,7 @@ module sge_top (
   localparam int SLICES = 8;
 
   // Vectors admitted and not yet transferred, and rows of the landed bitmap
-  localparam int WAITING_VECTORS = 256;
+  localparam int WAITING_VECTORS = 128;
 
   // ==========================================================================
   // Resets
@@ -710,7 +710,7 @@ module sge_top (
   );
 
   // ==========================================================================
-  // Issue and return path
+  // Grant and return path
   // ==========================================================================
 
   logic [15:0]  landing_valid;

@@ -2,9 +2,6 @@
 # ci_checks.tcl: constraint, macro and supply checks for CI
 # ============================================================================
 
-# Reads CHECK_STAGE from the results folder with the SDC in CHECK_SDC and
-# writes CHECK_DIR/<sdc name>.ok only when every check passes.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -48,8 +45,11 @@ proc split_patterns {args} {
     return [list $options $patterns]
 }
 
+# The global commands are imports of the sta namespace, so both names are
+# replaced.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::sta::$command ::sta::${command}_unchecked
+    rename ::$command {}
     proc ::sta::$command {args} [string map [list COMMAND $command] {
         lassign [split_patterns {*}$args] options patterns
         foreach pattern $patterns {
@@ -59,6 +59,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         }
         return [::sta::COMMAND_unchecked {*}$args]
     }]
+    interp alias {} ::$command {} ::sta::$command
 }
 
 if {[catch {read_sdc $::env(CHECK_SDC)} message]} {

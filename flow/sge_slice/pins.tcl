@@ -127,4 +127,15 @@ foreach name $south_group {
     set x [expr {$x + $bank_pitch}]
 }
 
+# ----------------------------------------------------------------------------
+# Every signal port placed
+# ----------------------------------------------------------------------------
+
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {![llength [$port getBPins]]} {
+        error "pins: port [$port getName] belongs to no group"
+    }
+}
+
 puts "pins: clk at $clock_x um, $count north slots over [llength $free] free tracks, [llength $south_group] bank pins from $start um"

@@ -102,7 +102,6 @@ export MAX_ROUTING_LAYER = M7
 # Units are packed near their pins and slices, so that their own nets stay
 # short and the strip's tracks are left to the long wires.
 export PLACE_DENSITY         = 0.55
-export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SGE_TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGE_TOP_FLOW)/global_place.tcl
 

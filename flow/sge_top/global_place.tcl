@@ -2,8 +2,8 @@
 # global_place.tcl: port buffers freed, scan chains, supplies after placement
 # =============================================================================
 
-# The port buffers were held through global placement (regions.tcl). Repair
-# may size them from here on.
+# The bank and store port buffers were held through global placement
+# (regions.tcl). Repair may size them from here on.
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {
   set net [$term getNet]

@@ -3,10 +3,11 @@
 # =============================================================================
 
 # The bank port buffers must stay in the south gap under the slices, and
-# nothing else may go there, so they are created here and fenced in. The
-# flow's own port buffering is off (DONT_BUFFER_PORTS), and timing-driven
-# placement starts by removing every buffer, so the port buffers are held
-# with dont_touch until global placement ends (global_place.tcl).
+# nothing else may go there, so they are created here and fenced in, as are
+# the store port buffers in the north-east corner. Timing-driven placement
+# starts by removing every buffer, so these are held with dont_touch until
+# global placement ends (global_place.tcl). The flow then buffers the other
+# ports itself and skips these.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -16,13 +17,16 @@ set core  [$block getCoreArea]
 # Port buffers
 # -----------------------------------------------------------------------------
 
+# The flow bars its dont-use cells only after this hook
+set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
-# Each port's buffer, found by connectivity
+# Each bank and store port's buffer, found by connectivity
 set port_buffers [dict create]
 foreach term [$block getBTerms] {
+  if {![regexp {^(bank|st)_} [$term getName]]} continue
   set net [$term getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {

@@ -118,7 +118,7 @@ var
   vectors_left : 0..VECTOR_BUDGET;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function slice_of(a : addr_t) : slice_t;
@@ -496,8 +496,8 @@ ruleset k : slice_t do
     slice[k].arrival_count := slice[k].arrival_count - 1;
   end;
 
-  -- A lane FIFO grant needs room in the refetch queue, so that a refused
-  -- request always has a place to go.
+  -- A lane FIFO request is made only while the refetch queue is empty, so a
+  -- refused request always has a place to go.
   ruleset w : way_t; accept : boolean do
     rule "issue from lane FIFO"
       slice[k].way[w].valid & slice[k].way[w].queued
@@ -613,8 +613,9 @@ ruleset k : slice_t do
     update_pending(k);
   end;
 
-  -- The free delay outlasts every load of the vector still in flight, so the
-  -- free waits here for the bank pipe and the channel to drain of that vid.
+  -- The free delay outlasts every load and report of the vector still in
+  -- flight, so the free waits until the bank pipe and the channel hold
+  -- nothing of that vid.
   rule "free"
     slice[k].xfer_count > 0 & !slice[k].live[slice[k].free_ptr]
     & !(exists p : 0..BANK_PIPE-1 do p < slice[k].pipe_count

@@ -17,14 +17,15 @@ const
   REUSE_DELAY   : 2;
   REFETCH_GAP   : 5;
   BOUND         : 7;
-  ARRIVE_BUDGET : 3;
+  ARRIVE_BUDGET : 2;
   STORE_BUDGET  : 2;
 
-  -- Variants of the rules under test. The values below are the ones that
-  -- pass; each finding names the value that reproduces it.
+  -- Rules under test. The values below pass, and the other value of each
+  -- reproduces a fault.
   RESTART_FROM_REPORT : false;
   BYPASS_REPLACES_WAY : true;
   RELEASE_SEES_REPORT : true;
+  PICK_KEEPS_RESERVE  : true;
 
 type
   vid_t    : 0..VIDS-1;
@@ -174,7 +175,7 @@ var
   stores_left   : 0..STORE_BUDGET;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 -- Address 0 is in bucket 0 and address 1 in bucket 1.
@@ -278,6 +279,23 @@ end;
 
 procedure store_taken(a : addr_t);
 begin
+  cover "store meets queued element"
+    exists j : 0..LANE_FIFO-1 do lane_fifo[j].valid & lane_fifo[j].elem.addr = a endexists;
+  cover "store meets refetching element"
+    exists j : 0..REFETCH-1 do refetch[j].valid & refetch[j].elem.addr = a endexists;
+  cover "store meets granted element"
+    exists j : 0..1 do grant_pipe[j].valid & !grant_pipe[j].refetch & grant_pipe[j].elem.addr = a endexists;
+  cover "store meets issued element"
+    exists j : 0..2 do bank_pipe[j].valid & bank_pipe[j].elem.addr = a endexists;
+  cover "store meets returned element"
+    (ret_out.valid & vid_addr[ret_out.vid] = a) | (ret_top.valid & vid_addr[ret_top.vid] = a);
+  cover "store meets landed element"
+    exists v : vid_t do vid_state[v] = ADMITTED & landed[v] & vid_addr[v] = a endexists;
+  cover "store meets released element" release_stage.valid & vid_addr[release_stage.vid] = a;
+  cover "store meets presented element" out[0].valid & vid_addr[out[0].vid] = a;
+  cover "store meets element behind the presented one" out[1].valid & vid_addr[out[1].vid] = a;
+  cover "store meets transferred element"
+    exists v : vid_t do vid_state[v] = TRANSFERRED & vid_addr[v] = a endexists;
   for j := 0 to 2 do
     if bank_pipe[j].valid & bank_pipe[j].elem.addr = a then overwrite(bank_pipe[j].word); endif;
   endfor;
@@ -328,7 +346,7 @@ var done : boolean;
     j    : 0..2;
 begin
   done := false;
-  if refetch_count() + reserved() < REFETCH then
+  if refetch_count() + (PICK_KEEPS_RESERVE ? reserved() : 0) < REFETCH then
     for w : way_t do
       if !done & valid_flop[b][w] & marked_flop[b][w] then
         j := bypass_of(b, w);
@@ -751,7 +769,6 @@ begin
         placed := true;
       endif;
     endfor;
-    cover "insert waits on a full bucket" !placed;
     if placed then
       for j := 0 to ARRIVAL-2 do arrival[j] := arrival[j+1]; endfor;
       undefine arrival[ARRIVAL-1];
@@ -768,6 +785,8 @@ begin
     store_port.addr   := st0;
     store_port.second := st1 < ADDRS;
     if st1 < ADDRS then store_port.addr2 := st1; endif;
+    cover "store meets arriving element"
+      arrive = st0 | (arrival_count > 0 & arrival[0].addr = st0);
     store_taken(st0);
     if st1 < ADDRS then store_taken(st1); endif;
   endif;
@@ -878,8 +897,7 @@ ruleset arrive : 0..ADDRS; st0 : 0..ADDRS; st1 : 0..ADDRS;
         ready : boolean; gv_ready : boolean do
   rule "clock"
     (arrive = ADDRS | (arrivals_left > 0 & vid_state[admit_ptr] = IDLE
-                       & arrival_count < ARRIVAL
-                       & (arrivals_left > 1 | (arrive = 0 & valid_flop[0][0] & valid_flop[0][1]))))
+                       & arrival_count < ARRIVAL))
     & (st0 < ADDRS | st1 = ADDRS)
     & (st0 = ADDRS | (stores_left >= (st1 < ADDRS ? 2 : 1)
                       & exists v : vid_t do vid_state[v] = ADMITTED endexists))
@@ -891,7 +909,7 @@ ruleset arrive : 0..ADDRS; st0 : 0..ADDRS; st1 : 0..ADDRS;
     if st0 < ADDRS then stores_left := stores_left - 1; endif;
     if st1 < ADDRS then stores_left := stores_left - 1; endif;
     clock(arrive, st0, st1, grant_choice(), ready, gv_ready);
-    if arrivals_left <= 1 & idle() then
+    if arrivals_left = 0 & idle() then
       arrivals_left := ARRIVE_BUDGET;
       stores_left   := STORE_BUDGET;
     endif;

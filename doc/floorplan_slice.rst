@@ -1,0 +1,162 @@
+=====================================
+Embayment-SGE slice floorplan
+=====================================
+
+.. sectnum::
+
+Outline
+=======
+
+The slice is a rectangle of 104.76 x 196.02 um with its core inset by 0.54 um
+(two rows) on every side. The outline is sized so that the routed slice lands
+at the specification's 52% utilization, counted as standard cells, taps and
+SRAMs over the core.
+
+The area is taken from the synthesized netlist and grown by the steps that
+follow synthesis. The figures of the netlist used for the present outline are
+given below.
+
+=====================================================  ===============
+Item                                                   Value
+=====================================================  ===============
+Cells at synthesis (SRAMs included)                    49,927
+Flops at synthesis                                     9,906
+Clock gates                                            232
+Standard-cell area at synthesis                        6,698 um2
+Scan flop growth, 9,906 x (0.3645 - 0.2916) um2        722 um2
+Scan netlist                                           7,420 um2
+Clock tree, hold buffers and repair, 16%               1,187 um2
+Taps and end caps                                      78 um2
+SRAMs, 2 x 8.36 x 33.6 + 4 x 8.36 x 28.0 um            1,498 um2
+Routed total                                           10,183 um2
+Core needed at 52%                                     19,583 um2
+=====================================================  ===============
+
+The width follows from the block outline. Eight slices with 5 um channels and
+the 50 um north strip make a die of about (8w + 35) x (h + 50) um, and the
+specification asks for about 3.5:1. Solving both with the core area above
+gives a slice of about 104 x 195 um. The chosen core of 103.68 x 194.94 um is
+1,920 sites wide and 722 rows high, 20,211 um2 in all, so the routed slice is
+expected at 50.4% and the outline keeps about 1.5 points for the RTL that is
+still settling. The block die is then about 873 x 246 um (3.55:1).
+
+When the netlist changes, the outline is recomputed with the same steps,
+keeping the width on a multiple of 0.216 um and the core height on whole
+rows.
+
+SRAM placement
+==============
+
+The six register files stand in two columns flush with the west and east
+core edges, so that no short row is left beside a macro and every row keeps
+its taps. Each column holds one data SRAM (fakeregfile_128x64) toward the
+north and two tag SRAMs (fakeregfile_64x64) below it. The tag pair is centred
+near the middle of the slice, next to the bucket table that reads all four
+tags into its row register. The data SRAMs sit beside the reorder buffer
+logic, under the strip interface that lands and reads returns.
+
+All SRAM pins are on the left edge on M4. The west column is mirrored (MY), so
+that both columns face their pins toward the logic between them. The
+placement is given below.
+
+==================================================  ======  ==========  ========  ======
+Instance                                            Column  x (um)      y (um)    Orient
+==================================================  ======  ==========  ========  ======
+``u_lane_rob/g_ram[0].u_data_ram/u_ram``            west    0.540       136.080   MY
+``u_bucket_table/g_tag_ram[0].u_tag_ram/u_ram``     west    0.540       103.680   MY
+``u_bucket_table/g_tag_ram[1].u_tag_ram/u_ram``     west    0.540       71.280    MY
+``u_lane_rob/g_ram[1].u_data_ram/u_ram``            east    95.860      136.080   R0
+``u_bucket_table/g_tag_ram[2].u_tag_ram/u_ram``     east    95.860      103.680   R0
+``u_bucket_table/g_tag_ram[3].u_tag_ram/u_ram``     east    95.860      71.280    R0
+==================================================  ======  ==========  ========  ======
+
+The stack starts 24 um below the core top, which leaves a band of about 26 um
+for the strip interface registers. Macro origins are multiples of 2.16 um,
+which is both eight rows and 45 M4 tracks, so every SRAM pin lies on an M4
+track. Stacked SRAMs are 4.4 um apart, two 2 um halos, and the rows are cut
+2 um around every macro. The south band of about 70 um below the tags holds
+the lane FIFOs, the refetch queue and the bank port.
+
+Pins
+====
+
+All signal pins are on M5, on M5 tracks, 0.024 x 0.192 um, and clear of the
+M5 supply straps by 0.2 um. The groups are listed below from west to east.
+
+=====  ==================================================================  =====
+Edge   Group, west to east                                                 Pins
+=====  ==================================================================  =====
+north  ``scan_in[0]``, ``scan_out[0]``, ``scan_en``, ``test_mode``,        8
+       ``rst_n``, ``slice_id``
+north  ``land_*``, ``rel_*``, ``rd_*``                                     123
+north  ``dist_valid``, ``dist_vid``, ``dist_addr``                         256
+north  ``st_valid``, ``st_addr``                                           62
+north  ``grant_*``, ``ins_*``, ``rf_*``, ``fifo_stop``, ``arr_credit``     18
+north  ``ret_*``, ``mk_*``, ``hold``, ``xfer_valid``, ``freed``,           62
+       ``stat_*``
+north  ``scan_in[1]``, ``scan_out[1]``                                     2
+north  ``clk``, alone at x = 52.38 um, the centre track                    1
+south  ``bank_req_valid``, ``bank_req_addr``, ``bank_req_ready``,          67
+       ``bank_rsp_valid``, ``bank_rsp_data``, 0.192 um apart from
+       x = 46.04 um
+=====  ==================================================================  =====
+
+The north pins are spread evenly over the free tracks between 1 um from
+either corner, in the order above, with one empty slot between groups and
+0.5 um kept free on each side of ``clk``. Within a group, buses are in
+ascending bit order. The exact positions are in the slice LEF.
+
+Power grid
+==========
+
+The slice grid has four layers, listed below. Offsets count from the core
+edge to the centre of the first strap.
+
+=====  =========  =========  ========  ========  ============================
+Layer  Width      Spacing    Pitch     Offset    Use
+=====  =========  =========  ========  ========  ============================
+M1     0.018 um              0.54 um   0         rails on every row boundary
+M2     0.018 um              0.54 um   0         rails over M1
+M5     0.120 um   0.072 um   5.4 um    2.4 um    vertical VDD and VSS pairs
+M6     0.288 um   0.096 um   5.4 um    0.513 um  horizontal pairs, block pins
+=====  =========  =========  ========  ========  ============================
+
+The supply pins are the M6 straps, one VDD and one VSS every 5.4 um over the
+core height. The top joins them from its M7 straps. The SRAM supply pins are
+M4 bars across each macro. Each SRAM has its own M5 pairs at 2.7 um pitch,
+joined to the bars below and to the M6 straps above, because the core grid
+stops at the macro halo.
+
+Port budgets
+============
+
+Every slice port goes straight to or from a register, and the top drives and
+samples the strip ports with its own registers across the north strip. The
+delays are set against the mean clock arrival at the slice registers. The
+budgets are given below, for the 1,176 ps period.
+
+=====================  ============  ============  ==========================
+Ports                  Outside       Inside        Reason
+=====================  ============  ============  ==========================
+strip inputs, outputs  760 ps        416 ps        strip wire in the top
+bank inputs, outputs   430 ps        746 ps        bank budget plus top wire
+``scan_en``,           200 ps        976 ps        change only between modes
+``test_mode``
+=====================  ============  ============  ==========================
+
+The top needs its clock-to-output of about 50 ps, up to 700 um of repeated
+strip wire at about 0.3 ps/um for the broadcast of ``dist`` and ``st`` along
+the block, about 40 ps for the fan-out to eight slices, uncertainty and
+derate, about 360 ps in all, and is given 760 ps. The slice needs a port
+buffer, up to 30 um of wire to its port register, setup and uncertainty,
+about 90 ps, and keeps 416 ps, so the split leaves both sides a margin of
+several hundred picoseconds. The bank ports carry the specification's 410 ps
+bank budget plus 20 ps for the top's port buffer and the short wire from the
+block edge to the slice. Minimum delays are 0 ps on every port. Inputs are
+driven by BUFx4_ASAP7_75t_R and outputs see 8 fF, which stands for about
+35 um of strip wire and the pin of the top's first repeater.
+
+The sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis
+(0 in func, 1 in shift at 10,000 ps). The flow leaves both free, so that
+shift paths get their hold repair, and times them at the short budget above
+since they never switch inside a functional cycle.
