@@ -425,8 +425,10 @@ module sge_bucket_table #(
 
   logic [16:0] order_first;
   logic [16:0] order_second;
+  logic [7:0]  third_vid;
   logic        head_matches;
   logic        next_matches;
+  logic        third_matches;
   logic        free_first;
   logic        free_second;
   logic        advance;
@@ -436,9 +438,14 @@ module sge_bucket_table #(
   assign head_matches  = (order_count != '0) && (order_first[7:0] == free_pointer);
   assign next_matches = (order_count > 1) && (order_second[7:0] == free_pointer);
 
+  // The third entry lets a vid with two tags here free in one cycle, so the
+  // free keeps pace with one vid per cycle.
+  assign third_vid     = order_data[order_head + ORDER_POINTER_WIDTH'(2)][7:0];
+  assign third_matches = (order_count > 2) && (third_vid == free_pointer);
+
   assign free_first  = (free_available != '0) && head_matches;
   assign free_second = free_first && next_matches;
-  assign advance     = (free_available != '0) && !(head_matches && next_matches);
+  assign advance     = (free_available != '0) && !(head_matches && next_matches && third_matches);
 
   // The insert and the frees settle late, so they select among counts
   // prepared from the register.

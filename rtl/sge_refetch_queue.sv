@@ -217,6 +217,12 @@ module sge_refetch_queue #(
     end
   end
 
+  // overflow check
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (count_option[pop] <= (COUNT_WIDTH+1)'(REFETCH_DEPTH));
+  end
+
   // ==========================================================================
   // Head report
   // ==========================================================================

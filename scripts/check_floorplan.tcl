@@ -429,6 +429,7 @@ if {$design eq "sge_top"} {
   }
   set reserve_start [expr {[$die xMax] - round([dict get $plan reserved_north_east] * $dbu)}]
   foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     if {[pin_edge $term] ne "north"} continue
     set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
     if {[$box xMax] > $reserve_start} {

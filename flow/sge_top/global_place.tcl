@@ -13,6 +13,16 @@ foreach term [$block getBTerms] {
   }
 }
 
+# The regions have done their work once global placement has put every
+# member in place. The detailed placer's optimizer (DPL-0400) and
+# check_placement (a range error) stop on region members, so they go here.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 source [file join $::env(SGE_TOP_FLOW) scan_stitch.tcl]
 
 # Buffers added by timing-driven placement join the supply nets here
