@@ -94,6 +94,15 @@ if {$sge_mode eq "shift"} {
   set test_budget_ring [expr {0.4 * $ring_period}]
 }
 
+# The flow times the test ports at the functional period, although they
+# switch only in shift at 100 MHz. They get no outside delay here, so that
+# repair keeps their 800 um paths and the scan_en tree short without chasing
+# a budget that no sign-off mode holds.
+if {$sge_mode eq "flow"} {
+  set test_budget_clk  0
+  set test_budget_ring 0
+}
+
 set_input_delay  {*}$on_clk -max $core_budget  $core_inputs
 set_input_delay  {*}$on_clk -min 0             $core_inputs
 set_output_delay {*}$on_clk -max $core_budget  $core_outputs

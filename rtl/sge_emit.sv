@@ -55,7 +55,7 @@ module sge_emit #(
   logic       gv_ready_seen;
   logic       gv_valid_seen;
   logic       transferred;
-  logic [7:0] window_vid [WINDOW];
+  logic [WINDOW-1:0][7:0] window_vid;
   logic [7:0] transfer_base;
   logic [7:0] transfer_next;
   logic [7:0] head_base;
@@ -120,7 +120,7 @@ module sge_emit #(
   assign hold_any         = |hold;
 
   function automatic logic [RELEASE_LIMIT:0] distance_hit(input logic [7:0] vid,
-                                                          input logic [7:0] window [WINDOW]);
+                                                          input logic [WINDOW-1:0][7:0] window);
     for (int distance = 0; distance <= RELEASE_LIMIT; distance++) begin
       distance_hit[distance] = vid == window[distance];
     end
@@ -153,7 +153,7 @@ module sge_emit #(
   end
 
   function automatic logic dropped(input logic [7:0]             vid,
-                                   input logic [7:0]             window [WINDOW],
+                                   input logic [WINDOW-1:0][7:0] window,
                                    input logic                   hold_level,
                                    input logic [RELEASE_LIMIT:0] level);
     dropped = hold_level | (|(distance_hit(vid, window) & level));
