@@ -10,6 +10,7 @@ SIGNOFF      ?= signoff
 
 SLICE_PLACED := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb
 TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
+TOP_SYNTH    := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/1_2_yosys.v
 
 .PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop
 
@@ -52,14 +53,15 @@ bench-top:
 bench-slice:
 	$(SIGNOFF) run signoff/sge_slice.toml --only lock,design,bench --out $(BUILD)/signoff_bench_slice
 
-early-slice: $(SLICE_PLACED)
+early-slice: slice-place
 	$(SIGNOFF) run signoff/sge_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
 
-early-top: $(TOP_PLACED)
-	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff_early_top
+# The top is not placed in CI, so its early run reads the synthesized netlist.
+early-top: top-synth
+	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_SYNTH) --out $(BUILD)/signoff_early_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: refmodel bench-top bench-slice slice-ci early-slice
+ci: refmodel xprop bench-top bench-slice slice-ci early-slice slice-check early-top
