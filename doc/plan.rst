@@ -273,3 +273,23 @@ Row register, bypass, stores, bank port, reports     700
 This is about 9,200 flops, so the slice may come out above 22,000 cells. If it
 does with ``REFETCH_DEPTH`` in range, the planned size is corrected and
 nothing is cut or padded.
+
+The first full synthesis at the slow corner (slice flow, commit f05e37b)
+gave the figures below. The slice came out at more than twice the estimate,
+mostly in the bucket table (the 512 valid and marked ways with their
+compare, pick and free) and the lane FIFOs, so ``REFETCH_DEPTH``, which moves
+only about 2,500 cells across its range, was set to 8, the end nearest the
+estimate, and the planned size is corrected to the measured one.
+
+========================================  ===========  ===========
+Item                                      Estimate     Synthesis
+========================================  ===========  ===========
+Slice cells (SRAMs included)              22,000       51,406
+Slice flops                               6,900        9,906
+Slice clock gates                         none given   232
+Slice cell area, SRAMs included           5,200 um2    8,301 um2
+Top's own cells                           15,000       about 40,000
+========================================  ===========  ===========
+
+The top's figure is an estimate from synthesis of its units one by one; the
+landed bitmap of the emitter is most of it.

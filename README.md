@@ -9,37 +9,57 @@ built in ASAP7 for 850 MHz as eight hardened `sge_slice` partitions in a row
 along the south edge and the `sge_top` level, whose own logic fills the north
 strip.
 
-LAYOUT_PICTURE
+![Placed slice](doc/slice_placed.png)
+
+The picture is the placed slice (run r02): the six register files in two
+columns at the side edges, pins facing the logic between them.
 
 ## Targets and results
 
-RESULTS_TABLE
+The design is **not signed off**: no level has been routed and no full
+`signoff run` has been made. The figures below come from commit f05e37b
+(RTL) and the runs named in the last column. Every SRAM timing figure rests
+on the register files' typical-only model and is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.57 (7.54 with no stores) | bench `workload`, r03 |
+| Peak throughput, permutation traffic | 8 elements per cycle | 7.97 | bench `peak` |
+| Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
+| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within 59 ps of 1.176 ns at this stage | WNS -14 ps, TNS -0.10 ns (earlier RTL, r02) | r02 |
+| Top setup at SS, placed | within 59 ps of 1.176 ns at this stage | not reached: top detailed placement failed | r04 |
+| Slice size | 22,000 cells planned | 51,406 cells, 9,906 flops, 8,301 um2 with SRAMs | slice synthesis |
+| Slice utilization | 52% routed | 44.7% placed (pre-CTS) | r02 |
+| Insertion delay, skew | 595 ps, 100 ps | no clock tree built yet | |
+| Static IR drop | 3% (top 2.0%, slice 1.0%) | not run | |
+| SLVT share | at most 32% | 0% (SLVT not used in synthesis) | slice synthesis |
+| Scan, clock gating | full scan, ICG gating | 232 ICG per slice; scan flops swapped, chains not stitched | |
 
 ## Status
 
-STATUS
+Closed: the specification (`doc/`), the Murphi models of the hazard protocol,
+the reference and throughput models, the RTL of both levels, the testbench
+(eleven of its twelve runs pass), the constraints of both levels and modes,
+and the slice flow to detailed placement.
 
-## Layout of the repository
+Open, and listed in `signoff/pending` where `signoff` judges them:
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `models/` | behavioural models of the register-file macros and the clock-gate cell |
-| `tb/` | self-checking top-level testbench |
-| `model/` | reference model, throughput model and Murphi models of the hazard protocol |
-| `constraints/` | SDC by level and mode |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
-| `scripts/` | the project's own checks |
-| `doc/` | specification (reStructuredText) |
-| `runs/` | run table and run records |
+- The uniform workload gives 6.57 elements per cycle against 7.0. A store
+  that hits an element near the head of in-order release holds `gv` for the
+  refetch round trip (runs r01, r03). The mutant check cannot run while that
+  run fails.
+- The top level is synthesized but not yet placed (r04).
+- Clock trees, routing, GDS, scan stitching, the slice's timing views from a
+  routed slice, power and IR analysis, and every sign-off group beyond
+  `lock`, `design` and `bench` have not been run.
+- The RTL is not frozen.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`) with the ASAP7 platform, KLayout, and `rumur` for the protocol
-models. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+The project needs the machine's `signoff` command, which is the sign-off
+(only `SIGNOFF PASS` counts), Yosys with `read_slang`, Verilator, Icarus
+Verilog, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
+platform, Python 3, and `rumur` for the protocol models.
 
 ## Commands
 
@@ -47,5 +67,25 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-Other entry points are `make model` (Murphi models, outside CI), `make perf`
-(throughput model), `make slice-place` and `make top-place`.
+It runs the reference model's self-test, the four-state Icarus run,
+`signoff run --only lock,design,bench` on both levels, the slice flow through
+placement with its constraint checks, the floorplan and scan check on the
+placed slice, and `signoff run --early` on the placed slice and on the top's
+synthesized netlist. Other entry points are `make model` (Murphi models,
+outside CI), `make perf` (throughput model), `make slice-place`,
+`make slice-abstract` and `make top-place`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | behavioural models of the register files and the clock-gate cell |
+| `tb/` | self-checking top-level testbench and the four-state check |
+| `model/` | reference model, throughput model, Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | OpenROAD-flow-scripts configurations and the project's hooks |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification and floorplans (reStructuredText) |
+| `runs/` | run table and run records |
