@@ -23,6 +23,27 @@ name = "shift"
 sdc  = ["constraints/sge_slice_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The slice's budgets are the project's own, derived in the slice floorplan
+# document: bank ports take the block's 410 ps plus 20 ps of top buffer and
+# wire, strip ports leave the top 760 ps to cross the strip.
+[[timing.port]]
+name      = ["bank_*"]
+input_ns  = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8.0
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.76]
+output_ns = [0.0, 0.76]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 
