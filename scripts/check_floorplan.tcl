@@ -80,15 +80,16 @@ proc setting {name} {
 set design [setting DESIGN_NAME]
 
 # Planned figures of each level. The slice is judged before the clock tree,
-# so its band sits below the routed 52%: the tree, hold buffers and repair
-# add 2 to 6 points after placement.
+# so its band sits below the routed 52%: the slice floorplan's derivation has
+# the tree, hold buffers and repair adding about 6 points (1,187 um2 of a
+# 20,211 um2 core), so placement is planned at 46%, banded 44% to 50%.
 set plan {
   sge_slice {
     max_layer     M6
     macros        {fakeregfile_64x64 fakeregfile_128x64}
     macro_count   6
     macro_step_y  2.16
-    utilization   {46.0 54.0}
+    utilization   {44.0 50.0}
     edges {
       south {bank_*}
       north {clk rst_n scan_en test_mode scan_in* scan_out* slice_id* dist_* st_* grant_*
