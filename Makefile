@@ -12,7 +12,7 @@ SLICE_PLACED := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb
 TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
 TOP_SYNTH    := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/1_2_yosys.v
 
-.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop
+.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop picture
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -39,6 +39,12 @@ refmodel:
 
 xprop:
 	scripts/run_xprop.sh
+
+# doc/slice_placed.png is generated here from the placed slice
+picture: slice-place
+	PICTURE_ODB=$(SLICE_PLACED) PICTURE_PNG=$(BUILD)/slice_placed_full.png PICTURE_WIDTH=400 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON) scripts/shrink_png.py $(BUILD)/slice_placed_full.png doc/slice_placed.png
 
 # ----------------------------------------------------------------------------
 # Sign-off groups

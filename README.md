@@ -11,7 +11,8 @@ strip.
 
 ![Placed slice](doc/slice_placed.png)
 
-The picture is the placed slice (run r02): the six register files in two
+The picture is the placed slice of run r04 (RTL of commit f05e37b), drawn by
+`make picture`: the six register files stand in two
 columns at the side edges, pins facing the logic between them.
 
 ## Targets and results
