@@ -2,3 +2,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 r01,2b2d54c,model,throughput model,,,,,,,uniform 6.08 to 6.81 el/cycle with free-order 128 and arrival 32
 r02,242ec6e,sge_slice,3_place,-0.014,-0.104,-0.011,,,7448,hazard loop worst; utilization 44.7% placed
 r03,f05e37b,both,bench,,,,,,,workload 6.255 to 6.572 el/cycle (7.544 without stores) after the two-tag free
+r04,279f37b,sge_slice,3_place,-0.061,-0.616,-0.011,,,7569,grant to bank request fan-out worst; utilization 45.3% placed
+r05,242ec6e,sge_top,3_place,-0.928,-1284.9,-0.115,,,9166,one detailed placement reached; later runs failed DPL-0400 and global placement

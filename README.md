@@ -18,8 +18,9 @@ columns at the side edges, pins facing the logic between them.
 ## Targets and results
 
 The design is **not signed off**: no level has been routed and no full
-`signoff run` has been made. The figures below come from commit f05e37b
-(RTL) and the runs named in the last column. Every SRAM timing figure rests
+`signoff run` has been made. The figures below come from the RTL of commit f05e37b
+and the runs named in the last column, except r02 and r05, which are on
+earlier RTL as their records say. Every SRAM timing figure rests
 on the register files' typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -27,21 +28,22 @@ on the register files' typical-only model and is an estimate.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.57 (7.54 with no stores) | bench `workload`, r03 |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.97 | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within 59 ps of 1.176 ns at this stage | WNS -14 ps, TNS -0.10 ns (earlier RTL, r02) | r02 |
-| Top setup at SS, placed | within 59 ps of 1.176 ns at this stage | not reached: top detailed placement failed | r04 |
-| Slice size | 22,000 cells planned | 51,406 cells, 9,906 flops, 8,301 um2 with SRAMs | slice synthesis |
-| Slice utilization | 52% routed | 44.7% placed (pre-CTS) | r02 |
+| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns at this stage | WNS -60.7 ps, TNS -0.62 ns (grant fan-out); -14.1 ps before the two-tag free | r04, r02 |
+| Top setup at SS, placed | within about 59 ps of 1.176 ns at this stage | WNS -928 ps in the one run that placed; later runs stopped in placement | r05 |
+| Slice size | 22,000 cells planned | 51,406 cells, 9,906 flops, 8,301 um2 with SRAMs | slice synthesis, r04 |
+| Top size | 15,000 cells planned (30,000 locked) | 44,995 cells at synthesis | r05 |
+| Slice utilization | 52% routed | 45.3% placed (pre-CTS) | r04 |
 | Insertion delay, skew | 595 ps, 100 ps | no clock tree built yet | |
 | Static IR drop | 3% (top 2.0%, slice 1.0%) | not run | |
 | SLVT share | at most 32% | 0% (SLVT not used in synthesis) | slice synthesis |
-| Scan, clock gating | full scan, ICG gating | 232 ICG per slice; scan flops swapped, chains not stitched | |
+| Scan, clock gating | full scan, ICG gating | 232 ICG per slice; slice scan flops stitched into two chains of 4,953; top chains not checked | r04 |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the hazard protocol,
 the reference and throughput models, the RTL of both levels, the testbench
 (eleven of its twelve runs pass), the constraints of both levels and modes,
-and the slice flow to detailed placement.
+and the slice flow to detailed placement with its floorplan, pins, grid and stitched scan chains.
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
@@ -49,7 +51,7 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   that hits an element near the head of in-order release holds `gv` for the
   refetch round trip (runs r01, r03). The mutant check cannot run while that
   run fails.
-- The top level is synthesized but not yet placed (r04).
+- The top level is synthesized but not placed within the stage target (r05), and the slice misses it by 1.7 ps on the grant fan-out (r04).
 - Clock trees, routing, GDS, scan stitching, the slice's timing views from a
   routed slice, power and IR analysis, and every sign-off group beyond
   `lock`, `design` and `bench` have not been run.
