@@ -63,6 +63,8 @@ early-slice: slice-place
 	$(SIGNOFF) run signoff/sge_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
+# It stays out of make ci until the slice abstract has a typical view, which
+# sign-off needs for the TT corner.
 early-top: top-synth
 	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_SYNTH) --out $(BUILD)/signoff_early_top
 
@@ -70,4 +72,4 @@ early-top: top-synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: refmodel xprop bench-top bench-slice slice-ci early-slice slice-check early-top
+ci: refmodel xprop bench-top bench-slice slice-ci early-slice slice-check

@@ -73,8 +73,9 @@ The test command, which CI runs on every landing, is
 It runs the reference model's self-test, the four-state Icarus run,
 `signoff run --only lock,design,bench` on both levels, the slice flow through
 placement with its constraint checks, the floorplan and scan check on the
-placed slice, and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. Other entry points are `make model` (Murphi models,
+placed slice, and `signoff run --early` on the placed slice. The early run
+on the top's synthesized netlist (`make early-top`) is not in CI yet: it
+stops because the slice abstract has no typical view for the TT corner. Other entry points are `make model` (Murphi models,
 outside CI), `make perf` (throughput model), `make slice-place`,
 `make slice-abstract` and `make top-place`.
 
