@@ -291,5 +291,5 @@ Slice cell area, SRAMs included           5,200 um2    8,301 um2
 Top's own cells                           15,000       about 40,000
 ========================================  ===========  ===========
 
-The top's figure is an estimate from synthesis of its units one by one; the
+The top's figure is its synthesis with the slices as black boxes; the
 landed bitmap of the emitter is most of it.
