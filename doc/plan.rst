@@ -288,7 +288,7 @@ Slice cells (SRAMs included)              22,000       51,406
 Slice flops                               6,900        9,906
 Slice clock gates                         none given   232
 Slice cell area, SRAMs included           5,200 um2    8,301 um2
-Top's own cells                           15,000       about 40,000
+Top's own cells                           15,000       44,995      
 ========================================  ===========  ===========
 
 The top's figure is its synthesis with the slices as black boxes; the
