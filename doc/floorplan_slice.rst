@@ -19,26 +19,26 @@ given below.
 =====================================================  ===============
 Item                                                   Value
 =====================================================  ===============
-Cells at synthesis (SRAMs included)                    49,927
+Cells at synthesis (SRAMs included)                    51,406
 Flops at synthesis                                     9,906
 Clock gates                                            232
-Standard-cell area at synthesis                        6,698 um2
+Standard-cell area at synthesis                        6,833 um2
 Scan flop growth, 9,906 x (0.3645 - 0.2916) um2        722 um2
-Scan netlist                                           7,420 um2
-Clock tree, hold buffers and repair, 16%               1,187 um2
+Scan netlist                                           7,555 um2
+Clock tree, hold buffers and repair, 16%               1,209 um2
 Taps and end caps                                      78 um2
 SRAMs, 2 x 8.36 x 33.6 + 4 x 8.36 x 28.0 um            1,498 um2
-Routed total                                           10,183 um2
-Core needed at 52%                                     19,583 um2
+Routed total                                           10,340 um2
+Core needed at 52%                                     19,885 um2
 =====================================================  ===============
 
 The width follows from the block outline. Eight slices with 5 um channels and
 the 50 um north strip make a die of about (8w + 35) x (h + 50) um, and the
 specification asks for about 3.5:1. Solving both with the core area above
-gives a slice of about 104 x 195 um. The chosen core of 103.68 x 194.94 um is
+gives a slice of about 104 x 194 um. The chosen core of 103.68 x 194.94 um is
 1,920 sites wide and 722 rows high, 20,211 um2 in all, so the routed slice is
-expected at 50.4% and the outline keeps about 1.5 points for the RTL that is
-still settling. The block die is then about 873 x 246 um (3.55:1).
+expected at 51.2%. The placed slice measures 45.2% (7,568 um2 of cells,
+79 um2 of taps). The block die is then about 873 x 246 um (3.55:1).
 
 When the netlist changes, the outline is recomputed with the same steps,
 keeping the width on a multiple of 0.216 um and the core height on whole

@@ -12,6 +12,13 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
              NUM_CORES=4 SLICE_RTL="$(SLICE_RTL)"
 
+# The stages after placement read the back-end settings and run on eight
+# threads; both thread counts are fixed so that each stage repeats exactly.
+SLICE_BACKEND   = flow/sge_slice/backend.mk
+SLICE_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(SLICE_BACKEND) WORK_HOME=$(SLICE_WORK) \
+                  NUM_CORES=8 SLICE_RTL="$(SLICE_RTL)"
+
 # ----------------------------------------------------------------------------
 # Stage inputs and outputs
 # ----------------------------------------------------------------------------
@@ -20,7 +27,12 @@ SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/sge_slice.sdc $(SLICE_CONFIG)
 SLICE_FLOOR_INPUTS = $(SLICE_CONFIG) flow/sge_slice/pins.tcl flow/sge_slice/macros.tcl \
                      flow/sge_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_GPL_INPUTS   = $(SLICE_CONFIG) flow/sge_slice/global_place.tcl flow/common/scan_stitch.tcl
-SLICE_PLACE_INPUTS = $(SLICE_CONFIG)
+SLICE_PLACE_INPUTS = $(SLICE_CONFIG) flow/sge_slice/resize.tcl
+SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/pre_cts.tcl flow/sge_slice/post_cts.tcl \
+                     constraints/sge_slice.sdc
+SLICE_GRT_INPUTS   = $(SLICE_BACKEND)
+SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
+SLICE_FINISH_INPUTS = $(SLICE_BACKEND)
 
 SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
                       1_synth.odb 1_synth.sdc
@@ -28,6 +40,21 @@ SLICE_FLOOR_OUTPUTS = 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.od
                       2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
 SLICE_GPL_OUTPUTS   = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb
 SLICE_PLACE_OUTPUTS = 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
+SLICE_CTS_OUTPUTS   = 4_1_cts.odb 4_cts.odb 4_cts.sdc
+SLICE_GRT_OUTPUTS   = 5_1_grt.odb
+SLICE_ROUTE_OUTPUTS = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+SLICE_FINISH_OUTPUTS = 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v \
+                       6_final.def 6_final.spef 6_final.gds
+
+# The ORFS do- steps skip its date checks, so an RTL edit during a run
+# cannot restart an earlier stage inside a later one.
+SLICE_SYNTH_STEPS = $(SLICE_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+SLICE_GPL_STEPS   = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+SLICE_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+SLICE_CTS_STEPS   = do-4_1_cts do-4_cts
+SLICE_GRT_STEPS   = do-5_1_grt
+SLICE_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+SLICE_FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -38,7 +65,7 @@ SLICE_PLACE_OUTPUTS = 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place
 # because a fresh checkout makes every source look newer than the build.
 # An input edited during the run leaves the stage without a stamp.
 # $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS
-# target
+# steps, $(6) ORFS command (the front-end one if empty)
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
 	@set -e; \
@@ -53,7 +80,7 @@ define slice_stage
 	    rm -f $(SLICE_STAMPS)/$(1).sha; \
 	    for output in $(4); do rm -f $(SLICE_RESULTS)/$$output; done; \
 	    start=$$(date +%s); \
-	    $(SLICE_ORFS) $(5); \
+	    $(if $(6),$(6),$(SLICE_ORFS)) $(5); \
 	    echo "slice $(1): $$(( $$(date +%s) - start )) s"; \
 	    if [ "$$(hash)" = "$$stamp" ]; then echo $$stamp > $(SLICE_STAMPS)/$(1).sha; \
 	    else echo "slice $(1): inputs changed during the run, no stamp written"; fi; \
@@ -64,19 +91,32 @@ endef
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract slice-report slice-ci
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route \
+        slice-finish slice-abstract slice-report slice-ci
 
 slice-synth:
-	$(call slice_stage,synth,none,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_OUTPUTS),synth)
+	$(call slice_stage,synth,none,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_OUTPUTS),$(SLICE_SYNTH_STEPS))
 
 slice-floorplan: slice-synth
-	$(call slice_stage,floorplan,synth,$(SLICE_FLOOR_INPUTS),$(SLICE_FLOOR_OUTPUTS),floorplan)
+	$(call slice_stage,floorplan,synth,$(SLICE_FLOOR_INPUTS),$(SLICE_FLOOR_OUTPUTS),do-floorplan)
 
 slice-gpl: slice-floorplan
-	$(call slice_stage,gpl,floorplan,$(SLICE_GPL_INPUTS),$(SLICE_GPL_OUTPUTS),3_3_place_gp)
+	$(call slice_stage,gpl,floorplan,$(SLICE_GPL_INPUTS),$(SLICE_GPL_OUTPUTS),$(SLICE_GPL_STEPS))
 
 slice-place: slice-gpl
-	$(call slice_stage,place,gpl,$(SLICE_PLACE_INPUTS),$(SLICE_PLACE_OUTPUTS),place)
+	$(call slice_stage,place,gpl,$(SLICE_PLACE_INPUTS),$(SLICE_PLACE_OUTPUTS),$(SLICE_PLACE_STEPS))
+
+slice-cts: slice-place
+	$(call slice_stage,cts,place,$(SLICE_CTS_INPUTS),$(SLICE_CTS_OUTPUTS),$(SLICE_CTS_STEPS),$(SLICE_BACK_ORFS))
+
+slice-grt: slice-cts
+	$(call slice_stage,grt,cts,$(SLICE_GRT_INPUTS),$(SLICE_GRT_OUTPUTS),$(SLICE_GRT_STEPS),$(SLICE_BACK_ORFS))
+
+slice-route: slice-grt
+	$(call slice_stage,route,grt,$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_OUTPUTS),$(SLICE_ROUTE_STEPS),$(SLICE_BACK_ORFS))
+
+slice-finish: slice-route
+	$(call slice_stage,finish,route,$(SLICE_FINISH_INPUTS),$(SLICE_FINISH_OUTPUTS),$(SLICE_FINISH_STEPS),$(SLICE_BACK_ORFS))
 
 # ----------------------------------------------------------------------------
 # Timing views for the top

@@ -80,8 +80,8 @@ export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
 
 # The floorplan-stage repair would time unbuffered fanouts of the valid and
 # marked flops with wire-load models, for hours. Only the synthesis buffers
-# are removed here. Placement is timing-driven, and setup and hold are
-# repaired after the tree.
+# are removed here. Placement is timing-driven, setup is repaired once the
+# cells are placed, and hold after the tree.
 export REMOVE_ABC_BUFFERS = 1
 
 # Supply straps: width, spacing, pitch and offset from the core edge in um.
@@ -98,6 +98,7 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/global_place.tcl
+export POST_RESIZE_TCL       = $(SLICE_DIR)/resize.tcl
 export SCAN_CHAINS           = 2
 
 # ----------------------------------------------------------------------------

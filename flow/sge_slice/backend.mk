@@ -1,0 +1,28 @@
+# ============================================================================
+# backend.mk: slice settings of the tree, routing and view stages
+# ============================================================================
+
+# The stages after placement read this file, which adds to config.mk. A
+# change here reruns the tree and what follows it, not synthesis.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk is estimated on M5 (pre_cts.tcl) and built of BUFx12, which keeps
+# the insertion delay near the 280 ps that the top's budget plans for the
+# slice.
+export PRE_CTS_TCL  = $(SLICE_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The typical view serves the top's TT sign-off corner only. The register
+# files have one view, used at every corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Views are written from the routed, extracted slice.
+override export ABSTRACT_SOURCE = 6_final
