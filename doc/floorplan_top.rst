@@ -7,7 +7,7 @@ Embayment-SGE top-level floorplan
 Outline
 =======
 
-The top level ``sge_top`` is a rectangle of about 3.5:1. The eight hardened
+The top level ``sge_top`` is a rectangle of about 3.2:1. The eight hardened
 slices stand in one row along the south edge, each above its own bank port,
 and the top's own logic fills a strip along the north edge. A narrow gap
 under the slices holds the bank port buffers. The slices use M1 to M6, so the
@@ -17,23 +17,24 @@ only on M7, which is vertical. M8 and M9 carry power only.
 The die follows from the slice outline in the slice LEF, so it moves with
 the slice. The flow computes it in ``flow/sge_top/outline.tcl`` from the
 inputs below, and every figure in this document is for the current slice
-outline of 99.36 x 185.76 um.
+outline of 104.76 x 196.02 um.
 
 =============================  ============  ==========================================
 Item                           Value         Derivation
 =============================  ============  ==========================================
-Slice outline                  99.36 x       slice LEF
-                               185.76 um
-Slice pitch                    104.544 um    slice width plus 5 um, rounded up to a
+Slice outline                  104.76 x      slice LEF
+                               196.02 um
+Slice pitch                    110.160 um    slice width plus 5 um, rounded up to a
                                              0.432 um step
-Channel between slices         5.184 um      pitch less slice width (limit 10 um)
+Channel between slices         5.400 um      pitch less slice width (limit 10 um)
 Side margin                    1.296 um      three 0.432 um steps, clear of the core
                                              edge at 0.54 um
 South gap                      4.32 um       16 rows
-North strip                    50 um         section `North strip`_
-Die width                      833.76 um     2 x 1.296 + 7 x 104.544 + 99.36
-Die height                     240.30 um     4.32 + 185.76 + 50, rounded up to a row
-Aspect ratio                   3.47:1
+North strip                    75 um         section `North strip`_
+Die width                      878.472 um    2 x 1.296 + 7 x 110.16 + 104.76,
+                                             rounded up to a site
+Die height                     275.40 um     4.32 + 196.02 + 75, rounded up to a row
+Aspect ratio                   3.19:1
 Core                           die less      rows on the 0.27 um grid
                                0.54 um
 =============================  ============  ==========================================
@@ -55,25 +56,25 @@ slice pin falls on a top track. The origins are given below.
 Slice      x (um)           y (um)
 =========  ===============  ===========
 u_slice0   1.296            4.32
-u_slice1   105.840          4.32
-u_slice2   210.384          4.32
-u_slice3   314.928          4.32
-u_slice4   419.472          4.32
-u_slice5   524.016          4.32
-u_slice6   628.560          4.32
-u_slice7   733.104          4.32
+u_slice1   111.456          4.32
+u_slice2   221.616          4.32
+u_slice3   331.776          4.32
+u_slice4   441.936          4.32
+u_slice5   552.096          4.32
+u_slice6   662.256          4.32
+u_slice7   772.416          4.32
 =========  ===============  ===========
 
 Rows are cut 2.7 um to each side of a slice and 1.08 um above and below it.
-The cut clears the channels completely, so no cell is placed between the
+The cut clears the channels (5.4 um) completely, so no cell is placed between the
 slices and the channels carry only wires.
 
 North strip
 ===========
 
-The strip height is set by the horizontal wires that cross its busiest cut,
-which lies at the centre of the die between ``u_slice3`` and ``u_slice4``.
-The wires that cross that cut are counted below from the slice ports.
+The strip height is set by the top's horizontal wiring. The long wires alone
+are counted from the slice ports at the busiest cut, the centre of the die
+between ``u_slice3`` and ``u_slice4``, in the table below.
 
 =============================================  =======  =========================================
 Wires                                          Count    Reason for crossing
@@ -86,16 +87,41 @@ read data that stays in its lane column                 status to the centre uni
 Total                                          976
 =============================================  =======  =========================================
 
-M4 and M6 are the top's horizontal layers in the strip, with 20.8 and 15.6
-tracks per um (pitches of 0.048 and 0.064 um), or 36.4 tracks per um
-together. With 60% of them planned for long wires, 976 wires need 44.7 um.
-The 1.08 um row cut above the slices and the M6 supply straps bring this to
-50 um, of which 48.6 um (180 rows) hold cells.
+These 976 wires would fit in a strip of about 45 um, but the top's own logic
+adds its wiring to theirs. It came out at 45,000 cells after synthesis, three
+times the planned 15,000, and the emitter, allocator and output crossbar sit
+across the centre. A trial placement with a 50 um strip had 2,034 nets across
+the centre line.
 
-The strip is laid out by lane column. The index adder and the ``gv`` register
-of lane l follow their pins and their slice and need no region. The command
-queue, index control, allocator and emitter gather at the centre around the
-clock and command pins. The ring, the reset synchronizers and the test
+M2, M4 and M6 give the strip 62 horizontal tracks per um, which the flow
+derates by 25% for pin access and supply straps to 46.5. Keeping their use at
+the centre to 60% leaves 27.9 tracks per um for 2,034 nets, so the rows must
+be 73 um high, and the strip is 75 um, of which 73.44 um (272 rows) hold
+cells. The two strips were placed from one netlist and compared after two
+rounds of global routing, as listed below.
+
+=======================================  ===========  ===========
+Figure                                   50 um strip  75 um strip
+=======================================  ===========  ===========
+Nets across the centre line              2,034        1,283
+Global-route overflow (track segments)   129,963      19,328
+Routed wire length (mm)                  1.63         1.56
+Functional worst setup slack, slow       -440 ps      -160 ps
+=======================================  ===========  ===========
+
+The outline is therefore about 3.2:1 rather than the 3.5:1 first planned,
+because both the slice and the top's own logic are larger than their first
+estimates.
+
+The strip is laid out by lane column. The index adder of lane l follows its
+pins and its slice and needs no region. The ``gv`` register and its skid
+buffer (546 flops) do not stay in the lane columns, because ``gv_ready`` is
+their load enable and leaves them only 706 ps after its 470 ps budget. Spread
+over the lane columns, that fan-out missed by 148 ps at the slow corner, so
+both registers are held by an inclusive region 30 um wide under the centre
+pins, and ``gv_data`` runs from there to its lane pins within its own output
+budget. The command queue, index control, allocator and emitter gather at the
+centre around the clock and command pins. The ring, the reset synchronizers and the test
 control sit at the west end by their pins. The store capture registers of
 ``u_store_sort`` (62 flops) and the buffers of the 62 store ports that are
 read are held by an inclusive region in the north-east corner, 20 um wide
@@ -130,33 +156,33 @@ are on every eighth M5 track (0.384 um), in the centre group on every fourth
 and position of each group, for the core and bank teams, is given below.
 Coordinates are pin centres from the die's south-west corner.
 
-=====  =======================================  ===================  =============================
-Edge   Group, in order west to east or south    Position (um)        Rule
-       to north
-=====  =======================================  ===================  =============================
-South  bank k: ``bank_req_valid``,              x 44.652 + 104.544k  under the slice's own pin
-       ``bank_req_ready``, ``bank_req_addr``    to 59.100 + 104.544k
-       [32k to 32k+31], ``bank_rsp_valid``,
-       ``bank_rsp_data`` [32k to 32k+31]
-North  lane l: ``idx_data`` [32l to 32l+31],    x 38.700 + 104.544l  centred over slice l
-       ``gv_mask`` [l], ``gv_data``             to 63.276 + 104.544l
-       [32l to 32l+31]
-North  ``cmd_data`` [0 to 95], ``cmd_valid``,   x 398.076 to 416.700 west of ``clk``
-       ``cmd_ready``
-North  ``clk``                                  x 416.892            centre track of the die
-North  ``rst_n``, ``idx_valid``, ``idx_ready``,  x 417.084 to 417.852 east of ``clk``
-       ``gv_valid``, ``gv_ready``
-North  kept free for the late change's 66       x 807.648 to 833.760 no pin
-       store pins
-East   ``st_valid`` [0], ``st_addr`` [0 to 31],  y 207.372 to 222.972 centred on the strip
-       ``st_valid`` [1], ``st_addr`` [32 to 63]
-West   ``ring_clk``, ``ring_rst_n``,            y 198.492 to 231.852 centred on the strip
-       ``ring_in_valid``, ``ring_in_data``
-       [0 to 47], ``ring_out_valid``,
-       ``ring_out_data`` [0 to 47], ``scan_en``,
-       ``test_mode``, ``scan_in`` [0 to 18],
-       ``scan_out`` [0 to 18]
-=====  =======================================  ===================  =============================
+======  ==========================================  ====================  ========================
+Edge    Group, in order west to east or south to      Position (um)         Rule
+        north
+======  ==========================================  ====================  ========================
+South   bank k: ``bank_req_valid``,                 x 47.916 + 110.16k    under the slice's own
+        ``bank_req_ready``, ``bank_req_addr``       to 61.788 + 110.16k   pin
+        [32k to 32k+31], ``bank_rsp_valid``,
+        ``bank_rsp_data`` [32k to 32k+31]
+North   lane l: ``idx_data`` [32l to 32l+31],       x 41.388 + 110.16l    centred over slice l
+        ``gv_mask`` [l], ``gv_data`` [32l to        to 65.964 + 110.16l
+        32l+31]
+North   ``cmd_data`` [0 to 95], ``cmd_valid``,      x 420.444 to 439.068  west of ``clk``
+        ``cmd_ready``
+North   ``clk``                                     x 439.260             centre track of the die
+North   ``rst_n``, ``idx_valid``, ``idx_ready``,    x 439.452 to 440.220  east of ``clk``
+        ``gv_valid``, ``gv_ready``
+North   kept free for the late change's 66 store    x 852.360 to 878.472  no pin
+        pins
+East    ``st_valid`` [0], ``st_addr`` [0 to 31],    y 230.076 to 245.676  centred on the strip
+        ``st_valid`` [1], ``st_addr`` [32 to 63]
+West    ``ring_clk``, ``ring_rst_n``,               y 221.196 to 254.556  centred on the strip
+        ``ring_in_valid``, ``ring_in_data`` [0 to
+        47], ``ring_out_valid``, ``ring_out_data``
+        [0 to 47], ``scan_en``, ``test_mode``,
+        ``scan_in`` [0 to 18], ``scan_out`` [0 to
+        18]
+======  ==========================================  ====================  ========================
 
 The bank group follows the slice's own south-edge pin plan, so its span is
 that of the slice's pins. The side-edge pins all lie beside the strip,

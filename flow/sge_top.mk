@@ -30,11 +30,34 @@ $(TOP_VIEW_FILES):
 top-synth: $(TOP_VIEW_FILES)
 	$(TOP_ORFS) synth
 
+# ORFS reruns a stage only when a file it reads is newer, not when config.mk
+# or a hook changes. A stage's results are removed when the hash of its
+# inputs differs from the one recorded at its last run.
+TOP_FLOOR_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS)/sge_slice.lef flow/common/scan_swap.tcl \
+                   $(addprefix flow/sge_top/,outline.tcl slices.tcl pins.tcl pdn.tcl)
+TOP_PLACE_INPUTS = $(TOP_CONFIG) \
+                   $(addprefix flow/sge_top/,regions.tcl global_place.tcl scan_stitch.tcl resize.tcl)
+
+# $(1) stamp name, $(2) inputs, $(3) result files to drop on a change
+define top_stamp
+	@mkdir -p $(TOP_WORK)/stamps
+	@stamp=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" != "$$(cat $(TOP_WORK)/stamps/$(1).sha 2>/dev/null)" ]; then \
+	    echo "top $(1): inputs changed, results removed"; \
+	    rm -f $(TOP_WORK)/stamps/$(1).sha $(addprefix $(TOP_RESULTS)/,$(3)); \
+	fi; \
+	echo $$stamp > $(TOP_WORK)/stamps/$(1).pending
+endef
+
 top-floorplan: top-synth
+	$(call top_stamp,floorplan,$(TOP_FLOOR_INPUTS),2_* 3_*)
 	$(TOP_ORFS) floorplan
+	@mv $(TOP_WORK)/stamps/floorplan.pending $(TOP_WORK)/stamps/floorplan.sha
 
 top-gpl: top-floorplan
+	$(call top_stamp,place,$(TOP_PLACE_INPUTS),3_*)
 	$(TOP_ORFS) 3_3_place_gp
+	@mv $(TOP_WORK)/stamps/place.pending $(TOP_WORK)/stamps/place.sha
 
 top-place: top-gpl
 	$(TOP_ORFS) place

@@ -73,7 +73,7 @@ export ABC_AREA                = 0
 # from these and the slice LEF.
 export SGE_CHANNEL   = 5.0
 export SGE_SOUTH_GAP = 4.32
-export SGE_STRIP     = 50.0
+export SGE_STRIP     = 75.0
 export SGE_MARGIN    = 1.296
 
 SGE_OUTLINE       = tclsh $(SGE_TOP_FLOW)/outline.tcl
@@ -86,7 +86,7 @@ export MACRO_PLACEMENT_TCL  = $(SGE_TOP_FLOW)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(SGE_TOP_FLOW)/pins.tcl
 export PDN_TCL              = $(SGE_TOP_FLOW)/pdn.tcl
 
-# Rows are cut 2.7 um either side of a slice, which clears the 5.184 um
+# Rows are cut 2.7 um either side of a slice, which clears the 5.4 um
 # channels, and 1.08 um above and below, which leaves ten rows in the south
 # gap for the bank port buffers.
 export MACRO_ROWS_HALO_X = 2.7
@@ -104,14 +104,20 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(SGE_TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGE_TOP_FLOW)/global_place.tcl
+export POST_RESIZE_TCL       = $(SGE_TOP_FLOW)/resize.tcl
+
+# The placer's routability mode inflated the strip's cells by 170% and then
+# 267% and diverged both times (GPL-0307). The strip is sized for its wiring
+# in the floorplan document, and global routing judges it, so placement is
+# driven by timing and wire length only.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
-export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -109,4 +109,30 @@ dict for {name inst} $port_buffers {
 if {$flops != 62 || $buffers != 62} {
   utl::error FLW 922 "store capture corner: found $flops u_store_sort flops and $buffers store port buffers, expected 62 and 62"
 }
-utl::info FLW 923 "regions: $members bank port buffers in the south gap, $flops capture flops and $buffers port buffers in the north-east corner"
+# -----------------------------------------------------------------------------
+# Output registers at the centre
+# -----------------------------------------------------------------------------
+
+# gv_ready is the load enable of the gv register and its skid buffer (546
+# flops), with 706 ps left after its 470 ps budget. Spread over the lane
+# columns, its fan-out missed by 148 ps, so both registers sit in a region
+# 30 um wide under the centre pins, and gv_data runs from there to its lane
+# pins within the output budget.
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_width [expr {round(15.0 * $dbu)}]
+set region [odb::dbRegion_create $block output_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre - $half_width}] $strip_bottom [expr {$centre + $half_width}] [$core yMax]
+set group [odb::dbGroup_create $region output_registers]
+set outputs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_emit/(gv|skid)_(data|mask|vid|valid)[\\$]} [$inst getName]]} continue
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  $group addInst $inst
+  incr outputs
+}
+if {$outputs != 546} {
+  utl::error FLW 924 "output registers: found $outputs gv and skid flops in u_emit, expected 546"
+}
+
+utl::info FLW 923 "regions: $members bank port buffers in the south gap, $flops capture flops and $buffers port buffers in the north-east corner, $outputs output registers at the centre"
