@@ -215,7 +215,7 @@ Port                Dir    Width   Function
 ``xfer_valid``      in     1       the next vid in order was transferred
 ``freed``           out    1       the next vid in order was freed here
 ``bank_req_valid``  out    1       bank request
-``bank_req_addr``   out    32      its byte address
+``bank_req_addr``   out    30      its byte address, bits [31:2]
 ``bank_req_ready``  in     1       bank accepts
 ``bank_rsp_valid``  in     1       bank return
 ``bank_rsp_data``   in     32      returned word

@@ -30,7 +30,7 @@ module sge_bank_port (
   output logic [47:0]  refusal_entry,
 
   output logic         bank_req_valid,
-  output logic [31:0]  bank_req_addr,
+  output logic [31:2]  bank_req_addr,
   input  logic         bank_req_ready,
   input  logic         bank_rsp_valid,
   input  logic [31:0]  bank_rsp_data,
@@ -82,7 +82,7 @@ module sge_bank_port (
   end
 
   always_ff @(posedge clk) begin
-    bank_req_addr   <= {grant_element[46:20], slice_id, 2'b00};
+    bank_req_addr   <= {grant_element[46:20], slice_id};
     request_element <= grant_element;
     request_refetch <= grant_refetch;
   end

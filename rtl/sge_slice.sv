@@ -58,7 +58,7 @@ module sge_slice #(
   output logic         freed,
 
   output logic         bank_req_valid,
-  output logic [31:0]  bank_req_addr,
+  output logic [31:2]  bank_req_addr,
   input  logic         bank_req_ready,
   input  logic         bank_rsp_valid,
   input  logic [31:0]  bank_rsp_data,

@@ -133,6 +133,11 @@ module sge_top (
   // Slices
   // ==========================================================================
 
+  // Elements are whole words, so no slice drives the two low address bits
+  for (genvar bank = 0; bank < 8; bank++) begin : g_word_address
+    assign bank_req_addr[32*bank +: 2] = 2'b00;
+  end
+
   sge_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_reset_n[0]),
@@ -177,7 +182,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[0]),
     .bank_req_valid (bank_req_valid[0]),
-    .bank_req_addr  (bank_req_addr[31:0]),
+    .bank_req_addr  (bank_req_addr[31:2]),
     .bank_req_ready (bank_req_ready[0]),
     .bank_rsp_valid (bank_rsp_valid[0]),
     .bank_rsp_data  (bank_rsp_data[31:0]),
@@ -230,7 +235,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[1]),
     .bank_req_valid (bank_req_valid[1]),
-    .bank_req_addr  (bank_req_addr[63:32]),
+    .bank_req_addr  (bank_req_addr[63:34]),
     .bank_req_ready (bank_req_ready[1]),
     .bank_rsp_valid (bank_rsp_valid[1]),
     .bank_rsp_data  (bank_rsp_data[63:32]),
@@ -283,7 +288,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[2]),
     .bank_req_valid (bank_req_valid[2]),
-    .bank_req_addr  (bank_req_addr[95:64]),
+    .bank_req_addr  (bank_req_addr[95:66]),
     .bank_req_ready (bank_req_ready[2]),
     .bank_rsp_valid (bank_rsp_valid[2]),
     .bank_rsp_data  (bank_rsp_data[95:64]),
@@ -336,7 +341,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[3]),
     .bank_req_valid (bank_req_valid[3]),
-    .bank_req_addr  (bank_req_addr[127:96]),
+    .bank_req_addr  (bank_req_addr[127:98]),
     .bank_req_ready (bank_req_ready[3]),
     .bank_rsp_valid (bank_rsp_valid[3]),
     .bank_rsp_data  (bank_rsp_data[127:96]),
@@ -389,7 +394,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[4]),
     .bank_req_valid (bank_req_valid[4]),
-    .bank_req_addr  (bank_req_addr[159:128]),
+    .bank_req_addr  (bank_req_addr[159:130]),
     .bank_req_ready (bank_req_ready[4]),
     .bank_rsp_valid (bank_rsp_valid[4]),
     .bank_rsp_data  (bank_rsp_data[159:128]),
@@ -442,7 +447,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[5]),
     .bank_req_valid (bank_req_valid[5]),
-    .bank_req_addr  (bank_req_addr[191:160]),
+    .bank_req_addr  (bank_req_addr[191:162]),
     .bank_req_ready (bank_req_ready[5]),
     .bank_rsp_valid (bank_rsp_valid[5]),
     .bank_rsp_data  (bank_rsp_data[191:160]),
@@ -495,7 +500,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[6]),
     .bank_req_valid (bank_req_valid[6]),
-    .bank_req_addr  (bank_req_addr[223:192]),
+    .bank_req_addr  (bank_req_addr[223:194]),
     .bank_req_ready (bank_req_ready[6]),
     .bank_rsp_valid (bank_rsp_valid[6]),
     .bank_rsp_data  (bank_rsp_data[223:192]),
@@ -548,7 +553,7 @@ module sge_top (
     .xfer_valid     (xfer_valid),
     .freed          (slice_freed[7]),
     .bank_req_valid (bank_req_valid[7]),
-    .bank_req_addr  (bank_req_addr[255:224]),
+    .bank_req_addr  (bank_req_addr[255:226]),
     .bank_req_ready (bank_req_ready[7]),
     .bank_rsp_valid (bank_rsp_valid[7]),
     .bank_rsp_data  (bank_rsp_data[255:224]),
