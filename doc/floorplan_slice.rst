@@ -7,7 +7,7 @@ Embayment-SGE slice floorplan
 Outline
 =======
 
-The slice is a rectangle of 104.76 x 196.02 um with its core inset by 0.54 um
+The slice is a rectangle of 110.592 x 185.76 um with its core inset by 0.54 um
 (two rows) on every side. The outline is sized so that the routed slice lands
 at the specification's 52% utilization, counted as standard cells, taps and
 SRAMs over the core.
@@ -33,12 +33,12 @@ Core needed at 52%                                     19,885 um2
 =====================================================  ===============
 
 The width follows from the block outline. Eight slices with 5 um channels and
-the 50 um north strip make a die of about (8w + 35) x (h + 50) um, and the
-specification asks for about 3.5:1. Solving both with the core area above
-gives a slice of about 104 x 194 um. The chosen core of 103.68 x 194.94 um is
-1,920 sites wide and 722 rows high, 20,211 um2 in all, so the routed slice is
-expected at 51.2%. The placed slice measures 45.2% (7,568 um2 of cells,
-79 um2 of taps). The block die is then about 873 x 246 um (3.55:1).
+the 75 um north strip (top-level floorplan, section North strip) make a die
+of about (8w + 40) x (h + 80) um, and the specification asks for about 3.5:1.
+Solving both with the core area above gives a slice of about 111 x 185 um.
+The chosen core of 109.512 x 184.68 um is 507 sites wide and 684 rows high,
+20,225 um2 in all, so the routed slice is expected at 51.1%. The block die is
+then 923.616 x 265.14 um (3.48:1).
 
 When the netlist changes, the outline is recomputed with the same steps,
 keeping the width on a multiple of 0.216 um and the core height on whole
@@ -62,12 +62,12 @@ placement is given below.
 ==================================================  ======  ==========  ========  ======
 Instance                                            Column  x (um)      y (um)    Orient
 ==================================================  ======  ==========  ========  ======
-``u_lane_rob/g_ram[0].u_data_ram/u_ram``            west    0.540       136.080   MY
-``u_bucket_table/g_tag_ram[0].u_tag_ram/u_ram``     west    0.540       103.680   MY
-``u_bucket_table/g_tag_ram[1].u_tag_ram/u_ram``     west    0.540       71.280    MY
-``u_lane_rob/g_ram[1].u_data_ram/u_ram``            east    95.860      136.080   R0
-``u_bucket_table/g_tag_ram[2].u_tag_ram/u_ram``     east    95.860      103.680   R0
-``u_bucket_table/g_tag_ram[3].u_tag_ram/u_ram``     east    95.860      71.280    R0
+``u_lane_rob/g_ram[0].u_data_ram/u_ram``            west    0.540       127.440   MY
+``u_bucket_table/g_tag_ram[0].u_tag_ram/u_ram``     west    0.540       95.040   MY
+``u_bucket_table/g_tag_ram[1].u_tag_ram/u_ram``     west    0.540       62.640    MY
+``u_lane_rob/g_ram[1].u_data_ram/u_ram``            east    101.692     127.440   R0
+``u_bucket_table/g_tag_ram[2].u_tag_ram/u_ram``     east    101.692     95.040    R0
+``u_bucket_table/g_tag_ram[3].u_tag_ram/u_ram``     east    101.692     62.640    R0
 ==================================================  ======  ==========  ========  ======
 
 The stack starts 24 um below the core top, which leaves a band of about 26 um

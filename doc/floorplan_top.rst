@@ -7,7 +7,7 @@ Embayment-SGE top-level floorplan
 Outline
 =======
 
-The top level ``sge_top`` is a rectangle of about 3.2:1. The eight hardened
+The top level ``sge_top`` is a rectangle of about 3.5:1. The eight hardened
 slices stand in one row along the south edge, each above its own bank port,
 and the top's own logic fills a strip along the north edge. A narrow gap
 under the slices holds the bank port buffers. The slices use M1 to M6, so the
@@ -17,24 +17,24 @@ only on M7, which is vertical. M8 and M9 carry power only.
 The die follows from the slice outline in the slice LEF, so it moves with
 the slice. The flow computes it in ``flow/sge_top/outline.tcl`` from the
 inputs below, and every figure in this document is for the current slice
-outline of 104.76 x 196.02 um.
+outline of 110.592 x 185.76 um.
 
 =============================  ============  ==========================================
 Item                           Value         Derivation
 =============================  ============  ==========================================
-Slice outline                  104.76 x      slice LEF
-                               196.02 um
-Slice pitch                    110.160 um    slice width plus 5 um, rounded up to a
+Slice outline                  110.592 x     slice LEF
+                               185.76 um
+Slice pitch                    115.776 um    slice width plus 5 um, rounded up to a
                                              0.432 um step
-Channel between slices         5.400 um      pitch less slice width (limit 10 um)
+Channel between slices         5.184 um      pitch less slice width (limit 10 um)
 Side margin                    1.296 um      three 0.432 um steps, clear of the core
                                              edge at 0.54 um
 South gap                      4.32 um       16 rows
 North strip                    75 um         section `North strip`_
-Die width                      878.472 um    2 x 1.296 + 7 x 110.16 + 104.76,
+Die width                      923.616 um    2 x 1.296 + 7 x 115.776 + 110.592
                                              rounded up to a site
-Die height                     275.40 um     4.32 + 196.02 + 75, rounded up to a row
-Aspect ratio                   3.19:1
+Die height                     265.14 um     4.32 + 185.76 + 75, rounded up to a row
+Aspect ratio                   3.48:1
 Core                           die less      rows on the 0.27 um grid
                                0.54 um
 =============================  ============  ==========================================
@@ -56,17 +56,17 @@ slice pin falls on a top track. The origins are given below.
 Slice      x (um)           y (um)
 =========  ===============  ===========
 u_slice0   1.296            4.32
-u_slice1   111.456          4.32
-u_slice2   221.616          4.32
-u_slice3   331.776          4.32
-u_slice4   441.936          4.32
-u_slice5   552.096          4.32
-u_slice6   662.256          4.32
-u_slice7   772.416          4.32
+u_slice1   117.072          4.32
+u_slice2   232.848          4.32
+u_slice3   348.624          4.32
+u_slice4   464.400          4.32
+u_slice5   580.176          4.32
+u_slice6   695.952          4.32
+u_slice7   811.728          4.32
 =========  ===============  ===========
 
 Rows are cut 2.7 um to each side of a slice and 1.08 um above and below it.
-The cut clears the channels (5.4 um) completely, so no cell is placed between the
+The cut clears the channels (5.184 um) completely, so no cell is placed between the
 slices and the channels carry only wires.
 
 North strip

@@ -61,8 +61,8 @@ export ABC_AREA                = 0
 # ----------------------------------------------------------------------------
 
 # Outline and margins are derived in the slice floorplan document.
-export SLICE_WIDTH  = 104.76
-export SLICE_HEIGHT = 196.02
+export SLICE_WIDTH  = 110.592
+export SLICE_HEIGHT = 185.76
 export SLICE_MARGIN = 0.54
 
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)

@@ -86,7 +86,7 @@ export MACRO_PLACEMENT_TCL  = $(SGE_TOP_FLOW)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(SGE_TOP_FLOW)/pins.tcl
 export PDN_TCL              = $(SGE_TOP_FLOW)/pdn.tcl
 
-# Rows are cut 2.7 um either side of a slice, which clears the 5.4 um
+# Rows are cut 2.7 um either side of a slice, which clears the 5.184 um
 # channels, and 1.08 um above and below, which leaves ten rows in the south
 # gap for the bank port buffers.
 export MACRO_ROWS_HALO_X = 2.7
