@@ -16,6 +16,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL  = $(SLICE_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# Every strip input is timed from the mean arrival with no minimum delay, so
+# its register needs about 40 ps of hold buffering at the fast corner. A 10 ps
+# margin covers the 4 to 6 ps by which hold reads worse in flat timing.
+export HOLD_SLACK_MARGIN = 10
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

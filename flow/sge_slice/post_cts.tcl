@@ -7,6 +7,8 @@
 # by this stage, hence the own variable.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
+
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common scan_reorder.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper -setup
