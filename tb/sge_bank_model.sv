@@ -54,7 +54,7 @@ module sge_bank_model
     pipe_data[1]  = pipe_data[0];
     pipe_valid[0] = 1'b0;
 
-    if (check_enable && req_valid && (req_addr[4:2] != BANK[2:0] || req_addr[1:0] != 2'b00)) begin
+    if (check_enable && req_valid !== 1'b0 && (req_addr[4:2] !== BANK[2:0] || req_addr[1:0] !== 2'b00)) begin
       $display("BENCH FAIL bank %0d: request address %08h has bits [4:2] = %0d and [1:0] = %0d",
                BANK, req_addr, req_addr[4:2], req_addr[1:0]);
       errors = errors + 1;

@@ -197,6 +197,8 @@ module sge_tb;
   int   st_random_permille;     // per store slot, anywhere
   int   st_bank;                // both slots aimed at this bank, or -1
   int   st_quiet_after_reset;
+  bit   reset_bypass;           // test_mode high while rst_n is low
+  bit   reset_cmd_quiet;        // cmd_valid low while rst_n is low
   int   clk_reset_remaining;
   int   ring_reset_remaining;
 
@@ -443,11 +445,12 @@ module sge_tb;
     logic rising;
     rising = !rst_n && next_rst_n;
     rst_n = next_rst_n;
+    test_mode = reset_bypass && !rst_n;
     if (rising)
       last_rise_cycle = cycle + 1;
 
     if (!rst_n) begin
-      cmd_valid = 1'b1;
+      cmd_valid = !reset_cmd_quiet;
       cmd_data = {$urandom, $urandom, $urandom};
       idx_valid = 1'b1;
       idx_data = {8{$urandom}};
@@ -490,6 +493,7 @@ module sge_tb;
   event         sampled;
   logic         rst_n_seen;
   int           reset_low_cycles;
+  int           reset_ready_fall;
   store_t       store_history [$];
   logic [31:0]  lag_memory [logic [29:0]];
   int           store_cycle_of [int];
@@ -642,8 +646,11 @@ module sge_tb;
         reset_active_outputs = '0;
         reset_active_last = 0;
         reset_transfers = 0;
+        reset_ready_fall = -1;
       end
       reset_low_cycles++;
+      if (reset_ready_fall < 0 && cmd_ready !== 1'b1)
+        reset_ready_fall = reset_low_cycles;
 
       // the reset reaches the ports through its synchronizer and pipeline
       if (reset_low_cycles > CLK_RESET_ENTRY && (cmd_ready || idx_ready || gv_valid || (|bank_req_valid))) begin
@@ -688,6 +695,13 @@ module sge_tb;
     while (store_history.size() > 0 && int'(store_history[0].cycle) <= cycle - STORE_BOUND) begin
       lag_memory[store_history[0].word] = store_history[0].data;
       void'(store_history.pop_front());
+    end
+
+    // The top ties the two low address bits of every bank to 0
+    if (armed_clk) begin
+      for (int k = 0; k < 8; k++)
+        if (bank_req_addr[32*k +: 2] !== 2'b00)
+          fail($sformatf("bank_req_addr of bank %0d has bits [1:0] = %b", k, bank_req_addr[32*k +: 2]));
     end
 
     if (armed_clk && rst_n) begin
@@ -819,6 +833,7 @@ module sge_tb;
   int           ring_rise_cycle;
   int           ring_low_cycles;
   int           ring_active_last;
+  int           ring_valid_fall;
   int           ring_resets;
   logic [31:0]  ctrl_model;
   logic [31:0]  scratch_model;
@@ -922,8 +937,12 @@ module sge_tb;
 
     arrival = '0;
     if (armed_ring && !ring_rst_n) begin
-      if (ring_rst_n_seen)
+      if (ring_rst_n_seen) begin
         ring_active_last = 0;
+        ring_valid_fall = -1;
+      end
+      if (ring_valid_fall < 0 && ring_out_valid !== 1'b1)
+        ring_valid_fall = ring_low_cycles + 1;
       if (ring_out_valid && ring_low_cycles + 1 > RING_RESET_ENTRY)
         ring_active_last = ring_low_cycles + 1;
       ring_drop(ring_stage[0]);
@@ -1132,6 +1151,8 @@ module sge_tb;
     st_random_permille = 0;
     st_bank = -1;
     bank_refuse_pct = 0;
+    reset_bypass = 1'b0;
+    reset_cmd_quiet = 1'b0;
     feed_enable = 1'b0;
     feed_kind = UNIFORM;
     feed_parameter = 0;
@@ -1605,6 +1626,93 @@ module sge_tb;
   endtask
 
   // ==========================================================================
+  // Both resets with the synchronizers bypassed
+  // ==========================================================================
+
+  // Every clock gate is open while test_mode is high, so the block is idle
+  // and rst_n is held for the whole time test_mode is raised. ring_rst_n
+  // rises many ring cycles before test_mode falls, because the ring
+  // synchronizer must hold the released level by then or the ring reset
+  // would return for two cycles.
+  localparam int BYPASS_RESET_CYCLES = 120;
+
+  task automatic reset_pair(bit bypass, output int clk_entry, output int ring_entry);
+    logic [31:0] value;
+    int rise;
+    settle(bypass ? "bypassed resets" : "resets for comparison");
+    wait_cmd_ready(now_ps() + 1000000, "cmd_ready before the reset pair");
+
+    // cmd_ready falls only by the reset, and ring_out_valid is high when
+    // ring_rst_n falls, from back-to-back packets
+    reset_cmd_quiet = 1'b1;
+    for (int n = 0; n < 24; n++)
+      void'(ring_send(ring_packet(1'b0, REG_ID, 32'h0, 4'd0)));
+    wait_ring_cycles(4);
+
+    reset_bypass = bypass;
+    clk_reset_remaining = BYPASS_RESET_CYCLES;
+    while (rst_n_seen !== 1'b0)
+      @(sampled);
+    if (bypass && test_mode !== 1'b1)
+      fail("bench: test_mode not raised with rst_n");
+    wait_cycles(2);
+    ring_reset_remaining = RING_RESET_CYCLES;
+    while (ring_rst_n_seen !== 1'b0)
+      @(ring_sampled);
+    while (ring_rst_n_seen !== 1'b1)
+      @(ring_sampled);
+    ring_entry = ring_valid_fall;
+    if (rst_n_seen !== 1'b0 || clk_reset_remaining < 30)
+      fail("bench: ring_rst_n did not end well inside rst_n");
+    while (rst_n_seen !== 1'b1)
+      @(sampled);
+    clk_entry = reset_ready_fall;
+    reset_bypass = 1'b0;
+    reset_cmd_quiet = 1'b0;
+    rise = cycle;
+
+    // Released through the synchronizers, as in functional mode
+    wait_cycles(CLK_RESET_GRACE + 2);
+    if (test_mode !== 1'b0)
+      fail("bench: test_mode still high after rst_n");
+    if (cmd_ready_after_reset_cycle < 0 || cmd_ready_after_reset_cycle > rise + CLK_RESET_GRACE)
+      fail($sformatf("cmd_ready not high within %0d cycles of rst_n rising in cycle %0d", CLK_RESET_GRACE, rise));
+    ring_read(REG_CTRL, value);
+    if (value != 32'h1)
+      fail($sformatf("CTRL %08h after the reset pair", value));
+    ring_read(REG_SCRATCH, value);
+    if (value != 32'h0)
+      fail($sformatf("SCRATCH %08h after the reset pair", value));
+
+    // Gathers in the first cycles after the pair
+    add_gather(UNIFORM, random_base(), 2'd2, 32'd100, 0);
+    add_gather(PERMUTATION, random_base(), 2'd1, 32'd61, 0);
+    wait_drain(2000, "after the reset pair");
+    check_vectors_register(bypass ? "bypassed resets" : "resets for comparison");
+  endtask
+
+  // The bypass takes the synchronizer out of the reset's path, so each
+  // domain must enter reset in fewer cycles than in functional mode.
+  task automatic bypass_reset_case();
+    int clk_entry [2];
+    int ring_entry [2];
+    reset_pair(1'b0, clk_entry[0], ring_entry[0]);
+    reset_pair(1'b1, clk_entry[1], ring_entry[1]);
+    note($sformatf("resets: cmd_ready low from reset cycle %0d, %0d in test_mode; ring_out_valid low from ring cycle %0d, %0d in test_mode",
+                   clk_entry[0], clk_entry[1], ring_entry[0], ring_entry[1]));
+    if (clk_entry[0] < 1 || clk_entry[0] > CLK_RESET_ENTRY + 1)
+      fail($sformatf("cmd_ready fell in reset cycle %0d of rst_n", clk_entry[0]));
+    if (ring_entry[0] < 1 || ring_entry[0] > RING_RESET_ENTRY + 1)
+      fail($sformatf("ring_out_valid fell in ring cycle %0d of ring_rst_n", ring_entry[0]));
+    if (clk_entry[1] < 1 || clk_entry[1] >= clk_entry[0])
+      fail($sformatf("rst_n in test_mode: cmd_ready fell in reset cycle %0d, against %0d through the synchronizer",
+                     clk_entry[1], clk_entry[0]));
+    if (ring_entry[1] < 1 || ring_entry[1] >= ring_entry[0])
+      fail($sformatf("ring_rst_n in test_mode: ring_out_valid fell in ring cycle %0d, against %0d through the synchronizer",
+                     ring_entry[1], ring_entry[0]));
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2017,6 +2125,9 @@ module sge_tb;
     st_hit_permille = 0;
     wait_drain(4000, "reset_both");
     check_vectors_register("reset_both");
+
+    // Both resets with test_mode high
+    bypass_reset_case();
   endtask
 
   task automatic test_ring();
@@ -2335,6 +2446,7 @@ module sge_tb;
     reset_active_last = 0;
     reset_transfers = 0;
     reset_low_cycles = 0;
+    reset_ready_fall = -1;
     vectors_since_reset = 0;
     elements_since_reset = 0;
     accepts_since_reset = 0;
@@ -2361,6 +2473,7 @@ module sge_tb;
     ring_rise_cycle = 0;
     ring_low_cycles = 0;
     ring_active_last = 0;
+    ring_valid_fall = -1;
     ring_resets = 0;
     ring_packets_checked = 0;
     ring_reset_model();
