@@ -1,0 +1,277 @@
+# =============================================================================
+# flat_timing.tcl: setup and hold of both levels timed flat
+# =============================================================================
+
+set start_time [clock seconds]
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting CHECK_CORNER slow]
+set mode   [setting CHECK_MODE func]
+set design [setting CHECK_DESIGN sge_top]
+
+proc say {line} {
+  puts $line
+  if {[info exists ::summary]} {
+    puts $::summary $line
+  }
+}
+
+proc stop {message} {
+  say "flat_timing: FAIL $message"
+  say "FLAT_TIMING design=$::design mode=$::mode corner=$::corner status=cannot_run"
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set slice_results $root/build/flow/sge_slice/results/asap7/sge_slice/base
+set top_results   $root/build/flow/sge_top/results/asap7/sge_top/base
+
+set slice_netlist     [setting SLICE_NETLIST     $slice_results/6_final.v]
+set slice_spef        [setting SLICE_SPEF        $slice_results/6_final.spef]
+set top_netlist       [setting TOP_NETLIST       $top_results/6_final.v]
+set top_spef          [setting TOP_SPEF          $top_results/6_final.spef]
+set sdc               [setting CHECK_SDC         $root/constraints/${design}_$mode.sdc]
+set out               [setting CHECK_DIR         $root/build/flattiming]
+set unannotated_limit [setting UNANNOTATED_LIMIT 10]
+set path_count        [setting PATH_COUNT        10]
+set slice_count       8
+
+file mkdir $out
+set stem $out/flat_${design}_${mode}_$corner
+file delete -force $stem.ok
+set summary [open $stem.txt w]
+
+if {$design ni {sge_top sge_slice}} {
+  stop "CHECK_DESIGN is $design, not sge_top or sge_slice"
+}
+if {$design eq "sge_top"} {
+  set netlists [list $slice_netlist $top_netlist]
+  set spefs    [list $slice_spef $top_spef]
+} else {
+  set netlists [list $slice_netlist]
+  set spefs    [list $slice_spef]
+}
+foreach file [concat $netlists $spefs [list $sdc]] {
+  if {![file readable $file]} {
+    stop "missing input $file"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Libraries of the corner
+# -----------------------------------------------------------------------------
+
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} {
+  stop "CHECK_CORNER is $corner, not one of slow, typical, fast"
+}
+set tag [dict get $corner_tags $corner]
+set lib_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms/asap7/lib/NLDM]
+
+set libraries {}
+foreach vt {L R} {
+  lappend libraries \
+    asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib \
+    asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+}
+
+# The register files have one view, read at every corner.
+lappend libraries fakeregfile_64x64.lib fakeregfile_128x64.lib
+
+foreach library $libraries {
+  if {![file readable $lib_dir/$library]} {
+    stop "missing Liberty $lib_dir/$library"
+  }
+  read_liberty $lib_dir/$library
+}
+
+# -----------------------------------------------------------------------------
+# Netlists and parasitics
+# -----------------------------------------------------------------------------
+
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+sta::redirect_string_begin
+set linked [link_design $design]
+set link_log [sta::redirect_string_end]
+if {!$linked} {
+  stop "link_design $design failed"
+}
+
+# Physical-only cells (taps) have no Liberty view and no pins, so only a
+# black box with connections counts as unlinked.
+foreach module [lsort -unique [regexp -all -inline {module (\S+) not found} $link_log]] {
+  if {[string match module* $module]} continue
+  foreach instance [get_cells -hierarchical -quiet -filter "ref_name == $module"] {
+    if {[llength [get_pins -quiet -of_objects $instance]]} {
+      stop "unlinked cell $module at [get_full_name $instance]"
+    }
+  }
+}
+
+set slices {}
+if {$design eq "sge_top"} {
+  foreach instance [get_cells -quiet -filter "ref_name == sge_slice" *] {
+    lappend slices [get_full_name $instance]
+  }
+  set slices [lsort -dictionary $slices]
+  if {[llength $slices] != $slice_count} {
+    stop "found [llength $slices] sge_slice instances in sge_top, expected $slice_count"
+  }
+  if {[catch {read_spef $top_spef} message]} {
+    stop "reading $top_spef: $message"
+  }
+  foreach slice $slices {
+    if {[catch {read_spef -path $slice $slice_spef} message]} {
+      stop "reading $slice_spef for $slice: $message"
+    }
+  }
+} elseif {[catch {read_spef $slice_spef} message]} {
+  stop "reading $slice_spef: $message"
+}
+
+# Outputs left open (dummy clock loads, unread SRAM bits) have no net to
+# annotate, so only drivers with a load are counted.
+proc drives_load {pin} {
+  set loaded 0
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      set loaded 1
+      break
+    }
+  }
+  $edges finish
+  return $loaded
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [drives_load $pin]} {
+      lappend unannotated $name
+    }
+  }
+}
+if {[llength $unannotated] > $unannotated_limit} {
+  stop "[llength $unannotated] loaded nets have no parasitics (limit $unannotated_limit), first: [join [lrange $unannotated 0 9] {, }]"
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  stop "reading $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# The top's SDC holds no register file of its own, so the slice's 10% derate
+# on their single typical view is repeated here for the flat design.
+if {$design eq "sge_top"} {
+  set register_files [get_lib_cells */fakeregfile_*]
+  set_timing_derate -early 0.90 -cell_delay $register_files
+  set_timing_derate -late  1.10 -cell_delay $register_files
+}
+
+say "flat_timing: $design, mode $mode, $corner ($tag Liberty), $sdc, propagated clocks"
+say "flat_timing: netlists [join $netlists {, }]"
+say "flat_timing: parasitics [join $spefs {, }][expr {[llength $slices] ? " (slice SPEF on each of [join $slices {, }])" : ""}]"
+say "flat_timing: [llength $unannotated] loaded nets without parasitics (limit $unannotated_limit)"
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+proc level_of {name} {
+  set head [lindex [split $name /] 0]
+  if {$head in $::slices} {
+    return $head
+  }
+  return $::design
+}
+
+# The path's pins run back from the endpoint through the launch clock tree.
+# The data path begins at the last register clock pin, or else at the port.
+proc data_pins {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    if {[get_property [lindex $pins $index] is_register_clock]} {
+      set first $index
+    }
+  }
+  return [lrange $pins $first end]
+}
+
+# Levels that the data path passes, in order, such as u_slice3>sge_top
+proc levels_of {pins} {
+  set levels {}
+  foreach pin $pins {
+    set level [level_of [get_full_name $pin]]
+    if {$level ne [lindex $levels end]} {
+      lappend levels $level
+    }
+  }
+  return $levels
+}
+
+set figures {}
+foreach {check side} {setup max hold min} {
+  set wns        [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set tns        [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violations [sta::endpoint_violation_count $side]
+  append figures [format " %s_wns_ps=%.1f %s_tns_ps=%.1f %s_violations=%d" \
+    $check $wns $check $tns $check $violations]
+
+  report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $stem.$check.txt
+
+  set ends [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1]
+  set ranked {}
+  foreach path_end $ends {
+    lappend ranked [list [sta::time_sta_ui [$path_end slack]] $path_end]
+  }
+  set crossing 0
+  set shown 0
+  say ""
+  say "$check, $path_count worst endpoints (ps; levels that the data path passes)"
+  say [format "%9s  %-24s %s" slack levels "startpoint -> endpoint"]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]] {
+    lassign $entry slack path_end
+    set pins   [data_pins $path_end]
+    set levels [levels_of $pins]
+    if {[llength $levels] > 1} {
+      incr crossing
+    }
+    incr shown
+    say [format "%9.1f  %-24s %s -> %s" $slack [join $levels >] \
+      [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+  }
+  append figures [format " %s_crossing=%d/%d" $check $crossing $shown]
+}
+say ""
+
+say "flat_timing: paths in $stem.setup.txt and $stem.hold.txt"
+say "FLAT_TIMING design=$design mode=$mode corner=$corner$figures unannotated=[llength $unannotated] runtime_s=[expr {[clock seconds] - $start_time}] status=ran"
+close $summary
+close [open $stem.ok w]
