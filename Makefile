@@ -12,7 +12,8 @@ SLICE_PLACED := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb
 TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
 TOP_SYNTH    := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/1_2_yosys.v
 
-.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop picture
+.PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop picture \
+        signoff signoff-slice signoff-top scan-sim vt-check routed-check clock-check flat-timing
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -62,14 +63,70 @@ bench-slice:
 early-slice: slice-place
 	$(SIGNOFF) run signoff/sge_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
 
-# The top is not placed in CI, so its early run reads the synthesized netlist.
-# It stays out of make ci until the slice abstract has a typical view, which
-# sign-off needs for the TT corner.
-early-top: top-synth
-	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_SYNTH) --out $(BUILD)/signoff_early_top
+# The top is not placed in CI, so its early run reads the synthesized netlist,
+# timed against the views of the placed slice in a folder of its own.
+early-top:
+	$(MAKE) top-synth TOP_VIEWS=placed
+	$(SIGNOFF) run signoff/sge_top.toml --early $(BUILD)/flow/sge_top_early/results/asap7/sge_top/base/1_2_yosys.v \
+	    -D top=sge_top_early -D views=abstract_placed --out $(BUILD)/signoff_early_top
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. The slice's run must be whole, because
+# the top's levels check reads its report.
+signoff-slice: slice-finish
+	$(SIGNOFF) run signoff/sge_slice.toml --out $(BUILD)/signoff/sge_slice
+
+signoff-top: top-finish signoff-slice
+	$(SIGNOFF) run signoff/sge_top.toml --out $(BUILD)/signoff/sge_top
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed levels
+# ----------------------------------------------------------------------------
+
+SLICE_FINAL := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/6_final.odb
+TOP_FINAL   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/6_final.odb
+
+scan-sim: slice-finish top-finish
+	SCAN_SIM_DIR=$(BUILD)/scan_sim/slice scripts/scan_shift_sim.sh slice $(SLICE_FINAL)
+	SCAN_SIM_DIR=$(BUILD)/scan_sim/top scripts/scan_shift_sim.sh top $(TOP_FINAL) $(SLICE_FINAL)
+
+vt-check: slice-finish top-finish
+	$(PYTHON) scripts/check_vt_share.py $(TOP_FINAL) $(SLICE_FINAL)
+
+routed-check: slice-finish top-finish
+	CHECK_ODB=$(SLICE_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
+	CHECK_ODB=$(TOP_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
+
+# A flat session holds all nine netlists and takes about 15 GB, so the
+# corners run one after another. A time-out or a crash leaves no .ok file.
+STA_CHECK = timeout 5400 sta -no_init -no_splash -threads 4 -exit
+
+clock-check: slice-finish top-finish
+	@mkdir -p $(BUILD)/clockcheck
+	@for corner in slow typical fast; do \
+	    CHECK_CORNER=$$corner $(STA_CHECK) scripts/clock_tree_check.tcl > $(BUILD)/clockcheck/clock_$$corner.log 2>&1; \
+	    grep -h '^CLOCK_CHECK\|FAIL' $(BUILD)/clockcheck/clock_$$corner.log; \
+	    test -f $(BUILD)/clockcheck/clock_sge_top_$$corner.ok || exit 1; \
+	done
+
+flat-timing: slice-finish top-finish
+	@mkdir -p $(BUILD)/flattiming
+	@for mode in func shift; do for corner in slow typical fast; do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner $(STA_CHECK) scripts/flat_timing.tcl \
+	        > $(BUILD)/flattiming/flat_$${mode}_$$corner.log 2>&1; \
+	    grep -h '^FLAT_TIMING\|FAIL' $(BUILD)/flattiming/flat_$${mode}_$$corner.log; \
+	    test -f $(BUILD)/flattiming/flat_sge_top_$${mode}_$$corner.ok || exit 1; \
+	done; done
+
+# Every level to GDS, the sign-off command on each, and the own checks
+signoff: signoff-top scan-sim vt-check routed-check clock-check flat-timing
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: refmodel xprop bench-top bench-slice slice-ci early-slice slice-check
+ci: refmodel xprop bench-top bench-slice slice-ci early-slice slice-check early-top

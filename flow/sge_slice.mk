@@ -28,8 +28,8 @@ SLICE_FLOOR_INPUTS = $(SLICE_CONFIG) flow/sge_slice/pins.tcl flow/sge_slice/macr
                      flow/sge_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_GPL_INPUTS   = $(SLICE_CONFIG) flow/sge_slice/global_place.tcl flow/common/scan_stitch.tcl
 SLICE_PLACE_INPUTS = $(SLICE_CONFIG) flow/sge_slice/resize.tcl
-SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/pre_cts.tcl flow/sge_slice/post_cts.tcl \
-                     constraints/sge_slice.sdc
+SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/common/clock_wire.tcl flow/sge_slice/post_cts.tcl \
+                     flow/common/scan_reorder.tcl constraints/sge_slice.sdc
 SLICE_GRT_INPUTS   = $(SLICE_BACKEND)
 SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
 SLICE_FINISH_INPUTS = $(SLICE_BACKEND)
@@ -92,7 +92,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route \
-        slice-finish slice-abstract slice-report slice-ci
+        slice-finish slice-abstract slice-views-placed slice-report slice-ci
 
 slice-synth:
 	$(call slice_stage,synth,none,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_OUTPUTS),$(SLICE_SYNTH_STEPS))
@@ -123,18 +123,35 @@ slice-finish: slice-route
 # ----------------------------------------------------------------------------
 
 # Each corner is written in its own session, so that the fast view never
-# takes the slow corner's clock-to-output.
-slice-abstract: slice-place
-	@rm -f $(SLICE_WORK)/abstract/*.ok
-	@mkdir -p $(SLICE_WORK)/abstract
-	@for corner in slow fast; do \
-	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
-	        RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	        ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(SLICE_WORK)/abstract \
-	        ABSTRACT_SDC=$(CURDIR)/constraints/sge_slice.sdc || exit 1; \
-	    test -f $(SLICE_WORK)/abstract/$$corner.ok || { echo "slice-abstract: $$corner view failed"; exit 1; }; \
-	done
-	@ls -l $(SLICE_WORK)/abstract
+# takes the slow corner's clock-to-output. The views for the top come from
+# the routed slice. Views of the placed slice, with the planned insertion
+# delay as ideal latency, let CI time the top without routing the slice.
+# The views are rewritten only when the stage they come from, the script or
+# the SDC has changed, so that the top does not restart on a rewrite.
+# $(1) source stage, $(2) folder, $(3) stamp of the source stage
+define slice_views
+	@mkdir -p $(2)
+	@stamp=$$(cat $(SLICE_STAMPS)/$(3).sha flow/common/write_abstract.tcl constraints/sge_slice.sdc | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" = "$$(cat $(2)/views.sha 2>/dev/null)" ] && [ -f $(2)/sge_slice_typical.lib ]; then \
+	    echo "slice views in $(2): source unchanged, views kept"; \
+	else \
+	    rm -f $(2)/*.ok $(2)/views.sha; \
+	    for corner in slow typical fast; do \
+	        $(SLICE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
+	            RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(1) \
+	            ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(2) \
+	            ABSTRACT_SDC=$(CURDIR)/constraints/sge_slice.sdc || exit 1; \
+	        test -f $(2)/$$corner.ok || { echo "slice views: $$corner view failed"; exit 1; }; \
+	    done; \
+	    echo $$stamp > $(2)/views.sha; \
+	fi
+endef
+
+slice-abstract: slice-finish
+	$(call slice_views,6_final,$(SLICE_WORK)/abstract,finish)
+
+slice-views-placed: slice-place
+	$(call slice_views,3_place,$(SLICE_WORK)/abstract_placed,place)
 
 # ----------------------------------------------------------------------------
 # Reports and CI

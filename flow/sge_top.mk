@@ -1,22 +1,31 @@
 # =============================================================================
-# sge_top.mk: top-level flow targets to placement
+# sge_top.mk: top-level flow targets
 # =============================================================================
 
-TOP_WORK    = build/flow/sge_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sge_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/own
 TOP_CONFIG  = flow/sge_top/config.mk
 
-# Slice views from the slice flow. TOP_VIEWS on the command line points at
-# another folder with the same three files.
-TOP_VIEWS      ?= build/flow/sge_slice/abstract
-TOP_VIEW_FILES  = $(addprefix $(TOP_VIEWS)/,sge_slice.lef sge_slice_slow.lib sge_slice_fast.lib)
+# Slice views of the routed slice. TOP_VIEWS=placed takes the views of the
+# placed slice, which CI uses to time the top without routing the slice.
+TOP_VIEWS       ?= routed
+TOP_VIEW_DIR     = build/flow/sge_slice/$(if $(filter placed,$(TOP_VIEWS)),abstract_placed,abstract)
+TOP_VIEW_TARGET  = $(if $(filter placed,$(TOP_VIEWS)),slice-views-placed,slice-abstract)
+TOP_WORK         = build/flow/sge_top$(if $(filter placed,$(TOP_VIEWS)),_early)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-           SGE_SLICE_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=4
+           SGE_SLICE_VIEWS=$(abspath $(TOP_VIEW_DIR)) NUM_CORES=4
 
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
+
+# The stages after placement read the back-end settings on eight threads,
+# and always the routed slice's views, whose clock pin carries the slice's
+# insertion delay for the tree builder.
+TOP_BACKEND   = flow/sge_top/backend.mk
+TOP_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+                SGE_SLICE_VIEWS=$(CURDIR)/build/flow/sge_slice/abstract NUM_CORES=8
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -24,16 +33,13 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-report top-ci top-check slice-check
 
-$(TOP_VIEW_FILES):
-	$(MAKE) slice-abstract
-
-top-synth: $(TOP_VIEW_FILES)
+top-synth: $(TOP_VIEW_TARGET)
 	$(TOP_ORFS) synth
 
 # ORFS reruns a stage only when a file it reads is newer, not when config.mk
 # or a hook changes. A stage's results are removed when the hash of its
 # inputs differs from the one recorded at its last run.
-TOP_FLOOR_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS)/sge_slice.lef flow/common/scan_swap.tcl \
+TOP_FLOOR_INPUTS = $(TOP_CONFIG) $(TOP_VIEW_DIR)/sge_slice.lef flow/common/scan_swap.tcl \
                    $(addprefix flow/sge_top/,outline.tcl slices.tcl pins.tcl pdn.tcl)
 TOP_PLACE_INPUTS = $(TOP_CONFIG) \
                    $(addprefix flow/sge_top/,regions.tcl global_place.tcl scan_stitch.tcl resize.tcl)
@@ -61,6 +67,53 @@ top-gpl: top-floorplan
 
 top-place: top-gpl
 	$(TOP_ORFS) place
+
+# Each later stage keeps its results while the hash of its inputs and of the
+# stage before it is unchanged.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS steps
+define top_stage
+	@mkdir -p $(TOP_WORK)/stamps
+	@set -e; \
+	hash() { { cat $(TOP_WORK)/stamps/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1; }; \
+	stamp=$$(hash); \
+	present=1; \
+	for output in $(4); do [ -f $(TOP_RESULTS)/$$output ] || present=0; done; \
+	if [ $$present = 1 ] && [ "$$stamp" = "$$(cat $(TOP_WORK)/stamps/$(1).sha 2>/dev/null)" ]; then \
+	    echo "top $(1): inputs unchanged, outputs kept"; \
+	    for output in $(4); do touch $(TOP_RESULTS)/$$output; done; \
+	else \
+	    rm -f $(TOP_WORK)/stamps/$(1).sha; \
+	    for output in $(4); do rm -f $(TOP_RESULTS)/$$output; done; \
+	    start=$$(date +%s); \
+	    $(TOP_BACK_ORFS) $(5); \
+	    echo "top $(1): $$(( $$(date +%s) - start )) s"; \
+	    if [ "$$(hash)" = "$$stamp" ]; then echo $$stamp > $(TOP_WORK)/stamps/$(1).sha; \
+	    else echo "top $(1): inputs changed during the run, no stamp written"; fi; \
+	fi
+endef
+
+TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/common/clock_wire.tcl \
+                    flow/common/scan_reorder.tcl constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \
+                    $(addprefix build/flow/sge_slice/abstract/,sge_slice_slow.lib sge_slice_fast.lib)
+TOP_CTS_OUTPUTS   = 4_1_cts.odb 4_cts.odb 4_cts.sdc
+TOP_GRT_OUTPUTS   = 5_1_grt.odb
+TOP_ROUTE_OUTPUTS = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+TOP_FINISH_OUTPUTS = 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v \
+                     6_final.def 6_final.spef 6_final.gds
+
+.PHONY: top-cts top-grt top-route top-finish
+
+top-cts: top-place slice-abstract
+	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_CTS_OUTPUTS),do-4_1_cts do-4_cts)
+
+top-grt: top-cts
+	$(call top_stage,grt,cts,$(TOP_BACKEND),$(TOP_GRT_OUTPUTS),do-5_1_grt)
+
+top-route: top-grt
+	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-finish: top-route
+	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # -----------------------------------------------------------------------------
 # Reports and checks

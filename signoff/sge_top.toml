@@ -6,10 +6,16 @@ include = "signoff/sge_top.limits.toml"
 design  = "designs/sge_top.json"
 patience = 4
 
+# CI times the top against the views of the placed slice:
+# -D top=sge_top_early -D views=abstract_placed
+[vars]
+top   = "sge_top"
+views = "abstract"
+
 [files]
-synth = "build/flow/sge_top/results/asap7/sge_top/base/1_2_yosys.v"
-odb   = "build/flow/sge_top/results/asap7/sge_top/base/6_final.odb"
-gds   = "build/flow/sge_top/results/asap7/sge_top/base/6_final.gds"
+synth = "build/flow/$top/results/asap7/sge_top/base/1_2_yosys.v"
+odb   = "build/flow/$top/results/asap7/sge_top/base/6_final.odb"
+gds   = "build/flow/$top/results/asap7/sge_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,10 +43,22 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name   = "sge_slice"
-lef    = "build/flow/sge_slice/abstract/sge_slice.lef"
+lef    = "build/flow/sge_slice/$views/sge_slice.lef"
 gds    = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds"
-lib    = { slow = "build/flow/sge_slice/abstract/sge_slice_slow.lib", typical = "build/flow/sge_slice/abstract/sge_slice_typical.lib", fast = "build/flow/sge_slice/abstract/sge_slice_fast.lib" }
+lib    = { slow = "build/flow/sge_slice/$views/sge_slice_slow.lib", typical = "build/flow/sge_slice/$views/sge_slice_typical.lib", fast = "build/flow/sge_slice/$views/sge_slice_fast.lib" }
 report = "build/signoff/sge_slice/report.json"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["bank_req_addr[0]", "bank_req_addr[1]", "bank_req_addr[32]", "bank_req_addr[33]",
+          "bank_req_addr[64]", "bank_req_addr[65]", "bank_req_addr[96]", "bank_req_addr[97]",
+          "bank_req_addr[128]", "bank_req_addr[129]", "bank_req_addr[160]", "bank_req_addr[161]",
+          "bank_req_addr[192]", "bank_req_addr[193]", "bank_req_addr[224]", "bank_req_addr[225]"]
+reason = "bank requests carry byte addresses of whole words, so the two low bits of each bank address are zero"
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -10,8 +10,17 @@
 # again group by group. The last flop stays last, so the chain still ends
 # where the stitch placed it.
 
-set block  [ord::get_db_block]
-set chains $::env(SCAN_CHAINS)
+set block [ord::get_db_block]
+
+# The top names its own chains, since the others pass through the slices
+if {[info exists ::env(SCAN_REORDER_CHAINS)]} {
+    set chain_list $::env(SCAN_REORDER_CHAINS)
+} else {
+    set chain_list {}
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        lappend chain_list $chain
+    }
+}
 
 proc scan_sink {net} {
     set found {}
@@ -43,10 +52,31 @@ proc input_start {block name} {
     return $net
 }
 
+# The output port may sit behind port buffers
+proc reaches_port {net port} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[$port getNet] eq $net} { return 1 }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} {
+                        set next [$out getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq "NULL"} { return 0 }
+        set net $next
+    }
+    return 0
+}
+
 set total_before 0
 set total_after  0
 
-for {set chain 0} {$chain < $chains} {incr chain} {
+foreach chain $chain_list {
 
     # ------------------------------------------------------------------------
     # Walk the chain
@@ -69,7 +99,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             error "scan_reorder: chain $chain does not end"
         }
     }
-    if {[$out_port getNet] ne $net} {
+    if {![reaches_port $net $out_port]} {
         error "scan_reorder: chain $chain ends at [$net getName], not at scan_out\[$chain\]"
     }
 
@@ -111,7 +141,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$leaf ne $previous_leaf} { incr after }
         set previous_leaf $leaf
     }
-    if {$previous ne [$out_port getNet]} {
+    if {![reaches_port $previous $out_port]} {
         error "scan_reorder: chain $chain lost its scan output"
     }
     incr total_before $before

@@ -10,10 +10,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The trunk is estimated on M5 (pre_cts.tcl) and built of BUFx12, which keeps
+# The trunk is estimated on M5 (clock_wire.tcl) and built of BUFx12, which keeps
 # the insertion delay near the 280 ps that the top's budget plans for the
 # slice.
-export PRE_CTS_TCL  = $(SLICE_DIR)/pre_cts.tcl
+export PRE_CTS_TCL  = $(COMMON)/clock_wire.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Every strip input is timed from the mean arrival with no minimum delay, so
@@ -30,4 +30,4 @@ export HOLD_SLACK_MARGIN = 10
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # Views are written from the routed, extracted slice.
-override export ABSTRACT_SOURCE = 6_final
+export ABSTRACT_SOURCE = 6_final

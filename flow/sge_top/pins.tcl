@@ -121,6 +121,14 @@ foreach name {bank_req_valid bank_req_ready bank_req_addr bank_rsp_valid bank_rs
     regexp {\[([0-9]+)\]$} $pin -> index
     set slice [expr {$index / $bank_width}]
     set slice_pin [expr {$bank_width == 1 ? $name : "$name\[[expr {$index % $bank_width}]\]"}]
+
+    # The two low address bits are tied in the top and have no slice pin.
+    # They stand on the free tracks west of the slice's bank_req_valid pin.
+    set shift 0.0
+    if {$name eq "bank_req_addr" && $index % $bank_width < 2} {
+      set shift [expr {-0.192 * (2 - $index % $bank_width)}]
+      set slice_pin bank_req_valid
+    }
     set mterm [$sge_pins::slice_master findMTerm $slice_pin]
     if {$mterm eq "NULL"} {
       utl::error FLW 913 "sge_slice has no pin $slice_pin"
@@ -128,7 +136,7 @@ foreach name {bank_req_valid bank_req_ready bank_req_addr bank_rsp_valid bank_rs
     set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
     set inst [lindex $sge_pins::slices $slice]
     set origin [lindex [$inst getLocation] 0]
-    set x [expr {($origin + ([$geometry xMin] + [$geometry xMax]) / 2) / double($sge_pins::dbu)}]
+    set x [expr {($origin + ([$geometry xMin] + [$geometry xMax]) / 2) / double($sge_pins::dbu) + $shift}]
     sge_pins::place $pin south $x [[$geometry getTechLayer] getName]
   }
 }

@@ -1,0 +1,34 @@
+# =============================================================================
+# backend.mk: top settings of the tree, routing and final stages
+# =============================================================================
+
+# The stages after placement read this file, which adds to config.mk. A
+# change here reruns the tree and what follows it, not synthesis.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The slice views carry each slice's own insertion delay as a clock tree
+# path, so the builder delivers the slice clock pins early by that amount
+# and the slices' flops land with the top's own.
+export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SGE_TOP_FLOW)/post_cts.tcl
+export TOP_SDC                = $(SGE_ROOT)/constraints/sge_top.sdc
+export SCAN_REORDER_CHAINS    = 16 17 18
+export SKIP_REPORT_METRICS    = 1
+
+# Inputs from the slices and the block ports are timed from the mean arrival
+# with no minimum delay. A 10 ps margin covers the 4 to 6 ps by which hold
+# reads worse in flat timing.
+export HOLD_SLACK_MARGIN = 10
+
+# -----------------------------------------------------------------------------
+# Final views
+# -----------------------------------------------------------------------------
+
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS  = $(SGE_ROOT)/build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds

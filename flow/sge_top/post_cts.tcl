@@ -1,0 +1,18 @@
+# =============================================================================
+# post_cts.tcl: constraints on the built tree, then repair
+# =============================================================================
+
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the SDC is read again here under the project's own
+# variable, because the flow has unset SDC_FILE by this stage.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common scan_reorder.tcl]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+global_connect
+check_placement -verbose
