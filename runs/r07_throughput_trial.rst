@@ -1,4 +1,3 @@
-@@ -0,0 +1,94 @@
 ===================================================
 R07: refetch round trip, and an early refetch request
 ===================================================
