@@ -93,7 +93,7 @@ define top_stage
 endef
 
 TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/common/clock_wire.tcl \
-                    flow/common/scan_reorder.tcl constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \
+                    constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \
                     $(addprefix build/flow/sge_slice/abstract/,sge_slice_slow.lib sge_slice_fast.lib)
 TOP_CTS_OUTPUTS   = 4_1_cts.odb 4_cts.odb 4_cts.sdc
 TOP_GRT_OUTPUTS   = 5_1_grt.odb

@@ -12,14 +12,9 @@
 
 set block [ord::get_db_block]
 
-# The top names its own chains, since the others pass through the slices
-if {[info exists ::env(SCAN_REORDER_CHAINS)]} {
-    set chain_list $::env(SCAN_REORDER_CHAINS)
-} else {
-    set chain_list {}
-    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-        lappend chain_list $chain
-    }
+set chain_list {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend chain_list $chain
 }
 
 proc scan_sink {net} {
@@ -52,23 +47,18 @@ proc input_start {block name} {
     return $net
 }
 
-# The output port may sit behind port buffers
-proc reaches_port {net port} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        if {[$port getNet] eq $net} { return 1 }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} {
-                        set next [$out getNet]
-                    }
-                }
+# The output port may sit behind a string of port and repair buffers
+proc reaches_port {net port {depth 0}} {
+    if {[$port getNet] eq $net} { return 1 }
+    if {$depth >= 8} { return 0 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port [expr {$depth + 1}]]} {
+                return 1
             }
         }
-        if {$next eq "NULL"} { return 0 }
-        set net $next
     }
     return 0
 }

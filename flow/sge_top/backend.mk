@@ -18,7 +18,6 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SGE_TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(SGE_ROOT)/constraints/sge_top.sdc
-export SCAN_REORDER_CHAINS    = 16 17 18
 export SKIP_REPORT_METRICS    = 1
 
 # Inputs from the slices and the block ports are timed from the mean arrival

@@ -8,7 +8,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-source [file join [file dirname $::env(POST_CTS_TCL)] .. common scan_reorder.tcl]
+# The top's chains are not reordered by leaf: placement repair has put
+# buffers on their long hops, which the reorder walk does not follow, so
+# their hold misses are left to the repair below.
 estimate_parasitics -placement
 
 repair_timing_helper -setup
