@@ -25,3 +25,19 @@ south-gap region and the port buffers were being changed.
 The -928 ps run was not diagnosed path by path, so its cause is not known
 from the reports. The top has therefore not met the stage target of about
 5% of the period, and the top's placement remains open.
+
+Addendum: placement with the 75 um strip
+========================================
+
+With the north strip grown to 75 um (commit a3375d6, 878.472 x 275.40 um die
+with the earlier slice outline), the routability mode off and the gv and skid
+registers held in a centre region, the top placed to completion. Functional
+timing at SS, read with ``constraints/sge_top_func.sdc`` and estimated wires::
+
+    MODE func WNS -160.4 ps TNS -7115.8 ps
+    VIOLATING u_emit 11 u_issue_alloc 120
+
+The worst path is the emitter's head pointer (``head_base[1]`` to
+``head_base[0]``, 17 levels), then the allocator's wavefront into
+``row_rf_column`` (-95 to -112 ps). Global routing on the 50 um strip had
+overflowed (129,963 against 19,328 on the 75 um strip).
