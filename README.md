@@ -11,50 +11,67 @@ strip.
 
 ![Placed slice](doc/slice_placed.png)
 
-The picture is the placed slice of run r04 (RTL of commit f05e37b), drawn by
-`make picture`: the six register files stand in two
-columns at the side edges, pins facing the logic between them.
+The picture is the placed slice of run r04 (RTL of commit f05e37b, the
+earlier outline of 104.76 x 196.02 um), drawn by `make picture`: the six
+register files stand in two columns at the side edges, pins facing the
+logic between them. A picture of the present outline could not be drawn in
+this round (the hidden GUI session saved the outline without its cells).
 
 ## Targets and results
 
-The design is **not signed off**: no level has been routed and no full
-`signoff run` has been made. The figures below come from the RTL of commit f05e37b
-and the runs named in the last column, except r02 and r05, which are on
-earlier RTL as their records say. Every SRAM timing figure rests
-on the register files' typical-only model and is an estimate.
+The design is **not signed off**: no level has a routed database yet and no
+full `signoff run` has been made. The figures below come from the commits
+and runs named in the last column. Every SRAM timing figure rests on the
+register files' typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.57 (7.54 with no stores) | bench `workload`, r03 |
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.57 (7.54 with no stores) | bench `workload`, r03, r07 |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.97 | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns at this stage | WNS -60.7 ps, TNS -0.62 ns (grant fan-out); -14.1 ps before the two-tag free | r04, r02 |
-| Top setup at SS, placed | within about 59 ps of 1.176 ns at this stage | WNS -928 ps in the one run that placed; later runs stopped in placement | r05 |
-| Slice size | 22,000 cells planned | 51,406 cells, 9,906 flops, 8,301 um2 with SRAMs | slice synthesis, r04 |
-| Top size | 15,000 cells planned (30,000 locked) | 44,995 cells at synthesis | r05 |
-| Slice utilization | 52% routed | 45.3% placed (pre-CTS) | r04 |
-| Insertion delay, skew | 595 ps, 100 ps | no clock tree built yet | |
+| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | WNS +0.5 ps, TNS 0 | slice placement at dca7ac8, r06 |
+| Slice setup and hold after the tree and global routing | met | setup +0.13 ps, hold met with a 10 ps margin | r06 |
+| Top setup at SS, placed | within about 59 ps of 1.176 ns | WNS -160.4 ps, TNS -7.1 ns (emitter head pointer, then the allocator wavefront); two restructured emitters placed at -172.9 and -816.8 ps and were not kept | r05 addendum, r08 |
+| Slice size | 22,000 cells planned (44,000 locked) | 51,406 cells, 9,906 flops, 8,301 um2 with SRAMs | slice synthesis, r04 |
+| Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 44,995 cells at synthesis | r05 |
+| Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans at dca7ac8 |
+| Slice utilization | 52% routed | placed 45.2% at the earlier outline; routed figure not yet measured | r04 |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone on its tree (estimated wires): 396.9 ps and 80.0 ps at SS, 230.4 and 46.3 at FF; top tree not built | `scripts/clock_tree_check.tcl` on the slice's tree |
 | Static IR drop | 3% (top 2.0%, slice 1.0%) | not run | |
-| SLVT share | at most 32% | 0% (SLVT not used in synthesis) | slice synthesis |
-| Scan, clock gating | full scan, ICG gating | 232 ICG per slice; slice scan flops stitched into two chains of 4,953; top chains not checked | r04 |
+| SLVT share | at most 32% | 0% on both placed levels | `scripts/check_vt_share.py` |
+| Scan | full scan, ICG gating | 19 of 19 chains flushed on the placed levels (two of 4,953 flops per slice; top chains of 3,431, 3,432 and 276) | `scripts/scan_shift_sim.sh` |
+| Coverage | 90% of lines and branches | cannot run while `workload` fails; 100% and 100% on both levels with only the throughput comparison turned off in a scratch copy | pending |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the hazard protocol,
 the reference and throughput models, the RTL of both levels, the testbench
 (eleven of its twelve runs pass), the constraints of both levels and modes,
-and the slice flow to detailed placement with its floorplan, pins, grid and stitched scan chains.
+both levels synthesized at full size and placed on the floorplans (the slice
+within its stage target, the top not), the slice's clock tree and global routing with setup and hold met, and the
+project's own checks (scan shift simulation, clock insertion and skew, flat
+timing, SLVT share, routed utilization and channels, bump feed points), each
+seen to fail on a doctored input.
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The uniform workload gives 6.57 elements per cycle against 7.0. A store
-  that hits an element near the head of in-order release holds `gv` for the
-  refetch round trip (runs r01, r03). The mutant check cannot run while that
-  run fails.
-- The top level is synthesized but not placed within the stage target (r05), and the slice misses it by 1.7 ps on the grant fan-out (r04).
-- Clock trees, routing, GDS, scan stitching, the slice's timing views from a
-  routed slice, power and IR analysis, and every sign-off group beyond
-  `lock`, `design` and `bench` have not been run.
+- The uniform workload gives 6.57 elements per cycle against 7.0. A refetch
+  for a vector near the head of in-order release takes 25 cycles from the
+  store to the transfer (r07). The mutant and coverage checks cannot run
+  while that run fails.
+- A refetch can be accepted before its element's first load, and the free
+  then kills that load, so the REFETCHES register counts a refetch for an
+  element loaded once. It was seen only in a trial schedule (r07) and is not
+  yet a failing test.
+- Detailed routing of the slice was still running when this round ended
+  (5,005 violations after the second pass); the top's tree, routing and GDS,
+  the slice's routed timing views, and every sign-off group beyond `lock`,
+  `design`, `bench` and `--early` have not been run.
+- The top's own scan chains are not reordered by clock leaf after the tree,
+  because placement repair puts buffers on their long hops.
+- The top misses the placed-timing target (-160.4 ps against -59 ps). The
+  emitter's head pointer advance and the allocator's wavefront need another
+  restructuring; two attempts are recorded in r08.
 - The RTL is not frozen.
 
 ## Tools
@@ -73,11 +90,17 @@ The test command, which CI runs on every landing, is
 It runs the reference model's self-test, the four-state Icarus run,
 `signoff run --only lock,design,bench` on both levels, the slice flow through
 placement with its constraint checks, the floorplan and scan check on the
-placed slice, and `signoff run --early` on the placed slice. The early run
-on the top's synthesized netlist (`make early-top`) is not in CI yet: it
-stops because the slice abstract has no typical view for the TT corner. Other entry points are `make model` (Murphi models,
-outside CI), `make perf` (throughput model), `make slice-place`,
-`make slice-abstract` and `make top-place`.
+placed slice, `signoff run --early` on the placed slice, and `signoff run
+--early` on the top's synthesized netlist timed against the placed slice's
+views (`make early-top`).
+
+`make signoff` takes both levels to GDS (`slice-finish`, `slice-abstract`,
+`top-finish`), runs `signoff` on the slice and then the top, and runs the
+own checks (`scan-sim`, `vt-check`, `routed-check`, `clock-check`,
+`flat-timing`). It takes hours and runs outside CI. Other entry points are
+`make model` (Murphi models), `make perf` (throughput model) and the stage
+targets `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `top-place`
+and `top-cts`.
 
 ## Repository
 
