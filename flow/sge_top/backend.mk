@@ -14,7 +14,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # path, so the builder delivers the slice clock pins early by that amount
 # and the slices' flops land with the top's own.
 export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The stock builder put a BUFx12 every 35 um (12 levels to the registers,
+# 622 ps at SS) and drove up to four slices 350 um apart from one leaf
+# buffer. Buffers 100 um apart and slices clustered in pairs brought the
+# slice clock pins to 354 to 379 ps, from 434 to 473.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 100 \
+                                -macro_clustering_size 2 -macro_clustering_max_diameter 130
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SGE_TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(SGE_ROOT)/constraints/sge_top.sdc
@@ -24,6 +31,12 @@ export SKIP_REPORT_METRICS    = 1
 # with no minimum delay. A 10 ps margin covers the 4 to 6 ps by which hold
 # reads worse in flat timing.
 export HOLD_SLACK_MARGIN = 10
+
+# The flow SDC times the test ports at the functional period, so the tree
+# stage starts with 6,391 failing endpoints, most of them on scan_en and
+# test_mode, which sign-off times only in shift at 10 ns. Setup repair
+# works on the worst 5% of the endpoints, which keeps it to minutes.
+export TNS_END_PERCENT = 5
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -99,9 +99,12 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # -----------------------------------------------------------------------------
 
-# Units are packed near their pins and slices, so that their own nets stay
-# short and the strip's tracks are left to the long wires.
-export PLACE_DENSITY         = 0.55
+# The strip's horizontal tracks (M2, M4 and M6; the slices close them below)
+# run out at the centre, where every slice meets the allocator, the emitter
+# and the crossbars. At 0.55 global routing kept 7,979 overflows there, and
+# spreading the emitter alone made it worse (10,412), so every unit is
+# placed at 0.40, which routed with 39 overflows after five rounds.
+export PLACE_DENSITY         = 0.40
 export PRE_GLOBAL_PLACE_TCL  = $(SGE_TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGE_TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL       = $(SGE_TOP_FLOW)/resize.tcl

@@ -8,10 +8,18 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# The balance moves the register tree's arrival, so the budgets are read
+# once more from the new mean
+source [file join $::env(SGE_TOP_FLOW) clock_balance.tcl]
+read_sdc $::env(TOP_SDC)
+
 # The top's chains are not reordered by leaf: placement repair has put
 # buffers on their long hops, which the reorder walk does not follow, so
 # their hold misses are left to the repair below.
 estimate_parasitics -placement
+
+# Placement repair left 800 ps slews on the 900 um store address wires
+repair_design -max_wire_length 150 -verbose
 
 repair_timing_helper -setup
 repair_timing_helper -hold
