@@ -113,6 +113,13 @@ The outline is therefore about 3.2:1 rather than the 3.5:1 first planned,
 because both the slice and the top's own logic are larger than their first
 estimates.
 
+The strip's cells are placed at a density of 0.40. At 0.55 the centre
+units packed to 54% of each 25 um bin and global routing kept 7,979
+overflows on M2, M4 and M6 between x = 500 and 575 um, on the nets of every
+unit there. Spreading the emitter alone raised the overflow, so the density
+is lowered everywhere. At 0.40 global routing ended clean after 30 rounds,
+at the cost of longer broadcasts from the centre (run r11).
+
 The strip is laid out by lane column. The index adder of lane l follows its
 pins and its slice and needs no region. The ``gv`` register and its skid
 buffer (530 flops) do not stay in the lane columns, because ``gv_ready`` is

@@ -19,6 +19,11 @@ SLICE_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(SLICE_BACKEND) WORK_HOME=$(SLICE_WORK) \
                   NUM_CORES=8 SLICE_RTL="$(SLICE_RTL)"
 
+# The ECO round writes a flow variant of its own beside the routed slice,
+# which it reads and leaves as it is.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/sge_slice/eco
+SLICE_ECO_ORFS    = $(SLICE_BACK_ORFS) FLOW_VARIANT=eco
+
 # ----------------------------------------------------------------------------
 # Stage inputs and outputs
 # ----------------------------------------------------------------------------
@@ -33,6 +38,8 @@ SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/common/clock_wire.tcl flow/sge_slice/
 SLICE_GRT_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/fastroute.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
 SLICE_FINISH_INPUTS = $(SLICE_BACKEND)
+SLICE_ECO_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/eco.tcl flow/sge_slice/fastroute.tcl \
+                     constraints/sge_slice.sdc constraints/sge_slice_func.sdc constraints/sge_slice_shift.sdc
 
 SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
                       1_synth.odb 1_synth.sdc
@@ -45,6 +52,7 @@ SLICE_GRT_OUTPUTS   = 5_1_grt.odb
 SLICE_ROUTE_OUTPUTS = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
 SLICE_FINISH_OUTPUTS = 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v \
                        6_final.def 6_final.spef 6_final.gds
+SLICE_ECO_OUTPUTS    = $(SLICE_FINISH_OUTPUTS)
 
 # The ORFS do- steps skip its date checks, so an RTL edit during a run
 # cannot restart an earlier stage inside a later one.
@@ -55,6 +63,7 @@ SLICE_CTS_STEPS   = do-4_1_cts do-4_cts
 SLICE_GRT_STEPS   = do-5_1_grt
 SLICE_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 SLICE_FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+SLICE_ECO_STEPS    = do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -65,20 +74,21 @@ SLICE_FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-g
 # because a fresh checkout makes every source look newer than the build.
 # An input edited during the run leaves the stage without a stamp.
 # $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS
-# steps, $(6) ORFS command (the front-end one if empty)
+# steps, $(6) ORFS command (the front-end one if empty), $(7) results
+# folder (the base variant's if empty)
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
 	@set -e; \
 	hash() { { cat $(SLICE_STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1; }; \
 	stamp=$$(hash); \
 	present=1; \
-	for output in $(4); do [ -f $(SLICE_RESULTS)/$$output ] || present=0; done; \
+	for output in $(4); do [ -f $(or $(7),$(SLICE_RESULTS))/$$output ] || present=0; done; \
 	if [ $$present = 1 ] && [ "$$stamp" = "$$(cat $(SLICE_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	    echo "slice $(1): inputs unchanged, outputs kept"; \
-	    for output in $(4); do touch $(SLICE_RESULTS)/$$output; done; \
+	    for output in $(4); do touch $(or $(7),$(SLICE_RESULTS))/$$output; done; \
 	else \
 	    rm -f $(SLICE_STAMPS)/$(1).sha; \
-	    for output in $(4); do rm -f $(SLICE_RESULTS)/$$output; done; \
+	    for output in $(4); do rm -f $(or $(7),$(SLICE_RESULTS))/$$output; done; \
 	    start=$$(date +%s); \
 	    $(if $(6),$(6),$(SLICE_ORFS)) $(5); \
 	    echo "slice $(1): $$(( $$(date +%s) - start )) s"; \
@@ -92,7 +102,8 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route \
-        slice-finish slice-abstract slice-views-placed slice-views-grt slice-report slice-ci
+        slice-finish slice-eco slice-eco-report slice-abstract slice-abstract-eco \
+        slice-views-placed slice-views-grt slice-report slice-ci
 
 slice-synth:
 	$(call slice_stage,synth,none,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_OUTPUTS),$(SLICE_SYNTH_STEPS))
@@ -119,6 +130,30 @@ slice-finish: slice-route
 	$(call slice_stage,finish,route,$(SLICE_FINISH_INPUTS),$(SLICE_FINISH_OUTPUTS),$(SLICE_FINISH_STEPS),$(SLICE_BACK_ORFS))
 
 # ----------------------------------------------------------------------------
+# ECO round
+# ----------------------------------------------------------------------------
+
+# The round reads the finished slice and writes 6_1_fill of the eco variant,
+# from which the ORFS steps write its final database, netlist, SPEF and GDS.
+SLICE_ECO_RUN = $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_slice/eco.tcl \
+                RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb; \
+                $(SLICE_ECO_ORFS)
+
+slice-eco: slice-finish
+	$(call slice_stage,eco,finish,$(SLICE_ECO_INPUTS),$(SLICE_ECO_OUTPUTS),$(SLICE_ECO_STEPS),$(SLICE_ECO_RUN),$(SLICE_ECO_RESULTS))
+
+# Each sign-off mode timed alone on the finished slice, before and after the
+# round
+slice-eco-report: slice-eco
+	@for variant in base eco; do for mode in func shift; do \
+	    $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_slice/eco.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_report_$${variant}_$$mode \
+	        ECO_REPORT_ODB=$(CURDIR)/$(SLICE_WORK)/results/asap7/sge_slice/$$variant/6_final.odb \
+	        ECO_REPORT_SDC=$(CURDIR)/constraints/sge_slice_$$mode.sdc > /dev/null || exit 1; \
+	    grep -h '^eco:' $(SLICE_WORK)/logs/asap7/sge_slice/eco/6_eco_report_$${variant}_$$mode.log; \
+	done; done
+
+# ----------------------------------------------------------------------------
 # Timing views for the top
 # ----------------------------------------------------------------------------
 
@@ -128,7 +163,8 @@ slice-finish: slice-route
 # delay as ideal latency, let CI time the top without routing the slice.
 # The views are rewritten only when the stage they come from, the script or
 # the SDC has changed, so that the top does not restart on a rewrite.
-# $(1) source stage, $(2) folder, $(3) stamp of the source stage
+# $(1) source stage, $(2) folder, $(3) stamp of the source stage, $(4) flow
+# command (the back-end one if empty)
 define slice_views
 	@mkdir -p $(2)
 	@stamp=$$(cat $(SLICE_STAMPS)/$(3).sha flow/common/write_abstract.tcl constraints/sge_slice.sdc | sha256sum | cut -d' ' -f1); \
@@ -137,7 +173,7 @@ define slice_views
 	else \
 	    rm -f $(2)/*.ok $(2)/views.sha; \
 	    for corner in slow typical fast; do \
-	        $(SLICE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
+	        $(or $(4),$(SLICE_BACK_ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
 	            RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(1) \
 	            ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(2) \
 	            ABSTRACT_SDC=$(CURDIR)/constraints/sge_slice.sdc || exit 1; \
@@ -149,6 +185,9 @@ endef
 
 slice-abstract: slice-finish
 	$(call slice_views,6_final,$(SLICE_WORK)/abstract,finish)
+
+slice-abstract-eco: slice-eco
+	$(call slice_views,6_final,$(SLICE_WORK)/abstract_eco,eco,$(SLICE_ECO_ORFS))
 
 slice-views-placed: slice-place
 	$(call slice_views,3_place,$(SLICE_WORK)/abstract_placed,place)

@@ -54,6 +54,112 @@ proc clock_means {block slice_tree} {
   return [list [expr {$top_sum / $top_count}] [expr {$slice_sum / $slice_count}] $top_count]
 }
 
+# Clock gates onto the register tree
+#
+# The builder counts a clock gate as a macro sink with no delay of its own,
+# so the gates hang on the slices' tree and their registers came out 93 ps
+# after the ungated ones at SS (R11). Each gate is moved onto the register
+# tree, one level fewer above its nearest leaf buffer than its own subtree
+# is deep. Moved as many levels as its subtree, the gated registers came
+# out 74 ps early.
+proc gate_depth {inst} {
+  set depth 0
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
+        lappend next [[$cell findITerm Y] getNet]
+      }
+    }
+    if {[llength $next]} { incr depth }
+    set nets $next
+  }
+  return $depth
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 947 "clock balance: no register tree leaf buffers"
+}
+
+proc clock_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set port [$net get1stBTerm]
+      return [expr {$port eq "NULL" ? "" : [$port getName]}]
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set net [[$nearest findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  for {set level [expr {[gate_depth $inst] - 1}]} {$level > 0} {incr level -1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} break
+    set net $upper
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved
+}
+
+# Buffers left driving nothing
+set removed_stubs 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed_stubs
+      set found 1
+    }
+  }
+}
+utl::info FLW 948 "clock balance: $moved clock gates moved to the register tree, $removed_stubs idle clock buffers removed"
+
 # Delay chain ahead of the register tree's root buffer
 proc root_chain {block} {
   set root [$block findInst clkbuf_regs_0_clk]
