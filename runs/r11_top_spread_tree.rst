@@ -41,7 +41,8 @@ the tracks that every unit there shares, not in the emitter's own pins.
 ===============
 
 Every unit was placed at 0.40 (``PLACE_DENSITY``), the density that routed
-with 39 overflows in R10. Placement repeated R10's figures exactly.
+with 39 overflows in R10. Placement repeated R10's timing exactly, and five
+rounds of global routing on the placed database left 32 overflows.
 
 ==============================  ===============  ===============
 Figure (functional, SS)         Density 0.55     Density 0.40
@@ -49,7 +50,7 @@ Figure (functional, SS)         Density 0.55     Density 0.40
 Setup WNS (ps)                  -25.9            -311.0
 Setup TNS (ns)                  -0.036           -28.1
 Worst endpoint                  ``head_ready``   ``s_index[0][41]``
-Global route, five rounds       8,984            39
+Global route, five rounds       8,984            32
 ==============================  ===============  ===============
 
 The worst path is the index unit's slot select from the command queue's
@@ -106,3 +107,89 @@ not reordered by leaf, and between ungated and gated registers: in a trial
 tree on this placement the gated registers reached 793 ps on average
 against 700 ps for the ungated ones, because the clock gates sit on the
 macro tree.
+
+4. Global routing
+=================
+
+Global routing of that tree stage ended clean after 30 rounds, the first
+clean global route of the top. The overflow fell from 462 gcells after
+five rounds to 63, 20 and 11 after ten, fifteen and twenty, all of them in
+the centre (x from 500 to 550 um).
+
+=========================================  ==============
+Figure (global route, tree of section 3)   Value
+=========================================  ==============
+Overflow after 30 rounds                   0
+Wire (mm)                                  2,007
+M2 / M4 / M6 use                           43% / 42% / 25%
+Setup WNS, flow SDC, after repair (ps)     -378.3 (``u_ring/copy_bank_refusals[6]``)
+Failing setup endpoints after repair       5,295
+Endpoints with hold misses                 3,520 (WNS -104.8 ps)
+=========================================  ==============
+
+The flow's repair after global routing took 34 min for ``repair_design``
+(934 buffers) and 20 min for setup, and its hold repair then ran at about
+16 iterations a minute. It was stopped, so this stage wrote no database.
+The hold misses lay on functional registers behind the index unit's clock
+gates as well as on scan inputs.
+
+5. Clock gates
+==============
+
+The clock gates sat on the macro tree with the slices, and their registers
+came out a gate and a subtree later than the ungated ones. The balance step
+now moves each gate onto the register tree, one level fewer above its
+nearest leaf buffer than its own subtree is deep, removes the buffers that
+then drive nothing, and balances the root chain after that. On a trial tree
+of this placement (arrivals at SS, placement parasitics):
+
+======================================  ==============  ==============  ==============
+Mean clock arrival (ps)                 Gates on the    Moved as deep   Moved one
+                                        macro tree      as the subtree  level fewer
+======================================  ==============  ==============  ==============
+Ungated registers                       700             730             715
+Gated registers                         793             656             701
+Gated registers, spread                 723 to 884      544 to 843      593 to 844
+Slice clock pins                        415 to 445      415 to 445      415 to 445
+======================================  ==============  ==============  ==============
+
+The flow's repair after global routing is skipped on the top
+(``SKIP_INCREMENTAL_REPAIR``), and timing is left to a repair on the routed
+database.
+
+6. Tree stage with the gates moved
+==================================
+
+The tree stage was run again with the gates moved, and global routing was
+started on it.
+
+==========================================  ==============  ==============
+Figure (tree stage, flow SDC, SS)           Section 3       Gates moved
+==========================================  ==============  ==============
+Top registers / slice flops before          814 / 738       838 / 738
+balance (ps)
+Root chain buffers removed                  4               4
+Failing setup endpoints before repair       6,391           6,291
+Setup WNS after repair (ps)                 -254.7          -284.4
+Endpoints with hold misses before repair    5,138           3,865
+Hold buffers inserted                       11,413          304
+Hold WNS / TNS left (ps / ns)               not read        -120.0 / -6.4
+==========================================  ==============  ==============
+
+With the gates on the register tree most of the functional hold misses
+went, and the 3,865 left lay mainly on the scan inputs of the top's own
+chains. Hold repair inserted only 304 buffers and stopped with RSZ-0064
+(-120.0 ps at ``u_emit/landed[0][367]/SI``). The flow SDC times the scan
+paths at the functional period, where their setup already fails, and the
+repair does not add hold delay to a path that fails setup. Those holds are
+shift-mode paths, which sign-off times at 10 ns, so they can be repaired
+with the shift SDC on the routed database. They are not repaired yet.
+
+7. Not done
+===========
+
+Detailed routing, the GDS, the routed views' timing, the bump feed points
+and every sign-off group that needs a routed top. The clock insertion cap
+of 595 ps is missed at SS by the trunk, which needs a balanced trunk of the
+project's own along the strip. The scan chains of the top are not
+reordered by leaf.

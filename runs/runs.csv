@@ -9,3 +9,5 @@ r07,102d1c3,sge_top,bench,,,,,,,refetch round trip 25 cycles; early refetch requ
 r08,c195033,sge_top,3_place,-0.054,-0.253,,,,,emitter head readiness one edge ahead and allocator column decoded at the request; previous RTL -0.186 on the same flow; two earlier versions -0.173 and -0.817 dropped
 r09,c195033,sge_slice,6_final,-0.034,-0.440,-0.001,0,0,,routed with M2/M3 derated for pin access and chains ending beside their scan_out pins; detailed routing 3 h 26 min to 0 violations; utilization 47.9% routed
 r10,c195033,sge_top,5_1_grt,-0.026,-0.036,,7979,,,WNS and TNS at placement on the placed slice views (-0.540 on the routed views); global routing failed over the emitter; density 0.40 routed with 39 overflows but -0.311 placed
+r11,c195033,sge_top,3_place,-0.311,-28.1,,32,,,density 0.40 everywhere (overflow after five rounds on the placed database); spreading the emitter alone overflowed more (10412); routability mode diverged; region with partial blockage stopped GPL-0304
+r11,c195033,sge_top,5_1_grt,-0.378,-121.0,-0.105,0,,,flow SDC with test ports at 1.176 ns; tree with 100 um buffer spacing and slice pairs; global route clean after 30 rounds; post-route repair stopped (too slow)

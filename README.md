@@ -21,12 +21,13 @@ straps. The top has no routed picture yet.
 The design is **not signed off**. The slice is routed to GDS and has had a
 whole `signoff run` (SIGNOFF FAIL: 19 groups pass, gatesim, power and ir
 fail on the workload's throughput, and slack and electrical on the misses
-listed below); the top is placed and has its clock tree, but its
-global routing failed, so it has no routed database, GDS or full sign-off
-run. Figures come from the runs named in the last column, on the RTL of
-commit c195033, and the flow of the commit that carries this README unless
-stated. Every SRAM timing figure rests on the register files' typical-only
-model and is an estimate.
+listed below); its ECO round is scripted but has not yet produced a routed
+result. The top is placed at a density of 0.40, its global routing ended
+clean (r11), and it has no detailed route, GDS or full sign-off run. Figures
+come from the runs named in the last column, on the RTL of commit c195033,
+and the flow of the commit that carries this README unless stated. Every
+SRAM timing figure rests on the register files' typical-only model and is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,13 +36,13 @@ model and is an estimate.
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | WNS +0.5 ps, TNS 0 (+0.46 ps after global routing) | r06, r09 |
 | Slice setup and hold, routed and extracted | met | setup -34.0 ps at SS (27 endpoints, hazard loop), hold -1.1 ps at FF (one input port); shift mode: setup met, hold -2.5 ps at FF (own script) and -1.1 ps (sign-off); TT met | `signoff run` and `make flat-timing` on the slice, r09 |
-| Top setup at SS, placed, functional mode | within about 59 ps of 1.176 ns | WNS -25.9 ps, TNS -0.036 ns (`head_ready`, then the allocator's refetch rows) | r10 |
-| Top global routing | no overflow | failed with 7,979 overflows, crowded over the emitter | r10 |
+| Top setup at SS, placed, functional mode | within about 59 ps of 1.176 ns | WNS -311.0 ps, TNS -28.1 ns at density 0.40 (index unit slot select); -25.9 ps at 0.55, which did not route | r11, r10 |
+| Top global routing | no overflow | 0 after 30 rounds at density 0.40 (7,979 at 0.55); the tree stage's flow-SDC setup was -378.3 ps after repair, with 3,520 hold endpoints failing | r11 |
 | Slice size | 22,000 cells planned (44,000 locked) | 51,409 cells at synthesis, 55,213 routed | `signoff run`, r09 |
 | Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 44,204 cells at synthesis (39,319 logic cells, 7,231 flops) | r08 |
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
 | Slice utilization | 52% routed | 47.9% | `scripts/check_routed.tcl`, r09 |
-| Insertion delay, skew | 595 ps, 100 ps | routed slice alone: 405.9 and 63.5 ps at SS, 304.2 and 49.7 at TT, 250.5 and 44.9 at FF; top tree built, not measured | `scripts/clock_tree_check.tcl`, r09 |
+| Insertion delay, skew | 595 ps, 100 ps | routed slice alone: 405.9 and 63.5 ps at SS, 304.2 and 49.7 at TT, 250.5 and 44.9 at FF; top tree at SS with placement parasitics: slice clock pins 415 to 445 ps, top registers and slice flops balanced at about 740 ps mean, so the cap is missed by the top's trunk (not measured across the levels on a routed top) | `scripts/clock_tree_check.tcl`, r09, r11 |
 | Static IR drop | 3% (top 2.0%, slice 1.0%) | not judged: sign-off's drop needs the workload's power, which cannot run while `workload` fails; the flow's vectorless estimate on the routed slice is 1.15% on VDD at SS | r09 |
 | SLVT share | at most 32% | 0% on the routed slice; the top was last counted placed (r05), at 0% | `scripts/check_vt_share.py` |
 | Scan | full scan, ICG gating | both chains of the routed slice flushed (4,953 flops each); 19 of 19 chains on the placed levels | `scripts/scan_shift_sim.sh` |
@@ -52,8 +53,9 @@ model and is an estimate.
 Closed: the specification (`doc/`), the Murphi models of the hazard protocol,
 the reference and throughput models, the RTL of both levels, the testbench
 (eleven of its twelve runs pass), the constraints of both levels and modes,
-both levels synthesized at full size and placed within the stage target of
--59 ps (slice +0.5 ps, top -25.9 ps), the slice routed to GDS with its
+both levels synthesized at full size and placed (the slice within the
+stage target of -59 ps at +0.5 ps, the top at -311.0 ps on the density that
+routes), the top globally routed without overflow, the slice routed to GDS with its
 timing views at three corners, and the project's own checks (scan shift
 simulation, clock insertion and skew, flat timing, SLVT share, routed
 utilization and channels, bump feed points, layout picture), each seen to
@@ -65,13 +67,23 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   endpoints after extraction (+0.46 ps at global routing), hold by 1.1 ps
   at FF on one input port, and the 0.32 ns slew limit on 48 pins. Its scan
   outputs have no port buffer since the stitch was changed, and its routed
-  utilization is 47.9% against 50 to 54%. No ECO round has been run (r09).
-- The top's global routing failed (7,979 overflows), on the emitter's and
-  output crossbar's nets where the strip's cells are densest. A lower
-  placement density everywhere routed almost clean but cost 311 ps in the
-  index unit (r10). The top has no detailed routing, GDS, routed views'
-  timing, bump feed points or sign-off run beyond `--early`, and its clock
-  tree has not been measured across the levels.
+  utilization is 47.9% against 50 to 54%. The ECO round (`make slice-eco`,
+  `flow/sge_slice/eco.tcl`) adds the two port buffers and repairs slew,
+  setup and hold on the routed database; before its incremental route it
+  read +5.6 ps setup at SS, +5.1 ps hold at FF and 5 slew pins in the flow
+  SDC, but its detailed route has not yet finished (one run stopped on
+  DRT-1231 in the third pass), so no ECO'd slice has been signed off.
+- The top routes globally only at a placement density of 0.40, where the
+  index unit's slot select from the command queue misses by 311 ps after
+  placement, and the store address broadcast to `u_slice0` by about 300 ps
+  after the tree (r11). The top has no detailed routing, GDS, routed timing,
+  bump feed points or sign-off run beyond `--early`.
+- The top's clock trunk reaches the slice clock pins at 415 to 445 ps at SS
+  against the 200 ps planned, so every flop of the block lies above the
+  595 ps insertion cap (about 740 ps mean at SS). The tree builder's own
+  trunk cannot meet it; an own balanced trunk along the strip is the next
+  step. The clock gates are now moved onto the register tree, and the
+  register tree's root is balanced to the slice flops (r11).
 - The uniform workload gives 6.57 elements per cycle against 7.0. A refetch
   for a vector near the head of in-order release takes 25 cycles from the
   store to the transfer (r07). The mutant and coverage checks cannot run
@@ -81,9 +93,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   element loaded once. It was seen only in a trial schedule (r07) and is not
   yet a failing test.
 - The top's own scan chains are not reordered by clock leaf after the tree,
-  because placement repair puts buffers on their long hops.
-- The RTL is not frozen: the top's routing may still call for an emitter
-  change.
+  because placement repair puts buffers on their long hops. Most of the
+  top's hold misses after the tree lie on their scan inputs.
+- The RTL is not frozen: the top has not been routed in detail, and its
+  broadcasts from the centre may still call for a pipeline stage.
 
 ## Tools
 
@@ -116,8 +129,8 @@ synthesis and placement read the placed slice's timing views; its tree and
 routing read the routed slice's, or the globally routed slice's with
 `TOP_VIEWS=grt`. Other entry points are `make model` (Murphi models), `make
 perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
-`slice-grt`, `slice-route`, `top-place`, `top-report`, `top-cts` and
-`top-grt`.
+`slice-grt`, `slice-route`, `slice-eco`, `slice-eco-report`,
+`slice-abstract-eco`, `top-place`, `top-report`, `top-cts` and `top-grt`.
 
 ## Repository
 
