@@ -193,3 +193,8 @@ and every sign-off group that needs a routed top. The clock insertion cap
 of 595 ps is missed at SS by the trunk, which needs a balanced trunk of the
 project's own along the strip. The scan chains of the top are not
 reordered by leaf.
+
+Global routing of this tree stage kept 3 overflows after 30 rounds
+(465, 69 and 10 after five, ten and fifteen) and stopped with GRT-0116
+after 44 min. The top's global route now hands the last few overflowing
+gcells to the detailed router (``-allow_congestion``).

@@ -23,7 +23,7 @@ whole `signoff run` (SIGNOFF FAIL: 19 groups pass, gatesim, power and ir
 fail on the workload's throughput, and slack and electrical on the misses
 listed below); its ECO round is scripted but has not yet produced a routed
 result. The top is placed at a density of 0.40, its global routing ended
-clean (r11), and it has no detailed route, GDS or full sign-off run. Figures
+clean on the first tree of r11 and with 3 overflows on the second, and it has no detailed route, GDS or full sign-off run. Figures
 come from the runs named in the last column, on the RTL of commit c195033,
 and the flow of the commit that carries this README unless stated. Every
 SRAM timing figure rests on the register files' typical-only model and is
