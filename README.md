@@ -22,9 +22,9 @@ The design is **not signed off**. The slice is routed to GDS and has had a
 whole `signoff run` (SIGNOFF FAIL: 19 groups pass, gatesim, power and ir
 fail on the workload's throughput, and slack and electrical on the misses
 listed below); its ECO round is scripted but has not yet produced a routed
-result. The top is placed at a density of 0.40, its global routing ended
-clean on the first tree of r11 and with 3 overflows on the second, and it has no detailed route, GDS or full sign-off run. Figures
-come from the runs named in the last column, on the RTL of commit c195033,
+result. The top is placed at a density of 0.40. Its global routing ended
+clean on the first tree of r11 and with 3 overflows on the second, and it
+has no detailed route, GDS or full sign-off run. Figures come from the runs named in the last column, on the RTL of commit c195033,
 and the flow of the commit that carries this README unless stated. Every
 SRAM timing figure rests on the register files' typical-only model and is
 an estimate.
@@ -37,7 +37,7 @@ an estimate.
 | Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | WNS +0.5 ps, TNS 0 (+0.46 ps after global routing) | r06, r09 |
 | Slice setup and hold, routed and extracted | met | setup -34.0 ps at SS (27 endpoints, hazard loop), hold -1.1 ps at FF (one input port); shift mode: setup met, hold -2.5 ps at FF (own script) and -1.1 ps (sign-off); TT met | `signoff run` and `make flat-timing` on the slice, r09 |
 | Top setup at SS, placed, functional mode | within about 59 ps of 1.176 ns | WNS -311.0 ps, TNS -28.1 ns at density 0.40 (index unit slot select); -25.9 ps at 0.55, which did not route | r11, r10 |
-| Top global routing | no overflow | 0 after 30 rounds at density 0.40 (7,979 at 0.55); the tree stage's flow-SDC setup was -378.3 ps after repair, with 3,520 hold endpoints failing | r11 |
+| Top global routing | no overflow | 0 after 30 rounds at density 0.40 on the first tree (7,979 at 0.55), whose flow-SDC setup was -378.3 ps after repair, with 3,520 hold endpoints failing; 3 after 30 rounds on the tree with the clock gates moved | r11 |
 | Slice size | 22,000 cells planned (44,000 locked) | 51,409 cells at synthesis, 55,213 routed | `signoff run`, r09 |
 | Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 44,204 cells at synthesis (39,319 logic cells, 7,231 flops) | r08 |
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
