@@ -196,5 +196,7 @@ reordered by leaf.
 
 Global routing of this tree stage kept 3 overflows after 30 rounds
 (465, 69 and 10 after five, ten and fifteen) and stopped with GRT-0116
-after 44 min. The top's global route now hands the last few overflowing
-gcells to the detailed router (``-allow_congestion``).
+after 44 min. A rerun with ``-allow_congestion`` ended with the same 3
+overflows, and the flow's script then stopped on GRT-0116 after the
+router had returned, so the top has no global route database of this
+tree.

@@ -23,9 +23,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # 3,520 endpoints (R11), so the top goes to detailed routing without it.
 # Timing is repaired on the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-
-# With the clock gates on the register tree, 30 rounds left 3 overflowing
-# gcells at the centre (the tree before it routed clean), so the last few
-# are handed to the detailed router instead of stopping the stage
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
