@@ -109,7 +109,7 @@ TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/sge_top/clock_
                     constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \
                     $(addprefix $(TOP_VIEW_DIR)/,sge_slice_slow.lib sge_slice_fast.lib)
 TOP_CTS_OUTPUTS   = 4_1_cts.odb 4_cts.odb 4_cts.sdc
-TOP_GRT_OUTPUTS   = 5_1_grt.odb
+TOP_GRT_OUTPUTS   = 5_1_grt.odb 5_1_grt.sdc route.guide
 TOP_ROUTE_OUTPUTS = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
 TOP_FINISH_OUTPUTS = 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v \
                      6_final.def 6_final.spef 6_final.gds
@@ -119,11 +119,17 @@ TOP_FINISH_OUTPUTS = 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v
 top-cts: top-place $(TOP_VIEW_TARGET)
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_CTS_OUTPUTS),do-4_1_cts do-4_cts)
 
-top-grt: top-cts
-	$(call top_stage,grt,cts,$(TOP_BACKEND) flow/sge_top/fastroute.tcl,$(TOP_GRT_OUTPUTS),do-5_1_grt)
+TOP_GRT_INPUTS = $(TOP_BACKEND) $(addprefix flow/sge_top/,fastroute.tcl global_route.tcl grt_overflow.tcl)
 
+# The flow's global-route script stops on any overflow left (global_route.tcl
+# gives the reason), so the top runs its own, which writes grt.ok when done.
+top-grt: top-cts
+	$(call top_stage,grt,cts,$(TOP_GRT_INPUTS),$(TOP_GRT_OUTPUTS),run RUN_SCRIPT=$(CURDIR)/flow/sge_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_WORK)/reports/asap7/sge_top/base/grt.ok)
+
+# Detailed routing runs on seven threads, so that it can share the machine
+# with a slice's route on eight.
 top-route: top-grt
-	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=7)
 
 top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

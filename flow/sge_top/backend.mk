@@ -18,10 +18,17 @@ export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
 # The stock builder put a BUFx12 every 35 um (12 levels to the registers,
 # 622 ps at SS) and drove up to four slices 350 um apart from one leaf
 # buffer. Buffers 100 um apart and slices clustered in pairs brought the
-# slice clock pins to 354 to 379 ps, from 434 to 473.
+# slice clock pins to 415 to 445 ps at SS, from 434 to 473.
+#
+# The builder moves a branch point that falls on a slice off the macro, and
+# one register-tree branch ended in the south gap, 190 um below the strip,
+# with 204 registers at 1,025 ps against 800 ps for the rest (placement
+# parasitics, SS). Branch points are kept where the topology puts them and
+# the detailed placer legalizes them, which removed that branch.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 100 \
-                                -macro_clustering_size 2 -macro_clustering_max_diameter 130
+                                -macro_clustering_size 2 -macro_clustering_max_diameter 130 \
+                                -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SGE_TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(SGE_ROOT)/constraints/sge_top.sdc
@@ -42,9 +49,9 @@ export TNS_END_PERCENT = 5
 # Routing
 # -----------------------------------------------------------------------------
 
-# Layer capacities for the global router, set ahead of global routing so
-# that placement keeps the platform's values.
-export PRE_GLOBAL_ROUTE_TCL = $(SGE_TOP_FLOW)/fastroute.tcl
+# Global routing is the project's own stage (global_route.tcl), which reads
+# the layer capacities from fastroute.tcl, so that placement keeps the
+# platform's values.
 
 # -----------------------------------------------------------------------------
 # Final views

@@ -1,0 +1,57 @@
+# =============================================================================
+# global_route.tcl: the top's global-route stage (replaces the flow's script)
+# =============================================================================
+#
+# The flow's script routes once more around its power recovery, and that
+# call stops on GRT-0116 while any gcell overflows, even after a first call
+# with -allow_congestion. This stage keeps the flow's steps up to the
+# guides, passes a few overflowing gcells on to the detailed router, and
+# stops above a limit. The flow's repair after global routing is skipped on
+# the top (fastroute.tcl). Writes grt.ok in the reports once done.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+set ok_file $::env(REPORTS_DIR)/grt.ok
+file delete -force $ok_file
+
+source $::env(SGE_TOP_FLOW)/fastroute.tcl
+
+set pin_args {}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+    lappend pin_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+    lappend pin_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+log_cmd pin_access {*}$pin_args
+
+set report $::global_route_congestion_report
+file delete -force $report
+utl::teeStringBegin
+log_cmd global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -allow_congestion
+set grt_log [utl::teeStringEnd]
+
+source $::env(SGE_TOP_FLOW)/grt_overflow.tcl
+lassign [grt_overflow $grt_log $report] overflow entries
+puts "grt: overflowing gcells $entries, total overflow $overflow"
+# A few overflowing gcells go to the detailed router: 30 rounds left 3 at the
+# strip's centre (r11). More than 10 means the placement no longer routes.
+set limit 10
+if { $overflow > $limit } {
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+    error "global_route.tcl: total overflow $overflow above the limit of $limit"
+}
+
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+source [file join $::env(SCRIPTS_DIR) "write_ref_sdc.tcl"]
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+set fh [open $ok_file w]
+puts $fh "overflow $overflow"
+close $fh
