@@ -11,3 +11,5 @@ r09,c195033,sge_slice,6_final,-0.034,-0.440,-0.001,0,0,,routed with M2/M3 derate
 r10,c195033,sge_top,5_1_grt,-0.026,-0.036,,7979,,,WNS and TNS at placement on the placed slice views (-0.540 on the routed views); global routing failed over the emitter; density 0.40 routed with 39 overflows but -0.311 placed
 r11,c195033,sge_top,3_place,-0.311,-28.1,,32,,,density 0.40 everywhere (overflow after five rounds on the placed database); spreading the emitter alone overflowed more (10412); routability mode diverged; region with partial blockage stopped GPL-0304
 r11,c195033,sge_top,5_1_grt,-0.378,-121.0,-0.105,0,,,flow SDC with test ports at 1.176 ns; tree with 100 um buffer spacing and slice pairs; global route clean after 30 rounds; post-route repair stopped (too slow)
+r12,c195033,sge_top,4_cts,-0.272,-60.0,-0.023,,,,flow SDC with test ports at 1.176 ns; tree without obstruction-aware branch points (204 registers at 1.025 ns before); hold TNS -0.11 ns left (-6.4 in r11)
+r12,c195033,sge_top,5_1_grt,,,,0,,,own global-route stage; clean after 30 rounds; 1984 mm
