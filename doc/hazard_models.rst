@@ -170,6 +170,18 @@ sge_messages      29,063,376    107,032,836   91 s    no error
 sge_pipeline      25,086,441    42,423,531    128 s   no error
 ================  ============  ============  ======  ===============
 
+The table above is for the model before the early release of a vector
+whose refetch is due (specification, hazard loop). The pipeline model now
+holds that rule under the constant ``EARLY_RELEASE``: a vector may be
+released while its load is in flight and takes the word from the top
+register when it lands, and a vector still without its word is dropped as
+it leaves the release stage. With the rule on, the model ended with no
+error after 25,911,927 states in 376 s, on three cores of a machine shared
+with place-and-route runs, and the new cover of an early release that takes
+the landing word was reached. That time is over the 300 s limit of ``make
+model``, which was not run again on an idle machine, and the failing form
+of the new rule was not run.
+
 Each rule of the specification that the findings below change is also kept as
 a constant of the pipeline model, so that the failing form can be run again.
 The runs of the failing forms are given below.

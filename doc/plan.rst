@@ -156,6 +156,22 @@ same cycle reach the emitter in the same cycle, and the clear wins. Any return
 that passed the discard check before the mark was set therefore lands before
 its clear, and a stale word never completes a vector.
 
+A refetch near the head of release is shortened at both ends. The refetch
+report reaches the allocator two cycles after the pick leaves the slice on
+``mk_*``, so when a slice's refetch report is empty, and the slice reports a
+pick with neither a pick in the cycle before nor a refusal, the allocator
+takes that pick as the head of the slice's refetch queue. A wrong guess
+costs one grant, since the slice checks every refetch grant against its
+head. The allocator also tells the emitter which lane and parity received
+a refetch grant. A refetch granted in cycle D is in the top's land registers
+in cycle D+10, so a head whose only missing lanes have a refetch of its
+parity due is released in cycle D+5, and its read stage takes those lanes
+from the land registers. A lane still missing there (a grant for another
+vid, a refused request or a discarded return) makes the vector incomplete,
+and it is dropped and released again once it has landed. A rollback while
+such a vector is in the release pipeline stops release for two cycles, so
+that an incomplete row is never released twice.
+
 Freeing a way kills any lane FIFO or refetch entry that names it, and a killed
 entry uses its grant without a bank request. A slice also drops a refetch or
 load whose vid is no longer live. A vid is reused only after every slice has

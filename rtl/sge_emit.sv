@@ -15,6 +15,11 @@ module sge_emit #(
   input  logic [15:0]  landing_valid,
   input  logic [111:0] landing_row,
 
+  input  logic [15:0]  refetch_granted,
+  input  logic [15:0]  land_valid,
+  input  logic [111:0] land_row,
+  input  logic [511:0] land_data,
+
   input  logic [7:0]   mark_valid,
   input  logic [63:0]  mark_vid,
   input  logic [23:0]  mark_lane,
@@ -99,6 +104,8 @@ module sge_emit #(
   localparam int DISTANCES = RELEASE_LIMIT + 1;
 
   logic                 track_valid [STAGES];
+  logic [7:0]           track_vid   [STAGES];
+  logic [LANES-1:0]     track_early [STAGES];
   logic [7:0]           rel_stage_vid;
   logic [DISTANCES-1:0] track_reach [STAGES];
   logic                 skid_valid;
@@ -109,6 +116,10 @@ module sge_emit #(
 
   logic                 arrival_valid;
   logic                 arrival_complete;
+  logic [7:0]           arrival_vid;
+  logic [LANES-1:0]     arrival_early;
+  logic [LANES-1:0]     arrival_landed;
+  logic [31:0]          arrival_land_word [LANES];
   logic [DISTANCES-1:0] arrival_reach;
   logic                 lost_candidate;
   logic [DISTANCES-1:0] lost_reach;
@@ -121,7 +132,20 @@ module sge_emit #(
 
   assign arrival_valid    = track_valid[STAGES-1];
   assign arrival_reach    = track_reach[STAGES-1];
-  assign arrival_complete = &rd_valid;
+  assign arrival_vid      = track_vid[STAGES-1];
+  assign arrival_early    = track_early[STAGES-1];
+  assign arrival_complete = (&rd_valid) & !(|(arrival_early & ~arrival_landed));
+
+  // The land registers hold the returns that the slices write to their
+  // reorder buffers in the next cycle.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] port;
+      port = {3'(lane), arrival_vid[0]};
+      arrival_landed[lane]    = land_valid[port] & (land_row[7*port +: 7] == arrival_vid[7:1]);
+      arrival_land_word[lane] = land_data[32*port +: 32];
+    end
+  end
   assign lost             = lost_candidate & !gv_ready_seen;
   assign hold_any         = |hold;
 
@@ -283,6 +307,42 @@ module sge_emit #(
   end
 
   // ==========================================================================
+  // Refetches due to land
+  // ==========================================================================
+
+  // A refetch granted in cycle D is in the land registers in D + 10, when
+  // a vector released in D + 5 is at its rd stage, and refetch_granted
+  // shows it in D + 2. A head that lacks only lanes with a refetch of its
+  // parity due is released in D + 5 and takes those lanes from the land
+  // registers. If one is still missing there (a grant for another vid, a
+  // refused request or a discarded return), the vector is dropped and
+  // released again from its landed row.
+  logic [15:0]      refetch_near;
+  logic [15:0]      refetch_due;
+  logic [15:0]      refetch_release;
+  logic [LANES-1:0] due_lanes [2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refetch_near    <= '0;
+      refetch_due     <= '0;
+      refetch_release <= '0;
+    end else begin
+      refetch_near    <= refetch_granted;
+      refetch_due     <= refetch_near;
+      refetch_release <= refetch_due;
+    end
+  end
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        due_lanes[parity][lane] = refetch_due[2*lane + parity];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Landed bitmap
   // ==========================================================================
 
@@ -292,6 +352,7 @@ module sge_emit #(
   logic [LANES-1:0]  landed       [ROWS];
   logic [LANES-1:0]  landed_set   [ROWS];
   logic [ROWS-1:0]   row_complete_set;
+  logic [ROWS-1:0]   row_complete_due;
 
   logic [HIGHS-1:0]  admit_high;
   logic [15:0]       admit_low;
@@ -352,6 +413,7 @@ module sge_emit #(
     // The row as it will be after this edge, if no clear or admission
     // reaches it. Those two are found by compares at the two candidates.
     assign row_complete_set[row] = &landed_set[row];
+    assign row_complete_due[row] = &(landed_set[row] | due_lanes[row % 2]);
   end
 
   // ==========================================================================
@@ -450,7 +512,11 @@ module sge_emit #(
   // after the rel register, so the read always follows the write.
   logic       head_ready;
   logic       head_ready_next;
+  logic       head_early;
+  logic       head_early_next;
   logic       ahead_complete   [2];
+  logic       ahead_due        [2];
+  logic       ahead_early      [2];
   logic       ahead_cleared    [2];
   logic       ahead_marked     [2];
   logic       ahead_ready      [2];
@@ -480,6 +546,10 @@ module sge_emit #(
   logic                complete_e1;
   logic                complete_o0;
   logic                complete_o1;
+  logic                due_e0;
+  logic                due_e1;
+  logic                due_o0;
+  logic                due_o1;
 
   // The vids one before and two after the head. The head moves on only
   // from a distance below the last, so window_vid[distance + 2] is in the
@@ -525,32 +595,51 @@ module sge_emit #(
   always_comb begin
     logic [ROWS/2-1:0] even_rows;
     logic [ROWS/2-1:0] odd_rows;
+    logic [ROWS/2-1:0] even_due;
+    logic [ROWS/2-1:0] odd_due;
     for (int pair = 0; pair < ROWS / 2; pair++) begin
       even_rows[pair] = row_complete_set[2*pair];
       odd_rows[pair]  = row_complete_set[2*pair + 1];
+      even_due[pair]  = row_complete_due[2*pair];
+      odd_due[pair]   = row_complete_due[2*pair + 1];
     end
     complete_e0 = even_rows[even_index[0]];
     complete_e1 = even_rows[even_index[1]];
     complete_o0 = odd_rows[odd_index[0]];
     complete_o1 = odd_rows[odd_index[1]];
+    due_e0      = even_due[even_index[0]];
+    due_e1      = even_due[even_index[1]];
+    due_o0      = odd_due[odd_index[0]];
+    due_o1      = odd_due[odd_index[1]];
   end
 
   // Rows of X - 1, X, X + 1 and X + 2: the first of each parity is index 0.
   // An even X has X - 1 in o0, X in e0, X + 1 in o1 and X + 2 in e1; an
   // odd X has X - 1 in e0, X in o0, X + 1 in e1 and X + 2 in o1.
+  // A lookup after a rollback further back is not used for an early
+  // release.
   always_comb begin
     logic [3:0] rows;
-    rows = base_odd ? {complete_o1, complete_e1, complete_o0, complete_e0}
-                    : {complete_e1, complete_o1, complete_e0, complete_o0};
+    logic [3:0] rows_due;
+    rows     = base_odd ? {complete_o1, complete_e1, complete_o0, complete_e0}
+                        : {complete_e1, complete_o1, complete_e0, complete_o0};
+    rows_due = base_odd ? {due_o1, due_e1, due_o0, due_e0}
+                        : {due_e1, due_o1, due_e0, due_o0};
     if (moved_back) begin
       ahead_complete[0] = index_stale | rows[0];
       ahead_complete[1] = index_stale | rows[1];
+      ahead_due[0]      = !index_stale & rows_due[0];
+      ahead_due[1]      = !index_stale & rows_due[1];
     end else if (moved_on) begin
       ahead_complete[0] = index_stale | rows[2];
       ahead_complete[1] = index_stale | rows[3];
+      ahead_due[0]      = !index_stale & rows_due[2];
+      ahead_due[1]      = !index_stale & rows_due[3];
     end else begin
       ahead_complete[0] = index_stale | rows[1];
       ahead_complete[1] = index_stale | rows[2];
+      ahead_due[0]      = !index_stale & rows_due[1];
+      ahead_due[1]      = !index_stale & rows_due[2];
     end
   end
 
@@ -570,22 +659,48 @@ module sge_emit #(
                                (mark_stage_vid[slice][ROW_BITS-1:0] == ahead_vid[pick][ROW_BITS-1:0]));
       end
       ahead_ready[pick] = ahead_complete[pick] & !ahead_cleared[pick] & !ahead_marked[pick];
+      ahead_early[pick] = ahead_due[pick] & !ahead_complete[pick] & !ahead_cleared[pick] & !ahead_marked[pick];
     end
   end
 
+  // A vector released early may lack a lane until its rd stage, which
+  // breaks the rule that a rollback lands on a complete row. A rollback
+  // while one is in the release pipeline therefore releases nothing for
+  // two cycles, until the lookup indices follow the new head.
+  logic early_in_flight;
+  logic recover;
+  logic recovering;
+
   always_comb begin
-    if (rollback) begin
+    early_in_flight = 1'b0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      early_in_flight = early_in_flight | (track_valid[stage] & (|track_early[stage]));
+    end
+  end
+
+  assign recover = rollback & (early_in_flight | recovering);
+
+  always_comb begin
+    if (recover | recovering) begin
+      head_ready_next = 1'b0;
+      head_early_next = 1'b0;
+    end else if (rollback) begin
       head_ready_next = rollback_stays ? ahead_ready[0] :
                         rollback_steps ? ahead_ready[1] :
                                          !(|(rollback_target & near_marks));
+      head_early_next = rollback_stays ? ahead_early[0] :
+                        rollback_steps ? ahead_early[1] :
+                                         1'b0;
     end else if (clamp | release_ok) begin
       head_ready_next = ahead_ready[1];
+      head_early_next = ahead_early[1];
     end else begin
       head_ready_next = ahead_ready[0];
+      head_early_next = ahead_early[0];
     end
   end
 
-  assign release_ok = head_ready &
+  assign release_ok = (head_ready | head_early) &
                       !hold_any &
                       !clamp &
                       !threshold_at_head &
@@ -598,9 +713,13 @@ module sge_emit #(
       released     <= (RELEASE_LIMIT + 1)'(1);
       pending_base <= 9'd0;
       head_ready   <= 1'b0;
+      head_early   <= 1'b0;
+      recovering   <= 1'b0;
     end else begin
       pending_base <= pending_base + {8'd0, admit_valid} - {8'd0, transferred};
       head_ready   <= head_ready_next;
+      head_early   <= head_early_next;
+      recovering   <= recover;
       if (rollback) begin
         released      <= rollback_released;
       end else if (clamp) begin
@@ -632,13 +751,27 @@ module sge_emit #(
     end
   end
 
+  // Lanes of an early release that come from the land registers
+  logic [LANES-1:0] release_early;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      release_early[lane] = !head_ready & refetch_release[2*lane + 32'(head_base[0])];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    rel_stage_vid  <= head_base;
+    track_vid[0]   <= head_base;
+    track_early[0] <= release_early;
     track_reach[0] <= reach_next(released_at_or_above, transferred);
     for (int stage = 1; stage < STAGES; stage++) begin
+      track_vid[stage]   <= track_vid[stage-1];
+      track_early[stage] <= track_early[stage-1];
       track_reach[stage] <= reach_next(track_reach[stage-1], transferred);
     end
   end
+
+  assign rel_stage_vid = track_vid[0];
 
   assign rel_valid = track_valid[0];
   assign rel_vid   = rel_stage_vid;
@@ -655,7 +788,11 @@ module sge_emit #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      arrival_data[32*lane +: 32] = rd_used[lane] ? rd_data[32*lane +: 32] : 32'd0;
+      if (arrival_early[lane]) begin
+        arrival_data[32*lane +: 32] = arrival_land_word[lane];
+      end else begin
+        arrival_data[32*lane +: 32] = rd_used[lane] ? rd_data[32*lane +: 32] : 32'd0;
+      end
     end
   end
 

@@ -14,11 +14,18 @@ module sge_issue_alloc (
   input  logic [23:0] rf_lane,
   input  logic [7:0]  rf_parity,
   input  logic [7:0]  fifo_stop,
+  input  logic [7:0]  mk_valid,
+  input  logic [23:0] mk_lane,
+  input  logic [7:0]  mk_parity,
+  input  logic [7:0]  refusal,
 
   output logic [7:0]  grant_valid,
   output logic [23:0] grant_lane,
   output logic [7:0]  grant_parity,
-  output logic [7:0]  grant_refetch
+  output logic [7:0]  grant_refetch,
+
+  // Refetch grants by column, one edge after the grant registers
+  output logic [15:0] refetch_granted
 );
 
   localparam int SLICES      = 8;
@@ -66,6 +73,34 @@ module sge_issue_alloc (
   logic [3:0]          next_rf_column  [SLICES];
   logic                next_stop       [SLICES];
 
+  // A pick reaches rf_* two cycles after mk_*. When rf_* shows no live
+  // head, and the slice reported no pick in the cycle before and no
+  // refusal, the pick on mk_* will be the next head, so its column stands
+  // in for the empty report. A refusal in the next cycle can still take
+  // the head first. The slice checks every refetch grant against its head,
+  // so a wrong guess costs one grant.
+  logic [SLICES-1:0]   pick_before;
+  logic [SLICES-1:0]   report_valid;
+  logic [3:0]          report_column [SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_before <= '0;
+    end else begin
+      pick_before <= mk_valid;
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic guess;
+      guess                = !rf_valid[slice] & mk_valid[slice] & !pick_before[slice] & !refusal[slice];
+      report_valid[slice]  = rf_valid[slice] | guess;
+      report_column[slice] = guess ? {mk_lane[3*slice +: 3], mk_parity[slice]}
+                                   : {rf_lane[3*slice +: 3], rf_parity[slice]};
+    end
+  end
+
   always_comb begin
     for (int row = 0; row < SLICES; row++) begin
       next_ins_valid[row]  = 1'b0;
@@ -79,8 +114,8 @@ module sge_issue_alloc (
         if (capture_select[step]) begin
           next_ins_valid[row]  = next_ins_valid[row]  | ins_valid[slice];
           next_ins_column[row] = next_ins_column[row] | {ins_lane[3*slice +: 3], ins_parity[slice]};
-          next_rf_valid[row]   = next_rf_valid[row]   | rf_valid[slice];
-          next_rf_column[row]  = next_rf_column[row]  | {rf_lane[3*slice +: 3], rf_parity[slice]};
+          next_rf_valid[row]   = next_rf_valid[row]   | report_valid[slice];
+          next_rf_column[row]  = next_rf_column[row]  | report_column[slice];
           next_stop[row]       = next_stop[row]       | fifo_stop[slice];
         end
       end
@@ -263,6 +298,26 @@ module sge_issue_alloc (
     for (int row = 0; row < SLICES; row++) begin
       granted_column[row]  <= row_column[row];
       granted_refetch[row] <= refetch_turn[row];
+    end
+  end
+
+  // The emitter times its early release from these. A column has at most
+  // one grant per cycle.
+  logic [COLUMNS-1:0] refetch_column_next;
+
+  always_comb begin
+    refetch_column_next = '0;
+    for (int row = 0; row < SLICES; row++) begin
+      refetch_column_next = refetch_column_next |
+                            ({COLUMNS{granted_valid[row] & granted_refetch[row]}} & (COLUMNS'(1) << granted_column[row]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refetch_granted <= '0;
+    end else begin
+      refetch_granted <= refetch_column_next;
     end
   end
 

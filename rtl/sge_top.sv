@@ -720,21 +720,32 @@ module sge_top (
 
   logic [15:0]  landing_valid;
   logic [111:0] landing_row;
+  logic [15:0]  refetch_granted;
+  logic [7:0]   slice_mk_parity;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_mk_parity
+    assign slice_mk_parity[slice] = slice_mk_vid[8*slice];
+  end
 
   sge_issue_alloc u_issue_alloc (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .ins_valid     (slice_ins_valid),
-    .ins_lane      (slice_ins_lane),
-    .ins_parity    (slice_ins_parity),
-    .rf_valid      (slice_rf_valid),
-    .rf_lane       (slice_rf_lane),
-    .rf_parity     (slice_rf_parity),
-    .fifo_stop     (slice_fifo_stop),
-    .grant_valid   (grant_valid),
-    .grant_lane    (grant_lane),
-    .grant_parity  (grant_parity),
-    .grant_refetch (grant_refetch)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .ins_valid       (slice_ins_valid),
+    .ins_lane        (slice_ins_lane),
+    .ins_parity      (slice_ins_parity),
+    .rf_valid        (slice_rf_valid),
+    .rf_lane         (slice_rf_lane),
+    .rf_parity       (slice_rf_parity),
+    .fifo_stop       (slice_fifo_stop),
+    .mk_valid        (slice_mk_valid),
+    .mk_lane         (slice_mk_lane),
+    .mk_parity       (slice_mk_parity),
+    .refusal         (slice_stat_refusal),
+    .grant_valid     (grant_valid),
+    .grant_lane      (grant_lane),
+    .grant_parity    (grant_parity),
+    .grant_refetch   (grant_refetch),
+    .refetch_granted (refetch_granted)
   );
 
   sge_out_xbar u_out_xbar (
@@ -758,27 +769,31 @@ module sge_top (
   sge_emit #(
     .ROWS (WAITING_VECTORS)
   ) u_emit (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .admit_valid   (dist_admit),
-    .admit_vid     (dist_vid),
-    .admit_mask    (dist_valid),
-    .landing_valid (landing_valid),
-    .landing_row   (landing_row),
-    .mark_valid    (mk_valid),
-    .mark_vid      (mk_vid),
-    .mark_lane     (mk_lane),
-    .hold          (hold),
-    .rd_valid      (rd_valid),
-    .rd_used       (rd_used),
-    .rd_data       (rd_data),
-    .gv_valid      (gv_valid),
-    .gv_ready      (gv_ready),
-    .gv_data       (gv_data),
-    .gv_mask       (gv_mask),
-    .rel_valid     (rel_valid),
-    .rel_vid       (rel_vid),
-    .xfer_valid    (xfer_valid)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .admit_valid     (dist_admit),
+    .admit_vid       (dist_vid),
+    .admit_mask      (dist_valid),
+    .landing_valid   (landing_valid),
+    .landing_row     (landing_row),
+    .refetch_granted (refetch_granted),
+    .land_valid      (land_valid),
+    .land_row        (land_row),
+    .land_data       (land_data),
+    .mark_valid      (mk_valid),
+    .mark_vid        (mk_vid),
+    .mark_lane       (mk_lane),
+    .hold            (hold),
+    .rd_valid        (rd_valid),
+    .rd_used         (rd_used),
+    .rd_data         (rd_data),
+    .gv_valid        (gv_valid),
+    .gv_ready        (gv_ready),
+    .gv_data         (gv_data),
+    .gv_mask         (gv_mask),
+    .rel_valid       (rel_valid),
+    .rel_vid         (rel_vid),
+    .xfer_valid      (xfer_valid)
   );
 
   // ==========================================================================

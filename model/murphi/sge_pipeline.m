@@ -27,6 +27,10 @@ const
   RELEASE_SEES_REPORT : true;
   PICK_KEEPS_RESERVE  : true;
 
+  -- Release of a vector whose load is still in flight, with the word taken
+  -- from the top register when it lands
+  EARLY_RELEASE       : true;
+
 type
   vid_t    : 0..VIDS-1;
   bucket_t : 0..BUCKETS-1;
@@ -112,6 +116,7 @@ type
 
   vector_t : record
     valid : boolean;
+    early : boolean;
     vid   : vid_t;
     word  : word_t;
   end;
@@ -308,7 +313,9 @@ begin
   for v : vid_t do
     if vid_state[v] = ADMITTED & landed[v] & vid_addr[v] = a then overwrite(rob[v]); endif;
   endfor;
-  if release_stage.valid & vid_addr[release_stage.vid] = a then overwrite(release_stage.word); endif;
+  if release_stage.valid & !release_stage.early & vid_addr[release_stage.vid] = a then
+    overwrite(release_stage.word);
+  endif;
   for j := 0 to OUT_DEPTH-1 do
     if out[j].valid & vid_addr[out[j].vid] = a then overwrite(out[j].word); endif;
   endfor;
@@ -392,6 +399,23 @@ begin
   rel_ptr := restart;
 end;
 
+-- A load of the vid's element that the bank has taken, or that is granted
+function load_in_flight(v : vid_t) : boolean;
+begin
+  for j := 0 to 1 do
+    if grant_pipe[j].valid & !grant_pipe[j].refetch & !grant_pipe[j].killed
+       & grant_pipe[j].elem.vid = v & grant_pipe[j].elem.gen = vid_gen[v] then
+      return true;
+    endif;
+  endfor;
+  for j := 0 to 2 do
+    if bank_pipe[j].valid & bank_pipe[j].elem.vid = v & bank_pipe[j].elem.gen = vid_gen[v] then
+      return true;
+    endif;
+  endfor;
+  return ret_out.valid & ret_out.vid = v & ret_out.gen = vid_gen[v];
+end;
+
 procedure clock(arrive : 0..ADDRS; st0 : 0..ADDRS; st1 : 0..ADDRS;
                 grant : 0..2; ready : boolean; gv_ready : boolean);
 var report    : report_t;
@@ -402,6 +426,7 @@ var report    : report_t;
     xferred   : boolean;
     taken_now : boolean;
     release_ok : boolean;
+    early_ok  : boolean;
     restart   : vid_t;
     first     : vid_t;
     xfer_before : vid_t;
@@ -427,7 +452,7 @@ begin
       endif;
     endif;
   endfor;
-  if release_stage.valid then age_word(release_stage.word); endif;
+  if release_stage.valid & !release_stage.early then age_word(release_stage.word); endif;
   for j := 0 to OUT_DEPTH-1 do if out[j].valid then age_word(out[j].word); endif; endfor;
 
   -- gv transfer, seen by the core at this edge
@@ -456,6 +481,11 @@ begin
     assert ret_top.gen = vid_gen[ret_top.vid] "landing of an old vector reaches a new one";
     landed[ret_top.vid] := true;
     rob[ret_top.vid] := ret_top.word;
+    if release_stage.valid & release_stage.early & release_stage.vid = ret_top.vid then
+      cover "early release takes the landing word" true;
+      release_stage.word  := ret_top.word;
+      release_stage.early := false;
+    endif;
   endif;
 
   -- The emitter learns of this edge's transfer only at the next edge. With
@@ -495,20 +525,32 @@ begin
   endif;
 
   -- release pipeline and release
+  -- An early release whose word has not landed is dropped here, and release
+  -- restarts from it.
   if release_stage.valid & !out[OUT_DEPTH-1].valid then
-    if out[0].valid then out[1] := release_stage; else out[0] := release_stage; endif;
-    clear_vector(release_stage);
+    if release_stage.early then
+      cover "early release dropped without its word" true;
+      drop_from(release_stage.vid, release_stage.vid);
+      dropped := true;
+    else
+      if out[0].valid then out[1] := release_stage; else out[0] := release_stage; endif;
+      clear_vector(release_stage);
+    endif;
   endif;
   if RELEASE_SEES_REPORT then
     release_ok := landed[rel_ptr];
   else
     release_ok := landed_before[rel_ptr];
   endif;
+  early_ok := EARLY_RELEASE & !release_ok & vid_state[rel_ptr] = ADMITTED & load_in_flight(rel_ptr);
   if !dropped & !hold_top & !release_stage.valid & vid_state[rel_ptr] = ADMITTED
-     & offset_of(rel_ptr) < OUT_DEPTH & release_ok then
+     & offset_of(rel_ptr) < OUT_DEPTH & (release_ok | early_ok) then
     release_stage.valid := true;
     release_stage.vid   := rel_ptr;
-    if RELEASE_SEES_REPORT then
+    release_stage.early := !release_ok;
+    if !release_ok then
+      undefine release_stage.word;
+    elsif RELEASE_SEES_REPORT then
       release_stage.word := rob[rel_ptr];
     else
       release_stage.word := rob_before[rel_ptr];

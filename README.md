@@ -31,7 +31,7 @@ an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.57 (7.54 with no stores) | bench `workload`, r03, r07 |
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 7.118 on the bench seed (6.572 before r13); 7.085 mean over seeds 1 to 20, with seeds 6 and 38 under 7.0 | bench `workload`, r13 |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.97 | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | WNS +0.5 ps, TNS 0 (+0.46 ps after global routing) | r06, r09 |
@@ -84,10 +84,13 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   trunk cannot meet it; an own balanced trunk along the strip is the next
   step. The clock gates are now moved onto the register tree, and the
   register tree's root is balanced to the slice flops (r11).
-- The uniform workload gives 6.57 elements per cycle against 7.0. A refetch
-  for a vector near the head of in-order release takes 25 cycles from the
-  store to the transfer (r07). The mutant and coverage checks cannot run
-  while that run fails.
+- The uniform workload passes at 7.118 elements per cycle on the bench's
+  seed since the early refetch request and early release of r13 (6.572
+  before), but the margin is thin: 7.085 on average over seeds 1 to 20, and
+  seeds 6 and 38 give 6.955 and 6.870. The change is in the top's RTL only,
+  and the top's layout figures in this README are still those of the RTL of
+  commit c195033. The mutant, coverage, gate-level, power and drop checks,
+  which the failing run blocked, have not yet been run on it.
 - A refetch can be accepted before its element's first load, and the free
   then kills that load, so the REFETCHES register counts a refetch for an
   element loaded once. It was seen only in a trial schedule (r07) and is not
