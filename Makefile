@@ -48,13 +48,13 @@ xprop:
 # The register files have no layout in the stream, so their LEFs give the
 # outlines that are drawn.
 PICTURE_LEFS := $(foreach name,fakeregfile_64x64 fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
-SLICE_GDS    := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds
+SLICE_GDS    := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds
 TOP_GDS      := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/6_final.gds
 
 picture: picture-slice picture-top
 
 # doc/slice_layout.png is generated here from the routed slice
-picture-slice: slice-finish
+picture-slice: slice-eco
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(SLICE_GDS) $(PICTURE_LEFS) \
 	    --out doc/slice_layout.png --width 400
 
@@ -93,7 +93,7 @@ early-top:
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The slice's run must be whole, because
 # the top's levels check reads its report.
-signoff-slice: slice-finish
+signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/sge_slice.toml --out $(BUILD)/signoff/sge_slice
 
 signoff-top: top-finish signoff-slice
@@ -109,17 +109,18 @@ bumps: top-finish
 # Own checks on the routed levels
 # ----------------------------------------------------------------------------
 
-SLICE_FINAL := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/base/6_final.odb
+# The slice's final layout is the one of its ECO round
+SLICE_FINAL := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/eco/6_final.odb
 TOP_FINAL   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/6_final.odb
 
-scan-sim: slice-finish top-finish
+scan-sim: slice-eco top-finish
 	SCAN_SIM_DIR=$(BUILD)/scan_sim/slice scripts/scan_shift_sim.sh slice $(SLICE_FINAL)
 	SCAN_SIM_DIR=$(BUILD)/scan_sim/top scripts/scan_shift_sim.sh top $(TOP_FINAL) $(SLICE_FINAL)
 
-vt-check: slice-finish top-finish
+vt-check: slice-eco top-finish
 	$(PYTHON) scripts/check_vt_share.py $(TOP_FINAL) $(SLICE_FINAL)
 
-routed-check: slice-finish top-finish
+routed-check: slice-eco top-finish
 	CHECK_ODB=$(SLICE_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
 	CHECK_ODB=$(TOP_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
 
@@ -127,7 +128,7 @@ routed-check: slice-finish top-finish
 # corners run one after another. A time-out or a crash leaves no .ok file.
 STA_CHECK = timeout 5400 sta -no_init -no_splash -threads 4 -exit
 
-clock-check: slice-finish top-finish
+clock-check: slice-eco top-finish
 	@mkdir -p $(BUILD)/clockcheck
 	@for corner in slow typical fast; do \
 	    CHECK_CORNER=$$corner $(STA_CHECK) scripts/clock_tree_check.tcl > $(BUILD)/clockcheck/clock_$$corner.log 2>&1; \
@@ -135,7 +136,7 @@ clock-check: slice-finish top-finish
 	    test -f $(BUILD)/clockcheck/clock_sge_top_$$corner.ok || exit 1; \
 	done
 
-flat-timing: slice-finish top-finish
+flat-timing: slice-eco top-finish
 	@mkdir -p $(BUILD)/flattiming
 	@for mode in func shift; do for corner in slow typical fast; do \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner $(STA_CHECK) scripts/flat_timing.tcl \

@@ -14,15 +14,16 @@ TOP_CONFIG  = flow/sge_top/config.mk
 # timing-driven placement chased those outputs.
 TOP_FRONT_VIEWS = build/flow/sge_slice/abstract_placed
 
-# The stages from the tree on read the routed slice's views. TOP_VIEWS=grt
-# takes the globally routed slice's views (its built tree, wires estimated
-# from placement), so that the top's tree and routing can start while the
-# slice is in detailed routing. The tree stage reruns once the routed views
-# differ. TOP_VIEWS=placed is CI's early top, in a work folder of its own.
+# The stages from the tree on read the views of the routed slice after its
+# ECO round. TOP_VIEWS=grt takes the globally routed slice's views (its
+# built tree, wires estimated from placement), so that the top's tree and
+# routing can start while the slice is in detailed routing. The tree stage
+# reruns once the routed views differ. TOP_VIEWS=placed is CI's early top,
+# in a work folder of its own.
 TOP_VIEWS       ?= routed
-TOP_VIEW_NAME    = $(if $(filter placed,$(TOP_VIEWS)),abstract_placed,$(if $(filter grt,$(TOP_VIEWS)),abstract_grt,abstract))
+TOP_VIEW_NAME    = $(if $(filter placed,$(TOP_VIEWS)),abstract_placed,$(if $(filter grt,$(TOP_VIEWS)),abstract_grt,abstract_eco))
 TOP_VIEW_DIR     = build/flow/sge_slice/$(TOP_VIEW_NAME)
-TOP_VIEW_TARGET  = $(if $(filter placed,$(TOP_VIEWS)),slice-views-placed,$(if $(filter grt,$(TOP_VIEWS)),slice-views-grt,slice-abstract))
+TOP_VIEW_TARGET  = $(if $(filter placed,$(TOP_VIEWS)),slice-views-placed,$(if $(filter grt,$(TOP_VIEWS)),slice-views-grt,slice-abstract-eco))
 TOP_WORK         = build/flow/sge_top$(if $(filter placed,$(TOP_VIEWS)),_early)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -132,7 +133,7 @@ top-route: top-grt
 	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=7)
 
 top-finish: top-route
-	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # -----------------------------------------------------------------------------
 # Reports and checks

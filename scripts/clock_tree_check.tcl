@@ -38,7 +38,7 @@ proc say {line} {
 # Inputs
 # -----------------------------------------------------------------------------
 
-set slice_results $root/build/flow/sge_slice/results/asap7/sge_slice/base
+set slice_results $root/build/flow/sge_slice/results/asap7/sge_slice/eco
 set top_results   $root/build/flow/sge_top/results/asap7/sge_top/base
 
 set slice_netlist   [setting SLICE_NETLIST      $slice_results/6_final.v]

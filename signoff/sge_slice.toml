@@ -7,8 +7,8 @@ design  = "designs/sge_slice.json"
 
 [files]
 synth = "build/flow/sge_slice/results/asap7/sge_slice/base/1_2_yosys.v"
-odb   = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.odb"
-gds   = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds"
+odb   = "build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.odb"
+gds   = "build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -10,7 +10,7 @@ patience = 4
 # -D top=sge_top_early -D views=abstract_placed
 [vars]
 top   = "sge_top"
-views = "abstract"
+views = "abstract_eco"
 
 [files]
 synth = "build/flow/$top/results/asap7/sge_top/base/1_2_yosys.v"
@@ -44,7 +44,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name   = "sge_slice"
 lef    = "build/flow/sge_slice/$views/sge_slice.lef"
-gds    = "build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds"
+gds    = "build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds"
 lib    = { slow = "build/flow/sge_slice/$views/sge_slice_slow.lib", typical = "build/flow/sge_slice/$views/sge_slice_typical.lib", fast = "build/flow/sge_slice/$views/sge_slice_fast.lib" }
 report = "build/signoff/sge_slice/report.json"
 

@@ -58,4 +58,4 @@ export TNS_END_PERCENT = 5
 # -----------------------------------------------------------------------------
 
 export GDS_ALLOW_EMPTY = fakeregfile.*
-export ADDITIONAL_GDS  = $(SGE_ROOT)/build/flow/sge_slice/results/asap7/sge_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SGE_ROOT)/build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds

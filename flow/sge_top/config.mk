@@ -31,9 +31,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Slice views
 # -----------------------------------------------------------------------------
 
-# Published by the slice flow's abstract target. SGE_SLICE_VIEWS on the
-# command line points at other views of the same names.
-export SGE_SLICE_VIEWS ?= $(SGE_ROOT)/build/flow/sge_slice/abstract
+# Published by the slice flow's slice-abstract-eco target. SGE_SLICE_VIEWS
+# on the command line points at other views of the same names.
+export SGE_SLICE_VIEWS ?= $(SGE_ROOT)/build/flow/sge_slice/abstract_eco
 export SGE_SLICE_LEF    = $(SGE_SLICE_VIEWS)/sge_slice.lef
 
 export ADDITIONAL_LEFS += $(SGE_SLICE_LEF)
