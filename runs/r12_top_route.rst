@@ -117,3 +117,56 @@ about 253 ps, since the slice's own tree takes 270 to 342 ps, and the
 fastest trunk in low-Vt cells reached 293 ps with clock wires estimated on
 M6 and M7. Routing the top's clock on M6 and M7 alone, and the slice's own
 insertion, are the levers left.
+
+4. Detailed routing
+===================
+
+Detailed routing of the clean global route started on seven threads beside
+the slice's ECO route on eight. Its first pass ended with 31,632
+violations after about 40 min, against 16,172 in the first pass of the
+slice (R09), and the second pass stood at 22,531 at 60%. After 1 h 35 min
+the kernel ended the router for lack of memory (signal 9, 21.6 GB peak),
+while the slice's sign-off run and a trial of CI ran beside it, so no routed
+database of this top exists. The RTL then changed (R13), so the route was
+not started again on this placement.
+
+5. Balance step in the flow
+===========================
+
+The trial balance step of section 3 replaced ``clock_balance.tcl``, the
+top's clock nets were limited to M6 and M7 (``MIN_CLK_ROUTING_LAYER``),
+and the tree was estimated on those layers (``flow/sge_top/clock_wire.tcl``).
+The tree stage then ran on the top placed on the RTL of R13 with the slice
+views of its ECO round (R14). At SS with placement parasitics:
+
+==========================================  =========================
+Figure (tree stage, SS)                     Value
+==========================================  =========================
+Slice clock pins                            294.4 to 296.0 ps
+Top registers                               581.9 to 631.1 ps (mean
+                                            602.2)
+Slice flops                                 564.2 to 637.4 ps (mean
+                                            600.8)
+Skew over every flop of ``clk``             73.2 ps
+Latest flop (insertion)                     637.4 ps
+Registers relinked to a near leaf           120
+Evening buffers                             235
+Setup WNS after repair, flow SDC            -167.7 ps
+                                            (``u_slice7/scan_en``)
+Hold endpoints before repair                4,793
+Hold buffers inserted                       8,527 (hold met with the
+                                            10 ps margin)
+==========================================  =========================
+
+Skew now meets its target. The insertion cap is missed by 42 ps, as the
+trial showed. The hold buffers rose from 384 to 8,527. The worst hold miss
+before repair was on a scan input (``u_ring/snapshot[125]/SI``, -85.3 ps),
+but the share of scan inputs among the 4,793 endpoints was not counted,
+nor was the fast corner's skew read.
+
+6. Not done
+===========
+
+Detailed routing, the GDS, the routed views' timing, the bump feed points,
+the top's sign-off run and its own checks, on either RTL. The scan chains
+of the top are not reordered by leaf after the tree.

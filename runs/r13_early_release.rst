@@ -107,3 +107,27 @@ settled only in the slice. The allocator's slice reports gain about 100 ps
 of logic, on paths that already miss setup by up to 200 ps after the top's
 tree (R12), and about 600 land wires now reach the emitter at the strip's
 centre, where the top was congested. Neither has been placed or routed.
+
+5. Top placement
+================
+
+The top was synthesized and placed again on this RTL, with the same flow
+and density as R12. The timing of the placed top in its functional mode
+(ideal clocks, SS) is given below against R11 on the RTL of c195033.
+
+===========================================  ==============  ==============
+Figure (placed top, func SDC, SS)            R11, c195033    This RTL
+===========================================  ==============  ==============
+Cells at synthesis                           44,204          46,829
+Setup WNS (ps)                               -311.0          -220.3
+Setup TNS (ns)                               -28.1           -6.93
+Worst endpoints                              index unit      emitter
+                                             slot select     ``head_ready``,
+                                                             ``head_early``,
+                                                             allocator
+                                                             ``row_rf_column``
+===========================================  ==============  ==============
+
+The emitter's release decision and the allocator's report capture, both
+changed here, now hold the worst paths at -220 and -209 ps. The top's
+cell count is over 1.5 times the 30,000 cells of its locked limits.

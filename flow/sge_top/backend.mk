@@ -13,7 +13,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The slice views carry each slice's own insertion delay as a clock tree
 # path, so the builder delivers the slice clock pins early by that amount
 # and the slices' flops land with the top's own.
-export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
+export PRE_CTS_TCL            = $(SGE_TOP_FLOW)/clock_wire.tcl
 
 # The stock builder put a BUFx12 every 35 um (12 levels to the registers,
 # 622 ps at SS) and drove up to four slices 350 um apart from one leaf
@@ -52,6 +52,11 @@ export TNS_END_PERCENT = 5
 # Global routing is the project's own stage (global_route.tcl), which reads
 # the layer capacities from fastroute.tcl, so that placement keeps the
 # platform's values.
+
+# Clock nets route on M6 and M7 only, whose resistance is about 40% below
+# M5's. The slice trunk spans about 480 um to the farthest slice pin, and
+# its pins came about 50 ps earlier on that estimate than on M5 (r12).
+export MIN_CLK_ROUTING_LAYER = M6
 
 # -----------------------------------------------------------------------------
 # Final views

@@ -1,18 +1,15 @@
 # =============================================================================
-# clock_balance.tcl: slice flops aligned with the top's registers
+# clock_balance.tcl: slice trunk and register tree balance
 # =============================================================================
 
-# The tree builder converts a slice's clock tree delay into an equivalent
-# wire length with the signal wire's resistance, and balanced the slice
-# clock pins about 140 ps late at SS against the top's own registers
-# (R10). Every top-to-slice path then needed hold buffers. The register
-# tree's root chain is lengthened or shortened here, one delay buffer at a
-# time, until the mean slice flop (clock pin arrival plus the middle of the
-# view's clock tree path) and the mean top register agree within half a
-# buffer.
-
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set trunk_master  [$db findMaster INVx13_ASAP7_75t_L]
+set delay_master  [$db findMaster BUFx4f_ASAP7_75t_L]
+set root_master   [$db findMaster BUFx12_ASAP7_75t_L]
+set ::tap_master  [$db findMaster BUFx24_ASAP7_75t_L]
 
 # Clock tree path of the slice's slow view
 set view [open [file join $::env(SGE_SLICE_VIEWS) sge_slice_slow.lib]]
@@ -27,207 +24,587 @@ foreach type {min_clock_tree_path max_clock_tree_path} {
   }
   lappend paths $value
 }
-set slice_tree [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+lassign $paths slice_tree_min slice_tree_max
 
-proc clock_means {block slice_tree} {
-  estimate_parasitics -placement
-  set top_sum 0.0
-  set top_count 0
-  set slice_sum 0.0
-  set slice_count 0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[regexp {^u_slice[0-9]+/} [get_full_name $pin]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    set top_sum [expr {$top_sum + $arrival}]
-    incr top_count
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sge_slice"} continue
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set slice_sum [expr {$slice_sum + $arrival + $slice_tree}]
-    incr slice_count
-  }
-  if {$top_count == 0 || $slice_count != 8} {
-    utl::error FLW 941 "clock balance: found $top_count top registers and $slice_count slices"
-  }
-  return [list [expr {$top_sum / $top_count}] [expr {$slice_sum / $slice_count}] $top_count]
+# -----------------------------------------------------------------------------
+# Netlist helpers
+# -----------------------------------------------------------------------------
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Clock gates onto the register tree
-#
-# The builder counts a clock gate as a macro sink with no delay of its own,
-# so the gates hang on the slices' tree and their registers came out 93 ps
-# after the ungated ones at SS (R11). Each gate is moved onto the register
-# tree, one level fewer above its nearest leaf buffer than its own subtree
-# is deep. Moved as many levels as its subtree, the gated registers came
-# out 74 ps early.
-proc gate_depth {inst} {
-  set depth 0
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc new_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_cell {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+# A buffer taken out of a clock path, its loads moved to its input net
+proc bypass_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach load [$out_net getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Delay buffers in series ahead of one clock pin, at the pin's cell
+proc delay_ahead {block master pin count prefix} {
+  upvar #0 ::clock_balance_delays serial
+  set inst [$pin getInst]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$serial
+    incr serial
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set new_net [new_clock_net $block ${name}_net]
+    $pin disconnect
+    $pin connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  }
+}
+set ::clock_balance_delays 0
+
+proc remove_idle_buffers {block} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} continue
+      set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        set cell [$load getInst]
-        if {![$load isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
-        lappend next [[$cell findITerm Y] getNet]
-      }
+      if {[$net getSigType] ne "CLOCK" || [llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
     }
-    if {[llength $next]} { incr depth }
-    set nets $next
   }
-  return $depth
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
-    lappend leaves $inst
-  }
-}
-if {[llength $leaves] == 0} {
-  utl::error FLW 947 "clock balance: no register tree leaf buffers"
+  return $removed
 }
 
 proc clock_root {net} {
   for {set step 0} {$step < 64} {incr step} {
-    if {$net eq "NULL"} {
-      return ""
-    }
+    if {$net eq "NULL"} { return "" }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set port [$net get1stBTerm]
       return [expr {$port eq "NULL" ? "" : [$port getName]}]
     }
     set cell [$driver getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
-      return ""
-    }
+    if {![is_clock_buffer $cell]} { return "" }
     set net [[$cell findITerm A] getNet]
   }
   return ""
 }
 
-set moved 0
+proc pin_arrival {pin} {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    utl::error FLW 951 "clock balance: no clock arrival at $name"
+  }
+  return $arrival
+}
+
+# -----------------------------------------------------------------------------
+# Slices and clock gates off the builder's macro tree
+# -----------------------------------------------------------------------------
+
+# The builder counts a clock gate as a macro sink with no delay of its own
+# and hangs it on the slices' tree, and it reaches the slice clock pins
+# through up to 200 ps of its own delay buffers. Both are taken off, so
+# that only the register tree is left of the builder's work.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+
+set slices {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
-  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
-  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] ne "sge_slice"} continue
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] ok x y
+  lappend slices [list $x $y $pin]
+  $pin disconnect
+}
+set slices [lsort -real -index 0 $slices]
+if {[llength $slices] != 8} {
+  utl::error FLW 941 "clock balance: found [llength $slices] slices"
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  if {[clock_root [$pin getNet]] ne "clk"} continue
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_*_clk_regs [[$driver getInst] getName]]} continue
+  lappend gates $inst
+  $pin disconnect
+}
+
+# Delay chain ahead of the register tree's root buffer
+set register_root [$block findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} {
+  utl::error FLW 942 "clock balance: no register tree root clkbuf_regs_0_clk"
+}
+set root_chain 0
+while {1} {
+  set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+  if {[[$driver getInst] findITerm A] eq "NULL"} break
+  if {[[[$driver getInst] findITerm A] getNet] ne $clock_net && ![string match delaybuf_* [[$driver getInst] getName]]} break
+  bypass_buffer [$driver getInst]
+  incr root_chain
+}
+set idle [remove_idle_buffers $block]
+utl::info FLW 948 "clock balance: [llength $gates] clock gates and 8 slices taken off the macro tree, $root_chain root delay buffers and $idle idle clock buffers removed"
+
+# -----------------------------------------------------------------------------
+# Slice trunk
+# -----------------------------------------------------------------------------
+
+# A binary tree from the clock port to the eight slice clock pins, so that
+# every pin is the same wire length (about 480 um) and the same number of
+# stages from the port, and no pin needs delay buffers. It runs along the
+# strip's lowest row. At the slow corner a stage costs about 40 ps of cell
+# delay and a 115 um span about 25 ps of wire on M6, so repeaters are kept
+# 120 um apart. INVx13 stages were 10 ps faster per path than BUFx24.
+set row_y 1e18
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= [lindex $slices 0 1] && $y < $row_y} { set row_y $y }
+}
+set step [expr {120 * $dbu}]
+set ::trunk_count 0
+
+proc trunk_wire {block master input x0 y0 x1 y1 step {prefix slice_trunk}} {
+  upvar #0 ::trunk_count count
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / $step))}]
+  set net $input
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    set vertical [expr {abs($y1 - $y0)}]
+    if {$along <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
+      set y $y1
+    }
+    set inst [place_cell $block $master ${prefix}_$count $x $y]
+    set out [new_clock_net $block ${prefix}_${count}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set net $out
+    incr count
+  }
+  return $net
+}
+
+proc trunk_node {block master input x y} {
+  upvar #0 ::trunk_count count
+  set inst [place_cell $block $master slice_trunk_$count $x $y]
+  set out [new_clock_net $block slice_trunk_${count}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $out
+  incr count
+  return $out
+}
+
+# Branch points of the slice row, with a tap buffer at each slice clock pin.
+# Without taps the last stage drove two 25.8 fF pins over 116 um and the
+# pins saw 190 ps slews, which the slice view's scalar clock tree path does
+# not follow.
+proc trunk_branch {block master input x y pins step} {
+  set node [trunk_node $block $master $input $x $y]
+  if {[llength $pins] == 2} {
+    foreach entry $pins {
+      lassign $entry pin_x pin_y pin
+      $pin connect [trunk_node $block $::tap_master $node $pin_x $y]
+    }
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set left [lindex $group 0 0]
+    set right [lindex $group end 0]
+    set centre [expr {($left + $right) / 2.0}]
+    set wire [trunk_wire $block $master $node $x $y $centre $y $step]
+    trunk_branch $block $master $wire $centre $y $group $step
+  }
+}
+
+set top_row [expr {[[$block getCoreArea] yMax] - [[[lindex [$block getRows] 0] getBBox] dy]}]
+trunk_branch $block $trunk_master $clock_net $port_x $row_y $slices $step
+
+# Even number of inverters to every slice
+set inverters 0
+set net [[lindex $slices 0 2] getNet]
+while {[set driver [$net getFirstOutput]] ne "NULL"} {
+  if {[string match INV* [[[$driver getInst] getMaster] getName]]} { incr inverters }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$inverters % 2} {
+  set first [[$block findInst slice_trunk_0] findITerm A]
+  $first disconnect
+  $first connect [trunk_node $block $trunk_master $clock_net $port_x $top_row]
+}
+
+estimate_parasitics -placement
+set pin_arrivals {}
+foreach entry $slices {
+  lappend pin_arrivals [pin_arrival [lindex $entry 2]]
+}
+set pin_min [tcl::mathfunc::min {*}$pin_arrivals]
+set pin_max [tcl::mathfunc::max {*}$pin_arrivals]
+utl::info FLW 950 [format "clock balance: slice trunk of %d cells, slice clock pins %.1f to %.1f ps" \
+  $::trunk_count $pin_min $pin_max]
+
+# -----------------------------------------------------------------------------
+# Register tree
+# -----------------------------------------------------------------------------
+
+proc is_tree_cell {inst} {
+  return [expr {[is_clock_buffer $inst] || [is_clock_gate $inst]}]
+}
+
+# Clock cells below a net, parents ahead of their children
+proc tree_cells {net} {
+  set order {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {![is_tree_cell $inst] || $load ne [clock_input $inst]} continue
+        lappend order $inst
+        set out [[clock_output $inst] getNet]
+        if {$out ne "NULL"} { lappend next $out }
+      }
+    }
+    set nets $next
+  }
+  return $order
+}
+
+# Earliest and latest register clock arrival below each clock cell
+proc arrival_range {cells} {
+  estimate_parasitics -placement
+  set range [dict create]
+  foreach inst [lreverse $cells] {
+    if {[[clock_output $inst] getNet] eq "NULL"} continue
+    set early 1e9
+    set late -1e9
+    foreach load [net_loads [[clock_output $inst] getNet]] {
+      set cell [$load getInst]
+      if {[is_tree_cell $cell] && $load eq [clock_input $cell]} {
+        if {![dict exists $range [$cell getName]]} continue
+        lassign [dict get $range [$cell getName]] low high
+      } else {
+        set low [get_property [get_pins [$cell getName]/[[$load getMTerm] getName]] arrival_max_rise]
+        if {$low eq ""} continue
+        set high $low
+      }
+      set early [expr {min($early, $low)}]
+      set late [expr {max($late, $high)}]
+    }
+    if {$late > -1e9} { dict set range [$inst getName] [list $early $late] }
+  }
+  return $range
+}
+
+# Clock gate, or the root, that a clock cell's net descends from
+proc clock_domain {inst} {
+  set net [[clock_input $inst] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return root }
+    set cell [$driver getInst]
+    if {[is_clock_gate $cell]} { return [$cell getName] }
+    set net [[clock_input $cell] getNet]
+  }
+  return root
+}
+
+set root_net [[$register_root findITerm Y] getNet]
+
+# Registers to a near leaf
+#
+# The builder's sink clustering left some registers up to 160 um from their
+# leaf buffer (store sort and distribution registers at the east edge), and
+# their leaves came out 50 ps after the rest. Others hang on branch nets
+# among clock buffers and arrive 100 ps early. A register more than 60 um
+# from its leaf, or on a branch net, moves to the nearest leaf of the same
+# clock domain.
+foreach gate $gates {
+  [$gate findITerm CLK] connect $root_net
+}
+
+proc output_domain {inst} {
+  return [expr {[is_clock_gate $inst] ? [$inst getName] : [clock_domain $inst]}]
+}
+
+set leaf_limit [expr {60 * $dbu}]
+set leaves {}
+set drivers {}
+foreach inst [tree_cells $root_net] {
+  set out [[clock_output $inst] getNet]
+  if {$out eq "NULL"} continue
+  set leaf 1
+  foreach load [net_loads $out] {
+    if {[is_tree_cell [$load getInst]]} { set leaf 0; break }
+  }
+  lappend drivers [list $inst $leaf [output_domain $inst]]
+  if {$leaf && [is_clock_buffer $inst]} { lappend leaves [list $inst [output_domain $inst]] }
+}
+set relinked 0
+foreach entry $drivers {
+  lassign $entry driver leaf domain
+  lassign [[clock_output $driver] getAvgXY] ok dx dy
+  foreach load [net_loads [[clock_output $driver] getNet]] {
+    if {[is_tree_cell [$load getInst]]} continue
+    lassign [$load getAvgXY] ok x y
+    if {$leaf && abs($x - $dx) + abs($y - $dy) <= $leaf_limit} continue
+    set best ""
+    set best_distance 1e18
+    foreach other $leaves {
+      if {[lindex $other 1] ne $domain} continue
+      lassign [[[lindex $other 0] findITerm A] getAvgXY] ok ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [lindex $other 0]
+      }
+    }
+    if {$best eq "" || $best eq $driver} continue
+    $load disconnect
+    $load connect [[$best findITerm Y] getNet]
+    incr relinked
+  }
+}
+
+# Clock gates onto the register tree
+#
+# Each gate was hung on the register root above to measure its own subtree.
+# It is moved to the latest net on the path to its nearest ungated leaf from
+# which its registers still arrive no later than the ungated ones. A gate
+# more than 120 um from that net is fed through repeaters, since the ring's
+# gate on the root net saw a 386 ps slew. The leaf evening below makes up
+# the rest.
+set cells [tree_cells $root_net]
+set range [arrival_range $cells]
+set target -1e9
+foreach entry $leaves {
+  lassign $entry leaf domain
+  if {$domain ne "root" || ![dict exists $range [$leaf getName]]} continue
+  set target [expr {max($target, [lindex [dict get $range [$leaf getName]] 1])}]
+}
+foreach gate $gates {
+  set gate_delay [expr {[lindex [dict get $range [$gate getName]] 1] - [pin_arrival [$gate findITerm CLK]]}]
+  lassign [$gate getLocation] x y
   set nearest ""
-  set best 1e18
-  foreach leaf $leaves {
+  set best_distance 1e18
+  foreach entry $leaves {
+    lassign $entry leaf domain
+    if {$domain ne "root"} continue
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best} {
-      set best $distance
+    if {$distance < $best_distance} {
+      set best_distance $distance
       set nearest $leaf
     }
   }
-  set net [[$nearest findITerm A] getNet]
-  if {$net eq "NULL"} continue
-  for {set level [expr {[gate_depth $inst] - 1}]} {$level > 0} {incr level -1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL"} break
-    set net $upper
+  set tap $root_net
+  set cell $nearest
+  while {$cell ne $register_root} {
+    set net [[clock_input $cell] getNet]
+    set arrival [pin_arrival [clock_input $cell]]
+    if {$arrival + $gate_delay <= $target} {
+      set tap $net
+      break
+    }
+    set cell [[$net getFirstOutput] getInst]
   }
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  incr moved
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  lassign [[$tap getFirstOutput] getAvgXY] ok tx ty
+  lassign [$pin getAvgXY] ok gx gy
+  if {abs($gx - $tx) + abs($gy - $ty) > $step} {
+    set tap [trunk_wire $block $root_master $tap $tx $ty $gx $gy $step gate_feed]
+  }
+  $pin connect $tap
 }
 
-# Buffers left driving nothing
-set removed_stubs 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed_stubs
-      set found 1
+# Leaf evening
+#
+# The builder's branch buffers drive from 1 to 18 loads over 20 to 200 um,
+# so branches of equal length differ by up to 120 ps at the slow corner.
+# Top down, every clock cell whose registers all arrive more than a window
+# ahead of the tree's latest register gets delay buffers ahead of it, as
+# many as keep its own latest register no later than the tree's, so that
+# a whole early branch is delayed once. A register hung on a branch net
+# among clock cells is treated the same way on its own pin.
+set delay_step 24.0
+set window 50.0
+set evening_buffers 0
+
+proc evening_count {early late above target window step} {
+  set shortest [expr {int(ceil(($target - $window - $early - $above) / $step))}]
+  set longest [expr {int(floor(($target - $late - $above) / $step))}]
+  return [expr {max(0, min($shortest, $longest))}]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set cells [tree_cells $root_net]
+  set range [arrival_range $cells]
+  set target -1e9
+  dict for {name span} $range { set target [expr {max($target, [lindex $span 1])}] }
+  set added [dict create]
+  set count 0
+  foreach inst $cells {
+    if {![dict exists $range [$inst getName]]} continue
+    set above 0.0
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]} {
+      set above [dict get $added [[$driver getInst] getName]]
+    }
+    lassign [dict get $range [$inst getName]] early late
+    set buffers [evening_count $early $late $above $target $window $delay_step]
+    if {$buffers > 0} {
+      delay_ahead $block $delay_master [clock_input $inst] $buffers clock_even
+      incr count $buffers
+    }
+    set own [expr {$above + $buffers * $delay_step}]
+    dict set added [$inst getName] $own
+
+    set out [[clock_output $inst] getNet]
+    if {$out eq "NULL"} continue
+    set registers {}
+    set branch 0
+    foreach load [net_loads $out] {
+      if {[is_tree_cell [$load getInst]]} { set branch 1 } else { lappend registers $load }
+    }
+    if {!$branch} continue
+    foreach load $registers {
+      set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+      if {$arrival eq ""} continue
+      set buffers [evening_count $arrival $arrival $own $target $window $delay_step]
+      if {$buffers > 0} {
+        delay_ahead $block $delay_master $load $buffers clock_even
+        incr count $buffers
+      }
     }
   }
-}
-utl::info FLW 948 "clock balance: $moved clock gates moved to the register tree, $removed_stubs idle clock buffers removed"
+  incr evening_buffers $count
+  utl::info FLW 953 [format "clock balance: evening pass %d, tree latest %.1f ps, %d buffers" $pass $target $count]
+  if {$count == 0} break
 
-# Delay chain ahead of the register tree's root buffer
-proc root_chain {block} {
-  set root [$block findInst clkbuf_regs_0_clk]
-  if {$root eq "NULL"} {
-    utl::error FLW 942 "clock balance: no register tree root clkbuf_regs_0_clk"
+  # Measured delay of one evening buffer
+  estimate_parasitics -placement
+  set sum 0.0
+  set measured 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_even_* [$inst getName]]} continue
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    incr measured
   }
-  set chain {}
-  set net [[$root findITerm A] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match delaybuf_* [$inst getName]] && ![string match clock_balance_* [$inst getName]]} break
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
+  set delay_step [expr {$sum / $measured}]
+}
+utl::info FLW 952 [format "clock balance: %d far registers relinked, %d clock gates placed, %d evening buffers of %.1f ps" \
+  $relinked [llength $gates] $evening_buffers $delay_step]
+
+# -----------------------------------------------------------------------------
+# Register tree root against the slice flops
+# -----------------------------------------------------------------------------
+
+proc clock_means {slices slice_tree} {
+  estimate_parasitics -placement
+  set top_sum 0.0
+  set top_count 0
+  set top_min 1e9
+  set top_max -1e9
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[regexp {^u_slice[0-9]+/} [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set top_sum [expr {$top_sum + $arrival}]
+    set top_min [expr {min($top_min, $arrival)}]
+    set top_max [expr {max($top_max, $arrival)}]
+    incr top_count
   }
-  return $chain
+  set slice_sum 0.0
+  foreach entry $slices {
+    set slice_sum [expr {$slice_sum + [pin_arrival [lindex $entry 2]] + $slice_tree}]
+  }
+  if {$top_count == 0} {
+    utl::error FLW 941 "clock balance: no top registers on clk"
+  }
+  return [list [expr {$top_sum / $top_count}] [expr {$slice_sum / [llength $slices]}] $top_min $top_max $top_count]
 }
 
-lassign [clock_means $block $slice_tree] top_mean slice_mean top_count
+set slice_tree [expr {($slice_tree_min + $slice_tree_max) / 2.0}]
+lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
 if {$top_mean < 50.0} {
   utl::error FLW 946 "clock balance: top register arrival $top_mean is not in ps"
 }
-set step 25.0
-utl::info FLW 943 [format "clock balance: top registers %.1f ps (%d), slice flops %.1f ps, root chain %d buffers" \
-  $top_mean $top_count $slice_mean [llength [root_chain $block]]]
-
-set added 0
-set removed 0
-for {set round 0} {$round < 20} {incr round} {
-  set offset [expr {$slice_mean - $top_mean}]
-  if {abs($offset) < $step / 2} break
-  if {$offset > 0} {
-    set root [$block findInst clkbuf_regs_0_clk]
-    set net [[$root findITerm A] getNet]
-    set name clock_balance_$added
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set location [$root getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $new_net setSigType CLOCK
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    incr added
-  } else {
-    set chain [root_chain $block]
-    if {[llength $chain] == 0} {
-      utl::warn FLW 944 "clock balance: slice flops still [format %.1f [expr {-$offset}]] ps early with no delay buffer left"
-      break
-    }
-    set buffer [lindex $chain 0]
-    set in_net [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm Y] getNet]
-    foreach load [$out_net getITerms] {
-      if {[$load getInst] eq $buffer} continue
-      $load disconnect
-      $load connect $in_net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-    incr removed
+utl::info FLW 943 [format "clock balance: top registers %.1f ps (%d), slice flops %.1f ps" $top_mean $top_count $slice_mean]
+set root_buffers 0
+for {set round 0} {$round < 30} {incr round} {
+  set before $top_mean
+  if {$slice_mean - $top_mean < 12.0} break
+  delay_ahead $block $root_master [$register_root findITerm A] 1 clock_balance
+  incr root_buffers
+  lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
+  if {abs($slice_mean - $top_mean) > abs($slice_mean - $before)} {
+    bypass_buffer [[[[$register_root findITerm A] getNet] getFirstOutput] getInst]
+    incr root_buffers -1
+    lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
+    break
   }
-  lassign [clock_means $block $slice_tree] top_mean slice_mean top_count
 }
-
-utl::info FLW 945 [format "clock balance: %d buffers added, %d removed, top registers %.1f ps, slice flops %.1f ps" \
-  $added $removed $top_mean $slice_mean]
+utl::info FLW 945 [format "clock balance: %d root buffers, top registers %.1f to %.1f ps (mean %.1f), slice flops %.1f to %.1f ps (mean %.1f)" \
+  $root_buffers $top_min $top_max $top_mean [expr {$pin_min + $slice_tree_min}] [expr {$pin_max + $slice_tree_max}] $slice_mean]

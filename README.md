@@ -11,95 +11,107 @@ strip.
 
 ![Routed slice](doc/slice_layout.png)
 
-The picture is the routed slice of run r09, drawn from its GDS by
-`make picture-slice`: the six register files stand in two columns at the
-side edges, pins facing the logic between them, under the M5 and M6 supply
-straps. The top has no routed picture yet.
+The picture is the routed slice after its ECO round (r14), drawn from its
+GDS by `make picture-slice`: the six register files stand in two columns at
+the side edges, pins facing the logic between them, under the M5 and M6
+supply straps. The top has no routed picture yet.
 
 ## Targets and results
 
-The design is **not signed off**. The slice is routed to GDS and has had a
-whole `signoff run` (SIGNOFF FAIL: 19 groups pass, gatesim, power and ir
-fail on the workload's throughput, and slack and electrical on the misses
-listed below); its ECO round is scripted but has not yet produced a routed
-result. The top is placed at a density of 0.40. Its global routing ended
-clean on the first tree of r11 and with 3 overflows on the second, and it
-has no detailed route, GDS or full sign-off run. Figures come from the runs named in the last column, on the RTL of commit c195033,
-and the flow of the commit that carries this README unless stated. Every
-SRAM timing figure rests on the register files' typical-only model and is
-an estimate.
+The design is **not signed off**. The slice is routed to GDS, repaired by
+its scripted ECO round, and has had a whole `signoff run` on that layout
+with the current RTL (r14): SIGNOFF FAIL with 20 groups passing, where
+slack, gatesim, coverage, mutants and power fail only because their
+pending rows, written before the round and the early release, had nothing
+left under them, and the rows now left are the 3 slew pins and the static
+drop. The top was placed, its tree built and its global routing ended
+clean (r12) on the RTL of commit c195033, but its detailed route was ended
+by the machine's memory limit after 1 h 35 min, so it has no routed
+database, GDS or full sign-off run. Since then the top's RTL has changed
+(r13), and the top was placed and its tree built again on it, with the
+slice views of the ECO round and the project's own slice trunk and
+register-tree balance (r12, section 5). Figures come from the runs
+named in the last column and the flow of the commit that carries this
+README unless stated. Every SRAM timing figure rests on the register
+files' typical-only model and is an estimate.
+
+The targets and the measured figures are given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 7.118 on the bench seed (6.572 before r13); 7.085 mean over seeds 1 to 20, with seeds 6 and 38 under 7.0 | bench `workload`, r13 |
-| Peak throughput, permutation traffic | 8 elements per cycle | 7.97 | bench `peak` |
+| Peak throughput, permutation traffic | 8 elements per cycle | 7.965 | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup at SS, placed, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | WNS +0.5 ps, TNS 0 (+0.46 ps after global routing) | r06, r09 |
-| Slice setup and hold, routed and extracted | met | setup -34.0 ps at SS (27 endpoints, hazard loop), hold -1.1 ps at FF (one input port); shift mode: setup met, hold -2.5 ps at FF (own script) and -1.1 ps (sign-off); TT met | `signoff run` and `make flat-timing` on the slice, r09 |
-| Top setup at SS, placed, functional mode | within about 59 ps of 1.176 ns | WNS -311.0 ps, TNS -28.1 ns at density 0.40 (index unit slot select); -25.9 ps at 0.55, which did not route | r11, r10 |
-| Top global routing | no overflow | 0 after 30 rounds at density 0.40 on the first tree (7,979 at 0.55), whose flow-SDC setup was -378.3 ps after repair, with 3,520 hold endpoints failing; 3 after 30 rounds on the tree with the clock gates moved | r11 |
-| Slice size | 22,000 cells planned (44,000 locked) | 51,409 cells at synthesis, 55,213 routed | `signoff run`, r09 |
-| Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 44,204 cells at synthesis (39,319 logic cells, 7,231 flops) | r08 |
+| Slice setup and hold, routed and extracted | met | setup +0.9 ps at SS, hold +5.7 ps at FF in both modes (-34.0 and -1.1 ps before the ECO round) | `signoff run`, r14 |
+| Slice slew | 0.32 ns | 3 pins over, worst 0.3223 ns (48 before the round) | `signoff run`, r14 |
+| Top setup at SS, functional mode | met | placed on the RTL of r13: -220.3 ps, TNS -6.93 ns (emitter release decision, allocator report capture); after the tree on c195033 with placement parasitics: -245 ps (store broadcast to `u_slice0`) | r13, r12 |
+| Top global routing | no overflow | 0 after 30 rounds, 1,984 mm, on RTL c195033 | r12 |
+| Slice size | 22,000 cells planned (44,000 locked) | 51,409 cells at synthesis, 55,369 signal nets routed | `signoff run`, r14 |
+| Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 46,829 cells at synthesis with the early release, over the bar (44,204 on RTL c195033) | synthesis report, r13 |
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
-| Slice utilization | 52% routed | 47.9% | `scripts/check_routed.tcl`, r09 |
-| Insertion delay, skew | 595 ps, 100 ps | routed slice alone: 405.9 and 63.5 ps at SS, 304.2 and 49.7 at TT, 250.5 and 44.9 at FF; top tree at SS with placement parasitics: slice clock pins 415 to 445 ps, top registers and slice flops balanced at about 740 ps mean, so the cap is missed by the top's trunk (not measured across the levels on a routed top) | `scripts/clock_tree_check.tcl`, r09, r11 |
-| Static IR drop | 3% (top 2.0%, slice 1.0%) | not judged: sign-off's drop needs the workload's power, which cannot run while `workload` fails; the flow's vectorless estimate on the routed slice is 1.15% on VDD at SS | r09 |
+| Slice utilization | 52% routed | 48.0% | `scripts/check_routed.tcl`, r14 |
+| Insertion delay, skew | 595 ps, 100 ps | top tree on the RTL of r13 with placement parasitics at SS: latest flop 637.4 ps, skew 73.2 ps over the top registers and slice flops (864 and 249 ps with the builder's tree); routed slice alone (r09): 405.9 and 63.5 ps | r12, r09 |
+| Static IR drop | top 2.0%, slice 1.0% | slice 1.22% on VSS and 1.08% on VDD with the workload's power (51.673 mW); top not run | `signoff run`, r14 |
 | SLVT share | at most 32% | 0% on the routed slice; the top was last counted placed (r05), at 0% | `scripts/check_vt_share.py` |
-| Scan | full scan, ICG gating | both chains of the routed slice flushed (4,953 flops each); 19 of 19 chains on the placed levels | `scripts/scan_shift_sim.sh` |
-| Coverage | 90% of lines and branches | cannot run while `workload` fails; 100% and 100% on both levels with only the throughput comparison turned off in a scratch copy | pending |
+| Scan | full scan, ICG gating | both chains of the slice flushed on its layout after the ECO round (r14); 19 of 19 chains on the placed levels | `scripts/scan_shift_sim.sh` |
+| Coverage | 90% of lines and branches | slice 100% of 482 lines and 137 branches; top not run | `signoff run`, r14 |
+| Mutants | as `signoff` bars | slice 27 of 30 caught (90%), control 18 of 20; 5 survivors listed below | `signoff run`, r14 |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the hazard protocol,
-the reference and throughput models, the RTL of both levels, the testbench
-(eleven of its twelve runs pass), the constraints of both levels and modes,
-both levels synthesized at full size and placed (the slice within the
-stage target of -59 ps at +0.5 ps, the top at -311.0 ps on the density that
-routes), the top globally routed without overflow, the slice routed to GDS with its
-timing views at three corners, and the project's own checks (scan shift
-simulation, clock insertion and skew, flat timing, SLVT share, routed
-utilization and channels, bump feed points, layout picture), each seen to
-fail on a doctored input.
+the reference and throughput models, the RTL of both levels with the early
+release (r13), the testbench (every run passes on both levels), the
+constraints of both levels and modes, both levels synthesized at full size
+and placed, the slice routed to GDS and repaired by its ECO round
+(`make slice-eco`) with its timing views at three corners
+(`make slice-abstract-eco`), the top's own slice trunk and register-tree
+balance (skew 73.2 ps), a clean global route of the top on the RTL of
+c195033, and the project's own checks (scan shift simulation, clock
+insertion and skew, flat timing, SLVT share, routed utilization and
+channels, bump feed points, layout picture), each seen to fail on a
+doctored input.
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The routed slice misses setup by 34.0 ps at SS on 27 hazard-loop
-  endpoints after extraction (+0.46 ps at global routing), hold by 1.1 ps
-  at FF on one input port, and the 0.32 ns slew limit on 48 pins. Its scan
-  outputs have no port buffer since the stitch was changed, and its routed
-  utilization is 47.9% against 50 to 54%. The ECO round (`make slice-eco`,
-  `flow/sge_slice/eco.tcl`) adds the two port buffers and repairs slew,
-  setup and hold on the routed database; before its incremental route it
-  read +5.6 ps setup at SS, +5.1 ps hold at FF and 5 slew pins in the flow
-  SDC, but its detailed route has not yet finished (one run stopped on
-  DRT-1231 in the third pass), so no ECO'd slice has been signed off.
-- The top routes globally only at a placement density of 0.40, where the
-  index unit's slot select from the command queue misses by 311 ps after
-  placement, and the store address broadcast to `u_slice0` by about 300 ps
-  after the tree (r11). The top has no detailed routing, GDS, routed timing,
-  bump feed points or sign-off run beyond `--early`.
-- The top's clock trunk reaches the slice clock pins at 415 to 445 ps at SS
-  against the 200 ps planned, so every flop of the block lies above the
-  595 ps insertion cap (about 740 ps mean at SS). The tree builder's own
-  trunk cannot meet it; an own balanced trunk along the strip is the next
-  step. The clock gates are now moved onto the register tree, and the
-  register tree's root is balanced to the slice flops (r11).
-- The uniform workload passes at 7.118 elements per cycle on the bench's
-  seed since the early refetch request and early release of r13 (6.572
-  before), but the margin is thin: 7.085 on average over seeds 1 to 20, and
-  seeds 6 and 38 give 6.955 and 6.870. The change is in the top's RTL only,
-  and the top's layout figures in this README are still those of the RTL of
-  commit c195033. The mutant, coverage, gate-level, power and drop checks,
-  which the failing run blocked, have not yet been run on it.
-- A refetch can be accepted before its element's first load, and the free
-  then kills that load, so the REFETCHES register counts a refetch for an
-  element loaded once. It was seen only in a trial schedule (r07) and is not
-  yet a failing test.
-- The top's own scan chains are not reordered by clock leaf after the tree,
-  because placement repair puts buffers on their long hops. Most of the
-  top's hold misses after the tree lie on their scan inputs.
-- The RTL is not frozen: the top has not been routed in detail, and its
-  broadcasts from the centre may still call for a pipeline stage.
+- The slice keeps 3 pins over the slew limit (worst 0.3223 ns) and a static
+  drop of 1.22% on VSS and 1.08% on VDD against 1.0%, worst between the
+  register file columns, where the supplies enter only through its M6 pin
+  shapes. Its routed utilization is 48.0% against 50 to 54%.
+- Five mutants survive on the slice: two in the refetch queue
+  (`killed_unless_refused` of one slot, the `live` term of `head_dead`),
+  one bit each of the bucket table's valid and marked flops, and the lane
+  FIFO's reset of `write_pointer`. They have no better test yet.
+- The top has no detailed route, GDS, routed timing, bump feed points or
+  whole sign-off run. Its first detailed route (r12, RTL c195033) was ended
+  by the memory limit in its second pass while the slice's sign-off and a
+  trial of CI ran beside it. On the RTL of r13 the top is placed and its
+  tree built (8,527 hold buffers, flow-SDC setup -167.7 ps after repair),
+  and its global route was started.
+- The top misses setup in its functional mode on paths across the die:
+  the store broadcast from the north-east corner to `u_slice0` (-245 ps
+  after the tree on c195033), the slices' reports into the allocator, the
+  output crossbar's landing registers, the index unit and the emitter
+  (-150 to -211 ps). The early release adds about 100 ps of logic to the
+  allocator's report inputs. These paths call for pipeline stages or
+  floorplan changes before the RTL can be frozen.
+- Clock insertion: the balance step meets the skew target (73.2 ps) but
+  not the 595 ps cap (637.4 ps at SS), since the slice's own tree takes
+  270 to 342 ps and the trunk reaches the slice pins at 294 ps.
+- The throughput margin is thin (7.085 on average over 20 seeds, seeds 6
+  and 38 under 7.0), and a refetch can be accepted before its element's
+  first load, so the REFETCHES register can count a refetch for an element
+  loaded once (r07, r13: `reset_clk` seed 26 and `backpressure` seed 35
+  show it in private runs). It is not yet a failing test of the bench.
+- The pipeline model runs 376 s with the early release on a shared
+  machine, over the 300 s limit of `make model`; it was not run again on an
+  idle machine.
+- The top synthesizes to 46,829 cells with the early release, above 1.5
+  times the 30,000 of its locked limits (44,204 before), so its size check
+  will fail. The locked figure is the specification's, and the plan's
+  15,000 was already far below the synthesized top.
+- The top's own scan chains are not reordered by clock leaf after the tree.
+- The RTL is not frozen, for the reasons above.
 
 ## Tools
 
@@ -121,7 +133,7 @@ placed slice, `signoff run --early` on the placed slice, and `signoff run
 --early` on the top's synthesized netlist timed against the placed slice's
 views (`make early-top`).
 
-`make signoff` takes both levels to GDS (`slice-finish`, `slice-abstract`,
+`make signoff` takes both levels to GDS (`slice-eco`, `slice-abstract-eco`,
 `top-finish`), runs `signoff` on the slice and then the top, and runs the
 own checks (`scan-sim`, `vt-check`, `routed-check`, `clock-check`,
 `flat-timing`). It takes hours (the slice's detailed routing alone took
