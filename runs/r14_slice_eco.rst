@@ -79,9 +79,13 @@ for better tests and have none yet. The worst drop lies at
 ``clkbuf_leaf_25_clk`` (99, 140 um), between the register file columns,
 where the supplies enter only through the slice's 35 M6 pin shapes each.
 
-The run's figures moved against ``runs/signoff.csv`` (the record check), so
-the file was written again by a run with ``--record`` of the groups whose
-figures moved. The project's slice is now the result of the round: the
+That first run failed slack, gatesim, coverage, mutants, power and record
+only on its configuration: the pending rows written before the round and
+the early release had nothing left under them, and the main figures moved
+against ``runs/signoff.csv``. With the rows removed and the file written
+again by a run with ``--record`` of the groups whose figures moved, the
+whole run ended SIGNOFF OPEN: 26 groups passed, and only electrical (the
+3 slew pins) and ir are open, both on the pending list. The project's slice is now the result of the round: the
 sign-off configuration, the top's views and GDS, and the own checks read
 ``eco`` in place of ``base``.
 

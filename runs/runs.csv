@@ -14,5 +14,5 @@ r11,c195033,sge_top,5_1_grt,-0.378,-121.0,-0.105,0,,,flow SDC with test ports at
 r12,c195033,sge_top,4_cts,-0.272,-60.0,-0.023,,,,flow SDC with test ports at 1.176 ns; tree without obstruction-aware branch points (204 registers at 1.025 ns before); hold TNS -0.11 ns left (-6.4 in r11)
 r12,c195033,sge_top,5_1_grt,,,,0,,,own global-route stage; clean after 30 rounds; 1984 mm
 r13,fa428fa,sge_top,bench,,,,,,,workload 7.118 elements per cycle on the bench seed (6.572 before); early refetch request and early release in the top RTL; 20-seed mean 7.085
-r13,fa428fa,sge_top,3_place,-0.220,-6.93,-0.068,,,,func SDC at placement; emitter head_ready and allocator row_rf_column worst; 46829 cells at synthesis
+r13,fa428fa,sge_top,3_place,-0.220,-6.93,-0.105,,,,func SDC at placement; emitter head_ready and allocator row_rf_column worst; 46829 cells at synthesis
 r12,fa428fa,sge_top,4_cts,-0.168,,0.010,,,,own slice trunk and register-tree balance (clock on M6/M7); skew 73.2 ps and latest flop 637.4 ps at SS; 8527 hold buffers

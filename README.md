@@ -19,12 +19,10 @@ supply straps. The top has no routed picture yet.
 ## Targets and results
 
 The design is **not signed off**. The slice is routed to GDS, repaired by
-its scripted ECO round, and has had a whole `signoff run` on that layout
-with the current RTL (r14): SIGNOFF FAIL with 20 groups passing, where
-slack, gatesim, coverage, mutants and power fail only because their
-pending rows, written before the round and the early release, had nothing
-left under them, and the rows now left are the 3 slew pins and the static
-drop. The top was placed, its tree built and its global routing ended
+its scripted ECO round, and its whole `signoff run` on that layout with
+the RTL of commit fa428fa ends SIGNOFF OPEN: 26 groups pass, and only
+electrical (3 slew pins) and ir (static drop) are open, on the pending
+list (r14). The top was placed, its tree built and its global routing ended
 clean (r12) on the RTL of commit c195033, but its detailed route was ended
 by the machine's memory limit after 1 h 35 min, so it has no routed
 database, GDS or full sign-off run. Since then the top's RTL has changed
