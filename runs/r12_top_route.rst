@@ -164,7 +164,36 @@ before repair was on a scan input (``u_ring/snapshot[125]/SI``, -85.3 ps),
 but the share of scan inputs among the 4,793 endpoints was not counted,
 nor was the fast corner's skew read.
 
-6. Not done
+Global routing of that tree stage stopped on the stage's overflow limit:
+30 rounds left an overflow of 351 in the router's final table, 192 on M6
+and 158 on M7, although its congestion report named only two gcells of
+the emitter with an overflow of 1 each. Held to M6 and M7, every leaf
+net of the clock climbs to those layers from its registers, and only the
+slice trunk gains from them. The clock's layers went back to the
+platform's M4 to M7, with the estimate on M5, and the tree stage and
+global routing were run again (section 6).
+
+6. Balance step with the clock on M4 to M7
+==========================================
+
+With the clock on the platform's layers and estimated on M5, the tree
+stage on the same placement gave the figures below (SS, placement
+parasitics).
+
+==========================================  ==================  ==================
+Figure (tree stage, SS)                     M6 and M7 only      M4 to M7, M5
+                                                                estimate
+==========================================  ==================  ==================
+Slice clock pins (ps)                       294.4 to 296.0      342.2 to 344.6
+Top registers (ps)                          581.9 to 631.1      628.7 to 678.7
+Slice flops (ps)                            564.2 to 637.4      612.0 to 686.0
+Skew over every flop of ``clk`` (ps)        73.2                74.0
+Latest flop (ps)                            637.4               686.0
+Registers relinked, evening buffers         120, 235            123, 345
+Hold endpoints before repair                4,793               5,647
+==========================================  ==================  ==================
+
+7. Not done
 ===========
 
 Detailed routing, the GDS, the routed views' timing, the bump feed points,

@@ -13,7 +13,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The slice views carry each slice's own insertion delay as a clock tree
 # path, so the builder delivers the slice clock pins early by that amount
 # and the slices' flops land with the top's own.
-export PRE_CTS_TCL            = $(SGE_TOP_FLOW)/clock_wire.tcl
+export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
 
 # The stock builder put a BUFx12 every 35 um (12 levels to the registers,
 # 622 ps at SS) and drove up to four slices 350 um apart from one leaf
@@ -53,10 +53,12 @@ export TNS_END_PERCENT = 5
 # the layer capacities from fastroute.tcl, so that placement keeps the
 # platform's values.
 
-# Clock nets route on M6 and M7 only, whose resistance is about 40% below
-# M5's. The slice trunk spans about 480 um to the farthest slice pin, and
-# its pins came about 50 ps earlier on that estimate than on M5 (r12).
-export MIN_CLK_ROUTING_LAYER = M6
+# Clock nets route on M4 to M7, the platform's range. Held to M6 and M7,
+# the clock nets of the top on the RTL of r13 left an overflow of 351 on
+# those layers after 30 rounds of global routing, since every leaf net
+# climbs to them from its registers (r12). Only the slice trunk would
+# gain from them, and no layer range for single nets was found among the
+# global router's commands.
 
 # -----------------------------------------------------------------------------
 # Final views

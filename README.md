@@ -48,7 +48,7 @@ The targets and the measured figures are given below.
 | Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 46,829 cells at synthesis with the early release, over the bar (44,204 on RTL c195033) | synthesis report, r13 |
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
 | Slice utilization | 52% routed | 48.0% | `scripts/check_routed.tcl`, r14 |
-| Insertion delay, skew | 595 ps, 100 ps | top tree on the RTL of r13 with placement parasitics at SS: latest flop 637.4 ps, skew 73.2 ps over the top registers and slice flops (864 and 249 ps with the builder's tree); routed slice alone (r09): 405.9 and 63.5 ps | r12, r09 |
+| Insertion delay, skew | 595 ps, 100 ps | top tree on the RTL of r13 with placement parasitics at SS: latest flop 686.0 ps, skew 74.0 ps over the top registers and slice flops (864 and 249 ps with the builder's tree; 637.4 and 73.2 ps with the clock held to M6 and M7, which overflowed in global routing); routed slice alone (r09): 405.9 and 63.5 ps | r12, r09 |
 | Static IR drop | top 2.0%, slice 1.0% | slice 1.22% on VSS and 1.08% on VDD with the workload's power (51.673 mW); top not run | `signoff run`, r14 |
 | SLVT share | at most 32% | 0% on the routed slice; the top was last counted placed (r05), at 0% | `scripts/check_vt_share.py` |
 | Scan | full scan, ICG gating | both chains of the slice flushed on its layout after the ECO round (r14); 19 of 19 chains on the placed levels | `scripts/scan_shift_sim.sh` |
@@ -64,7 +64,7 @@ constraints of both levels and modes, both levels synthesized at full size
 and placed, the slice routed to GDS and repaired by its ECO round
 (`make slice-eco`) with its timing views at three corners
 (`make slice-abstract-eco`), the top's own slice trunk and register-tree
-balance (skew 73.2 ps), a clean global route of the top on the RTL of
+balance (skew 74.0 ps), a clean global route of the top on the RTL of
 c195033, and the project's own checks (scan shift simulation, clock
 insertion and skew, flat timing, SLVT share, routed utilization and
 channels, bump feed points, layout picture), each seen to fail on a
@@ -93,9 +93,11 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   (-150 to -211 ps). The early release adds about 100 ps of logic to the
   allocator's report inputs. These paths call for pipeline stages or
   floorplan changes before the RTL can be frozen.
-- Clock insertion: the balance step meets the skew target (73.2 ps) but
-  not the 595 ps cap (637.4 ps at SS), since the slice's own tree takes
-  270 to 342 ps and the trunk reaches the slice pins at 294 ps.
+- Clock insertion: the balance step meets the skew target (74.0 ps) but
+  not the 595 ps cap (686.0 ps at SS), since the slice's own tree takes
+  270 to 342 ps and the trunk reaches the slice pins at 342 ps. Held to M6
+  and M7 the trunk reached them at 294 ps (637.4 ps latest flop), but the
+  clock's leaf nets then overflowed those layers in global routing (r12).
 - The throughput margin is thin (7.085 on average over 20 seeds, seeds 6
   and 38 under 7.0), and a refetch can be accepted before its element's
   first load, so the REFETCHES register can count a refetch for an element
