@@ -135,7 +135,7 @@ not started again on this placement.
 
 The trial balance step of section 3 replaced ``clock_balance.tcl``, the
 top's clock nets were limited to M6 and M7 (``MIN_CLK_ROUTING_LAYER``),
-and the tree was estimated on those layers (``flow/sge_top/clock_wire.tcl``).
+and the tree was estimated on those layers (a top clock-wire file since removed).
 The tree stage then ran on the top placed on the RTL of R13 with the slice
 views of its ECO round (R14). At SS with placement parasitics:
 
@@ -191,7 +191,26 @@ Skew over every flop of ``clk`` (ps)        73.2                74.0
 Latest flop (ps)                            637.4               686.0
 Registers relinked, evening buffers         120, 235            123, 345
 Hold endpoints before repair                4,793               5,647
+Hold buffers inserted                       8,527               11,680
+Setup WNS after repair, flow SDC (ps)       -167.7              -166.1
 ==========================================  ==================  ==================
+
+The balance aligns the register tree with the slice flops at SS only. A
+probe of the tree stage's database at both corners (placement parasitics,
+clock wires on M5) shows them apart by about 45 ps at FF, the slice flops
+late, since the trunk scales from SS to FF by 0.75, the slices' own trees
+by 0.65 and the register tree by 0.63. Every path from a top register
+into a slice then needs hold delay at FF.
+
+==========================================  ==============  ==============
+Mean clock arrival (ps)                     SS              FF
+==========================================  ==============  ==============
+Top registers of ``clk`` (25 ps bins)       625 to 700      375 to 475
+Gated top registers                         653.8           430.5
+Slice clock pins                            345.9           258.1
+Slice flops (pin plus the view's mid        651.5           456.8
+clock tree path)
+==========================================  ==============  ==============
 
 7. Not done
 ===========

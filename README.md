@@ -84,8 +84,11 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   whole sign-off run. Its first detailed route (r12, RTL c195033) was ended
   by the memory limit in its second pass while the slice's sign-off and a
   trial of CI ran beside it. On the RTL of r13 the top is placed and its
-  tree built (8,527 hold buffers, flow-SDC setup -167.7 ps after repair),
-  and its global route was started.
+  tree built, with 11,680 hold buffers (384 on the builder's tree). The
+  balance step aligns the slices and the top's registers at SS only, and
+  at FF the slice flops come about 45 ps after the top's registers, since
+  the trunk, the slices' own trees and the register tree scale
+  differently (r12). Flow-SDC setup after repair is -166.1 ps.
 - The top misses setup in its functional mode on paths across the die:
   the store broadcast from the north-east corner to `u_slice0` (-245 ps
   after the tree on c195033), the slices' reports into the allocator, the
