@@ -212,9 +212,14 @@ Slice flops (pin plus the view's mid        651.5           456.8
 clock tree path)
 ==========================================  ==============  ==============
 
+Global routing of this tree stage ended with no overflow in its tenth
+round (287 overflowing gcells were reported after five), with 1,775 mm of
+wire against 1,984 mm on the RTL of c195033, in 9 min 20 s of routing.
+
 7. Not done
 ===========
 
 Detailed routing, the GDS, the routed views' timing, the bump feed points,
-the top's sign-off run and its own checks, on either RTL. The scan chains
+the top's sign-off run and its own checks, on either RTL. The tree must
+also be aligned at FF, not only at SS. The scan chains
 of the top are not reordered by leaf after the tree.

@@ -26,9 +26,10 @@ list (r14). The top was placed, its tree built and its global routing ended
 clean (r12) on the RTL of commit c195033, but its detailed route was ended
 by the machine's memory limit after 1 h 35 min, so it has no routed
 database, GDS or full sign-off run. Since then the top's RTL has changed
-(r13), and the top was placed and its tree built again on it, with the
-slice views of the ECO round and the project's own slice trunk and
-register-tree balance (r12, section 5). Figures come from the runs
+(r13), and the top was placed, its tree built and its global routing
+ended clean again on it, with the slice views of the ECO round and the
+project's own slice trunk and register-tree balance (r12, sections 5 and
+6). Figures come from the runs
 named in the last column and the flow of the commit that carries this
 README unless stated. Every SRAM timing figure rests on the register
 files' typical-only model and is an estimate.
@@ -43,7 +44,7 @@ The targets and the measured figures are given below.
 | Slice setup and hold, routed and extracted | met | setup +0.9 ps at SS, hold +5.7 ps at FF in both modes (-34.0 and -1.1 ps before the ECO round) | `signoff run`, r14 |
 | Slice slew | 0.32 ns | 3 pins over, worst 0.3223 ns (48 before the round) | `signoff run`, r14 |
 | Top setup at SS, functional mode | met | placed on the RTL of r13: -220.3 ps, TNS -6.93 ns (emitter release decision, allocator report capture); after the tree on c195033 with placement parasitics: -245 ps (store broadcast to `u_slice0`) | r13, r12 |
-| Top global routing | no overflow | 0 after 30 rounds, 1,984 mm, on RTL c195033 | r12 |
+| Top global routing | no overflow | 0 in the tenth round, 1,775 mm, on the RTL of r13 with the own clock balance (1,984 mm on c195033) | r12 |
 | Slice size | 22,000 cells planned (44,000 locked) | 51,409 cells at synthesis, 55,369 signal nets routed | `signoff run`, r14 |
 | Top size | 15,000 cells planned (30,000 locked, bar 45,000) | 46,829 cells at synthesis with the early release, over the bar (44,204 on RTL c195033) | synthesis report, r13 |
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
@@ -65,7 +66,7 @@ and placed, the slice routed to GDS and repaired by its ECO round
 (`make slice-eco`) with its timing views at three corners
 (`make slice-abstract-eco`), the top's own slice trunk and register-tree
 balance (skew 74.0 ps), a clean global route of the top on the RTL of
-c195033, and the project's own checks (scan shift simulation, clock
+r13, and the project's own checks (scan shift simulation, clock
 insertion and skew, flat timing, SLVT share, routed utilization and
 channels, bump feed points, layout picture), each seen to fail on a
 doctored input.
@@ -88,7 +89,8 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   balance step aligns the slices and the top's registers at SS only, and
   at FF the slice flops come about 45 ps after the top's registers, since
   the trunk, the slices' own trees and the register tree scale
-  differently (r12). Flow-SDC setup after repair is -166.1 ps.
+  differently (r12). Flow-SDC setup after repair is -166.1 ps. Its global
+  route ended clean (1,775 mm).
 - The top misses setup in its functional mode on paths across the die:
   the store broadcast from the north-east corner to `u_slice0` (-245 ps
   after the tree on c195033), the slices' reports into the allocator, the
