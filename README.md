@@ -29,9 +29,8 @@ database, GDS or full sign-off run. Since then the top's RTL has changed
 (r13), and the top was placed, its tree built and its global routing
 ended clean again on it, with the slice views of the ECO round and the
 project's own slice trunk and register-tree balance (r12, sections 5 and
-6). Figures come from the runs
-named in the last column and the flow of the commit that carries this
-README unless stated. Every SRAM timing figure rests on the register
+6). Figures come from the runs named in the last column and the flow of
+the commit that carries this README unless stated. Every SRAM timing figure rests on the register
 files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
@@ -64,9 +63,8 @@ release (r13), the testbench (every run passes on both levels), the
 constraints of both levels and modes, both levels synthesized at full size
 and placed, the slice routed to GDS and repaired by its ECO round
 (`make slice-eco`) with its timing views at three corners
-(`make slice-abstract-eco`), the top's own slice trunk and register-tree
-balance (skew 74.0 ps), a clean global route of the top on the RTL of
-r13, and the project's own checks (scan shift simulation, clock
+(`make slice-abstract-eco`), a clean global route of the top on the RTL
+of r13, and the project's own checks (scan shift simulation, clock
 insertion and skew, flat timing, SLVT share, routed utilization and
 channels, bump feed points, layout picture), each seen to fail on a
 doctored input.
@@ -91,12 +89,13 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   the trunk, the slices' own trees and the register tree scale
   differently (r12). Flow-SDC setup after repair is -166.1 ps. Its global
   route ended clean (1,775 mm).
-- The top misses setup in its functional mode on paths across the die:
-  the store broadcast from the north-east corner to `u_slice0` (-245 ps
-  after the tree on c195033), the slices' reports into the allocator, the
-  output crossbar's landing registers, the index unit and the emitter
-  (-150 to -211 ps). The early release adds about 100 ps of logic to the
-  allocator's report inputs. These paths call for pipeline stages or
+- The top misses setup in its functional mode on paths across the die.
+  Placed on the RTL of r13 it reads -220.3 ps (TNS -6.93 ns) at the
+  emitter's release decision and the allocator's report capture, both
+  changed by the early release. After the tree on c195033 the store
+  broadcast from the north-east corner to `u_slice0` read -245 ps, and the
+  slices' reports into the allocator, the output crossbar's landing
+  registers, the index unit and the emitter -150 to -211 ps. These paths call for pipeline stages or
   floorplan changes before the RTL can be frozen.
 - Clock insertion: the balance step meets the skew target (74.0 ps) but
   not the 595 ps cap (686.0 ps at SS), since the slice's own tree takes
