@@ -216,6 +216,11 @@ Global routing of this tree stage ended with no overflow in its tenth
 round (287 overflowing gcells were reported after five), with 1,775 mm of
 wire against 1,984 mm on the RTL of c195033, in 9 min 20 s of routing.
 
+A detailed route of it was started on seven threads to compare its first
+pass with section 4, and was stopped before that pass ended. At 60% of
+the first pass it stood at 22,792 violations after 19 min 45 s, against
+23,295 after 22 min 23 s at the same point in section 4.
+
 7. Not done
 ===========
 
