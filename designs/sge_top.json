@@ -63,7 +63,7 @@
    "+test=peak +seed=2",
    "+test=hazard +seed=3",
    "+test=same_bank_stores +seed=4",
-   "+test=backpressure +seed=5",
+   "+test=backpressure +seed=5 +hot_bank=3",
    "+test=stride_splat +seed=6",
    "+test=reset_clk +seed=7",
    "+test=reset_ring +seed=8",

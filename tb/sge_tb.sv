@@ -82,6 +82,8 @@ module sge_tb;
   logic [29:0] salt;
   logic        armed_clk;
   int          bank_refuse_pct;
+  int          hot_bank;
+  int          hot_bank_refuse_pct;
   logic        bank_junk;
   int          bank_errors [8];
 
@@ -90,7 +92,7 @@ module sge_tb;
       .clk           (clk),
       .salt          (salt),
       .check_enable  (armed_clk),
-      .refuse_pct    (bank_refuse_pct),
+      .refuse_pct    (k == hot_bank ? hot_bank_refuse_pct : bank_refuse_pct),
       .junk_response (bank_junk),
       .st_valid      (st_valid),
       .st_addr       (st_addr),
@@ -195,6 +197,7 @@ module sge_tb;
   int   st_share_permille;      // stores aimed at elements in flight, per element taken
   bit   st_front;               // store pairs to one bucket, aimed at the oldest vectors
   int   st_random_permille;     // per store slot, anywhere
+  int   st_waiting_permille;    // per store slot, aimed at an element in hot_bank not yet loaded
   int   st_bank;                // both slots aimed at this bank, or -1
   int   st_quiet_after_reset;
   bit   reset_bypass;           // test_mode high while rst_n is low
@@ -370,6 +373,24 @@ module sge_tb;
     return 1'b0;
   endfunction
 
+  // Element of the hot bank whose word has not been loaded yet
+  function automatic bit pick_waiting(output logic [31:0] addr);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int v;
+      int lane;
+      if (inflight_vectors == 0 || hot_bank < 0)
+        return 1'b0;
+      v = $urandom_range(inflight_vectors - 1);
+      lane = $urandom_range(7);
+      if (expected_queue[v].mask[lane]) begin
+        addr = lane_address(expected_queue[v], lane);
+        if (addr[4:2] == hot_bank[2:0] && word_count(word_loads, addr[31:2]) == 0)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void drive_stores();
     int next_cycle;
     logic [31:0] front_pair;
@@ -412,6 +433,9 @@ module sge_tb;
           drive = 1'b1;
           stores_aimed++;
         end else if ($urandom_range(999) < st_hit_permille && pick_inflight(-1, addr)) begin
+          drive = 1'b1;
+          stores_aimed++;
+        end else if (st_waiting_permille > 0 && $urandom_range(999) < st_waiting_permille && pick_waiting(addr)) begin
           drive = 1'b1;
           stores_aimed++;
         end else if ($urandom_range(999) < st_random_permille) begin
@@ -523,6 +547,17 @@ module sge_tb;
   sample_t      vectors_history [$];
   sample_t      refusals_history [$];
   sample_t      stores_history [$];
+  sample_t      reload_low_history [$];
+  sample_t      reload_high_history [$];
+
+  // Loads served per element since the last clk reset. Elements are told
+  // apart by word, so where several elements hold one word the count of
+  // loads beyond each element's first is only known between two bounds.
+  int           word_elements [logic [29:0]];
+  int           word_transferred [logic [29:0]];
+  int           word_loads [logic [29:0]];
+  int           reload_low;
+  int           reload_high;
 
   // gv tracking
   logic         previous_gv_valid;
@@ -578,6 +613,52 @@ module sge_tb;
     return initial_word(word, salt);
   endfunction
 
+  function automatic int word_count(ref int counts [logic [29:0]], input logic [29:0] word);
+    return counts.exists(word) ? counts[word] : 0;
+  endfunction
+
+  function automatic int reload_low_of(logic [29:0] word);
+    int excess;
+    excess = word_count(word_loads, word) - word_count(word_elements, word);
+    return excess > 0 ? excess : 0;
+  endfunction
+
+  // Every transferred element was loaded at least once, and so was one
+  // element of a word with any load.
+  function automatic int reload_high_of(logic [29:0] word);
+    int loads;
+    int loaded;
+    loads = word_count(word_loads, word);
+    loaded = word_count(word_transferred, word);
+    if (loaded == 0 && loads > 0)
+      loaded = 1;
+    return loads > loaded ? loads - loaded : 0;
+  endfunction
+
+  function automatic void count_word(ref int counts [logic [29:0]], input logic [29:0] word);
+    reload_low -= reload_low_of(word);
+    reload_high -= reload_high_of(word);
+    counts[word] = word_count(counts, word) + 1;
+    reload_low += reload_low_of(word);
+    reload_high += reload_high_of(word);
+  endfunction
+
+  function automatic void history_bounds(ref sample_t history [$], input longint from_ps, input longint to_ps,
+                                         output int low, output int high);
+    low = -1;
+    high = -1;
+    for (int n = 0; n < history.size(); n++) begin
+      bit later_starts_before;
+      later_starts_before = (n + 1 < history.size()) && longint'(history[n + 1].time_ps) <= from_ps;
+      if (!later_starts_before && longint'(history[n].time_ps) <= to_ps) begin
+        if (low < 0 || int'(history[n].value) < low)
+          low = int'(history[n].value);
+        if (high < 0 || int'(history[n].value) > high)
+          high = int'(history[n].value);
+      end
+    end
+  endfunction
+
   function automatic string describe_word(logic [29:0] word, logic [31:0] value);
     if (value == initial_word(word, salt))
       return "the initial word";
@@ -601,9 +682,16 @@ module sge_tb;
     stores_since_reset = 0;
     previous_gv_valid = 1'b0;
     previous_gv_fire = 1'b0;
+    word_elements.delete();
+    word_transferred.delete();
+    word_loads.delete();
+    reload_low = 0;
+    reload_high = 0;
     push_sample(vectors_history, 0);
     push_sample(refusals_history, 0);
     push_sample(stores_history, 0);
+    push_sample(reload_low_history, 0);
+    push_sample(reload_high_history, 0);
   endfunction
 
   function automatic void check_vector(vector_t vector);
@@ -717,6 +805,7 @@ module sge_tb;
           accept_count[word]++;
           last_accept_cycle[word] = cycle;
           accepts_since_reset++;
+          count_word(word_loads, word);
         end
         if (bank_req_valid[k] && !bank_req_ready[k])
           refusals_since_reset++;
@@ -740,6 +829,9 @@ module sge_tb;
         if (inflight_vectors < expected_queue.size()) begin
           taken_cycle[int'(expected_queue[inflight_vectors].id)] = cycle;
           elements_taken += $countones(expected_queue[inflight_vectors].mask);
+          for (int lane = 0; lane < 8; lane++)
+            if (expected_queue[inflight_vectors].mask[lane])
+              count_word(word_elements, expected_queue[inflight_vectors].addr[32*lane+2 +: 30]);
         end
         inflight_vectors++;
       end
@@ -764,6 +856,9 @@ module sge_tb;
           vector = expected_queue.pop_front();
           inflight_vectors--;
           check_vector(vector);
+          for (int lane = 0; lane < 8; lane++)
+            if (vector.mask[lane])
+              count_word(word_transferred, vector.addr[32*lane+2 +: 30]);
           transfer_cycle[int'(vector.id)] = cycle;
           vectors_since_reset++;
           vectors_total++;
@@ -783,6 +878,8 @@ module sge_tb;
       push_sample(vectors_history, vectors_since_reset);
       push_sample(refusals_history, refusals_since_reset);
       push_sample(stores_history, stores_since_reset);
+      push_sample(reload_low_history, reload_low);
+      push_sample(reload_high_history, reload_high);
     end
 
     rst_n_seen = rst_n;
@@ -905,6 +1002,16 @@ module sge_tb;
         REG_BANK_REFUSALS:
           if (!history_holds(refusals_history, from_ps, to_ps, value))
             fail($sformatf("BANK_REFUSALS read %0d, not a count of the last 200 ns", value));
+        REG_REFETCHES: begin
+          int low;
+          int high;
+          int unused;
+          history_bounds(reload_low_history, from_ps, to_ps, low, unused);
+          history_bounds(reload_high_history, from_ps, to_ps, unused, high);
+          if (int'(value) < low || int'(value) > high)
+            fail($sformatf("REFETCHES read %0d, while the loads served beyond each element's first were %0d to %0d in the last 200 ns",
+                           value, low, high));
+        end
         default:
           if (history_all_zero(stores_history, from_ps, to_ps) && value != 0)
             fail($sformatf("register %02h read %0d with no store since rst_n", addr, value));
@@ -1149,8 +1256,11 @@ module sge_tb;
     st_share_permille = 0;
     st_front = 1'b0;
     st_random_permille = 0;
+    st_waiting_permille = 0;
     st_bank = -1;
     bank_refuse_pct = 0;
+    hot_bank = -1;
+    hot_bank_refuse_pct = 0;
     reset_bypass = 1'b0;
     reset_cmd_quiet = 1'b0;
     feed_enable = 1'b0;
@@ -1165,19 +1275,38 @@ module sge_tb;
     return accept_count.exists(word) ? accept_count[word] : 0;
   endfunction
 
-  // Refetch count check at quiescence: every accepted request beyond the
-  // first load of each element is a load after a store.
+  // Counters against the loads served, at quiescence. Each element takes
+  // one load, so every further load of its word is a load after a store.
   task automatic check_refetch_count(string what);
     logic [31:0] refetches;
     logic [31:0] hits;
+    int          short_words;
     wait_cycles(COPY_SETTLE_CYCLES);
     ring_read(REG_REFETCHES, refetches);
     ring_read(REG_STORE_HITS, hits);
-    note($sformatf("%s: %0d requests accepted for %0d elements, REFETCHES %0d, STORE_HITS %0d",
-                   what, accepts_since_reset, elements_since_reset, refetches, hits));
-    if (int'(refetches) != accepts_since_reset - elements_since_reset)
-      fail($sformatf("%s: REFETCHES %0d, but %0d requests were accepted for %0d elements",
-                     what, refetches, accepts_since_reset, elements_since_reset));
+    note($sformatf("%s: %0d requests accepted for %0d elements, %0d loads beyond each element's first, REFETCHES %0d, STORE_HITS %0d",
+                   what, accepts_since_reset, elements_since_reset, reload_low, refetches, hits));
+
+    short_words = 0;
+    foreach (word_elements[word]) begin
+      if (word_count(word_loads, word) < word_elements[word]) begin
+        short_words++;
+        if (short_words <= 4)
+          fail($sformatf("%s: %0d elements of word %08h were transferred after %0d loads of it",
+                         what, word_elements[word], {word, 2'b00}, word_count(word_loads, word)));
+      end
+    end
+    foreach (word_loads[word])
+      if (!word_elements.exists(word))
+        fail($sformatf("%s: %0d loads of %08h, which no element since rst_n holds", what, word_loads[word], {word, 2'b00}));
+
+    if (reload_low != reload_high)
+      fail($sformatf("bench: %s: loads beyond the first between %0d and %0d with every vector transferred", what, reload_low, reload_high));
+    if (int'(refetches) != reload_low)
+      fail($sformatf("%s: REFETCHES %0d, but the banks served %0d loads beyond each element's first",
+                     what, refetches, reload_low));
+    if (hits < refetches)
+      fail($sformatf("%s: STORE_HITS %0d, fewer than the %0d refetches", what, hits, refetches));
   endtask
 
   task automatic check_idle_status(string what);
@@ -1423,6 +1552,103 @@ module sge_tb;
       note($sformatf("full buckets: REFETCHES rose by %0d", refetches_after - refetches_before));
       if (refetches_after - refetches_before < 24)
         fail($sformatf("full buckets: REFETCHES rose by %0d for 24 elements loaded again", refetches_after - refetches_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // A full bucket at every bucket index
+  // ==========================================================================
+
+  // Frees trail the transfer by the notice and the free delay, so a bucket
+  // is only known empty this long after the last vector left.
+  localparam int FREE_SETTLE_CYCLES = 24;
+
+  // Lane l of nine vectors holds one word, so each slice sees nine elements
+  // in one bucket and the ninth must wait while gv_ready is low. One store
+  // to each word then hits eight elements at once. Eight rounds cover all
+  // 64 bucket indices, each in one slice.
+  task automatic bucket_sweep_case();
+    int rotation;
+    rotation = $urandom_range(7);
+    for (int round = 0; round < 8; round++) begin
+      logic [29:0] words [8];
+      int          loads_before [8];
+      int          first_id;
+      int          waited;
+      bit          reloaded;
+
+      settle("bucket sweep");
+      wait_cycles(FREE_SETTLE_CYCLES);
+      gv_mode = 2;
+      for (int lane = 0; lane < 8; lane++) begin
+        words[lane] = word_in_bucket((lane + rotation) % 8, 8 * round + lane);
+        loads_before[lane] = accepts_of({words[lane], 2'b00});
+      end
+      for (int v = 0; v < 9; v++)
+        for (int lane = 0; lane < 8; lane++)
+          word_list.push_back(words[lane]);
+      first_id = next_vector_id;
+      add_gather(LIST, random_base(), 2'd2, 32'd72, 0);
+      wait_taken(first_id + 8, 400, "bucket sweep");
+      wait_bank_quiet(20, 1000, "bucket sweep");
+
+      for (int lane = 0; lane < 8; lane++)
+        if (accepts_of({words[lane], 2'b00}) - loads_before[lane] != 8)
+          fail($sformatf("bucket sweep: %0d loads of nine elements in bucket %0d of bank %0d with gv_ready low, where the ninth must wait",
+                         accepts_of({words[lane], 2'b00}) - loads_before[lane], 8 * round + lane, (lane + rotation) % 8));
+
+      for (int lane = 0; lane < 8; lane++)
+        schedule_store(cycle + 1 + lane / 2, lane % 2, {words[lane], 2'b00});
+      waited = 0;
+      reloaded = 1'b0;
+      while (!reloaded && waited < 600) begin
+        @(sampled);
+        waited++;
+        reloaded = 1'b1;
+        for (int lane = 0; lane < 8; lane++)
+          if (accepts_of({words[lane], 2'b00}) - loads_before[lane] < 16)
+            reloaded = 1'b0;
+      end
+      wait_cycles(20);
+      for (int lane = 0; lane < 8; lane++)
+        if (accepts_of({words[lane], 2'b00}) - loads_before[lane] != 16)
+          fail($sformatf("bucket sweep: a store to the word of eight waiting elements in bucket %0d of bank %0d was followed by %0d loads, not 8",
+                         8 * round + lane, (lane + rotation) % 8, accepts_of({words[lane], 2'b00}) - loads_before[lane] - 8));
+      gv_mode = 0;
+      wait_drain(2000, "bucket sweep");
+    end
+  endtask
+
+  // ==========================================================================
+  // Stores just after the transfer of their element's vector
+  // ==========================================================================
+
+  task automatic late_store_case();
+    for (int delay = 1; delay <= 16; delay++) begin
+      logic [31:0] lanes [8];
+      int          id;
+      int          lane;
+      int          loads_before;
+      int          waited;
+
+      settle("late store");
+      id = add_crossing_vector(lanes);
+      waited = 0;
+      while (!transfer_cycle.exists(id) && waited < 400) begin
+        @(sampled);
+        waited++;
+      end
+      if (!transfer_cycle.exists(id)) begin
+        fail("late store: vector not transferred");
+        return;
+      end
+      lane = delay % 8;
+      loads_before = accepts_of(lanes[lane]);
+      schedule_store(transfer_cycle[id] + delay, delay % 2, lanes[lane]);
+      wait_cycles(delay + 40);
+      if (accepts_of(lanes[lane]) != loads_before)
+        fail($sformatf("late store: a store %0d cycles after the transfer of vector %0d was followed by %0d loads of its lane %0d",
+                       delay, id, accepts_of(lanes[lane]) - loads_before, lane));
     end
   endtask
 
@@ -1775,8 +2001,10 @@ module sge_tb;
     second_store_case($urandom_range(7), 1'b0, 1'b0, 1'b1);
     full_bucket_case(6, 1'b0);
     full_bucket_case(1, 1'b1);
+    bucket_sweep_case();
     stale_return_case();
     same_word_case();
+    late_store_case();
 
     // Random traffic under stores with gv_ready toggling
     feed_kind = UNIFORM;
@@ -1823,6 +2051,7 @@ module sge_tb;
   task automatic test_backpressure();
     logic [31:0] refusals;
     watchdog_cycles = 12000;
+    refetch_poll = 1'b1;
     feed_kind = UNIFORM;
     feed_scale_max = 2;
     feed_enable = 1'b1;
@@ -1832,6 +2061,13 @@ module sge_tb;
     st_hit_permille = 73;
     cmd_gap_pct = 20;
     idx_gap_pct = 10;
+
+    // One bank refusing more, with stores at its elements that wait for
+    // their first load, so that refetches overtake first loads.
+    if ($value$plusargs("hot_bank=%d", hot_bank)) begin
+      hot_bank_refuse_pct = 30;
+      st_waiting_permille = 40;
+    end
     for (int n = 0; n < 6; n++) begin
       logic [31:0] value;
       wait_cycles(400);
@@ -1840,8 +2076,10 @@ module sge_tb;
     end
     feed_enable = 1'b0;
     st_hit_permille = 0;
+    st_waiting_permille = 0;
     wait_drain(4000, "backpressure");
     bank_refuse_pct = 0;
+    hot_bank_refuse_pct = 0;
     wait_cycles(COPY_SETTLE_CYCLES);
     ring_read(REG_BANK_REFUSALS, refusals);
     note($sformatf("backpressure: %0d refusals, BANK_REFUSALS %0d", refusals_since_reset, refusals));
@@ -1889,6 +2127,7 @@ module sge_tb;
 
   task automatic test_reset_clk();
     watchdog_cycles = 12000;
+    refetch_poll = 1'b1;
     feed_kind = UNIFORM;
     feed_scale_max = 3;
     gv_mode = 1;
@@ -1947,9 +2186,12 @@ module sge_tb;
 
   // Ring packets sent without waiting, checked by the ring monitor
   bit ring_background;
+  bit refetch_poll;
 
   always @(ring_sampled) begin
-    if (ring_background && ring_rst_n && ring_send_queue.size() < 2) begin
+    if (refetch_poll && ring_rst_n && ring_send_queue.size() < 2) begin
+      void'(ring_send(ring_packet(1'b0, REG_REFETCHES, 32'h0, 4'd0)));
+    end else if (ring_background && ring_rst_n && ring_send_queue.size() < 2) begin
       logic [7:0] addr;
       addr = 8'(4 * $urandom_range(7));
       if ($urandom_range(3) == 0)
@@ -2479,11 +2721,16 @@ module sge_tb;
     ring_reset_model();
     enable_change_ps = 0;
     ring_background = 1'b0;
+    refetch_poll = 1'b0;
     tests_started = 1'b0;
     watchdog_cycles = 60000;
+    reload_low = 0;
+    reload_high = 0;
     push_sample(vectors_history, 0);
     push_sample(refusals_history, 0);
     push_sample(stores_history, 0);
+    push_sample(reload_low_history, 0);
+    push_sample(reload_high_history, 0);
   end
 
   always @(sampled) begin
