@@ -19,15 +19,17 @@ module sge_bank_port (
 
   output logic         refetch_pop,
   input  logic         refetch_head_valid,
-  input  logic [47:0]  refetch_head_entry,
+  input  logic [46:0]  refetch_head_entry,
   input  logic         refetch_head_dead,
 
   input  logic [255:0] live,
   input  logic [511:0] marked,
+  input  logic [1:0]   kill_valid,
+  input  logic [17:0]  kill_target,
 
   output logic         refusal_valid,
   output logic         refusal_to_head,
-  output logic [47:0]  refusal_entry,
+  output logic [46:0]  refusal_entry,
 
   output logic         bank_req_valid,
   output logic [31:2]  bank_req_addr,
@@ -51,8 +53,8 @@ module sge_bank_port (
   logic        refetch_match;
   logic        fifo_request;
   logic        refetch_request;
-  logic [47:0] fifo_element;
-  logic [47:0] grant_element;
+  logic [46:0] fifo_element;
+  logic [46:0] grant_element;
 
   assign refetch_match = grant_valid && grant_refetch && refetch_head_valid
                          && (refetch_head_entry[11:9] == grant_lane)
@@ -64,14 +66,14 @@ module sge_bank_port (
   assign fifo_pop     = grant_valid && !grant_refetch;
   assign fifo_request = fifo_pop && fifo_head_valid && !fifo_head_killed && live[fifo_head_entry[16:9]];
 
-  assign fifo_element  = {1'b0, fifo_head_entry[43:9], grant_lane, fifo_head_entry[8:0]};
+  assign fifo_element  = {fifo_head_entry[43:9], grant_lane, fifo_head_entry[8:0]};
   assign grant_element = grant_refetch ? refetch_head_entry : fifo_element;
 
   // ==========================================================================
   // Request
   // ==========================================================================
 
-  logic [47:0] request_element;
+  logic [46:0] request_element;
   logic        request_refetch;
 
   always_ff @(posedge clk) begin
@@ -92,7 +94,7 @@ module sge_bank_port (
   // ==========================================================================
 
   logic        offered_valid;
-  logic [47:0] offered_element;
+  logic [46:0] offered_element;
   logic        offered_refetch;
   logic        accepted;
 
@@ -116,12 +118,41 @@ module sge_bank_port (
   // a refused refetch keeps its place at the head of the refetch queue
   assign refusal_to_head = offered_refetch;
 
+  // ==========================================================================
+  // Loads served per element
+  // ==========================================================================
+
+  // A refetch can overtake its element's lane load, and that load is then
+  // dropped once the vector has left, so the kind of a load does not tell
+  // whether it is the first. Every load is counted that finds a load of its
+  // bucket and way already served. The free clears the flag at least eight
+  // cycles after the element's last possible acceptance.
+  logic [511:0] served;
+  logic [511:0] served_set;
+  logic [511:0] served_clear;
+
+  assign served_set = accepted ? (512'b1 << offered_element[8:0]) : '0;
+
+  always_comb begin
+    served_clear = '0;
+    for (int kill = 0; kill < 2; kill++)
+      if (kill_valid[kill])
+        served_clear[kill_target[9*kill +: 9]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      served <= '0;
+    else
+      served <= (served | served_set) & ~served_clear;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_refetch <= 1'b0;
       stat_refusal <= 1'b0;
     end else begin
-      stat_refetch <= accepted && offered_refetch && offered_element[47];
+      stat_refetch <= accepted && served[offered_element[8:0]];
       stat_refusal <= refusal_valid;
     end
   end

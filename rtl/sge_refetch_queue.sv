@@ -11,13 +11,13 @@ module sge_refetch_queue #(
 
   input  logic         refusal_valid,
   input  logic         refusal_to_head,
-  input  logic [47:0]  refusal_entry,
+  input  logic [46:0]  refusal_entry,
   input  logic         pick_valid,
   input  logic [46:0]  pick_entry,
 
   input  logic         grant_pop,
   output logic         head_valid,
-  output logic [47:0]  head_entry,
+  output logic [46:0]  head_entry,
   output logic         head_dead,
 
   input  logic [255:0] live,
@@ -43,7 +43,7 @@ module sge_refetch_queue #(
   logic [POINTER_WIDTH-1:0] tail;
   logic [COUNT_WIDTH-1:0]   count;
 
-  logic [47:0]              entry_data   [REFETCH_DEPTH];
+  logic [46:0]              entry_data   [REFETCH_DEPTH];
   logic                     entry_killed [REFETCH_DEPTH];
   logic                     entry_clock  [REFETCH_DEPTH];
   logic [REFETCH_DEPTH-1:0] entry_write;
@@ -68,11 +68,10 @@ module sge_refetch_queue #(
   // ==========================================================================
 
   // The pick leaves the hazard loop late in its cycle, so it is held in a
-  // register and written one cycle later. Bit 47 tells a refetch after a
-  // store from the retry of a refused load, for the REFETCHES count. The stop counts it as taken from
+  // register and written one cycle later. The stop counts it as taken from
   // the cycle of the pick on.
   logic        pick_held_valid;
-  logic [47:0] pick_held;
+  logic [46:0] pick_held;
   logic        pick_held_killed;
 
   // A refused refetch goes back to the head, into the slot of a head granted
@@ -123,7 +122,7 @@ module sge_refetch_queue #(
   end
 
   always_ff @(posedge clk) begin
-    pick_held        <= {1'b1, pick_entry};
+    pick_held        <= pick_entry;
     pick_held_killed <= pick_killed;
   end
 
@@ -135,7 +134,7 @@ module sge_refetch_queue #(
       .gated_clk   (entry_clock[slot])
     );
 
-    logic [47:0] stored;
+    logic [46:0] stored;
 
     always_ff @(posedge entry_clock[slot]) begin
       stored <= entry_from_pick[slot] ? pick_held : refusal_entry;

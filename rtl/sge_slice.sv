@@ -274,10 +274,10 @@ module sge_slice #(
 
   logic         refusal_valid;
   logic         refusal_to_head;
-  logic [47:0]  refusal_entry;
+  logic [46:0]  refusal_entry;
   logic         refetch_pop;
   logic         refetch_head_valid;
-  logic [47:0]  refetch_head_entry;
+  logic [46:0]  refetch_head_entry;
   logic         refetch_head_dead;
   logic [255:0] live;
 
@@ -327,6 +327,8 @@ module sge_slice #(
     .refetch_head_dead  (refetch_head_dead),
     .live               (live),
     .marked             (marked),
+    .kill_valid         (kill_valid),
+    .kill_target        (kill_target),
     .refusal_valid      (refusal_valid),
     .refusal_to_head    (refusal_to_head),
     .refusal_entry      (refusal_entry),
