@@ -106,6 +106,7 @@ define top_stage
 endef
 
 TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/sge_top/clock_balance.tcl \
+                    flow/sge_top/scan_reorder_top.tcl \
                     flow/common/clock_wire.tcl \
                     constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \
                     $(addprefix $(TOP_VIEW_DIR)/,sge_slice_slow.lib sge_slice_fast.lib)

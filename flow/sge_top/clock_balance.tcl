@@ -6,25 +6,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set trunk_master  [$db findMaster INVx13_ASAP7_75t_L]
+set trunk_master  [$db findMaster BUFx12f_ASAP7_75t_L]
 set delay_master  [$db findMaster BUFx4f_ASAP7_75t_L]
 set root_master   [$db findMaster BUFx12_ASAP7_75t_L]
-set ::tap_master  [$db findMaster BUFx24_ASAP7_75t_L]
-
-# Clock tree path of the slice's slow view
-set view [open [file join $::env(SGE_SLICE_VIEWS) sge_slice_slow.lib]]
-set text [read $view]
-close $view
-set paths {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set pattern "timing_type : $type;"
-  append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  if {![regexp $pattern $text -> value]} {
-    utl::error FLW 940 "clock balance: no $type in the slice's slow view"
-  }
-  lappend paths $value
-}
-lassign $paths slice_tree_min slice_tree_max
+set ::tap_master  [$db findMaster BUFx16f_ASAP7_75t_L]
 
 # -----------------------------------------------------------------------------
 # Netlist helpers
@@ -137,6 +122,27 @@ proc clock_root {net} {
   return ""
 }
 
+# Late clock arrival of a pin at one corner, in ps. The flow loads both
+# corners, and get_property reports only the worse of the two.
+proc corner_arrival {name corner} {
+  set pin [get_pins $name]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set found ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> tag_corner] || $tag_corner ne $corner} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || $arrival > $found} { set found $arrival }
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 954 "clock balance: no $corner arrival at $name"
+  }
+  return $found
+}
+
 proc pin_arrival {pin} {
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -208,9 +214,14 @@ utl::info FLW 948 "clock balance: [llength $gates] clock gates and 8 slices take
 # A binary tree from the clock port to the eight slice clock pins, so that
 # every pin is the same wire length (about 480 um) and the same number of
 # stages from the port, and no pin needs delay buffers. It runs along the
-# strip's lowest row. At the slow corner a stage costs about 40 ps of cell
-# delay and a 115 um span about 25 ps of wire on M6, so repeaters are kept
-# 120 um apart. INVx13 stages were 10 ps faster per path than BUFx24.
+# strip's lowest row.
+#
+# The trunk must scale from SS to FF like the slice's own tree (0.65) and
+# the register tree (0.64), or the slice flops and the top's registers part
+# at FF. An INVx13 trunk scaled by 0.75, because the wire resistance
+# charging its 7.2 fF inputs is a large share of the path and does not
+# scale with the corner. BUFx12f repeaters (2.3 fF input) 120 um apart with
+# BUFx16f taps scale by 0.66 and reach the pins 20 ps sooner at SS.
 set row_y 1e18
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
@@ -488,6 +499,7 @@ foreach gate $gates {
 # many as keep its own latest register no later than the tree's, so that
 # a whole early branch is delayed once. A register hung on a branch net
 # among clock cells is treated the same way on its own pin.
+
 set delay_step 24.0
 set window 50.0
 set evening_buffers 0
@@ -561,50 +573,81 @@ utl::info FLW 952 [format "clock balance: %d far registers relinked, %d clock ga
 # Register tree root against the slice flops
 # -----------------------------------------------------------------------------
 
-proc clock_means {slices slice_tree} {
-  estimate_parasitics -placement
-  set top_sum 0.0
-  set top_count 0
-  set top_min 1e9
-  set top_max -1e9
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[regexp {^u_slice[0-9]+/} [get_full_name $pin]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    set top_sum [expr {$top_sum + $arrival}]
-    set top_min [expr {min($top_min, $arrival)}]
-    set top_max [expr {max($top_max, $arrival)}]
-    incr top_count
+# Mid clock tree path of a slice view
+proc view_tree_mid {file} {
+  set view [open $file]
+  set text [read $view]
+  close $view
+  set sum 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 955 "clock balance: no $type in $file"
+    }
+    set sum [expr {$sum + $value}]
   }
-  set slice_sum 0.0
-  foreach entry $slices {
-    set slice_sum [expr {$slice_sum + [pin_arrival [lindex $entry 2]] + $slice_tree}]
-  }
-  if {$top_count == 0} {
-    utl::error FLW 941 "clock balance: no top registers on clk"
-  }
-  return [list [expr {$top_sum / $top_count}] [expr {$slice_sum / [llength $slices]}] $top_min $top_max $top_count]
+  return [expr {$sum / 2.0}]
 }
 
-set slice_tree [expr {($slice_tree_min + $slice_tree_max) / 2.0}]
-lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
-if {$top_mean < 50.0} {
-  utl::error FLW 946 "clock balance: top register arrival $top_mean is not in ps"
+set corners {slow fast}
+set slice_mid [dict create \
+  slow [view_tree_mid [file join $::env(SGE_SLICE_VIEWS) sge_slice_slow.lib]] \
+  fast [view_tree_mid [file join $::env(SGE_SLICE_VIEWS) sge_slice_fast.lib]]]
+
+# Mean slice flop minus mean top register, at each corner
+proc corner_offsets {slices corners slice_mid} {
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[regexp {^u_slice[0-9]+/} $name]} continue
+    lappend registers $name
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 941 "clock balance: no top registers on clk"
+  }
+  set offsets {}
+  foreach corner $corners {
+    set top 0.0
+    foreach name $registers { set top [expr {$top + [corner_arrival $name $corner]}] }
+    set slice 0.0
+    foreach entry $slices {
+      set pin [lindex $entry 2]
+      set slice [expr {$slice + [corner_arrival [[$pin getInst] getName]/clk $corner] + [dict get $slice_mid $corner]}]
+    }
+    set top_mean [expr {$top / [llength $registers]}]
+    if {$top_mean < 50.0} {
+      utl::error FLW 946 "clock balance: top register arrival $top_mean at $corner is not in ps"
+    }
+    dict set offsets $corner [expr {$slice / [llength $slices] - $top_mean}]
+  }
+  return $offsets
 }
-utl::info FLW 943 [format "clock balance: top registers %.1f ps (%d), slice flops %.1f ps" $top_mean $top_count $slice_mean]
+
+proc offset_cost {offsets} {
+  set cost 0.0
+  dict for {corner offset} $offsets { set cost [expr {max($cost, abs($offset))}] }
+  return $cost
+}
+
+# Root buffers are added while the worse corner's offset shrinks, so the
+# register tree ends up between the slice flops' means at SS and FF.
+set offsets [corner_offsets $slices $corners $slice_mid]
+utl::info FLW 943 [format "clock balance: slice flops minus top registers %.1f ps at SS, %.1f ps at FF" \
+  [dict get $offsets slow] [dict get $offsets fast]]
 set root_buffers 0
 for {set round 0} {$round < 30} {incr round} {
-  set before $top_mean
-  if {$slice_mean - $top_mean < 12.0} break
+  if {[dict get $offsets slow] < 0 && [dict get $offsets fast] < 0} break
   delay_ahead $block $root_master [$register_root findITerm A] 1 clock_balance
   incr root_buffers
-  lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
-  if {abs($slice_mean - $top_mean) > abs($slice_mean - $before)} {
+  set trial [corner_offsets $slices $corners $slice_mid]
+  if {[offset_cost $trial] >= [offset_cost $offsets]} {
     bypass_buffer [[[[$register_root findITerm A] getNet] getFirstOutput] getInst]
     incr root_buffers -1
-    lassign [clock_means $slices $slice_tree] top_mean slice_mean top_min top_max top_count
     break
   }
+  set offsets $trial
 }
-utl::info FLW 945 [format "clock balance: %d root buffers, top registers %.1f to %.1f ps (mean %.1f), slice flops %.1f to %.1f ps (mean %.1f)" \
-  $root_buffers $top_min $top_max $top_mean [expr {$pin_min + $slice_tree_min}] [expr {$pin_max + $slice_tree_max}] $slice_mean]
+utl::info FLW 945 [format "clock balance: %d root buffers, slice flops minus top registers %.1f ps at SS, %.1f ps at FF" \
+  $root_buffers [dict get $offsets slow] [dict get $offsets fast]]

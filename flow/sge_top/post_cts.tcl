@@ -13,9 +13,8 @@ read_sdc $::env(TOP_SDC)
 source [file join $::env(SGE_TOP_FLOW) clock_balance.tcl]
 read_sdc $::env(TOP_SDC)
 
-# The top's chains are not reordered by leaf: placement repair has put
-# buffers on their long hops, which the reorder walk does not follow, so
-# their hold misses are left to the repair below.
+# The top's own chains are regrouped by leaf once the leaves are final
+source [file join $::env(SGE_TOP_FLOW) scan_reorder_top.tcl]
 estimate_parasitics -placement
 
 # Placement repair left 800 ps slews on the 900 um store address wires
