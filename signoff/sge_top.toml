@@ -2,7 +2,8 @@
 # sge_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/sge_top.limits.toml"
+# The supply feed points under the planned bumps come from make bumps
+include = ["signoff/sge_top.limits.toml", "signoff/sge_top_bumps.toml"]
 design  = "designs/sge_top.json"
 patience = 4
 
@@ -60,6 +61,20 @@ names  = ["bank_req_addr[0]", "bank_req_addr[1]", "bank_req_addr[32]", "bank_req
           "bank_req_addr[192]", "bank_req_addr[193]", "bank_req_addr[224]", "bank_req_addr[225]"]
 reason = "bank requests carry byte addresses of whole words, so the two low bits of each bank address are zero"
 
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+          "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]",
+          "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]",
+          "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
+          "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "reserved descriptor field, ignored by the interface's definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["st_addr[0]", "st_addr[1]", "st_addr[32]", "st_addr[33]"]
+reason = "stores are checked against loads by word, so the two byte-offset bits of each store address are not used"
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
@@ -69,6 +84,25 @@ scheme = "synchroniser"
 from   = ["ring_rst_n", "rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.ctrl_enable"]
+reason = "snapshot request and acknowledge, and the ring's enable, are levels held until the other side answers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.snapshot"]
+to     = ["u_ring.copy_bank_refusals", "u_ring.copy_idle", "u_ring.copy_in_flight", "u_ring.copy_refetches",
+          "u_ring.copy_store_hits", "u_ring.copy_vectors"]
+reason = "the snapshot's clock gate is closed while the request is raised, and the ring side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "a slice's scan input reaches only the scan multiplexer of its first chain flop, which scan_en holds on the functional input in this mode"
 
 # ----------------------------------------------------------------------------
 # Test logic
