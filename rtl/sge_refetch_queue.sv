@@ -216,11 +216,19 @@ module sge_refetch_queue #(
     end
   end
 
-  // overflow check
+  // Overflow check. It is armed by the first reset, because a simulation
+  // from random or all-ones state holds rst_n high for a cycle or two
+  // before the reset synchronizer above the slice has acted.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (count_option[pop] <= (COUNT_WIDTH+1)'(REFETCH_DEPTH));
   end
+`endif
 
   // ==========================================================================
   // Head report
