@@ -83,22 +83,23 @@ top-place: top-gpl
 
 # Each later stage keeps its results while the hash of its inputs and of the
 # stage before it is unchanged.
-# $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS steps
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) outputs, $(5) ORFS steps,
+# $(6) command in place of the back-end flow, $(7) results folder
 define top_stage
 	@mkdir -p $(TOP_WORK)/stamps
 	@set -e; \
 	hash() { { cat $(TOP_WORK)/stamps/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1; }; \
 	stamp=$$(hash); \
 	present=1; \
-	for output in $(4); do [ -f $(TOP_RESULTS)/$$output ] || present=0; done; \
+	for output in $(4); do [ -f $(or $(7),$(TOP_RESULTS))/$$output ] || present=0; done; \
 	if [ $$present = 1 ] && [ "$$stamp" = "$$(cat $(TOP_WORK)/stamps/$(1).sha 2>/dev/null)" ]; then \
 	    echo "top $(1): inputs unchanged, outputs kept"; \
-	    for output in $(4); do touch $(TOP_RESULTS)/$$output; done; \
+	    for output in $(4); do touch $(or $(7),$(TOP_RESULTS))/$$output; done; \
 	else \
 	    rm -f $(TOP_WORK)/stamps/$(1).sha; \
-	    for output in $(4); do rm -f $(TOP_RESULTS)/$$output; done; \
+	    for output in $(4); do rm -f $(or $(7),$(TOP_RESULTS))/$$output; done; \
 	    start=$$(date +%s); \
-	    $(TOP_BACK_ORFS) $(5); \
+	    $(or $(6),$(TOP_BACK_ORFS)) $(5); \
 	    echo "top $(1): $$(( $$(date +%s) - start )) s"; \
 	    if [ "$$(hash)" = "$$stamp" ]; then echo $$stamp > $(TOP_WORK)/stamps/$(1).sha; \
 	    else echo "top $(1): inputs changed during the run, no stamp written"; fi; \
@@ -135,6 +136,35 @@ top-route: top-grt
 
 top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# -----------------------------------------------------------------------------
+# ECO round
+# -----------------------------------------------------------------------------
+
+# The round reads the finished top and writes 6_1_fill of the eco variant,
+# from which the flow's steps write its final database, SPEF and GDS.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sge_top/eco
+TOP_ECO_ORFS    = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=7
+TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc
+TOP_ECO_RUN     = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl \
+                  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb; \
+                  $(TOP_ECO_ORFS)
+
+.PHONY: top-eco top-eco-report
+
+top-eco: top-finish
+	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_FINISH_OUTPUTS),do-6_final.sdc do-6_report do-gds,$(TOP_ECO_RUN),$(TOP_ECO_RESULTS))
+
+# Each sign-off mode timed alone on the finished top, before and after the
+# round
+top-eco-report: top-eco
+	@for variant in base eco; do for mode in func shift; do \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_report_$${variant}_$$mode \
+	        ECO_REPORT_ODB=$(CURDIR)/$(TOP_WORK)/results/asap7/sge_top/$$variant/6_final.odb \
+	        ECO_REPORT_SDC=$(CURDIR)/constraints/sge_top_$$mode.sdc > /dev/null || exit 1; \
+	    grep -h '^top_eco:' $(TOP_WORK)/logs/asap7/sge_top/eco/6_eco_report_$${variant}_$$mode.log; \
+	done; done
 
 # -----------------------------------------------------------------------------
 # Reports and checks
