@@ -128,18 +128,18 @@ The static drop peaks inside ``u_slice5``, where the slice's own drop
 ==============
 
 The project's clock check (``make clock-check``, both netlists with their
-SPEF in one session) read the routed levels at SS as below. It stops at
-the first corner that fails, so the typical and fast corners were not
-read by it in this pass.
+SPEF in one session) read the routed levels as below. The make target
+stops at the first corner that fails, so the fast corner was run by hand
+with the same script, and the typical corner was not read.
 
-=========  ======  ==============  ==============  =========
-Level      Sinks   Latest (ps)     Earliest (ps)   Skew (ps)
-=========  ======  ==============  ==============  =========
-sge_top    7,101   843.2           580.7           262.5
-slices     79,344  879.9           754.7           125.2
-SRAMs      96      858.1           765.1           93.0
-All        86,445  879.9           580.7           299.2
-=========  ======  ==============  ==============  =========
+=========  ======  ===================  ===================  =============
+Level      Sinks   Latest, SS/FF (ps)   Earliest, SS/FF      Skew, SS/FF
+=========  ======  ===================  ===================  =============
+sge_top    7,101   843.2 / 602.4        580.7 / 383.1        262.5 / 219.3
+slices     79,344  879.9 / 641.4        754.7 / 544.1        125.2 / 97.3
+SRAMs      96      858.1 / 627.2        765.1 / 550.9        93.0 / 76.4
+All        86,445  879.9 / 641.4        580.7 / 383.1        299.2 / 258.2
+=========  ======  ===================  ===================  =============
 
 The limits are 595 ps of insertion and 100 ps of skew. With placement
 parasitics the same tree read 686.0 ps and 74.0 ps (R12), so the routed

@@ -55,7 +55,7 @@ The targets and the measured figures are given below.
 | Outline | about 3.5:1 | die 923.616 x 265.14 um (3.48:1), slice 110.592 x 185.76 um | floorplans |
 | Slice utilization | 52% routed | 48.0% | `scripts/check_routed.tcl`, r14 |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Insertion delay, skew | 595 ps, 100 ps | routed levels at SS: latest flop 879.9 ps, skew 299.2 ps (top registers alone 262.5 ps), typical and fast not read (r16); with placement parasitics 686.0 and 74.0 ps on the same tree (r12), and 671.8 and 78.9 ps with the trunk and balance of commit 14a336c, not yet built in the flow | `make clock-check`, r16 |
+| Insertion delay, skew | 595 ps, 100 ps | routed levels: latest flop 879.9 ps at SS and 641.4 ps at FF, skew 299.2 and 258.2 ps (top registers alone 262.5 and 219.3 ps), typical not read (r16); with placement parasitics 686.0 and 74.0 ps on the same tree (r12), and 671.8 and 78.9 ps with the trunk and balance of commit 14a336c, not yet built in the flow | `make clock-check`, r16 |
 | Static IR drop | top 2.0%, slice 1.0% | slice 1.22% VSS, 1.08% VDD (r14); top 2.73% VSS, 2.38% VDD with the bump feed points, worst inside `u_slice5` (r16) | `signoff run` |
 | Power | none | slice 51.673 mW (r14); top 455.91 mW with the eight slices at their own figure (r16) | `signoff run` |
 | SLVT share | at most 32% | 0% over the top with its slices (514,465 cells, 32.2% LVT) | `scripts/check_vt_share.py`, r16 |
@@ -121,10 +121,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
 - The top's planned size is too small: the locked 30,000 cells are below
   the top that the requirements call for (46,821 cells counted), although
   the size check passes.
-- The routed clock misses both targets at SS: 879.9 ps of insertion and
+- The routed clock misses both targets: at SS 879.9 ps of insertion and
   299.2 ps of skew over both levels, the top's registers alone spreading
-  over 262.5 ps (r16). The clock check stops at its first failing corner,
-  so typical and fast were not read by it.
+  over 262.5 ps (r16). At FF the figures are 641.4 and 258.2 ps; the
+  typical corner was not read.
 - Flat timing of both levels was not run on the routed levels, and the
   top's drc group had not finished its run when this README was written.
 - The RTL is not frozen: the routed top calls for the RTL work above.
