@@ -125,8 +125,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   299.2 ps of skew over both levels, the top's registers alone spreading
   over 262.5 ps (r16). At FF the figures are 641.4 and 258.2 ps; the
   typical corner was not read.
-- Flat timing of both levels was not run on the routed levels, and the
-  top's drc group had not finished its run when this README was written.
+- Flat timing of both levels was not run on the routed levels, the top's
+  mutants group was stopped before its end on the current RTL to leave
+  memory to CI, and the top's drc group had not finished its run when this
+  README was written.
 - The RTL is not frozen: the routed top calls for the RTL work above.
 
 ## Tools
