@@ -26,7 +26,7 @@ ECO round (r14), drawn by `make picture-slice`.
 The design is **not signed off**. Both levels are routed to GDS and have
 been judged by `signoff run` in both modes, as a first pass of the trial
 netlist (RTL of commit fa428fa): the slice after its ECO round ends SIGNOFF
-OPEN with 26 groups passing (r14), and the top ends SIGNOFF FAIL with 15
+OPEN with 26 groups passing (r14), and the top ends SIGNOFF FAIL with 16
 groups passing (r16). Every miss that still stands on the committed
 sources is listed in `signoff/pending`. The top run's misses in bench,
 coverage, mutants, gatesim, structure and crossings were cleared after it
@@ -125,10 +125,11 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   299.2 ps of skew over both levels, the top's registers alone spreading
   over 262.5 ps (r16). At FF the figures are 641.4 and 258.2 ps; the
   typical corner was not read.
-- Flat timing of both levels was not run on the routed levels, the top's
-  mutants group was stopped before its end on the current RTL to leave
-  memory to CI, and the top's drc group had not finished its run when this
-  README was written.
+- Flat timing of both levels was not run on the routed levels, and the
+  top's mutants group was stopped before its end on the current RTL to
+  leave memory to CI. The top's drc group passed in a run of its own
+  (503 of the die's 2,511 windows drawn by the command, 4,370 s), so 16
+  groups of the top pass in all (r16).
 - The RTL is not frozen: the routed top calls for the RTL work above.
 
 ## Tools
