@@ -29,11 +29,12 @@ netlist (RTL of commit fa428fa): the slice after its ECO round ends SIGNOFF
 OPEN with 26 groups passing (r14), and the top ends SIGNOFF FAIL with 16
 groups passing (r16). Every miss that still stands on the committed
 sources is listed in `signoff/pending`. The top run's misses in bench,
-coverage, mutants, gatesim, structure and crossings were cleared after it
-by an RTL correction, an assertion armed by the first reset and entries
-in the sign-off configuration: bench, coverage and gatesim of the top pass
-on the current RTL with the routed top's netlist, and so do structure and
-crossings (r16). Since the pass, the slice's RTL and the top's clock
+coverage, gatesim, structure and crossings were cleared after it by an RTL
+correction, an assertion armed by the first reset and entries in the
+sign-off configuration: bench, coverage and gatesim of the top pass on the
+current RTL with the routed top's netlist, and so do structure and
+crossings (r16). Its mutants group, which failed only because a bench run
+failed, was not run to its end again. Since the pass, the slice's RTL and the top's clock
 balance and scan order have changed, so both levels are to be rebuilt. Figures come from the runs named
 in the last column, and layout figures from the flow of commit 2bb5dfe
 unless stated. Every SRAM timing figure rests on the register files'
