@@ -58,7 +58,7 @@ file delete -force $done
 # corner's delays.
 set lib_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms/asap7/lib/NLDM]
 set libraries {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   lappend libraries \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \

@@ -55,7 +55,7 @@ if {![string is double -strict $late_ps] || $late_ps < 590} {
 # Slow corner only, since the budgets bound setup alone
 set lib_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms/asap7/lib/NLDM]
 set libraries {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   lappend libraries \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \

@@ -1,0 +1,368 @@
+=================================
+Embayment-SGE integration guide
+=================================
+
+.. sectnum::
+
+Design
+======
+
+Embayment-SGE is the scatter-gather engine of one DSP core. It is delivered
+as the hardened level ``sge_top``, with a die of 923.616 x 265.14 um. Eight
+copies of the hardened partition ``sge_slice`` (110.592 x 185.76 um,
+``u_slice0`` to ``u_slice7`` from west to east) stand in a row along the
+south edge, each above the pins of its own bank, and the top's own logic
+fills a 75 um strip along the north edge. The slices use M1 to M6. The top
+routes signals up to M7 and crosses the slices on M7 only, and M8 and M9
+carry power. What is seen at the ports and registers is defined in the
+interface document, and the floorplans in the slice and top-level floorplan
+documents.
+
+The block has two revisions. The base revision takes the store addresses on
+the east edge. The late-change revision moves the store-address pins to the
+north edge and gives the command, index, gathered-vector and store links
+590 ps. It is built by an ECO on the routed base, which keeps the slices,
+the clock tree and the outline (implementation plan, section Late change).
+The ECO stage that builds it has not been written yet.
+
+The block is not signed off. The slice of record is the routed slice of r24
+on the frozen RTL (commit 756fd6a), whose whole sign-off run ends SIGNOFF
+PASS. The top of record is the routed top of r16, of the RTL before the
+freeze, and the top is being rebuilt on the frozen RTL. The figures of
+record are given below. Those marked as estimates rest on the register
+files' typical-only model (section `Register-file figures`_).
+
+============================================  ============  ==============  ==============
+Figure                                        Limit         Slice (r24)     Top (r16)
+============================================  ============  ==============  ==============
+Setup slack, worst, SS                        met           +8.0 ps         -886 ps
+Hold slack, worst, FF                         met           +5.5 ps         -133 ps
+Static drop (estimate)                        slice 1.0%,   0.60% VDD,      2.38% VDD,
+                                              top 2.0%      0.59% VSS       2.73% VSS
+Power at TT on the bench workload (estimate)  none          54.16 mW        455.91 mW
+Sign-off run                                  SIGNOFF PASS  SIGNOFF PASS,   SIGNOFF FAIL,
+                                                            28 groups pass  16 groups pass
+============================================  ============  ==============  ==============
+
+The top's figures are those of r16 with the slice of r14. The figures of
+the top rebuilt on the frozen RTL are given by the routed top of record in
+the README.
+
+Clocks and modes
+================
+
+The block has two clocks, which are asynchronous to each other. Each
+crossing between them passes a two-flop synchronizer or a handshake whose
+data is held until the synchronized request is seen. The clocks are given
+below.
+
+============  ===================  ===========  ===========
+Clock         Pin                  ``func``     ``shift``
+                                   period (ps)  period (ps)
+============  ===================  ===========  ===========
+``clk``       north, x 461.820 um  1,176        10,000
+``ring_clk``  west                 10,000       10,000
+============  ===================  ===========  ===========
+
+Both modes use 35 ps of setup and 10 ps of hold uncertainty and derate every
+cell and net delay by 5% early and late. The functional mode (``func``)
+holds ``scan_en`` and ``test_mode`` at 0. The scan shift mode (``shift``)
+holds both at 1 and runs both clocks at 100 MHz. The late-change revision
+has its own mode files (``sge_top_eco_func.sdc`` and
+``sge_top_eco_shift.sdc``), which change only the port budgets of section
+`Port budgets`_.
+
+The clock must reach every flop and register-file clock pin of both levels
+at most 595 ps after the ``clk`` pin, with at most 100 ps of skew, at every
+corner. The late-change revision must keep both figures within 10 ps of the
+base at SS, TT and FF. The implementation plan (section Clocking) gives
+240 ps of the 595 ps to the trunk from the ``clk`` pin to the slice clock
+pins, 280 ps to the tree inside a slice and 75 ps to routing and
+extraction.
+
+The slice clock pin, as the top sees it in the routed timing view of r24,
+is given below. The arrivals run from the slice clock pin to the slice's
+sinks, over both clock edges, with no driving cell.
+
+======  ===============  =========  =========
+Corner  Pin capacitance  Earliest   Latest
+        (fF)             sink (ps)  sink (ps)
+======  ===============  =========  =========
+SS      26.1             204.1      290.0
+TT      26.4             163.3      239.5
+FF      27.0             142.3      214.1
+======  ===============  =========  =========
+
+The slice's clock check gives 60.7 ps of skew at SS, 53.2 ps at TT and
+50.4 ps at FF (r24). On the routed top of r16 with the slice of r14, the
+latest sink came 879.9, 724.9 and 641.4 ps after the ``clk`` pin at SS, TT
+and FF, with 299.2, 266.4 and 258.2 ps of skew. The top's clock structure
+designed since then is estimated from placement at about 574 ps and 98 ps
+of skew at SS with the slice views of r21 (r23). It has not been routed.
+
+Resets
+======
+
+Both resets are asynchronous and active low. Each is synchronized inside the
+block to the clock of the logic that it resets, and each can be applied
+alone. Their minimum lengths and their effect at the ports are given below
+(interface document, section Resets).
+
+==============  =====================  ===============  =================================
+Reset           Minimum length         Logic in reset   Ports held quiet
+==============  =====================  ===============  =================================
+``rst_n``       16 ``clk`` cycles      within 6 cycles  from the 6th cycle after the fall
+                                       of the fall      to up to 8 cycles after the rise
+``ring_rst_n``  4 ``ring_clk`` cycles  within 3 cycles  from the 3rd cycle after the fall
+                                       of the fall      to up to 4 cycles after the rise
+==============  =====================  ===============  =================================
+
+While ``rst_n`` holds the ports quiet, ``cmd_ready``, ``idx_ready``,
+``gv_valid`` and ``bank_req_valid`` are low and the ``st`` and ``bank_rsp``
+inputs are ignored. A transfer taken before the logic enters reset is lost.
+While ``ring_rst_n`` holds them quiet, ``ring_out_valid`` is low and
+``ring_in`` is ignored. ``rst_n`` leaves the ring registers as they are, and
+``ring_rst_n`` lets gathers go on. In ``test_mode`` both synchronizers are
+bypassed.
+
+The constraints bound each reset's arrival to one period of its clock
+(1,176 ps and 10,000 ps), without clock latency, because the source is off
+the block. The release is not checked for hold, since the synchronizer's
+second stage absorbs it.
+
+Port budgets
+============
+
+A budget is the delay spent outside the block. It is counted from the mean
+arrival of the port's clock at the block's registers (``at_mean_arrival``),
+not from the ``clk`` pin. All minimum delays are 0 ps. Inputs are driven
+by ``BUFx4_ASAP7_75t_R`` and the clocks by ``BUFx8_ASAP7_75t_R``, and each
+output carries 5 fF. The budgets of both revisions are given below.
+
+=============  ===========================================  ====  ============  ============  =========
+Interface      Ports                                        Dir   Base,         Late change,  ``shift``
+                                                                  ``func``      ``func``      (ps)
+                                                                  (ps)          (ps)
+=============  ===========================================  ====  ============  ============  =========
+Core inputs    ``cmd_valid``, ``cmd_data``, ``idx_valid``,  in    470           590           4,000
+               ``idx_data``, ``gv_ready``
+Core outputs   ``cmd_ready``, ``idx_ready``, ``gv_valid``,  out   470           590           4,000
+               ``gv_data``, ``gv_mask``
+Store          ``st_valid``, ``st_addr``                    in    530           590           4,000
+Bank inputs    ``bank_req_ready``, ``bank_rsp_valid``,      in    410           410           4,000
+               ``bank_rsp_data``
+Bank outputs   ``bank_req_valid``, ``bank_req_addr``        out   410           410           4,000
+Ring inputs    ``ring_in_valid``, ``ring_in_data``          in    4,000 on      4,000 on      4,000
+                                                                  ``ring_clk``  ``ring_clk``
+Ring outputs   ``ring_out_valid``, ``ring_out_data``        out   4,000 on      4,000 on      4,000
+                                                                  ``ring_clk``  ``ring_clk``
+Scan chains    ``scan_in``, ``scan_out``                    both  not timed     not timed     4,000
+Test controls  ``scan_en``, ``test_mode``                   in    held at 0     held at 0     held at 1
+=============  ===========================================  ====  ============  ============  =========
+
+In ``shift``, chains 0 to 17 shift on ``clk`` and chain 18 on ``ring_clk``.
+Each port goes straight to or from a register, and each ready output comes
+from one. The one exception is ``gv_ready``, which is the load enable of the
+``gv`` register and its skid buffer (530 flops) and is therefore the
+tightest input. The sign-off run also holds each port register near the mean
+arrival, within 58.8 ps at SS.
+
+Pins
+====
+
+The top pins are placed by ``flow/sge_top/pins.tcl``, by port name and edge,
+on M5 on the north and south edges and on M4 on the east and west edges.
+Positions are pin centres from the die's south-west corner. The groups of
+the base revision are given below, in order from west to east or from south
+to north.
+
+=====  ================================================  ====================  =========
+Edge   Group, in order                                   Position (um)         Step (um)
+=====  ================================================  ====================  =========
+South  bank k: ``bank_req_addr`` [32k] and [32k+1],      x 50.076 + 115.776k   under the
+       ``bank_req_valid``, ``bank_req_addr`` [32k+2 to   to 64.524 + 115.776k  slice's
+       32k+31], ``bank_req_ready``, ``bank_rsp_valid``,                        own pins
+       ``bank_rsp_data`` [32k to 32k+31]
+North  lane l: ``idx_data`` [32l to 32l+31],             x 44.316 + 115.776l   0.384
+       ``gv_mask`` [l], ``gv_data`` [32l to 32l+31]      to 68.892 + 115.776l
+North  ``cmd_data`` [0 to 95], ``cmd_valid``,            x 443.004 to 461.628  0.192
+       ``cmd_ready``
+North  ``clk``                                           x 461.820
+North  ``rst_n``, ``idx_valid``, ``idx_ready``,          x 462.012 to 462.780  0.192
+       ``gv_valid``, ``gv_ready``
+North  reserved for the late change, no pin              x 897.504 to 923.616
+East   ``st_valid`` [0], ``st_addr`` [0 to 31],          y 219.804 to 235.404  0.24
+       ``st_valid`` [1], ``st_addr`` [32 to 63]
+West   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,  y 210.924 to 244.284  0.24
+       ``ring_in_data`` [0 to 47], ``ring_out_valid``,
+       ``ring_out_data`` [0 to 47], ``scan_en``,
+       ``test_mode``, ``scan_in`` [0 to 18],
+       ``scan_out`` [0 to 18]
+=====  ================================================  ====================  =========
+
+Each bank pin stands directly under the slice pin that it feeds. The two low
+address bits of each bank have no slice pin and take the two tracks west of
+``bank_req_valid``. The slice's own bank pins skip its M5 supply straps, so
+their step is not uniform. In the slice of r24 they run from x 49.164 to
+63.228 um of its south edge, its ``clk`` pin stands alone at x 55.308 um of
+its north edge, and its other 531 signal pins are spread over the rest of
+the north edge.
+
+The late-change revision keeps every other pin and moves the 66 store pins
+to the reserved stretch of the north edge on M5. They are planned in the
+east edge's order, one 0.384 um step apart.
+
+Some bits of the interface carry nothing, as listed below.
+
+===================================  ==========================================
+Bits                                 State
+===================================  ==========================================
+``bank_req_addr`` [32k] and [32k+1]  tied to 0, since requests are word-aligned
+``st_addr`` [0], [1], [32] and [33]  not read, since stores are checked by word
+``cmd_data`` [34 to 63]              not read (reserved descriptor field)
+===================================  ==========================================
+
+The pin order for the core and bank teams is written by ``make pin-order``
+from the routed databases into ``doc/pins/`` (``sge_slice.csv``,
+``sge_top_base.csv`` and ``sge_top_eco_late.csv``), one line a port with
+its direction, edge, order on that edge, layer and centre. No pin order
+file has been written yet. The top's files wait for the rebuilt top and the
+late-change database.
+
+Supply
+======
+
+The top's supply pins are its M9 straps, VDD and VSS, 2.0 um wide at a
+6.25 um pitch over the whole die. The M8 straps below them have the same
+width and pitch. M7 straps cross the whole die, the slices included, and
+drop onto each slice's supply pins. Those are the slice's M6 straps,
+0.288 um wide, one VDD and one VSS every 5.4 um over its core height, 35 of
+each net.
+
+The supply is planned from bumps above the die, as given below.
+
+===  ===========================  ====  ========  ====================
+Net  Bump centres                 Pads  Pad (um)  Feed points
+===  ===========================  ====  ========  ====================
+VDD  50 um grid from (25, 25) um  90    16        180, two M9 straps
+                                                  under each pad
+VSS  50 um grid from (50, 50) um  90    16        270, three M9 straps
+                                                  under each pad
+===  ===========================  ====  ========  ====================
+
+Each M9 strap that a pad covers becomes one feed point at the pad's centre
+height. ``make bumps`` writes the feed points into
+``signoff/sge_top_bumps.toml`` from the routed top. The file now in the
+repository was written from the top of r16, whose straps gave 165 feed
+points of each net, so it must be written again from the rebuilt top.
+
+The specification's 3% of static drop is shared out as 2.0% to the top and
+1.0% to a slice, because the two drops add. The grid now in the top's flow
+was analysed on the layout of r16 only, at 0.97% on VSS and 1.26% on VDD
+(estimate). No top has been routed or checked by drc or lvs with it.
+
+Register-file figures
+=====================
+
+Each slice holds four ``fakeregfile_64x64`` (tags) and two
+``fakeregfile_128x64`` (data). The kit gives them one typical view (0.7 V,
+25 C), which every corner reads. It gives 218 ps from read clock to read
+data, 50 ps of setup and of hold on every input and 25 fF on each clock pin.
+The slice's constraints therefore derate the register files by 10% early
+and late, in place of the 5% of every other cell.
+
+Any figure that rests on this view is an estimate. These are the slice's
+timing on paths to and from the register files at every corner, the power
+and static drop of both levels in section `Design`_, and the register
+files' share of the slice power, 35.29 mW of the 54.16 mW (r24). The slice's
+power analysis adds the specification's 1.0 mW for each 64x64 and 1.5 mW for
+each 128x64 to the view's own power.
+
+Listed misses
+=============
+
+The slice has no listed miss. The misses of the top of record are rows of
+``signoff/pending`` and are listed below. All are of the routed top of r16,
+and each will be judged again on the rebuilt top.
+
+======================================  ====================================================
+Key                                     Miss on the top of r16
+======================================  ====================================================
+``sge_top:slack:setup/*``               2,042 endpoints at SS, worst at the emitter's head
+                                        decision
+``sge_top:slack:hold/*``                2,582 endpoints at FF, worst from the distribution
+                                        crossbar into ``u_slice2``
+``sge_top:slack:output_setup/func/SS``  ``gv_data`` 58.6 ps over its budget, 14 of 564 ports
+``sge_top:slack:output_hold/shift/FF``  ``scan_out[16]`` 9.2 ps short of hold
+``sge_top:electrical:slew/*``           10,953 pins over 0.32 ns at SS, worst 0.99 ns
+``sge_top:electrical:capacitance/*``    29 to 31 pins over, worst 73 fF
+``sge_top:clocks:port_skew/*``          port registers up to 83 ps from the mean arrival,
+                                        217 of 937 at SS
+``sge_top:clocks:slew/*``               20 clock pins of the index unit at 133 ps at TT,
+                                        against 60 ps
+``sge_top:ir:drop/VDD``                 over 2.0%, worst inside ``u_slice5``
+``sge_top:ir:drop/VSS``                 over 2.0%, worst inside ``u_slice5``
+``sge_top:lvs:shorts``                  VDD into ``u_slice0`` and VSS into ``u_slice4``,
+                                        where the placed slice's LEF is narrower than the
+                                        routed slice
+``sge_top:macros:lef/sge_slice``        the database holds the placed slice's LEF
+``sge_top:record:run``                  no sign-off record of the top
+``sge_top:rtl``                         the netlist is of RTL fa428fa, not the frozen RTL
+======================================  ====================================================
+
+Some open items that concern integration are not judged by the sign-off
+command, or not yet. They are given below.
+
+=========================================  =================================================
+Item                                       State
+=========================================  =================================================
+Clock insertion and skew over both levels  ``make clock-check`` has not run on a rebuilt top
+``gv`` link at the late change's 590 ps    misses in the what-if report, ``gv_ready`` by
+                                           123.2 ps and ``gv_data`` by 178.6 ps (r16), by
+                                           75.3 ps and 155.0 ps on placement (r19). Its
+                                           distribution for 590 ps is not designed.
+Late-change revision                       its ECO stage is not written, so ``eco-checks``,
+                                           ``pin-order`` and ``handoff`` fail on the missing
+                                           database
+Mutants of the top                         not run to the end on the frozen RTL
+=========================================  =================================================
+
+Rebuilding the views
+====================
+
+The views are rebuilt from a clean checkout by the targets below. Nothing
+under ``build/`` is committed.
+
+=========================  ===========================  ======================================================
+View                       Command                      Output
+=========================  ===========================  ======================================================
+Routed slice               ``make slice-eco``           ``build/flow/sge_slice/results/asap7/sge_slice/eco/``
+Slice views for the top    ``make slice-abstract-eco``  ``build/flow/sge_slice/abstract_eco/``
+Routed top, base revision  ``make top-finish``          ``build/flow/sge_top/results/asap7/sge_top/base/``
+Routed top, late change    none yet                     ``build/flow/sge_top/results/asap7/sge_top/eco_late/``
+Hand-off views             ``make handoff``             ``build/handoff/``
+Pin order                  ``make pin-order``           ``doc/pins/``
+Bump feed points           ``make bumps``               ``signoff/sge_top_bumps.toml``
+Sign-off                   ``make signoff``             ``build/signoff/``
+=========================  ===========================  ======================================================
+
+``make handoff`` writes the files below for the slice (``sge_slice``) and
+for each top revision (``sge_top_base`` and ``sge_top_eco_late``), 33 in
+all. It fails when any of them is missing or empty, and its last line is
+``HANDOFF_ALL`` with the verdict.
+
+========================  ==========================================================
+File                      Contents
+========================  ==========================================================
+``NAME.gds``              the flow's stream of the routed database
+``NAME.lef``              abstract, each obstruction widened to the whole outline
+``NAME.v``                final netlist, without taps, fill and decaps
+``NAME_SS.lib``, TT, FF   timing model of each corner, written without driving cells
+``NAME_SS.spef``, TT, FF  extracted parasitics
+``NAME_func.sdc``, shift  constraints of each mode, written at SS
+========================  ==========================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. The top's views are built on the slice views of
+the same run. While the late-change database does not exist, ``make handoff
+HANDOFF_REVISIONS=base`` writes the slice and the base revision alone.

@@ -189,6 +189,14 @@ and the SDC of each mode) into `build/handoff/`. The ECO stage that
 builds `eco_late` is not written yet, so `eco-checks`, `pin-order` and
 `handoff` fail on its missing database until it is.
 
+## Integration
+
+The integration guide ([doc/integration.rst](doc/integration.rst)) gives
+the clocks and resets, the port budgets and pins of both revisions, the
+supply pins and bump feed points, the figures that rest on the register
+files' typical-only model, the listed misses, and the command that rebuilds
+each hand-off view.
+
 ## Repository
 
 | Folder | Contents |
