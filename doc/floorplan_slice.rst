@@ -95,10 +95,10 @@ north  ``grant_*``, ``ins_*``, ``rf_*``, ``fifo_stop``, ``arr_credit``     18
 north  ``ret_*``, ``mk_*``, ``hold``, ``xfer_valid``, ``freed``,           62
        ``stat_*``
 north  ``scan_in[1]``, ``scan_out[1]``                                     2
-north  ``clk``, alone at x = 52.38 um, the centre track                    1
-south  ``bank_req_valid``, ``bank_req_addr``, ``bank_req_ready``,          67
-       ``bank_rsp_valid``, ``bank_rsp_data``, 0.192 um apart from
-       x = 46.04 um
+north  ``clk``, alone at x = 55.308 um, the centre track                   1
+south  ``bank_req_valid``, ``bank_req_addr``, ``bank_req_ready``,          65
+       ``bank_rsp_valid``, ``bank_rsp_data``, from x = 49.164 to
+       63.228 um on the tracks between the supply straps
 =====  ==================================================================  =====
 
 The north pins are spread evenly over the free tracks between 1 um from

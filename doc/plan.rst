@@ -386,7 +386,8 @@ that the base floorplan keeps free at the east end of the north edge (x
 897.504 to 923.616 um, 68 lane steps of 0.384 um), next to the store
 capture registers (x 902.6 to 921.6 um in the placed top of r19). The
 command, index, gathered-vector and store links get 590 ps (50% of the
-``clk`` period) in both directions. The slices, the clock tree and the
+``clk`` period), the first three in both directions and the store link,
+which has inputs only, on its inputs. The slices, the clock tree and the
 outline stay as in the base revision, at most 4% of the top's cells may be
 added or moved, and insertion delay and skew must stay within 10 ps of the
 base at every corner. The store pipeline keeps its seven cycles, so the

@@ -106,7 +106,7 @@ define top_stage
 	fi
 endef
 
-TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/sge_top/clock_balance.tcl \
+TOP_CTS_INPUTS    = $(TOP_BACKEND) flow/sge_top/post_cts.tcl flow/sge_top/clock_balance.tcl flow/sge_top/spares.tcl \
                     flow/sge_top/scan_reorder_top.tcl \
                     flow/common/clock_wire.tcl \
                     constraints/sge_top.sdc $(TOP_RESULTS)/3_place.odb \

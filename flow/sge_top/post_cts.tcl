@@ -22,6 +22,9 @@ repair_design -max_wire_length 150 -verbose
 
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Spare cells for the late change, legalized with the rest
+source [file join $::env(SGE_TOP_FLOW) spares.tcl]
 detailed_placement
 global_connect
 check_placement -verbose
