@@ -496,6 +496,26 @@ Store pins                      Move the 62 store port buffers next to their new
 ``cmd``, ``idx``                None, since both keep 145 ps or more at 590 ps.
 ==============================  ===================================================  ==============
 
+The base revision leaves two groups of spare cells for these edits, placed
+at the tree stage and held untouched by repair: one next to the reserved
+stretch (about x 863 um, under the north edge) for the store port buffers,
+and one at the strip's centre (about x 454 um) beside the ``gv`` register
+and the enable gate. Each group holds 28 cells, given below, with their
+inputs tied low by a tie cell of its own and their outputs open. It holds
+no flop, because a flop left unclocked would stand off the tree.
+
+==============  ======  ======================================
+Cell            Count   Use
+==============  ======  ======================================
+``BUFx4f``      6       enable tree branches, port buffers
+``BUFx12f``     4       long ``gv_data`` and store wires
+``INVx4``       4       the inverter after a ``gv`` QN
+``NAND2x2``     4       enable gate clones
+``NOR2x2``      4       enable gate clones
+``AND2x4``      4       enable gate clones
+``AO22x2``      2       a load-enable mux at a D pin
+==============  ======  ======================================
+
 Each edit is judged by the revision's own sign-off configuration, which
 holds the clock tree and the outline to the routed base, and by the
 project's checks below.
