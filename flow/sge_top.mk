@@ -129,10 +129,10 @@ TOP_GRT_INPUTS = $(TOP_BACKEND) $(addprefix flow/sge_top/,fastroute.tcl global_r
 top-grt: top-cts
 	$(call top_stage,grt,cts,$(TOP_GRT_INPUTS),$(TOP_GRT_OUTPUTS),run RUN_SCRIPT=$(CURDIR)/flow/sge_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_WORK)/reports/asap7/sge_top/base/grt.ok)
 
-# Detailed routing runs on seven threads, so that it can share the machine
-# with a slice's route on eight.
+# Detailed routing runs on twelve threads, since the slice's route, which
+# the top's views wait for, is done by then.
 top-route: top-grt
-	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=7)
+	$(call top_stage,route,grt,$(TOP_BACKEND),$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=12)
 
 top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_BACKEND) build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds,$(TOP_FINISH_OUTPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -28,3 +28,4 @@ r19,9dd7d4e,sge_top,3_place,-0.125,-1.51,-0.113,,,,frozen RTL placed with the fl
 r22,8b8e29c,sge_top,3_place,-1.089,-606.8,,,,,"strip region plan, not taken: report capture at x 504 um -87.8 ps and vids_in_flight met; allocator counts, emitter, crossbar and command queue spread; scan_en held through placement after RSZ-2008; three placements -1.082, -2.124 and -1.089 ns"
 r21,3e4860e,sge_slice,6_final,0.008,0,0.005,0,0,8638,"SLVT tree (266.6 ps from its first cell at SS, was 330.6), 40 ps setup margin, scan_out port buffers, clock nets at default spacing before global routing: detailed route 54 min (was 3 h 15 min), ECO round 24 min; sign-off: every group but clocks (21 refetch-queue clock pins at 86.2 ps at TT)"
 r24,72b7027,sge_slice,6_final,0.008,0,0.005,0,0,8647,"ECO round with clock leaves over 60 um split (32 buffers on the refetch queue): no clock pin over 60 ps at TT; signoff --only slack,clocks,electrical,routing,lvs,drc,structure,equiv,rtl all pass; then the whole sign-off run with --record: every group passes its checks, SIGNOFF FAIL only on the pending row it cleared (removed); a second run SIGNOFF PASS (28 groups)"
+r25,5fdc804,sge_top,5_1_grt,,,,794,,,"designed clock structure (r23) at global route after 10 rounds: slice pins 315.9-411.2 ps at 195-397 ps slew, top registers to 763.4 ps, skew 243.4 ps; causes: 15-cell delay chain then a 581 um unbuffered gate root net, M2 on the slice pin net; overflow at the emitter; not taken, base rebuilt with the tree stage of r19"

@@ -74,7 +74,11 @@ repair_design_helper
 incremental_route $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 log_cmd estimate_parasitics -global_routing
 
-repair_timing_helper
+# Hold is repaired at the tree stage on placement parasitics and again in
+# the ECO round on extracted ones, not here. On global-route parasitics each
+# hold buffer is routed incrementally, and the hold repair of r19 (2,215
+# buffers) took most of that stage's 8,929 s.
+repair_timing_helper -setup
 set grt_log [incremental_route $report]
 lassign [grt_overflow $grt_log $report] overflow entries
 puts "grt: after repair, overflowing gcells $entries, total overflow $overflow"
