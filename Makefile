@@ -49,7 +49,7 @@ xprop:
 # outlines that are drawn.
 PICTURE_LEFS := $(foreach name,fakeregfile_64x64 fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 SLICE_GDS    := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds
-TOP_GDS      := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/6_final.gds
+TOP_GDS      := $(BUILD)/flow/sge_top/results/asap7/sge_top/eco/6_final.gds
 
 picture: picture-slice picture-top
 
@@ -59,7 +59,7 @@ picture-slice: slice-eco
 	    --out doc/slice_layout.png --width 400
 
 # doc/top_layout.png is generated here from the routed top
-picture-top: top-finish
+picture-top: top-eco
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(TOP_GDS) $(PICTURE_LEFS) --supply-top M6 \
 	    --out doc/top_layout.png --width 1000
 
@@ -96,12 +96,12 @@ early-top:
 signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/sge_slice.toml --out $(BUILD)/signoff/sge_slice
 
-signoff-top: top-finish signoff-slice
+signoff-top: top-eco signoff-slice
 	$(SIGNOFF) run signoff/sge_top.toml --out $(BUILD)/signoff/sge_top
 
 # signoff/sge_top_bumps.toml is generated here from the routed top: the
 # supply feed points under the planned bumps, for the top's drop analysis.
-bumps: top-finish
+bumps: top-eco
 	BUMP_ODB=$(TOP_FINAL) BUMP_TOML=signoff/sge_top_bumps.toml \
 	    timeout 600 $(OPENROAD_CHECK) scripts/bump_sources.tcl
 
@@ -109,18 +109,18 @@ bumps: top-finish
 # Own checks on the routed levels
 # ----------------------------------------------------------------------------
 
-# The slice's final layout is the one of its ECO round
+# The final layout of each level is the one of its ECO round
 SLICE_FINAL := $(BUILD)/flow/sge_slice/results/asap7/sge_slice/eco/6_final.odb
-TOP_FINAL   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/6_final.odb
+TOP_FINAL   := $(BUILD)/flow/sge_top/results/asap7/sge_top/eco/6_final.odb
 
-scan-sim: slice-eco top-finish
+scan-sim: slice-eco top-eco
 	SCAN_SIM_DIR=$(BUILD)/scan_sim/slice scripts/scan_shift_sim.sh slice $(SLICE_FINAL)
 	SCAN_SIM_DIR=$(BUILD)/scan_sim/top scripts/scan_shift_sim.sh top $(TOP_FINAL) $(SLICE_FINAL)
 
-vt-check: slice-eco top-finish
+vt-check: slice-eco top-eco
 	$(PYTHON) scripts/check_vt_share.py $(TOP_FINAL) $(SLICE_FINAL)
 
-routed-check: slice-eco top-finish
+routed-check: slice-eco top-eco
 	CHECK_ODB=$(SLICE_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
 	CHECK_ODB=$(TOP_FINAL) timeout 600 $(OPENROAD_CHECK) scripts/check_routed.tcl
 
@@ -129,7 +129,7 @@ routed-check: slice-eco top-finish
 # Every corner is run and read, and the target fails at the end if any did.
 STA_CHECK = timeout 5400 sta -no_init -no_splash -threads 4 -exit
 
-clock-check: slice-eco top-finish
+clock-check: slice-eco top-eco
 	@mkdir -p $(BUILD)/clockcheck
 	@failed=0; for corner in slow typical fast; do \
 	    CHECK_CORNER=$$corner $(STA_CHECK) scripts/clock_tree_check.tcl > $(BUILD)/clockcheck/clock_$$corner.log 2>&1 || failed=1; \
@@ -137,7 +137,7 @@ clock-check: slice-eco top-finish
 	    test -f $(BUILD)/clockcheck/clock_sge_top_$$corner.ok || failed=1; \
 	done; test $$failed = 0
 
-flat-timing: slice-eco top-finish
+flat-timing: slice-eco top-eco
 	@mkdir -p $(BUILD)/flattiming
 	@failed=0; for mode in func shift; do for corner in slow typical fast; do \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner $(STA_CHECK) scripts/flat_timing.tcl \
@@ -194,7 +194,7 @@ eco-pin-check:
 eco-clock-check:
 	@for revision in base eco_late; do \
 	    mkdir -p $(BUILD)/clockcheck_eco/$$revision; \
-	    results=$(BUILD)/flow/sge_top/results/asap7/sge_top/$$revision; \
+	    results=$(BUILD)/flow/sge_top/results/asap7/sge_top/$$( [ $$revision = base ] && echo eco || echo eco_late ); \
 	    sdc=constraints/sge_top$$( [ $$revision = eco_late ] && echo _eco || true )_func.sdc; \
 	    for corner in slow typical fast; do \
 	        CHECK_CORNER=$$corner TOP_NETLIST=$$results/6_final.v TOP_SPEF=$$results/6_final.spef \
@@ -234,7 +234,7 @@ HANDOFF_SLICE_ODB    ?= $(SLICE_FINAL)
 HANDOFF_TOP_BASE_ODB ?= $(TOP_FINAL)
 HANDOFF_TOP_ECO_ODB  ?= $(TOP_ECO_LATE)/6_final.odb
 
-handoff: slice-eco top-finish
+handoff: slice-eco top-eco
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:

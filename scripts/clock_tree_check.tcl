@@ -39,7 +39,7 @@ proc say {line} {
 # -----------------------------------------------------------------------------
 
 set slice_results $root/build/flow/sge_slice/results/asap7/sge_slice/eco
-set top_results   $root/build/flow/sge_top/results/asap7/sge_top/base
+set top_results   $root/build/flow/sge_top/results/asap7/sge_top/eco
 
 set slice_netlist   [setting SLICE_NETLIST      $slice_results/6_final.v]
 set slice_spef      [setting SLICE_SPEF         $slice_results/6_final.spef]

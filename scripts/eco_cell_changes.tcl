@@ -12,7 +12,7 @@ proc setting {name default} {
   return $default
 }
 
-set base_odb [setting ECO_BASE_ODB $root/build/flow/sge_top/results/asap7/sge_top/base/6_final.odb]
+set base_odb [setting ECO_BASE_ODB $root/build/flow/sge_top/results/asap7/sge_top/eco/6_final.odb]
 set eco_odb  [setting ECO_ODB      $root/build/flow/sge_top/results/asap7/sge_top/eco_late/6_final.odb]
 set out      [setting CHECK_DIR    $root/build/eco_checks]
 set limit    [setting ECO_CHANGE_LIMIT_PCT 4]

@@ -15,8 +15,8 @@ views = "abstract_eco"
 
 [files]
 synth = "build/flow/$top/results/asap7/sge_top/base/1_2_yosys.v"
-odb   = "build/flow/$top/results/asap7/sge_top/base/6_final.odb"
-gds   = "build/flow/$top/results/asap7/sge_top/base/6_final.gds"
+odb   = "build/flow/$top/results/asap7/sge_top/eco/6_final.odb"
+gds   = "build/flow/$top/results/asap7/sge_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -30,7 +30,7 @@ gds   = "build/flow/sge_top/results/asap7/sge_top/eco_late/6_final.gds"
 # A change that the late change needs in what is kept goes under except, by
 # the name that the failure prints, with the reason below.
 [frozen]
-start = "build/flow/sge_top/results/asap7/sge_top/base/6_final.odb"
+start = "build/flow/sge_top/results/asap7/sge_top/eco/6_final.odb"
 keep  = ["clock_tree", "outline"]
 
 # ----------------------------------------------------------------------------
