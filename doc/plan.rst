@@ -377,6 +377,15 @@ trunk and register regions
 Slice pin to latest sink, routed           280         331         267
 =========================================  ==========  ==========  ==========
 
+The designed trunk with register regions (r23) did not survive global
+routing (r25): the gate trees' roots drove up to 581 um of unbuffered wire
+and the register regions crowded the emitter, which left 794 of overflow
+after ten rounds, and the latest register came at 763 ps. The flow
+therefore builds the base revision with the builder's register tree below
+the SLVT slice trunk, as in the second column. A designed structure that
+meets the budget needs repeaters on every root net longer than one trunk
+stage and gate trees kept off the strip's centre.
+
 Late change
 ===========
 
