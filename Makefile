@@ -13,7 +13,7 @@ TOP_PLACED   := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/3_place.odb
 TOP_SYNTH    := $(BUILD)/flow/sge_top/results/asap7/sge_top/base/1_2_yosys.v
 
 .PHONY: help ci lock bench-top bench-slice early-slice early-top model perf refmodel xprop picture picture-slice picture-top \
-        signoff signoff-slice signoff-top bumps scan-sim vt-check routed-check clock-check flat-timing
+        signoff signoff-slice signoff-top signoff-top-eco bumps scan-sim vt-check routed-check clock-check flat-timing
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -146,8 +146,13 @@ flat-timing: slice-eco top-eco
 	    test -f $(BUILD)/flattiming/flat_sge_top_$${mode}_$$corner.ok || failed=1; \
 	done; done; test $$failed = 0
 
+# The late-change revision after the base, with its own checks
+signoff-top-eco: top-eco-late signoff-top
+	$(SIGNOFF) run signoff/sge_top_eco.toml --out $(BUILD)/signoff/sge_top_eco
+	$(MAKE) --no-print-directory eco-checks
+
 # Every level to GDS, the sign-off command on each, and the own checks
-signoff: signoff-top scan-sim vt-check routed-check clock-check flat-timing
+signoff: signoff-top scan-sim vt-check routed-check clock-check flat-timing signoff-top-eco
 
 # ----------------------------------------------------------------------------
 # Late change

@@ -167,6 +167,36 @@ top-eco-report: top-eco
 	done; done
 
 # -----------------------------------------------------------------------------
+# Late change
+# -----------------------------------------------------------------------------
+
+# The late change is an ECO on the routed base of record (the layout of the
+# top's ECO round), which another routed top can stand in for: make
+# top-eco-late TOP_ECO_LATE_BASE=X.odb, with X.spef beside it. The stage
+# writes 6_1_fill of the eco_late variant, and the flow's steps write its
+# final database, SPEF and GDS from it.
+TOP_ECO_LATE_BASE    ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_LATE_RESULTS  = $(TOP_WORK)/results/asap7/sge_top/eco_late
+TOP_ECO_LATE_ORFS     = $(TOP_BACK_ORFS) FLOW_VARIANT=eco_late NUM_CORES=3
+TOP_ECO_LATE_INPUTS   = $(TOP_BACKEND) flow/sge_top/eco_late.tcl flow/sge_top/fastroute.tcl \
+                        $(addprefix constraints/,sge_top_eco_func.sdc sge_top_func.sdc sge_top.sdc) \
+                        $(TOP_ECO_LATE_BASE)
+
+# Repair and global routing run on three threads and the detailed router on
+# four. The router waits for 28 GB of free memory, since it peaks at 21 GB
+# on the top.
+TOP_ECO_LATE_RUN      = $(TOP_ECO_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco_late.tcl \
+                        RUN_LOG_NAME_STEM=6_eco_late ECO_SOURCE=$(abspath $(TOP_ECO_LATE_BASE)) \
+                        ECO_SDC=$(CURDIR)/constraints/sge_top_eco_func.sdc ECO_ROUTE_FREE_GB=28; \
+                        grep -q '^eco_late: step finish' $(TOP_WORK)/logs/asap7/sge_top/eco_late/6_eco_late.log; \
+                        $(TOP_ECO_LATE_ORFS)
+
+.PHONY: top-eco-late
+
+top-eco-late: $(if $(filter $(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_LATE_BASE)),top-eco,$(TOP_ECO_LATE_BASE))
+	$(call top_stage,eco_late,eco,$(TOP_ECO_LATE_INPUTS),$(TOP_FINISH_OUTPUTS),do-6_final.sdc do-6_report do-gds,$(TOP_ECO_LATE_RUN),$(TOP_ECO_LATE_RESULTS))
+
+# -----------------------------------------------------------------------------
 # Reports and checks
 # -----------------------------------------------------------------------------
 
