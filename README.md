@@ -26,16 +26,17 @@ ECO round with its clock leaves split (r24), drawn by `make picture-slice`.
 The design is **not signed off**. The RTL is frozen at commit 756fd6a
 (section Status). The slice of record is the routed slice of r24 on the
 frozen RTL, and it is signed off: its whole `signoff run` (both modes)
-ends SIGNOFF PASS with 28 groups passing (r24). The top
-of record is still the routed top of r16, on the RTL before the freeze,
-which ended SIGNOFF FAIL with 16 groups passing; its clock structure (r23)
-and power grid (top-level floorplan, section Power grid) have been
-redesigned and judged on estimates only, and it has not been rebuilt.
-Every miss of the layouts of record is listed in `signoff/pending`.
-Figures come from the runs named in the last column; the slice's figures
-come from commit 65994e7 and the top's from the flow of commit 2bb5dfe.
-Every SRAM timing and power figure rests on the register files'
-typical-only model and is an estimate.
+ends SIGNOFF PASS with 28 groups passing (r24). The top of record is still
+the routed top of r16, on the RTL before the freeze, which ended SIGNOFF
+FAIL with 16 groups passing. The top of the frozen RTL has been taken
+through its tree stage and into global routing (r26), which does not
+converge at the strip's centre, so it has no routed layout yet. Every miss
+of the layouts of record is listed in `signoff/pending`. Figures come from
+the runs named in the last column; the slice's figures come from commit
+65994e7, the top's routed figures from the flow of commit 2bb5dfe and its
+global-route figures from commit 5fdc804 (r25) and 75fa8c4 (r26). Every
+SRAM timing and power figure rests on the register files' typical-only
+model and is an estimate.
 
 The targets and the measured figures are given below.
 
@@ -46,15 +47,15 @@ The targets and the measured figures are given below.
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met at every corner in both modes on the frozen RTL (setup +8.0 ps, hold +5.5 ps); -35.0 ps at SS on the base route of r18 | `signoff run` (slack 36 of 36), r24 |
 | Top setup and hold, routed and extracted | met | setup -886 ps at SS (2,042 endpoints, emitter head decision), hold -133 ps at FF (2,582 endpoints) (r16); flat timing of the same pair agrees to within 9 ps | `signoff run`, `make flat-timing`, r16 |
-| Top functional setup at placement | met | -120.3 ps at SS on the frozen RTL (landing stage), -220.3 ps before it, with the flow of r13 (r17); -125.3 ps (TNS -1.51 ns, 47 endpoints, allocator report capture) with the flow of r19, against -407.3 ps for the RTL before r17 (r19) | `top-report`, r17, r19 |
+| Top functional setup at placement | met | -120.3 ps at SS on the frozen RTL (landing stage), -220.3 ps before it, with the flow of r13 (r17); -125.3 ps (TNS -1.51 ns, 47 endpoints, allocator report capture) with the flow of r19, against -407.3 ps for the RTL before r17 (r19); +0.03 ps on the flow SDC after the tree stage's repair (r26) | `top-report`, r17, r19, r26 |
 | Slew | 0.32 ns | slice none (r21); top 10,953 pins over at SS, worst 0.99 ns (r16) | `signoff run` |
-| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21; 3 h 15 min and 2 h 36 min before, r18, r14); top 1,615 mm after 8 passes (2 h 54 min on seven threads, r16) | r16, r21 |
+| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21; 3 h 15 min and 2 h 36 min before, r18, r14); top 1,615 mm after 8 passes (2 h 54 min on seven threads, r16). The frozen RTL's top does not route globally: 1,723 overflow after 20 rounds, all over the emitter at the strip's centre (r26) | r16, r21, r26 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 55,594 cells at synthesis on the frozen RTL; 49,823 counted by the size check on the routed slice, which passes | `signoff run`, r21 |
 | Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 46,821 cells counted by the size check, which passes (r16); 47,183 at synthesis on the frozen RTL (r17) | `signoff run`, r16 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Slice utilization | 52% routed | 48.0% (r14); 50.6% on the rebuilt slice, inside the 50 to 54% band (r18) | `scripts/check_routed.tcl` |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Insertion delay, skew | 595 ps, 100 ps | routed top of r16 with the slice of r14: latest flop 879.9 ps at SS, 724.9 ps at TT, 641.4 ps at FF, skew 299.2, 266.4 and 258.2 ps. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew (266.6 ps at SS from its first cell, 330.6 in r18). Top structure of r23 with the views of r21, placement estimate at SS: about 574 ps and 98 ps | `make clock-check`, r16, r21, r23 |
+| Insertion delay, skew | 595 ps, 100 ps | routed top of r16 with the slice of r14: latest flop 879.9 ps at SS, 724.9 ps at TT, 641.4 ps at FF, skew 299.2, 266.4 and 258.2 ps. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew (266.6 ps at SS from its first cell, 330.6 in r18). Top structure of r23 with the views of r21, placement estimate at SS: about 574 ps and 98 ps; the same structure at global route (r25): slice pins 315.9 to 411.2 ps at up to 397 ps of slew, top registers to 763.4 ps, skew 243.4 ps, so it was not taken. SLVT trunk with the builder's register tree on the frozen RTL, placement estimate at SS: slice pins 286.7 to 288.8 ps, latest top register 525.6 ps (r26) | `make clock-check`, r16, r21, r23, r25, r26 |
 | Static IR drop | top 2.0%, slice 1.0% | slice 0.60% VDD, 0.59% VSS (r24, estimate); top 2.73% VSS, 2.38% VDD with the bump feed points, worst inside `u_slice5` (r16); the new top grid reads 0.97% / 1.26% on the r16 layout (estimate, top-level floorplan, section Power grid) | `signoff run` |
 | Power | none | slice 54.16 mW on the 20,000-cycle workload at TT (r24, estimate); top 455.91 mW with the eight slices at their own figure (r16) | `signoff run` |
 | SLVT share | at most 32% | slice of r21: 1,591 of 58,571 cells (2.7%, clock tree and repair swaps); 0% over the top of r16 | netlist count, `scripts/check_vt_share.py` (r16) |
@@ -95,32 +96,41 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
 - The top of record is r16, of the RTL before the freeze, with the placed
   slice's LEF: setup -886 ps, hold -133 ps, 10,953 slew pins, port skew,
   IR 2.73% / 2.38%, two lvs shorts into the slices and no sign-off record.
-  It is to be rebuilt on the frozen RTL with the slice of r21, the new
-  clock structure and the new grid, repaired on global-route parasitics.
+- The frozen RTL's top does not route (r26). Its first global route left
+  1,723 overflow after 20 rounds, all horizontal over the emitter at the
+  strip's centre: 2,875 nets cross the line x = 525 um at placement, 1,611
+  of them inside the emitter, against about 3,330 horizontal tracks that
+  the router keeps in the 74.5 um strip (the slices close M1 to M6 below
+  it). The architecture sized the strip for about 1,000 long wires. The
+  way on is a narrower emitter crossing (its landed bitmap and landing
+  stage, an RTL change with r26 as its reason) or more horizontal tracks
+  at the centre, then the rebuild with the routed slice of r24.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
-  The slice's tree now takes 266.6 ps at SS from its first cell (r21). The
-  top's designed structure (r23) brings the slice pins to about 272 to
-  277 ps at SS on placement estimates with the routed slice's views, whose
-  clock pin carries 26.1 fF of the slice's own wire to its first buffer,
-  so the whole tree comes to about 574 ps before routing. A root buffer at
-  the slice's clock pin and trunk wires on M6 and M7 are the next steps. At
-  global routing the structure's top registers spread to 768 ps, cause not
-  found. `make clock-check` has not run on a rebuilt top.
+  The designed structure of r23 failed at global routing (r25): a chain of
+  15 delay cells and a gate root net of 581 um without repeaters put the
+  latest register at 763.4 ps, and the trunk's last net into a slice pin
+  took 59 um of M2, so the slice pins came at up to 397 ps of slew. The
+  flow builds the SLVT slice trunk with the builder's register tree again
+  (about 526 ps at SS on placement estimates, r26). `make clock-check` has
+  not run on a top of the frozen RTL.
 - Placement bounds for the strip (C3): three region plans from the data
   flow placed far worse than the top without them (best -1,088.7 ps
   against -125.3 ps), because the global placer keeps every non-member out
-  of every region (r22). Not taken; the frozen RTL places at -125.3 ps at
-  SS (r19).
-- The gathered-vector port (C4): the late change's budgets of 590 ps miss
-  only on the `gv` link in the what-if report (`gv_ready` -123.2 ps,
-  `gv_data` -178.6 ps on r16). Its distribution for 590 ps has not been
-  designed, and no spare cells have been placed.
-- The top's grid (C5) was rebuilt on paper and analysed on the r16 layout
-  only (estimate 0.97% / 1.26%); no drc, lvs or route has run with it.
-- The ECO round of the top (`make top-eco`) has not run to the end (r16),
-  and the late change's ECO script (`eco_late`) is not written, so
-  `eco-checks`, `pin-order` and `handoff` fail on its missing database. Its
-  section of the plan was checked by cases (design review, L1 to L8).
+  of every region (r22). Not taken.
+- The gathered-vector port (C4): at the late budgets only the `gv` link
+  misses, `gv_ready` -47.7 ps and `gv_data` -115.9 ps on the frozen RTL's
+  tree stage (r26, ideal clock). Its distribution is left to the late
+  change's ECO, which rebuilds the enable tree and upsizes the output
+  drivers; the base now leaves 56 spare cells at the north-east end and the
+  centre for it.
+- The top's grid (C5) is built into the frozen RTL's floorplan (r26) but
+  has no routed layout, so no drc, lvs or drop analysis has run with it.
+- The late change's ECO stage (`make top-eco-late`) is written and was
+  tried on the routed top of r16: its late paths went from -205.5 to
+  -129.0 ps before routing with 0.29% of the cells touched and the store
+  pins in place; its detailed route was stopped after a first pass of
+  1 h 24 min. It has no base of the frozen RTL to run on, so its sign-off,
+  `eco-checks`, `pin-order` and `handoff` have not run.
 - One mutant of the slice survives: the lane FIFO's write pointer 0
   stepping instead of clearing at a reset edge with an insert. It shows
   only under a reset of one edge, below the specification's 16 cycles, and
@@ -159,10 +169,12 @@ placed slice, `signoff run --early` on the placed slice, and `signoff run
 --early` on the top's synthesized netlist timed against the placed slice's
 views (`make early-top`).
 
-`make signoff` takes both levels to GDS (`slice-eco`, `slice-abstract-eco`,
-`top-finish`), runs `signoff` on the slice and then the top, and runs the
-own checks (`scan-sim`, `vt-check`, `routed-check`, `clock-check`,
-`flat-timing`). It takes hours (the slice's detailed routing took 54 min on eight
+`make signoff` takes both levels to GDS through their ECO rounds
+(`slice-eco`, `slice-abstract-eco`, `top-eco`), runs `signoff` on the slice
+and then the top, runs the own checks (`scan-sim`, `vt-check`,
+`routed-check`, `clock-check`, `flat-timing`), and then builds the
+late-change revision (`top-eco-late`) and runs its sign-off and
+`eco-checks`. It takes hours (the slice's detailed routing took 54 min on eight
 threads in r21, the top's 3 h 01 min on seven in r16)
 and runs outside CI. `make bumps` writes `signoff/sge_top_bumps.toml`, the
 top's supply feed points, from its routed database, and `make
@@ -186,8 +198,9 @@ writes the pin order of the slice and of both top revisions into
 `doc/pins/`, and `make handoff` writes the hand-off views of both
 revisions (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner
 and the SDC of each mode) into `build/handoff/`. The ECO stage that
-builds `eco_late` is not written yet, so `eco-checks`, `pin-order` and
-`handoff` fail on its missing database until it is.
+builds `eco_late` (`make top-eco-late`) has not run on a base of the
+frozen RTL, so `eco-checks`, `pin-order` and
+`handoff` fail on its missing database until it is run.
 
 ## Integration
 
