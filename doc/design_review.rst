@@ -270,7 +270,9 @@ whose covering run has not been made names the run that will cover it.
        both levels, the slice tree built to its budget, and the top's
        distribution built as a designed trunk and leaf structure.
      - ``make clock-check`` at every corner on the rebuilt top. Slice tree
-       in r21, top structure judged on placement parasitics in r22.
+       in r21, top structure judged on placement parasitics in r23 and at
+       global routing in r25, where it failed (763.4 ps, 243.4 ps of
+       skew): open.
    * - C2
      - Detailed routing of the slice took 3 h 15 min and 24.5 GB on eight
        threads (r18), the top 2 h 54 min (r16). Pass 0 of the slice took
@@ -330,6 +332,18 @@ whose covering run has not been made names the run that will cover it.
      - minor
      - The text gives 3.48:1.
      - Document only. The outline is held by the locked area limit.
+   * - C8
+     - The frozen RTL's top does not route globally: 1,723 overflow after
+       20 rounds, all horizontal over the emitter (r26). At placement
+       2,875 nets cross the line x = 525 um, 1,611 of them inside the
+       emitter, against about 3,330 derated horizontal tracks in the
+       74.5 um strip. The architecture sized the strip for about 1,000
+       long wires.
+     - serious
+     - Open. A narrower crossing of the emitter (its landed bitmap and
+       landing stage) with r26 as the RTL change's reason, or more
+       horizontal tracks at the centre, judged at global routing.
+     - r26 gives the case. No fix has run.
 
 Late change review
 ==================
