@@ -23,12 +23,14 @@ the east edge. The late-change revision moves the store-address pins to the
 north edge and gives the command, index, gathered-vector and store links
 590 ps. It is built by an ECO on the routed base, which keeps the slices,
 the clock tree and the outline (implementation plan, section Late change).
-The ECO stage that builds it has not been written yet.
+The ECO stage that builds it (``make top-eco-late``) has not yet run on a
+routed base of the frozen RTL.
 
 The block is not signed off. The slice of record is the routed slice of r24
 on the frozen RTL (commit 756fd6a), whose whole sign-off run ends SIGNOFF
 PASS. The top of record is the routed top of r16, of the RTL before the
-freeze, and the top is being rebuilt on the frozen RTL. The figures of
+freeze. The top of the frozen RTL does not yet route: its global route
+leaves overflow over the emitter at the strip's centre (r26). The figures of
 record are given below. Those marked as estimates rest on the register
 files' typical-only model (section `Register-file figures`_).
 
@@ -44,9 +46,7 @@ Sign-off run                                  SIGNOFF PASS  SIGNOFF PASS,   SIGN
                                                             28 groups pass  16 groups pass
 ============================================  ============  ==============  ==============
 
-The top's figures are those of r16 with the slice of r14. The figures of
-the top rebuilt on the frozen RTL are given by the routed top of record in
-the README.
+The top's figures are those of r16 with the slice of r14.
 
 Clocks and modes
 ================
@@ -96,9 +96,12 @@ FF      27.0             142.3      214.1
 The slice's clock check gives 60.7 ps of skew at SS, 53.2 ps at TT and
 50.4 ps at FF (r24). On the routed top of r16 with the slice of r14, the
 latest sink came 879.9, 724.9 and 641.4 ps after the ``clk`` pin at SS, TT
-and FF, with 299.2, 266.4 and 258.2 ps of skew. The top's clock structure
-designed since then is estimated from placement at about 574 ps and 98 ps
-of skew at SS with the slice views of r21 (r23). It has not been routed.
+and FF, with 299.2, 266.4 and 258.2 ps of skew. A designed structure
+(r23) reached 763.4 ps and 243.4 ps of skew at SS on global-route
+parasitics (r25) and was not taken. The SLVT slice trunk with the
+builder's register tree on the frozen RTL reaches the slice pins at 286.7
+to 288.8 ps and the latest top register at 525.6 ps at SS on placement
+estimates (r26); it has not been routed.
 
 Resets
 ======
