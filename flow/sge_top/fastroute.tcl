@@ -8,11 +8,16 @@
 # of the strip's lowest rows. With M2 kept for pin access and M4 to M7
 # derated by 0.1, the same placement had 8,984, of which 7,575 lie in the
 # strip over the emitter and 1,391 over the slices.
-set_global_routing_layer_adjustment M2 0.50
+#
+# The frozen RTL's emitter needs more of the horizontal layers: 2,875 nets
+# cross the strip's centre, and with M2 at 0.50 and M4 and M6 at 0.10 the
+# router still had 1,723 overflow after 20 rounds (r26). With M2 at 0.35
+# and M4 and M6 not derated it had 19 after five.
+set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
