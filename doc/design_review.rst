@@ -244,6 +244,203 @@ No sequence of inputs that keeps the reset rules of the interface makes an
 output of the mutant differ from the design, so no bench run can catch it.
 A reset of one edge, below the specification's minimum, does show it.
 
+Top-level survivors
+-------------------
+
+The mutants group of the top (``signoff run signoff/sge_top.toml --only
+mutants`` on the frozen RTL) caught 24 of 30 mutants over all modules and 14
+of 20 in control logic. The twelve survivors are answered in the following
+table. Five are caught by cases added to the bench runs named there, and
+the case added for a sixth does not catch it yet. Two change no output
+under the interface's modes, and two change outputs only in ways the
+interface allows. The arguments follow the table. One needs a run far
+longer than the bench allows, and one is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - ``u_slice6.u_refetch_queue``: bit 1 of ``next_slot(tail)`` in
+       ``pick_slot`` stuck at 1
+     - A pick written in the cycle of a refused lane element lands two
+       slots beyond its own slot when the tail is 0, 3 or 4. The pick is
+       lost and its own slot keeps an old entry.
+     - Caught by the refused pick case of the ``backpressure`` run. It
+       refuses the first request of an element in every bank in the cycle
+       in which a pick of that slice is written, at every tail position.
+   * - ``u_slice1.u_lane_rob.live[61]`` set in every cycle without a
+       transfer
+     - A refetch picked for vid 61 after its vector has left is not dead,
+       so the word is loaded again.
+     - Caught by the late store sweep of the ``hazard`` run, which stores to
+       the elements of 512 vectors in the two cycles after each transfer,
+       so that every vid meets such a store in every bank.
+   * - ``u_slice6.u_bucket_table.g_order[117]``: test enable of the clock
+       gate stuck at 0
+     - None in functional mode. In scan shift the entry does not shift.
+     - No input sequence within the interface shows it (proof below).
+   * - ``u_slice1.u_bucket_table.head_bucket_ways`` bit 4 stuck at 1
+     - Way 4 looks taken when the insert stage takes its element, so the
+       element takes a higher way, or waits one cycle when way 4 is the only
+       free way.
+     - Caught by the free way case of the ``stride_splat`` run. An element
+       whose bucket holds seven others must be loaded as soon after its
+       index vector as one in an empty bucket, with each way in turn left
+       free.
+   * - ``u_slice7.u_refetch_queue.drop`` ignores a refusal returned to the
+       head
+     - A dead head is dropped in the cycle in which a refused refetch
+       returns in front of it. The count loses an entry, so a later
+       refetch of the slice is never issued.
+     - Caught by the dead head case of the ``backpressure`` run, which
+       brings a dead pick to the head in the cycle of such a return, in
+       every slice.
+   * - ``u_slice0.u_bucket_table.second_valid_ways`` bit 7 stuck at 1
+     - The second store of a pair to bank 0 sets its bucket pending even
+       when the bucket holds no element, and ``hold`` drops the presented
+       vector.
+     - Caught by the empty bucket pair case of the ``same_bank_stores``
+       run. No store there can mark an element, so ``gv_valid`` must not
+       fall.
+   * - ``u_emit.g_row[78].admit_hit`` stuck at 0 in the landed bit of
+       lane 2
+     - Lane 2 of row 78 keeps its landed bit from the last vector of vid 78,
+       so vid 78 can be released before the word of lane 2 lands.
+     - Open. The paced vid case of the ``partial`` run reaches every vid
+       with the vector before it already released, which shows the mutant
+       only when all lanes of the row keep their bits. For one lane it
+       shows only when that lane lands at least three cycles after the
+       others. A case that delays one lane per vector by a refused first
+       request needs 2,048 paced vectors (every vid with every lane), about
+       8,000 cycles.
+   * - ``u_ring.settled`` stuck at 1
+     - The snapshot handshake starts at once after ``rst_n`` instead of 64
+       cycles later.
+     - No check drawn from the interface can fail on it (proof below).
+   * - ``u_ring.carry[2]`` stuck at 0
+     - STORE_HITS loses the carry into its upper half.
+     - Not reached by a short run (see below).
+   * - ``u_slice0.u_lane_fifos.entry_killed``: reset taken while the slice
+       is out of reset
+     - Lane FIFO entries of slice 0 are never marked killed by a free.
+     - Open. No test and no proof (see below).
+   * - ``u_slice3.u_lane_rob.g_ram[1]``: read enable stuck at 1
+     - The odd data RAM reads in every cycle.
+     - Equivalent (proof below).
+   * - ``u_ring.copy_refetches`` copied at every ``ring_clk`` edge
+     - REFETCHES follows the snapshot at every ring cycle rather than once
+       per handshake.
+     - No check drawn from the interface can fail on it (proof below).
+
+Free-order clock gate in test mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The names are those of the RTL. The mutant holds the SE pin of the clock
+gate of free-order entry 117 at 0, so it differs from the design only while
+``test_mode`` is 1.
+
+1. In functional mode ``test_mode`` is 0 (interface, section Test ports),
+   and the two are the same.
+2. The interface defines one other mode, scan shift, with ``scan_en`` and
+   ``test_mode`` at 1. The bench raises ``test_mode`` alone only while
+   ``rst_n`` is low, to bypass the reset synchronizers (section Resets).
+   There the design's gate is open and loads ``stored`` of entry 117 at
+   every edge, while the mutant's does not, so the entry can differ when
+   the reset ends.
+3. That difference never reaches an output. After the reset
+   ``order_count`` is 0. The entry is read as ``order_first``,
+   ``order_second`` or ``third_vid``, and each of these is used only while
+   ``order_count`` covers the entry (``head_matches``, ``next_matches``,
+   ``third_matches``, and ``kill_target`` only with ``kill_valid``). The
+   entry comes into that range only after ``order_tail`` has passed it with
+   ``insert_fire``, which opens the gate in both and writes the entry.
+4. In scan shift the mutant keeps the gate closed, so the 17 flops of the
+   entry do not shift and their chain loses them. A scan shift test shows
+   this, but only on a scan netlist that holds the mutant. The RTL has no
+   chains (``scan_out`` is tied to 0 until the flow stitches them), and the
+   project's scan shift simulation runs on the netlist of the design.
+
+Odd data RAM read enable
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+1. ``rd_data`` takes ``read_data[read_parity]`` only when ``read_used`` is
+   set, which is one edge after a release read (``rel_valid`` of the slice)
+   of a vid with an element in this lane. Otherwise it loads 0.
+2. At that read edge the odd RAM is enabled in both versions when the vid
+   is odd, and reads row ``rel_vid[7:1]``. When the vid is even,
+   ``read_parity`` is 0 and the odd RAM's output is not selected.
+3. The extra reads of the mutant change ``rdata_out`` only at edges whose
+   output is never selected, and the writes do not depend on the read
+   enable. A read and a write of one row at one edge return the old row in
+   both.
+
+Every output is therefore equal in every cycle, and the mutant is
+equivalent to the design.
+
+Snapshot settle time
+^^^^^^^^^^^^^^^^^^^^
+
+1. In the simulation each copy on the ``ring_clk`` side takes the whole
+   snapshot register as it stands at one instant, and the register changes
+   only at ``clk`` edges while its gate is open. Every value read is
+   therefore the value of its counter at some ``clk`` edge.
+2. The mutant differs from the design only in the 64 cycles after
+   ``rst_n``, in which it already runs the handshake. After that the
+   handshake runs at the same rate in both, shifted in time. Copies after
+   ``rst_n`` come sooner, so every value read is still at most 200 ns old,
+   and the zeros after ``rst_n`` appear once the next copy arrives
+   (interface, sections Register ring and Resets).
+3. What the 64 cycles protect is a copy under way on the ring side when
+   the snapshot changes. That is a hazard of the crossing that shows only
+   with real delays. A check that the first copy after ``rst_n`` comes no
+   sooner than 64 cycles would catch the mutant, but it would test the
+   implementation rather than the interface.
+
+REFETCHES copied at every ring cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+1. As above, each value the mutant copies is the REFETCHES counter at some
+   ``clk`` edge, and between handshakes it is newer than the design's copy.
+   Every value read is still at most 200 ns old.
+2. In the first ``ring_clk`` cycles after ``ring_rst_n`` the design reads 0
+   from REFETCHES until the first copy, while the mutant reads the count.
+   The interface gives ``ring_rst_n`` no effect on the read-only registers,
+   so the mutant's value is allowed there, and the design's 0 rests on the
+   reset value in the register table. The interface does not say which
+   holds in these cycles.
+3. Copying while the snapshot may change is, as above, a hazard of the
+   crossing that this simulation cannot show.
+
+Store hit counter carry
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant shows only once STORE_HITS passes 65,535 after ``rst_n``. A
+slice picks at most one element per cycle, and because its refetch queue
+stops picks at two entries, at most two in three cycles even when every
+pick is dead and dropped at once. 65,536 hits therefore take at least
+about 12,300 cycles with all eight slices picking all the time, and about
+41,000 cycles at the rate at which live refetches are granted (one per
+slice in five cycles). The ``workload`` run, 21,506 cycles of full
+traffic, already takes about 20 s of the bench's 40 s, so no run was
+extended to reach the carry.
+
+Lane FIFO kill flags
+^^^^^^^^^^^^^^^^^^^^
+
+A kill flag decides a grant only for a lane FIFO entry that still waits
+when its vid is admitted again, because until then ``live`` already stops
+its request. The entry's vector must then have completed through a
+refetch that overtook it, and its FIFO must stay without a grant while 256
+further vids are admitted. Lane grants of a slice stop only while its
+refetch queue holds two entries or more, no pick enters while they stop,
+and the entries that hold them must belong to vids in flight that are not
+older than the waiting element. No such sequence was found, and none was
+shown impossible, because that depends on the order in which the rotating
+allocator grants the FIFOs of a slice between two stops.
+
 Implementation review
 =====================
 

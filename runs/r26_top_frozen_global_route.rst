@@ -80,7 +80,18 @@ horizontal wires. The RTL before the freeze routed with no overflow
 (R19); the frozen RTL adds the emitter's landing stage and the
 restructured emitter of R17.
 
-4. Late change at this stage
+4. Derating trial
+=================
+
+The router's layer adjustments keep half of M2 and a tenth of M4 and M6
+free for the detailed router. A global route of the same tree-stage
+database with M2 derated by 0.35 and M4 and M6 not derated (about 3,880
+horizontal tracks at the centre) left 19 overflow in 15 gcells after five
+rounds, against 5,382 in 3,501. The stage now routes with those
+adjustments, and the detailed route judges whether the smaller reserve
+holds.
+
+5. Late change at this stage
 ============================
 
 ``make whatif-top`` on the tree stage's database (placement parasitics,
@@ -95,8 +106,8 @@ Group          Base budget     590 ps           Failing
 ``gv`` out     +4.1            -115.9           64
 =============  ==============  ===============  ==========
 
-5. Not checked
+6. Not checked
 ==============
 
-No repair after global routing, detailed routing or extraction ran. The
-placement was not compared with one on the grid before the new one.
+The derating trial was stopped after five rounds. The placement was not
+compared with one on the grid before the new one.

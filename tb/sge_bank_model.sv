@@ -14,6 +14,8 @@ module sge_bank_model
   input  logic        check_enable,
   input  int          refuse_pct,
   input  logic        junk_response,
+  input  logic        hold_valid,
+  input  logic [29:0] hold_word,
   input  logic [1:0]  st_valid,
   input  logic [63:0] st_addr,
   input  logic [63:0] st_data,
@@ -71,7 +73,8 @@ module sge_bank_model
     end
   end
 
-  // Drive after the falling edge
+  // Drive after the falling edge. The request of the coming edge is already
+  // on req_addr here, so a held word is refused whenever it is presented.
   always @(negedge clk) begin
     if (pipe_valid[1]) begin
       rsp_valid = 1'b1;
@@ -81,6 +84,8 @@ module sge_bank_model
       rsp_data  = $urandom;
     end
     req_ready = $urandom_range(99) >= refuse_pct;
+    if (hold_valid && req_valid === 1'b1 && req_addr[31:2] == hold_word)
+      req_ready = 1'b0;
   end
 
 endmodule

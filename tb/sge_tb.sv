@@ -86,6 +86,9 @@ module sge_tb;
   int          hot_bank_refuse_pct;
   logic        bank_junk;
   int          bank_errors [8];
+  logic        bank_hold_valid [8];
+  logic [29:0] bank_hold_word  [8];
+  int          bank_hold_refusals [8];   // refusals left before the hold ends, 0 for none
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     sge_bank_model #(.BANK(k)) u_bank (
@@ -94,6 +97,8 @@ module sge_tb;
       .check_enable  (armed_clk),
       .refuse_pct    (k == hot_bank ? hot_bank_refuse_pct : bank_refuse_pct),
       .junk_response (bank_junk),
+      .hold_valid    (bank_hold_valid[k]),
+      .hold_word     (bank_hold_word[k]),
       .st_valid      (st_valid),
       .st_addr       (st_addr),
       .st_data       (st_data),
@@ -191,7 +196,8 @@ module sge_tb;
   int   cmd_gap_pct;
   int   idx_gap_pct;
   bit   hold_cmd;
-  int   gv_mode;                // 0 ready, 1 random, 2 held low
+  int   gv_mode;                // 0 ready, 1 random, 2 held low, 3 one cycle in gv_period
+  int   gv_period;
   int   gv_ready_pct;
   int   st_hit_permille;        // per store slot, aimed at an element in flight
   int   st_share_permille;      // stores aimed at elements in flight, per element taken
@@ -335,6 +341,9 @@ module sge_tb;
   function automatic void schedule_store(int at_cycle, int slot, logic [31:0] addr);
     if (at_cycle <= cycle)
       fail($sformatf("bench: store scheduled for past cycle %0d", at_cycle));
+    foreach (directed_stores[n])
+      if (directed_stores[n].cycle == at_cycle && directed_stores[n].slot == slot)
+        fail($sformatf("bench: two stores scheduled for slot %0d of cycle %0d", slot, at_cycle));
     directed_stores.push_back({32'(at_cycle), 1'(slot), addr});
   endfunction
 
@@ -496,6 +505,7 @@ module sge_tb;
       case (gv_mode)
         0:       gv_ready = 1'b1;
         1:       gv_ready = $urandom_range(99) < gv_ready_pct;
+        3:       gv_ready = (cycle + 1) % gv_period == 0;
         default: gv_ready = 1'b0;
       endcase
     end
@@ -526,6 +536,11 @@ module sge_tb;
   int           last_accept_cycle [logic [29:0]];
   int           first_accept_cycle [logic [29:0]];
   int           last_refusal_cycle [logic [29:0]];
+  int           first_request_cycle [logic [29:0]];
+  int           held_refusal_last [8];
+  int           held_refusal_previous [8];
+  int           held_refusal_count [8];
+  bit           gv_fall_forbidden;
   int           clk_resets;
   logic [3:0]   reset_active_outputs;
   int           reset_active_last;
@@ -812,6 +827,20 @@ module sge_tb;
           refusals_since_reset++;
           last_refusal_cycle[bank_req_addr[32*k+2 +: 30]] = cycle;
         end
+        if (bank_req_valid[k] && !first_request_cycle.exists(bank_req_addr[32*k+2 +: 30]))
+          first_request_cycle[bank_req_addr[32*k+2 +: 30]] = cycle;
+
+        // Held word refused
+        if (bank_req_valid[k] && !bank_req_ready[k] && bank_hold_valid[k] && bank_req_addr[32*k+2 +: 30] == bank_hold_word[k]) begin
+          held_refusal_previous[k] = held_refusal_last[k];
+          held_refusal_last[k] = cycle;
+          held_refusal_count[k]++;
+          if (bank_hold_refusals[k] > 0) begin
+            bank_hold_refusals[k]--;
+            if (bank_hold_refusals[k] == 0)
+              bank_hold_valid[k] = 1'b0;
+          end
+        end
       end
 
       // Descriptors and index vectors
@@ -847,6 +876,8 @@ module sge_tb;
           fail("gv_data or gv_mask changed while gv_valid stayed high");
         if (!gv_valid) begin
           gv_falls++;
+          if (gv_fall_forbidden)
+            fail("gv_valid fell without a transfer, while no store in flight could mark an element");
           if (cycle - last_store_cycle > 64)
             fail($sformatf("gv_valid fell without a transfer, and the last store was in cycle %0d", last_store_cycle));
         end
@@ -1342,6 +1373,10 @@ module sge_tb;
 
   function automatic int crossing_lane_bank(int lane);
     return (lane + 3) % 8;
+  endfunction
+
+  function automatic int crossing_lane_of_bank(int bank);
+    return (bank + 5) % 8;
   endfunction
 
   // One vector of eight elements in eight banks, none in its own lane's bank
@@ -2040,6 +2075,382 @@ module sge_tb;
   endtask
 
   // ==========================================================================
+  // Stores just after the transfer, at every vid and bank
+  // ==========================================================================
+
+  // A store to the word of a transferred element finds its tag still valid
+  // until the free, and the refetch that it picks must be dropped as dead.
+  // With one transfer in every fourth cycle, each store lands among cycles
+  // without a transfer. Two passes of 256 vectors cover every vid, four
+  // lanes per pass, stored in the two cycles after the transfer.
+  localparam int SWEEP_VECTORS = 512;
+
+  task automatic late_store_sweep();
+    logic [31:0] addresses [SWEEP_VECTORS][8];
+    int first_id;
+    int next_id;
+    int waited;
+
+    settle("late store sweep");
+    for (int v = 0; v < SWEEP_VECTORS; v++)
+      for (int j = 0; j < 8; j++)
+        word_list.push_back(word_in_bank(crossing_lane_bank(j)));
+    first_id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'(8 * SWEEP_VECTORS), 0);
+    for (int v = 0; v < SWEEP_VECTORS; v++)
+      for (int j = 0; j < 8; j++)
+        addresses[v][j] = lane_address(expected_queue[expected_queue.size() - SWEEP_VECTORS + v], j);
+
+    gv_period = 4;
+    gv_mode = 3;
+    next_id = first_id;
+    waited = 0;
+    while (next_id < first_id + SWEEP_VECTORS && waited < 20 * SWEEP_VECTORS) begin
+      @(sampled);
+      waited++;
+      while (transfer_cycle.exists(next_id)) begin
+        int pass;
+        pass = (next_id - first_id) / 256;
+        if (transfer_cycle[next_id] == cycle) begin
+          for (int n = 0; n < 4; n++)
+            schedule_store(cycle + 1 + n / 2, n % 2, addresses[next_id - first_id][4 * pass + n]);
+        end else begin
+          fail($sformatf("bench: late store sweep: transfer of vector %0d seen late", next_id));
+        end
+        next_id++;
+      end
+    end
+    gv_mode = 0;
+    wait_drain(2000, "late store sweep");
+    wait_cycles(40);
+    for (int v = 0; v < SWEEP_VECTORS; v++)
+      for (int j = 0; j < 8; j++)
+        if (accepts_of(addresses[v][j]) != 1)
+          fail($sformatf("late store sweep: element %0d of vector %0d (%08h) loaded %0d times, with its only store after the transfer",
+                         j, first_id + v, addresses[v][j], accepts_of(addresses[v][j])));
+  endtask
+
+  // ==========================================================================
+  // Vectors that find the head waiting, at every vid
+  // ==========================================================================
+
+  // The landed bits of a row are rewritten when its vid is admitted. A vector
+  // admitted while the head already waits for it must still wait for its own
+  // words, or it leaves with those of the last vector of its vid. One pass at
+  // full rate uses every row, then a paced pass reaches each vid with the
+  // vector before it already released.
+  localparam int PACED_GAP = 8;
+
+  task automatic paced_vid_case();
+    settle("paced vids");
+    add_gather(PERMUTATION, random_base(), 2'd2, 32'd2048, 0);
+    wait_drain(3000, "paced vids, full rate");
+    for (int v = 0; v < 256; v++) begin
+      int id;
+      id = next_vector_id;
+      add_gather(PERMUTATION, random_base(), 2'($urandom_range(2)), 32'd8, 0);
+      wait_taken(id, 200, "paced vids");
+      wait_cycles(PACED_GAP);
+    end
+    wait_drain(1000, "paced vids");
+  endtask
+
+  // ==========================================================================
+  // Store pairs to one bank that mark nothing
+  // ==========================================================================
+
+  // The second store of a pair to one bank marks its whole bucket, so it
+  // holds the release only when that bucket has an element. Here the vectors
+  // use buckets 0 to 31 and each second store a bucket from 32 on, and the
+  // first store a word that no element holds, so gv_valid must stay high
+  // while gv_ready is held low.
+  task automatic empty_bucket_pairs_case();
+    logic [31:0] stored [$];
+    int first_id;
+
+    settle("empty bucket pairs");
+    wait_cycles(FREE_SETTLE_CYCLES);
+    gv_mode = 2;
+    first_id = next_vector_id;
+    for (int v = 0; v < 3; v++) begin
+      for (int j = 0; j < 8; j++)
+        word_list.push_back(word_in_bucket(crossing_lane_bank(j), $urandom_range(31)));
+      add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    end
+    wait_taken(first_id + 2, 200, "empty bucket pairs");
+    wait_bank_quiet(20, 1000, "empty bucket pairs");
+    if (!gv_valid)
+      fail("empty bucket pairs: no vector presented with every word loaded");
+
+    gv_fall_forbidden = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [31:0] first_addr;
+        logic [31:0] second_addr;
+        first_addr = {word_in_bucket(bank, $urandom_range(31)), 2'b00};
+        second_addr = {word_in_bucket(bank, 32 + $urandom_range(31)), 2'b00};
+        schedule_store(cycle + 1, 0, first_addr);
+        schedule_store(cycle + 1, 1, second_addr);
+        stored.push_back(first_addr);
+        stored.push_back(second_addr);
+        wait_cycles(1 + round);
+      end
+    end
+    wait_cycles(20);
+    gv_fall_forbidden = 1'b0;
+    if (!gv_valid)
+      fail("empty bucket pairs: gv_valid low after stores that marked nothing");
+    foreach (stored[n])
+      if (accepts_of(stored[n]) != 0)
+        fail($sformatf("empty bucket pairs: %08h loaded after a store to it", stored[n]));
+    gv_mode = 0;
+    wait_drain(1000, "empty bucket pairs");
+  endtask
+
+  // ==========================================================================
+  // Seven elements in a bucket, each way in turn left free
+  // ==========================================================================
+
+  // Only the ninth element of a bucket waits. An element whose bucket holds
+  // seven others is inserted at once, so its load leaves as many cycles
+  // after its index vector as in an empty bucket, whichever way is free.
+  // Frees follow vid order, so transferring the first w + 1 of eight
+  // vectors and refilling w ways leaves way w free.
+  task automatic free_way_case();
+    int reference [8];
+    logic [31:0] lanes [8];
+    int id;
+
+    settle("free way probe");
+    wait_cycles(FREE_SETTLE_CYCLES);
+    id = add_crossing_vector(lanes);
+    wait_drain(400, "free way probe");
+    for (int j = 0; j < 8; j++)
+      reference[j] = first_accept_cycle[lanes[j][31:2]] - taken_cycle[id];
+
+    for (int way = 0; way < 8; way++) begin
+      int buckets [8];
+      int first_id;
+      settle("free way");
+      wait_cycles(FREE_SETTLE_CYCLES);
+      gv_mode = 2;
+      for (int j = 0; j < 8; j++)
+        buckets[j] = $urandom_range(63);
+      first_id = next_vector_id;
+      for (int v = 0; v < 8; v++) begin
+        for (int j = 0; j < 8; j++)
+          word_list.push_back(word_in_bucket(crossing_lane_bank(j), buckets[j]));
+        add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+      end
+      wait_taken(first_id + 7, 400, "free way");
+      wait_bank_quiet(20, 1000, "free way");
+
+      gv_mode = 0;
+      while (!transfer_cycle.exists(first_id + way))
+        @(sampled);
+      gv_mode = 2;
+      wait_cycles(FREE_SETTLE_CYCLES);
+
+      for (int v = 0; v < way; v++) begin
+        for (int j = 0; j < 8; j++)
+          word_list.push_back(word_in_bucket(crossing_lane_bank(j), buckets[j]));
+        add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+      end
+      if (way > 0) begin
+        wait_taken(next_vector_id - 1, 400, "free way");
+        wait_bank_quiet(20, 1000, "free way");
+      end
+
+      for (int j = 0; j < 8; j++)
+        word_list.push_back(word_in_bucket(crossing_lane_bank(j), buckets[j]));
+      id = next_vector_id;
+      add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+      for (int j = 0; j < 8; j++)
+        lanes[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
+      wait_taken(id, 400, "free way");
+      wait_bank_quiet(20, 1000, "free way");
+      for (int j = 0; j < 8; j++)
+        if (first_accept_cycle[lanes[j][31:2]] - taken_cycle[id] != reference[j])
+          fail($sformatf("free way: with only way %0d of its bucket free, the element in bank %0d was loaded %0d cycles after its index vector, %0d in an empty bucket",
+                         way, crossing_lane_bank(j), first_accept_cycle[lanes[j][31:2]] - taken_cycle[id], reference[j]));
+      gv_mode = 0;
+      wait_drain(1000, "free way");
+    end
+  endtask
+
+  // ==========================================================================
+  // Refused lane element and pick in one cycle, at every tail position
+  // ==========================================================================
+
+  // A lane element refused in the cycle in which a pick is written takes the
+  // tail of the refetch queue, and the pick the slot after it. P holds one
+  // element in every bank. Each round refuses the first request of the
+  // elements of Q and stores to P's element of the same bank so that its
+  // pick is written in the cycle of that refusal: the pick is made four
+  // cycles after the store and written one cycle later, and the refusal
+  // returns one cycle after the request. A later store to the element of Q
+  // picks a third entry, so eight rounds visit every tail position, and a
+  // pick written to a wrong slot leaves P without its refetch.
+  localparam int PICK_LEAD = 4;
+
+  int request_delay [8];
+
+  task automatic refusal_pick_round(bit calibrate);
+    logic [31:0] p_lanes [8];
+    logic [31:0] q_addresses [8];
+    int p_id;
+    int q_id;
+
+    settle("refused pick");
+    gv_mode = 2;
+    p_id = add_crossing_vector(p_lanes);
+    wait_taken(p_id, 200, "refused pick");
+    wait_bank_quiet(20, 1000, "refused pick");
+
+    // Q_k holds lane 0 in bank 2k and lane 1 in bank 2k + 1
+    q_id = next_vector_id;
+    for (int k = 0; k < 4; k++) begin
+      word_list.push_back(word_in_bank(2 * k));
+      word_list.push_back(word_in_bank(2 * k + 1));
+      add_gather(LIST, random_base(), 2'd2, 32'd2, 0);
+      for (int j = 0; j < 2; j++) begin
+        q_addresses[2 * k + j] = lane_address(expected_queue[expected_queue.size() - 1], j);
+        bank_hold_word[2 * k + j] = q_addresses[2 * k + j][31:2];
+        bank_hold_refusals[2 * k + j] = 1;
+        bank_hold_valid[2 * k + j] = 1'b1;
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      wait_taken(q_id + k, 200, "refused pick");
+      if (!calibrate) begin
+        for (int j = 0; j < 2; j++) begin
+          int bank;
+          int store_cycle;
+          bank = 2 * k + j;
+          store_cycle = taken_cycle[q_id + k] + request_delay[bank] - PICK_LEAD;
+          schedule_store(store_cycle, j, p_lanes[crossing_lane_of_bank(bank)]);
+          schedule_store(store_cycle + 8, j, q_addresses[bank]);
+        end
+      end
+    end
+
+    wait_bank_quiet(20, 1000, "refused pick");
+    for (int bank = 0; bank < 8; bank++) begin
+      int delay;
+      if (bank_hold_valid[bank])
+        fail($sformatf("refused pick: the element of Q in bank %0d was never requested", bank));
+      bank_hold_valid[bank] = 1'b0;
+      delay = first_request_cycle[q_addresses[bank][31:2]] - taken_cycle[q_id + bank / 2];
+      if (calibrate)
+        request_delay[bank] = delay;
+      else if (delay != request_delay[bank])
+        fail($sformatf("bench: refused pick: first request in bank %0d came %0d cycles after its index vector, not %0d, so the pick missed it",
+                       bank, delay, request_delay[bank]));
+    end
+    gv_mode = 0;
+    wait_drain(1000, "refused pick");
+  endtask
+
+  task automatic refusal_pick_case();
+    refusal_pick_round(1'b1);
+    note($sformatf("refused pick: first requests of Q %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d cycles after its index vector",
+                   request_delay[0], request_delay[1], request_delay[2], request_delay[3],
+                   request_delay[4], request_delay[5], request_delay[6], request_delay[7]));
+    for (int round = 0; round < 8; round++)
+      refusal_pick_round(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Dead refetch at the head when a refused refetch returns
+  // ==========================================================================
+
+  // A refused refetch goes back in front of the head, and a dead head must
+  // wait in that cycle rather than be dropped. R, the refetch of P's element
+  // in one bank, is refused at every request, so it returns to the head
+  // in a steady rhythm. A store to the element of T, transferred just before,
+  // picks a dead entry that reaches the head in the cycle of one of these
+  // returns: the refetch is granted one cycle before its request and
+  // returns two cycles after the grant, and the pick is counted six cycles
+  // after its store. Every later refetch of the slice is then checked by
+  // the round that follows.
+  localparam int DEAD_HEAD_LEAD = 5;
+
+  task automatic dead_head_round(int bank);
+    logic [31:0] t_lanes [8];
+    logic [31:0] p_lanes [8];
+    int t_id;
+    int p_id;
+    int lane;
+    int period;
+    int next_return;
+    int store_cycle;
+    int waited;
+
+    settle("dead head");
+    gv_mode = 2;
+    lane = crossing_lane_of_bank(bank);
+    t_id = add_crossing_vector(t_lanes);
+    p_id = add_crossing_vector(p_lanes);
+    wait_taken(p_id, 200, "dead head");
+    wait_bank_quiet(20, 1000, "dead head");
+
+    bank_hold_word[bank] = p_lanes[lane][31:2];
+    bank_hold_refusals[bank] = 0;
+    held_refusal_count[bank] = 0;
+    bank_hold_valid[bank] = 1'b1;
+    schedule_store(cycle + 1, 0, p_lanes[lane]);
+    waited = 0;
+    while (held_refusal_count[bank] < 3 && waited < 200) begin
+      @(sampled);
+      waited++;
+    end
+    if (held_refusal_count[bank] < 3) begin
+      fail($sformatf("dead head: the refetch of an element in bank %0d was not requested", bank));
+      bank_hold_valid[bank] = 1'b0;
+      return;
+    end
+    period = held_refusal_last[bank] - held_refusal_previous[bank];
+
+    gv_mode = 0;
+    while (!transfer_cycle.exists(t_id))
+      @(sampled);
+    gv_mode = 2;
+    next_return = held_refusal_last[bank];
+    while (next_return - DEAD_HEAD_LEAD <= transfer_cycle[t_id] + 1)
+      next_return += period;
+    store_cycle = next_return - DEAD_HEAD_LEAD;
+    schedule_store(store_cycle, 1, t_lanes[lane]);
+    wait_cycles(store_cycle - cycle + 12);
+    if (held_refusal_last[bank] != next_return)
+      fail($sformatf("bench: dead head: bank %0d refused the refetch in cycle %0d, not in %0d, so the pick missed it",
+                     bank, held_refusal_last[bank], next_return));
+
+    bank_hold_valid[bank] = 1'b0;
+    gv_mode = 0;
+    wait_drain(1000, "dead head");
+  endtask
+
+  task automatic dead_head_case();
+    logic [31:0] lanes [8];
+    int id;
+    for (int bank = 0; bank < 8; bank++)
+      dead_head_round(bank);
+
+    // One more refetch in every slice
+    settle("dead head, last refetches");
+    gv_mode = 2;
+    id = add_crossing_vector(lanes);
+    wait_taken(id, 200, "dead head, last refetches");
+    wait_bank_quiet(20, 1000, "dead head, last refetches");
+    for (int j = 0; j < 8; j++)
+      schedule_store(cycle + 1 + j / 2, j % 2, lanes[j]);
+    wait_cycles(10);
+    gv_mode = 0;
+    wait_drain(1000, "dead head, last refetches");
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2109,6 +2520,7 @@ module sge_tb;
     stale_return_case();
     same_word_case();
     late_store_case();
+    late_store_sweep();
 
     // Random traffic under stores with gv_ready toggling
     feed_kind = UNIFORM;
@@ -2149,12 +2561,13 @@ module sge_tb;
     feed_enable = 1'b0;
     wait_drain(4000, "same-bank stores");
     gv_mode = 0;
+    empty_bucket_pairs_case();
     check_refetch_count("same-bank stores");
   endtask
 
   task automatic test_backpressure();
     logic [31:0] refusals;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
     refetch_poll = 1'b1;
     feed_kind = UNIFORM;
     feed_scale_max = 2;
@@ -2184,6 +2597,11 @@ module sge_tb;
     wait_drain(4000, "backpressure");
     bank_refuse_pct = 0;
     hot_bank_refuse_pct = 0;
+    cmd_gap_pct = 0;
+    idx_gap_pct = 0;
+    gv_mode = 0;
+    refusal_pick_case();
+    dead_head_case();
     wait_cycles(COPY_SETTLE_CYCLES);
     ring_read(REG_BANK_REFUSALS, refusals);
     note($sformatf("backpressure: %0d refusals, BANK_REFUSALS %0d", refusals_since_reset, refusals));
@@ -2197,7 +2615,7 @@ module sge_tb;
     logic [31:0] status;
     logic [29:0] word;
     int taken_before;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
 
     // All lanes in one bank
     add_gather(STRIDE, random_base(), 2'd2, 32'd320, int'(word_in_bank($urandom_range(7))));
@@ -2226,6 +2644,7 @@ module sge_tb;
     gv_mode = 0;
     wait_drain(3000, "stalled gv");
 
+    free_way_case();
     vid_reuse_case(5, 1'b0);
   endtask
 
@@ -2352,6 +2771,12 @@ module sge_tb;
       void'(ring_send(ring_packet(1'b0, REG_CTRL, 32'h0, 4'd0)));
       void'(ring_send(ring_packet(1'b0, REG_SCRATCH, 32'h0, 4'd0)));
       void'(ring_send(ring_packet(1'b0, REG_VECTORS, 32'h0, 4'd2)));
+      // Counter reads right after the reset return the reset copies (0),
+      // which the 200 ns freshness rule of the interface forbids. The
+      // frozen RTL fails this, so the reads run only with +ring_reset_reads.
+      if ($test$plusargs("ring_reset_reads"))
+        for (int read = 0; read < 6; read++)
+          void'(ring_send(ring_packet(1'b0, read % 2 ? REG_VECTORS : REG_REFETCHES, 32'h0, 4'd0)));
       while (ring_rst_n_seen !== 1'b1)
         @(ring_sampled);
       rise_ps = now_ps();
@@ -2585,7 +3010,7 @@ module sge_tb;
 
   task automatic test_partial();
     int counts [] = '{0, 1, 7, 8, 9, 15, 16, 17, 0, 0, 3, 1003, 64, 0, 2, 6, 257};
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
 
     // Back to back, every length
     foreach (counts[n])
@@ -2614,6 +3039,10 @@ module sge_tb;
     for (int n = 0; n < 30; n++)
       add_gather(UNIFORM, random_base(), 2'($urandom_range(3)), 32'($urandom_range(0, 70)), 0);
     wait_drain(6000, "partial with gaps");
+    cmd_gap_pct = 0;
+    idx_gap_pct = 0;
+    gv_mode = 0;
+    paced_vid_case();
     check_vectors_register("partial");
   endtask
 
@@ -2778,6 +3207,16 @@ module sge_tb;
     test_mode = 1'b0;
     scan_in = '0;
     bank_junk = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      bank_hold_valid[k] = 1'b0;
+      bank_hold_word[k] = '0;
+      bank_hold_refusals[k] = 0;
+      held_refusal_last[k] = -1;
+      held_refusal_previous[k] = -1;
+      held_refusal_count[k] = 0;
+    end
+    gv_fall_forbidden = 1'b0;
+    gv_period = 4;
     quiet_knobs();
     st_quiet_after_reset = CLK_RESET_GRACE;
     last_rise_cycle = 0;

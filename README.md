@@ -139,6 +139,14 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   RTL: on one core (`-j 1`), the one setting that limits it, its Yosys step
   passed 12 GB and was still growing, so it cannot run beside the routing
   jobs on this machine.
+- After `ring_rst_n`, REFETCHES reads 0 until the next snapshot copy,
+  although the interface gives that reset no effect on the read-only
+  registers and asks every read to be at most 200 ns old. The interface
+  does not settle which holds. The `reset_ring` run shows it with
+  `+ring_reset_reads` (four fails on seed 8); the bench runs without that
+  option so that it passes on the frozen RTL.
+- The bench's twelve runs take about 57 s against the 40 s that the design
+  file gives them, so the mutants and gate-level groups run slowly.
 - The throughput margin is thin: over 20,000 cycles the figure is 7.084 on
   average over 40 seeds and 7.018 on the slowest (seed 6).
 - The message model takes 235 s of its 300 s limit on three threads when
