@@ -1,0 +1,46 @@
+============================================================
+R27: frozen RTL top routed with the wider horizontal layers
+============================================================
+
+The global route of R26 did not converge at the strip's centre with M2
+derated by 0.50 and M4 and M6 by 0.10. This run keeps R26's placement and
+tree stage and repeats the global-route stage with M2 derated by 0.35 and
+M4 and M6 not derated (``fastroute.tcl``, commit 9a5e1a5), then routes in
+detail on twelve threads.
+
+1. Global-route stage
+=====================
+
+The stage took 2,525 s. The router reached no overflow after nine
+congestion rounds, and the incremental routes after each repair kept it
+there. Hold is not repaired at this stage (R26, commit 75fa8c4): the ECO
+round repairs it on extracted parasitics. The figures on global-route
+parasitics with the flow SDC are given below.
+
+==========================================  ==================
+Figure                                      This run
+==========================================  ==================
+Pin access (s)                              228
+Global route (s), rounds                    735, 9
+Total overflow after the stage              0
+Wire length (mm)                            1,681.0
+Horizontal usage, M2 / M4 / M6              31.5% / 29.6% / 25.6%
+Slew violations found by the repair         530 (at 85%)
+Buffers of the electrical repair, resized   897, 83
+Electrical repair (s)                       1,088
+Setup endpoints failing before repair       272
+Setup WNS after repair, SS (ps)             +0.3
+Setup repair (s)                            302
+Hold WNS, FF (ps)                           -80.2 (left to the ECO round)
+==========================================  ==================
+
+2. Detailed route
+=================
+
+Detailed routing started at once on twelve threads.
+
+3. Not checked
+==============
+
+The detailed route's result, extraction, the ECO round and the sign-off
+run are not part of this record yet.
