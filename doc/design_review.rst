@@ -248,13 +248,21 @@ Top-level survivors
 -------------------
 
 The mutants group of the top (``signoff run signoff/sge_top.toml --only
-mutants`` on the frozen RTL) caught 24 of 30 mutants over all modules and 14
-of 20 in control logic. The twelve survivors are answered in the following
-table. Five are caught by cases added to the bench runs named there, and
-the case added for a sixth does not catch it yet. Two change no output
-under the interface's modes, and two change outputs only in ways the
-interface allows. The arguments follow the table. One needs a run far
-longer than the bench allows, and one is open.
+mutants`` on the frozen RTL) has been run twice. The first run caught 24 of
+30 mutants over all modules and 14 of 20 in control logic. The second run,
+with the cases added for the first run's survivors, caught 28 of 30 and 14
+of 20. Its survivors are mutants 14 and 19 of the draw over all modules (the
+free-order clock gate and the tag RAM write mask) and the same six in
+control logic. The following table answers the twelve survivors of the first
+run and mutant 19 of the second. Five of the first are caught by cases added
+to the bench runs named there, and the case added for a sixth does not catch
+it yet. Mutant 19 was caught in the first run only by the random traffic of
+the ``backpressure`` run, which the added cases moved. It now has a case of
+its own, which fails on the second run's mutated netlist with the mutant
+selected. The mutants group has not been run again with that case. Two
+survivors change no output under the interface's modes, and two change
+outputs only in ways the interface allows. The arguments follow the table.
+One needs a run far longer than the bench allows, and one is open.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +290,18 @@ longer than the bench allows, and one is open.
        gate stuck at 0
      - None in functional mode. In scan shift the entry does not shift.
      - No input sequence within the interface shows it (proof below).
+   * - ``u_slice1.u_bucket_table.g_tag_ram[3]``: bit 32 of
+       ``write_mask`` inverted at the RAM pin
+     - A write of way 7 (upper half) keeps that bit from the last write of
+       way 6 of its bucket. The listing names bit 32, the lane bit 0 of way
+       7. The mutated netlist inverts bit 50 of the pin, tag bit 7 of way
+       7. With the tag bit a store to the element of way 7 misses it, and
+       with the lane bit the mark goes to another lane. Either way the
+       element is released with the old word.
+     - Caught by the paired tag case of the ``stride_splat`` run. In every
+       bank one vector fills an empty bucket with two words whose tags
+       differ in every bit on alternate lanes, and a store to each word
+       comes while the vector is held, long after the inserts.
    * - ``u_slice1.u_bucket_table.head_bucket_ways`` bit 4 stuck at 1
      - Way 4 looks taken when the insert stage takes its element, so the
        element takes a higher way, or waits one cycle when way 4 is the only

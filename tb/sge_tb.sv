@@ -1658,6 +1658,76 @@ module sge_tb;
   endtask
 
   // ==========================================================================
+  // Complementary tags in one bucket, stored while held
+  // ==========================================================================
+
+  // Lanes 0 to 7 of one vector fill ways 0 to 7 of an empty bucket, with two
+  // words whose tags differ in every bit on alternate lanes. Neighbouring
+  // ways share a tag RAM word, so a write-mask bit that leaves one way with
+  // its neighbour's tag or lane bit shows as a missed mark and a stale lane.
+  // The stores come long after the inserts, so each compare reads the RAM
+  // and not the insert bypass, and no two stores of a cycle meet in a bank.
+  task automatic paired_tag_case();
+    logic [29:0] words [8][2];
+    int          loads_before [8][2];
+    int          first_id;
+    int          waited;
+    bit          reloaded;
+
+    settle("paired tags");
+    wait_cycles(FREE_SETTLE_CYCLES);
+    gv_mode = 2;
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [31:0] addr;
+      int          bucket;
+      bucket = $urandom_range(63);
+      words[bank][0] = word_in_bucket(bank, bucket);
+      addr = {~words[bank][0], 2'b00};
+      addr[4:2] = bank[2:0];
+      addr[10:5] = bucket[5:0] ^ addr[16:11];
+      words[bank][1] = addr[31:2];
+      for (int half = 0; half < 2; half++)
+        loads_before[bank][half] = accepts_of({words[bank][half], 2'b00});
+      for (int lane = 0; lane < 8; lane++)
+        word_list.push_back(words[bank][lane % 2]);
+    end
+    first_id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'd64, 0);
+    wait_taken(first_id + 7, 400, "paired tags");
+    wait_bank_quiet(20, 1000, "paired tags");
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int half = 0; half < 2; half++)
+        if (accepts_of({words[bank][half], 2'b00}) - loads_before[bank][half] != 4)
+          fail($sformatf("paired tags: %0d loads of the four lanes on word %08h in bank %0d with gv_ready low",
+                         accepts_of({words[bank][half], 2'b00}) - loads_before[bank][half], {words[bank][half], 2'b00}, bank));
+
+    for (int step = 0; step < 8; step++) begin
+      schedule_store(cycle + 1 + step, 0, {words[step][0], 2'b00});
+      schedule_store(cycle + 1 + step, 1, {words[(step + 4) % 8][1], 2'b00});
+    end
+    waited = 0;
+    reloaded = 1'b0;
+    while (!reloaded && waited < 600) begin
+      @(sampled);
+      waited++;
+      reloaded = 1'b1;
+      for (int bank = 0; bank < 8; bank++)
+        for (int half = 0; half < 2; half++)
+          if (accepts_of({words[bank][half], 2'b00}) - loads_before[bank][half] < 8)
+            reloaded = 1'b0;
+    end
+    wait_cycles(20);
+    for (int bank = 0; bank < 8; bank++)
+      for (int half = 0; half < 2; half++)
+        if (accepts_of({words[bank][half], 2'b00}) - loads_before[bank][half] != 8)
+          fail($sformatf("paired tags: a store to word %08h of four held lanes in bank %0d was followed by %0d loads, not 4",
+                         {words[bank][half], 2'b00}, bank, accepts_of({words[bank][half], 2'b00}) - loads_before[bank][half] - 4));
+    gv_mode = 0;
+    wait_drain(1000, "paired tags");
+  endtask
+
+  // ==========================================================================
   // Stores just after the transfer of their element's vector
   // ==========================================================================
 
@@ -2646,6 +2716,9 @@ module sge_tb;
 
     free_way_case();
     vid_reuse_case(5, 1'b0);
+
+    // Tag and lane bits of every way, read back from the tag RAM by stores to held vectors
+    paired_tag_case();
   endtask
 
   task automatic test_reset_clk();

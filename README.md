@@ -139,9 +139,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
 - Mutants of the top left open (design review, section Surviving mutants):
   a lane FIFO kill flag of slice 0 (no test and no proof), one lane of the
   emitter's landed bit of row 78 (the case needs about 8,000 cycles), the
-  store-hit counter's carry (at least 12,300 cycles), and a tag-RAM write
-  mask bit of slice 1 that the first run caught in `backpressure` and the
-  second did not, after that run's traffic changed.
+  store-hit counter's carry (at least 12,300 cycles). A tag-RAM write
+  mask bit of slice 1, caught by chance in the first run and not in the
+  second, now has a case of its own in `stride_splat` that fails on the
+  tool's mutated netlist; the group has not been run again with it.
 - After `ring_rst_n`, REFETCHES reads 0 until the next snapshot copy,
   although the interface gives that reset no effect on the read-only
   registers and asks every read to be at most 200 ns old. The interface
