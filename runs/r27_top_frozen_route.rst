@@ -37,7 +37,27 @@ Hold WNS, FF (ps)                           -80.2 (left to the ECO round)
 2. Detailed route
 =================
 
-Detailed routing started at once on twelve threads.
+Detailed routing started at once on twelve threads. Pin access and track
+assignment were quick, but the first pass took 58 min (23.2 GB peak) and
+left 60,622 violations, most of them end-of-line keep-outs and shorts on
+M2 and M4, given below (M1 and M7 hold 131 more). The slice's first pass
+left 21,095 (R21).
+
+============  ======  ======  ======  ======  ======  ======
+Type          M2      M3      M4      M5      M6      Cuts
+============  ======  ======  ======  ======  ======  ======
+eolKeepOut    16,944  2,785   5,653   542     579
+Short         5,193   1,284   4,339   456     1,842   445
+EOL           3,720   850     1,084   102     76
+Spacing       1,525   2,220   2,423   116     125
+Recheck       2,515   1,663   1,008   363     165
+Cut spacing                                           2,474
+============  ======  ======  ======  ======  ======  ======
+
+The smaller reserve on M2 shows here: the router gets the strip's centre
+through global routing with the pin-access layer 65% open, and the
+detailed router then finds the cells' M1 pins crowded by the wires it was
+given.
 
 3. Not checked
 ==============
