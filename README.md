@@ -30,8 +30,8 @@ ends SIGNOFF PASS with 28 groups passing (r24). The top of record is still
 the routed top of r16, on the RTL before the freeze, which ended SIGNOFF
 FAIL with 16 groups passing. The top of the frozen RTL has been taken
 through its tree stage and global routing (r26, r27) into detailed
-routing, whose first pass left 60,622 violations at the strip's centre,
-so it has no routed layout yet. Every miss
+routing, whose first pass left 60,622 violations, so it has no routed
+layout yet. Every miss
 of the layouts of record is listed in `signoff/pending`. Figures come from
 the runs named in the last column; the slice's figures come from commit
 65994e7, the top's routed figures from the flow of commit 2bb5dfe and its
