@@ -54,6 +54,10 @@ Recheck       2,515   1,663   1,008   363     165
 Cut spacing                                           2,474
 ============  ======  ======  ======  ======  ======  ======
 
+The second pass took 73 min (24.4 GB peak) and left 29,570 violations.
+The run was stopped in its third pass, so
+the router's convergence at this reserve is not known.
+
 The smaller reserve on M2 shows here: the router gets the strip's centre
 through global routing with the pin-access layer 65% open, and the
 detailed router then finds the cells' M1 pins crowded by the wires it was
@@ -62,5 +66,6 @@ given.
 3. Not checked
 ==============
 
-The detailed route's result, extraction, the ECO round and the sign-off
-run are not part of this record yet.
+The detailed route did not finish, so there is no extraction, ECO round,
+clock check or sign-off run of this layout. Where the violations lie was
+not read.
