@@ -107,8 +107,8 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   1,000 long wires. With less of M2, M4 and M6 held back the global route
   reaches no overflow in 9 rounds (r27), but the detailed router's first
   pass left 60,622 violations, mostly end-of-line keep-outs and shorts on
-  M2 and M4, in 58 min, and the second 29,570 in 73 min; the route was stopped in its third
-  pass. The way on is a narrower emitter crossing
+  M2 and M4, in 58 min, and the second 29,570 in 73 min. The route was
+  stopped in its third pass. The way on is a narrower emitter crossing
   (its landed bitmap and landing stage, an RTL change with r26 as its
   reason) or more horizontal tracks at the centre.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
