@@ -559,8 +559,13 @@ whose covering run has not been made names the run that will cover it.
      - serious
      - Open. A narrower crossing of the emitter (its landed bitmap and
        landing stage) with r26 as the RTL change's reason, or more
-       horizontal tracks at the centre, judged at global routing.
-     - r26 gives the case. No fix has run.
+       horizontal tracks at the centre, judged at global routing. Fencing
+       the bitmap's flops and their own logic into columns by row index
+       made the crossing worse (3,934 nets at the columns' edge), because
+       1,100 to 1,400 synthesized nets reach several row groups whichever
+       index orders them (r28), so the fix must come from the RTL's
+       structure or from a detailed route that converges at this demand.
+     - r26 gives the case; r28 the placement trial (not taken).
 
 Late change review
 ==================

@@ -209,6 +209,16 @@ top-report: top-place
 	    rm -f $(TOP_REPORTS)/timing.ok; \
 	done
 
+# Nets that cross each vertical cut line of the placed top, in all and per
+# unit, every 25 um (design review C8). CROSS_ODB names another database.
+CROSS_ODB ?= $(TOP_RESULTS)/3_place.odb
+
+.PHONY: strip-crossings
+strip-crossings:
+	@mkdir -p $(TOP_REPORTS)
+	CHECK_ODB=$(CROSS_ODB) timeout 900 $(OPENROAD_CHECK) scripts/strip_crossings.tcl > $(TOP_REPORTS)/strip_crossings.txt
+	@grep '^crossings:' $(TOP_REPORTS)/strip_crossings.txt
+
 # Global placement, then the checks on every SDC, with the scan chains
 # stitched.
 top-ci: top-gpl

@@ -203,7 +203,9 @@ routing read the routed slice's, or the globally routed slice's with
 perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `slice-grt`, `slice-route`, `slice-eco`, `slice-eco-report`,
 `slice-abstract-eco`, `top-place`, `top-report`, `top-cts`, `top-grt`,
-`top-route`, `top-finish`, `top-eco` and `top-eco-report`. The top's
+`top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make
+strip-crossings [CROSS_ODB=...]` counts the nets across each vertical cut
+line of the placed top, the demand on the strip's horizontal tracks. The top's
 detailed route peaked at 21.0 GB, so it should have the machine to itself.
 
 The late change has its own entry points. `make whatif-top TOP_ODB=...
