@@ -108,9 +108,13 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   reaches no overflow in 9 rounds (r27), but the detailed router's first
   pass left 60,622 violations, mostly end-of-line keep-outs and shorts on
   M2 and M4, in 58 min, and the second 29,570 in 73 min. The route was
-  stopped in its third pass. The way on is a narrower emitter crossing
-  (its landed bitmap and landing stage, an RTL change with r26 as its
-  reason) or more horizontal tracks at the centre.
+  stopped in its third pass. Fencing the emitter's landed bitmap into
+  columns by row index with its own logic made the crossing worse (3,934
+  nets at the columns' edge), because 1,100 to 1,400 synthesized nets
+  reach several row groups whichever index orders them (r28, not taken).
+  The way on is a narrower emitter crossing from the RTL's structure (an
+  RTL change with r26 and r28 as its reason) or a detailed route that
+  converges at this demand.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
   The designed structure of r23 failed at global routing (r25): a chain of
   15 delay cells and a gate root net of 581 um without repeaters put the
