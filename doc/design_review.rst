@@ -565,7 +565,11 @@ whose covering run has not been made names the run that will cover it.
        1,100 to 1,400 synthesized nets reach several row groups whichever
        index orders them (r28), so the fix must come from the RTL's
        structure or from a detailed route that converges at this demand.
-     - r26 gives the case; r28 the placement trial (not taken).
+       The bitmap as eight kept group modules is proved equivalent and
+       cuts the nets between groups from 1,237 to 314, and the centre's
+       crossing from 2,907 to 2,480 at placement (r30).
+     - r26 gives the case; r28 the placement trial (not taken); r30 the
+       RTL candidate, not yet globally routed.
 
 Late change review
 ==================
