@@ -8,15 +8,17 @@ design  = "designs/sge_top.json"
 patience = 4
 
 # CI times the top against the views of the placed slice:
-# -D top=sge_top_early -D views=abstract_placed
+# -D top=sge_top_early -D views=abstract_placed. The finished top before
+# its ECO round is judged with -D variant=base.
 [vars]
-top   = "sge_top"
-views = "abstract_eco"
+top     = "sge_top"
+views   = "abstract_eco"
+variant = "eco"
 
 [files]
 synth = "build/flow/$top/results/asap7/sge_top/base/1_2_yosys.v"
-odb   = "build/flow/$top/results/asap7/sge_top/eco/6_final.odb"
-gds   = "build/flow/$top/results/asap7/sge_top/eco/6_final.gds"
+odb   = "build/flow/$top/results/asap7/sge_top/$variant/6_final.odb"
+gds   = "build/flow/$top/results/asap7/sge_top/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
