@@ -30,14 +30,16 @@ Pass  Violations  Time
 10    632         8 min
 11    414         10 min
 12    315         10 min
+13    262         23 min
 ====  ==========  =========
 
 The peak was 24.1 GB. The first three passes rip up and reroute every
 net, and the later ones only the regions with violations, so the count
 fell fast from the fourth pass on. From the eleventh the passes grow
 longer again, since every remaining violation lies in the most crowded
-region. Pass 12 left 315 violations, mostly M2 shorts and end-of-line
-keep-outs:
+region: pass 13 kept only 2.3 of its twelve threads busy (53 min of CPU
+time in 23 min). Pass 12 left 315 violations, mostly M2 shorts and
+end-of-line keep-outs:
 
 .. code-block:: text
 
@@ -54,3 +56,16 @@ keep-outs:
 The router's report after pass 5 (1,932 violations) places them at the
 emitter: 1,890 lie between x = 475 and 550 um, and 1,599 between y = 190
 and 230 um, the strip's lower half next to the slices' north edge.
+
+3. Result
+=========
+
+The fourteenth pass had 258 violations at 70% after 13 min when the run
+was stopped, after about 4 h 45 min in all, because at about 15% per pass of
+20 min or more it would not have finished within the time left for the
+ECO round and the sign-off run. The count keeps falling at this demand,
+but too slowly for a closure loop, and it writes no database until it
+ends, so the frozen RTL's top still has no routed layout. The remaining
+violations lie where R26 found the strip's horizontal tracks short, which
+points again at the demand (design review C8): the RTL candidate of R30 is
+the next top to route.

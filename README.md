@@ -30,8 +30,9 @@ ends SIGNOFF PASS with 28 groups passing (r24). The top of record is still
 the routed top of r16, on the RTL before the freeze, which ended SIGNOFF
 FAIL with 16 groups passing. The top of the frozen RTL has been taken
 through its tree stage and global routing (r26, r27) into detailed
-routing, which was down to 315 violations after twelve passes, all at the
-emitter, and had not finished (r29), so it has no routed layout yet. Every miss
+routing, which was down to 262 violations after thirteen passes (4 h 45
+min), all at the emitter, and was stopped (r29), so it has no routed
+layout yet. Every miss
 of the layouts of record is listed in `signoff/pending`. Figures come from
 the runs named in the last column; the slice's figures come from commit
 65994e7, the top's routed figures from the flow of commit 2bb5dfe and its
@@ -51,7 +52,7 @@ The targets and the measured figures are given below.
 | Top setup and hold, routed and extracted | met | setup -886 ps at SS (2,042 endpoints, emitter head decision), hold -133 ps at FF (2,582 endpoints) (r16); flat timing of the same pair agrees to within 9 ps | `signoff run`, `make flat-timing`, r16 |
 | Top functional setup at placement | met | -120.3 ps at SS on the frozen RTL (landing stage), -220.3 ps before it, with the flow of r13 (r17); -125.3 ps (TNS -1.51 ns, 47 endpoints, allocator report capture) with the flow of r19, against -407.3 ps for the RTL before r17 (r19); +0.03 ps on the flow SDC after the tree stage's repair (r26) | `top-report`, r17, r19, r26 |
 | Slew | 0.32 ns | slice none (r21); top 10,953 pins over at SS, worst 0.99 ns (r16) | `signoff run` |
-| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21; 3 h 15 min and 2 h 36 min before, r18, r14); top 1,615 mm after 8 passes (2 h 54 min on seven threads, r16). The frozen RTL's top: 1,723 global-route overflow after 20 rounds over the emitter (r26); with M2, M4 and M6 less derated no overflow (r27), and the detailed route on twelve threads left 60,622 violations after its first pass (53 min), 7,380 after the fourth and 315 after the twelfth (3 h 56 min of passes, 24.1 GB), all at the emitter; not finished (r29) | r16, r21, r26, r27, r29 |
+| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21; 3 h 15 min and 2 h 36 min before, r18, r14); top 1,615 mm after 8 passes (2 h 54 min on seven threads, r16). The frozen RTL's top: 1,723 global-route overflow after 20 rounds over the emitter (r26); with M2, M4 and M6 less derated no overflow (r27), and the detailed route on twelve threads left 60,622 violations after its first pass (53 min), 7,380 after the fourth 315 after the twelfth (3 h 56 min of passes, 24.1 GB) and 262 after the thirteenth, all at the emitter; stopped in the fourteenth, no database (r29) | r16, r21, r26, r27, r29 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 55,594 cells at synthesis on the frozen RTL; 49,823 counted by the size check on the routed slice, which passes | `signoff run`, r21 |
 | Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 46,821 cells counted by the size check, which passes (r16); 47,183 at synthesis on the frozen RTL (r17) | `signoff run`, r16 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
@@ -107,9 +108,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   1,000 long wires. With less of M2, M4 and M6 held back the global route
   reaches no overflow in 9 rounds (r27). The detailed router's first pass
   left 60,622 violations, mostly end-of-line keep-outs and shorts on M2
-  and M4, and its twelfth 315, all at the emitter between x = 475 and
-  550 um, after 3 h 56 min on twelve threads (r29); its later passes grow
-  longer again, and it had not finished. Fencing the emitter's landed bitmap into
+  and M4, and its thirteenth 262, all at the emitter between x = 475 and
+  550 um, after about 4 h 30 min on twelve threads (r29). Its later passes
+  grew longer again while the count fell by about 15% each, so it was
+  stopped in the fourteenth and wrote no database. Fencing the emitter's landed bitmap into
   columns by row index with its own logic made the crossing worse (3,934
   nets at the columns' edge), because 1,100 to 1,400 synthesized nets
   reach several row groups whichever index orders them (r28, not taken).
