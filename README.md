@@ -30,7 +30,7 @@ ends SIGNOFF PASS with 28 groups passing (r24). The top of record is still
 the routed top of r16, on the RTL before the freeze, which ended SIGNOFF
 FAIL with 16 groups passing. The top of the frozen RTL has been taken
 through its tree stage and global routing (r26, r27) into detailed
-routing, which was down to 262 violations after thirteen passes (4 h 45
+routing, which was down to 262 violations after thirteen passes (4 h 19
 min), all at the emitter, and was stopped (r29), so it has no routed
 layout yet. Every miss
 of the layouts of record is listed in `signoff/pending`. Figures come from
@@ -109,9 +109,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   reaches no overflow in 9 rounds (r27). The detailed router's first pass
   left 60,622 violations, mostly end-of-line keep-outs and shorts on M2
   and M4, and its thirteenth 262, all at the emitter between x = 475 and
-  550 um, after about 4 h 30 min on twelve threads (r29). Its later passes
-  grew longer again while the count fell by about 15% each, so it was
-  stopped in the fourteenth and wrote no database. Fencing the emitter's landed bitmap into
+  550 um, after 4 h 19 min of passes on twelve threads (r29). Its later
+  passes grew longer again while the count fell by about 15% each, so it
+  was stopped in the fourteenth and wrote no database. Fencing the emitter's landed bitmap into
   columns by row index with its own logic made the crossing worse (3,934
   nets at the columns' edge), because 1,100 to 1,400 synthesized nets
   reach several row groups whichever index orders them (r28, not taken).
