@@ -30,7 +30,9 @@ The block is not signed off. The slice of record is the routed slice of r24
 on the frozen RTL (commit 756fd6a), whose whole sign-off run ends SIGNOFF
 PASS. The top of record is the routed top of r16, of the RTL before the
 freeze. The top of the frozen RTL does not yet route: its global route
-leaves overflow over the emitter at the strip's centre (r26). The figures of
+converges only with the horizontal layers barely held back (r27), and its
+detailed route still had 262 violations over the emitter at the strip's
+centre after thirteen passes (r29). The figures of
 record are given below. Those marked as estimates rest on the register
 files' typical-only model (section `Register-file figures`_).
 
