@@ -248,18 +248,20 @@ Top-level survivors
 -------------------
 
 The mutants group of the top (``signoff run signoff/sge_top.toml --only
-mutants`` on the frozen RTL) has been run twice. The first run caught 24 of
-30 mutants over all modules and 14 of 20 in control logic. The second run,
-with the cases added for the first run's survivors, caught 28 of 30 and 14
-of 20. Its survivors are mutants 14 and 19 of the draw over all modules (the
-free-order clock gate and the tag RAM write mask) and the same six in
-control logic. The following table answers the twelve survivors of the first
+mutants`` on the frozen RTL) has been run three times. The first run caught
+24 of 30 mutants over all modules and 14 of 20 in control logic. The second
+run, with the cases added for the first run's survivors, caught 28 of 30 and
+14 of 20. Its survivors are mutants 14 and 19 of the draw over all modules
+(the free-order clock gate and the tag RAM write mask) and the same six in
+control logic. The third run, with the tag-RAM case below, caught 29 of 30
+and 14 of 20 (1,268 s): mutant 19 is caught, and the survivors are mutant
+14 and the same six. The following table answers the twelve survivors of the first
 run and mutant 19 of the second. Five of the first are caught by cases added
 to the bench runs named there, and the case added for a sixth does not catch
 it yet. Mutant 19 was caught in the first run only by the random traffic of
 the ``backpressure`` run, which the added cases moved. It now has a case of
 its own, which fails on the second run's mutated netlist with the mutant
-selected. The mutants group has not been run again with that case. Two
+selected, and the third run catches it. Two
 survivors change no output under the interface's modes, and two change
 outputs only in ways the interface allows. The arguments follow the table.
 One needs a run far longer than the bench allows, and one is open.

@@ -64,7 +64,7 @@ The targets and the measured figures are given below.
 | SLVT share | at most 32% | slice of r21: 1,591 of 58,571 cells (2.7%, clock tree and repair swaps); 0% over the top of r16 | netlist count, `scripts/check_vt_share.py` (r16) |
 | Scan | full scan, ICG gating | all 19 chains of the routed top and both of the routed slice flush | `scripts/scan_shift_sim.sh`, r14, r16 |
 | Coverage | 90% of lines and branches | frozen RTL: slice 100% of 495 lines and 99.3% of 144 branches, top 100% of 1,340 lines and 99.7% of 377 branches; the one branch missed is the else of the refetch queue's assertion arming | `signoff run --only coverage` |
-| Mutants | as `signoff` bars | slice 30 of 30 (all) and 19 of 20 (control) on the frozen RTL; the survivor is shown unobservable in the design review record (section Surviving mutants). Top on the frozen RTL: 24 of 30 and 14 of 20 (the all draw under its 85% bar) with the bench before commit d6dd571, then 28 of 30 and 14 of 20, both bars met, with that commit's cases; every survivor is answered there or listed open | `signoff run --only mutants` |
+| Mutants | as `signoff` bars | slice 30 of 30 (all) and 19 of 20 (control) on the frozen RTL; the survivor is shown unobservable in the design review record (section Surviving mutants). Top on the frozen RTL: 24 of 30 and 14 of 20 (the all draw under its 85% bar) with the bench before commit d6dd571, then 28 of 30 and 14 of 20, both bars met, with that commit's cases, and 29 of 30 and 14 of 20 with the tag-RAM case of commit 443031a (third run, 1,268 s); every survivor is answered there or listed open | `signoff run --only mutants` |
 
 ## Status
 
@@ -156,10 +156,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
 - Mutants of the top left open (design review, section Surviving mutants):
   a lane FIFO kill flag of slice 0 (no test and no proof), one lane of the
   emitter's landed bit of row 78 (the case needs about 8,000 cycles), the
-  store-hit counter's carry (at least 12,300 cycles). A tag-RAM write
-  mask bit of slice 1, caught by chance in the first run and not in the
-  second, now has a case of its own in `stride_splat` that fails on the
-  tool's mutated netlist; the group has not been run again with it.
+  store-hit counter's carry (at least 12,300 cycles). The tag-RAM write
+  mask bit of slice 1 that the second run let survive is caught by its
+  own case in `stride_splat` in the third run (29 of 30 and 14 of 20).
 - After `ring_rst_n`, REFETCHES reads 0 until the next snapshot copy,
   although the interface gives that reset no effect on the read-only
   registers and asks every read to be at most 200 ns old. The interface
