@@ -569,9 +569,11 @@ whose covering run has not been made names the run that will cover it.
        structure or from a detailed route that converges at this demand.
        The bitmap as eight kept group modules is proved equivalent and
        cuts the nets between groups from 1,237 to 314, and the centre's
-       crossing from 2,907 to 2,480 at placement (r30).
+       crossing from 2,907 to 2,480 at placement; its placement routes
+       globally without overflow in 6 rounds at the derates of r26, where
+       the frozen RTL's has 122 after 30 (r30).
      - r26 gives the case; r28 the placement trial (not taken); r30 the
-       RTL candidate, not yet globally routed.
+       RTL candidate, globally routed without repair only.
 
 Late change review
 ==================

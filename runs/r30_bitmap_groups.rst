@@ -98,12 +98,34 @@ placement (flow SDC) read -67.4 ps (TNS -328.9 ns) without regions,
 against -150.6 ps (-1,663.2 ns) for R26, and -346.9 ps with the columns;
 those paths were not read further. No global route was run.
 
-4. Result
+4. Global route
+===============
+
+Both placements without regions, the trial's and R26's, were routed
+globally with the derates of R26 (M2 0.50, M4 and M6 0.10), without
+repair and with the clock not yet built (``runs/r30_grt_probe.tcl``, two
+threads each, side by side).
+
+==================================  ===============  ===============
+Figure                              R26 placement    Trial placement
+==================================  ===============  ===============
+Overflow after 10 / 20 / 30 rounds  474 / 185 / 122  0 after 6
+Overflow by layer at the end        M2 41, M4 51,    none
+                                    M6 30
+Usage of M2 / M4 / M6               33.3 / 35.6 /    33.2 / 34.6 /
+                                    28.9%            29.4%
+Wire length (mm)                    1,777.5          1,678.7
+Router time                         32 min 35 s      3 min 38 s
+==================================  ===============  ===============
+
+5. Result
 =========
 
-The restructure is proved and keeps the bench's figures, and it cuts the
-nets between row groups by a factor of four, but unplaced it lowers the
-centre's demand by 15% only, since the groups still overlap across the
-centre. It is the RTL candidate for C8, to be judged at global routing
-with the derates of R26 before it replaces the frozen RTL, together with
-the coverage, mutants and gate-level runs that it has not had.
+The restructure is proved and keeps the bench's figures. It cuts the nets
+between row groups by a factor of four and the centre's crossing at
+placement by 15%, and the top's global route then converges in six rounds
+at the derates that the frozen RTL's placement cannot meet in thirty. It is
+the RTL candidate for C8. Before it replaces the frozen RTL it needs the
+coverage, mutants and gate-level runs that it has not had, and its top the
+tree stage, the flow's global-route stage with repair, and a detailed
+route.

@@ -33,4 +33,4 @@ r26,79cb240,sge_top,5_1_grt,,,,1723,,,"frozen RTL top, tree of r19 (SLVT trunk, 
 r27,9a5e1a5,sge_top,5_2_route,0.000,0,-0.080,0,29570,,"frozen RTL top, M2 derated 0.35 and M4/M6 not derated: global route 0 overflow after 9 rounds; repair on global-route parasitics: 897 buffers, setup +0.3 ps at SS (flow SDC), hold -80.2 ps left to the ECO round; stage 2,525 s; detailed route on 12 threads: 60,622 violations after pass 1 (58 min), 29,570 after pass 2 (73 min), not finished"
 r28,b0809c9,sge_top,3_4_place_resized,,,,,,,"C8 trial (not taken): landed bitmap fenced into 8 columns by high index with the cells that feed one column alone (7,646): crossings at x = 525 / 550 um 2,623 / 3,934 against 2,907 / 2,470 on R26; 1,237 to 1,395 nets reach several groups for any index order and 3,312 join the bitmap to the rest of the emitter (patch runs/r28_bitmap_columns.patch)"
 r29,b0809c9,sge_top,5_2_route,,,,0,262,,"frozen RTL top, detailed route of R27's global-route stage run further on 12 threads: 60,622 / 29,570 / 28,203 / 7,380 / 3,267 / 1,932 / 1,342 / 925 / 741 / 632 / 414 / 315 / 262 violations after passes 1 to 13 (3 h 56 min to pass 12, pass 13 23 min on 2.3 busy threads), all at the emitter x 475-550 um; stopped in pass 14 (258 at 70%), no database"
-r30,9280c85,sge_top,3_place,,,,,,,"C8 RTL trial (patch runs/r30_bitmap_groups.patch, not in the RTL of record): landed bitmap as 8 kept group modules, proved cycle-equivalent at ROWS 128 (4,542 equiv cells), bench figures unchanged; nets between row groups 314 against 1,237; crossing at x = 525 um 2,480 against 2,907 without regions (-15%), columns per group 2,954 at x = 575 um; no global route"
+r30,9280c85,sge_top,3_place,,,,,,,"C8 RTL trial (patch runs/r30_bitmap_groups.patch, not in the RTL of record): landed bitmap as 8 kept group modules, proved cycle-equivalent at ROWS 128 (4,542 equiv cells), bench figures unchanged; nets between row groups 314 against 1,237; crossing at x = 525 um 2,480 against 2,907 without regions (-15%), columns per group 2,954 at x = 575 um; global route without repair at the derates of R26: 0 overflow after 6 rounds (3 min 38 s) against 122 after 30 for the R26 placement"

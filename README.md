@@ -119,9 +119,11 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   RTL change with r26 and r28 as its reason) or a detailed route that
   converges at this demand. The candidate RTL change, the bitmap as eight
   kept group modules, is proved cycle-equivalent and keeps the bench's
-  figures, and lowers the centre's crossing to 2,480 nets at placement
-  (r30); it is kept as a patch and has had no global route, coverage or
-  mutants run.
+  figures, lowers the centre's crossing to 2,480 nets at placement, and
+  its placement routes globally without overflow in 6 rounds at the
+  derates of r26, where the frozen RTL's still had 122 after 30 (r30). It
+  is kept as a patch and has had no tree stage, detailed route, coverage
+  or mutants run.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
   The designed structure of r23 failed at global routing (r25): a chain of
   15 delay cells and a gate root net of 581 um without repeaters put the
