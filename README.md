@@ -37,7 +37,9 @@ of the layouts of record is listed in `signoff/pending`. Figures come from
 the runs named in the last column; the slice's figures come from commit
 65994e7, the top's routed figures from the flow of commit 2bb5dfe and its
 global-route figures from commits 5fdc804 (r25), 75fa8c4 (r26) and
-9a5e1a5 (r27), and its detailed-route figures from commit b0809c9 (r29). Every
+9a5e1a5 (r27), its detailed-route figures from commit b0809c9 (r29), and
+the emitter trials' figures from commits b0809c9 and 9280c85 with the
+patches of r28 and r30. Every
 SRAM timing and power figure rests on the register files' typical-only
 model and is an estimate.
 
@@ -111,8 +113,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   and M4, and its thirteenth 262, all at the emitter between x = 475 and
   550 um, after 4 h 19 min of passes on twelve threads (r29). Its later
   passes grew longer again while the count fell by about 15% each, so it
-  was stopped in the fourteenth and wrote no database. Fencing the emitter's landed bitmap into
-  columns by row index with its own logic made the crossing worse (3,934
+  was stopped in the fourteenth and wrote no database. Fencing the
+  emitter's landed bitmap into columns by row index with its own logic
+  made the crossing worse (3,934
   nets at the columns' edge), because 1,100 to 1,400 synthesized nets
   reach several row groups whichever index orders them (r28, not taken).
   The way on is a narrower emitter crossing from the RTL's structure (an
