@@ -33,8 +33,10 @@ that paired registers start equal.
 RTL (7.133 elements per cycle over 21,506 cycles, peak 7.977), and its
 twelve run logs agree with the frozen RTL's apart from paths and times.
 The four-state Icarus run passes, and Verilator lint gives the frozen
-RTL's two warnings. Coverage, mutants and the gate-level group were not
-run.
+RTL's two warnings. ``signoff run --only coverage`` on the patched RTL
+covered 100% of 1,364 lines and 99.7% of 377 branches (174 s), missing the
+frozen RTL's one branch (the refetch queue's assertion arming). The
+mutants and gate-level groups were not run.
 
 2. Synthesis and nets between groups
 ====================================
@@ -126,6 +128,6 @@ between row groups by a factor of four and the centre's crossing at
 placement by 15%, and the top's global route then converges in six rounds
 at the derates that the frozen RTL's placement cannot meet in thirty. It is
 the RTL candidate for C8. Before it replaces the frozen RTL it needs the
-coverage, mutants and gate-level runs that it has not had, and its top the
+mutants and gate-level runs that it has not had, and its top the
 tree stage, the flow's global-route stage with repair, and a detailed
 route.
