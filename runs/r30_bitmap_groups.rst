@@ -36,7 +36,12 @@ The four-state Icarus run passes, and Verilator lint gives the frozen
 RTL's two warnings. ``signoff run --only coverage`` on the patched RTL
 covered 100% of 1,364 lines and 99.7% of 377 branches (174 s), missing the
 frozen RTL's one branch (the refetch queue's assertion arming). The
-mutants and gate-level groups were not run.
+mutants group on the trial's netlist caught 29 of 30 (all) and 15 of 20
+(control), both bars met (938 s). Its draw differs from the frozen RTL's,
+and its survivors are the free-order clock gate's test enable and five of
+the six control survivors of the frozen RTL's runs (design review, section
+Surviving mutants); the landed-bit survivor of row 78 is not among them.
+The gate-level group was not run.
 
 2. Synthesis and nets between groups
 ====================================
@@ -128,6 +133,6 @@ between row groups by a factor of four and the centre's crossing at
 placement by 15%, and the top's global route then converges in six rounds
 at the derates that the frozen RTL's placement cannot meet in thirty. It is
 the RTL candidate for C8. Before it replaces the frozen RTL it needs the
-mutants and gate-level runs that it has not had, and its top the
+gate-level run that it has not had, and its top the
 tree stage, the flow's global-route stage with repair, and a detailed
 route.

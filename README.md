@@ -126,8 +126,8 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   its placement routes globally without overflow in 6 rounds at the
   derates of r26, where the frozen RTL's still had 122 after 30 (r30). It
   is kept as a patch; its coverage matches the frozen RTL's (100% of
-  lines, 99.7% of branches), and it has had no tree stage, detailed
-  route, mutants or gate-level run.
+  lines, 99.7% of branches), its mutants meet both bars (29 of 30, 15 of
+  20), and it has had no tree stage, detailed route or gate-level run.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
   The designed structure of r23 failed at global routing (r25): a chain of
   15 delay cells and a gate root net of 581 um without repeaters put the
