@@ -36,6 +36,7 @@
    "rtl/sge_store_sort.sv",
    "rtl/sge_issue_alloc.sv",
    "rtl/sge_out_xbar.sv",
+   "rtl/sge_emit_rows.sv",
    "rtl/sge_emit.sv",
    "rtl/sge_ring.sv",
    "rtl/sge_top.sv",

@@ -427,12 +427,8 @@ module sge_emit #(
   // Landed bitmap
   // ==========================================================================
 
-  // A row is written at admission, with masked lanes counted as landed, so
-  // it needs no reset. Row r serves every vid v with v mod ROWS = r. Each
-  // row index is predecoded as a high and a low one-hot.
-  logic [LANES-1:0]  landed       [ROWS];
-  logic [LANES-1:0]  landed_set   [ROWS];
-
+  // Row r serves every vid v with v mod ROWS = r. Each row index is
+  // predecoded as a high and a low one-hot.
   logic [HIGHS-1:0]  admit_high;
   logic [15:0]       admit_low;
   logic [HIGHS-1:0]  mark_high     [SLICES];
@@ -454,37 +450,6 @@ module sge_emit #(
       end
       for (int high = 0; high < HIGHS; high++) begin
         mark_high_lane[slice][high] = {LANES{mark_high[slice][high]}} & mark_lane_hit[slice];
-      end
-    end
-  end
-
-  for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic              admit_hit;
-
-    assign admit_hit = admit_high[row / 16] & admit_low[row % 16];
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic set;
-      logic clear;
-
-      assign set = landing_stage_high[2*lane + row % 2][row / 16] &
-                   landing_stage_low[2*lane + row % 2][(row % 16) / 2];
-
-      always_comb begin
-        clear = 1'b0;
-        for (int slice = 0; slice < SLICES; slice++) begin
-          clear = clear | (mark_high_lane[slice][row / 16][lane] & mark_low[slice][row % 16]);
-        end
-      end
-
-      assign landed_set[row][lane] = landed[row][lane] | set;
-
-      always_ff @(posedge clk) begin
-        if (admit_hit) begin
-          landed[row][lane] <= !admit_mask[lane];
-        end else begin
-          landed[row][lane] <= landed_set[row][lane] & !clear;
-        end
       end
     end
   end
@@ -683,20 +648,80 @@ module sge_emit #(
     end
   end
 
+  // The 16 rows of one high index are a unit of their own, with their set,
+  // clear and admission terms and their part of each head lookup. Synthesis
+  // keeps the hierarchy, so no term is shared between groups, and only the
+  // one-hot lines and each group's partial lookups cross the bitmap.
+  logic [8*PORTS-1:0]   landing_low_lines;
+  logic [16*SLICES-1:0] mark_low_lines;
+  logic [15:0]          even_low_lines;
+  logic [15:0]          odd_low_lines;
+  logic [2*LANES-1:0]   even_part [HIGHS];
+  logic [2*LANES-1:0]   odd_part  [HIGHS];
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      landing_low_lines[8*port +: 8] = landing_stage_low[port];
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      mark_low_lines[16*slice +: 16] = mark_low[slice];
+    end
+    for (int pick = 0; pick < 2; pick++) begin
+      even_low_lines[8*pick +: 8] = even_low[pick];
+      odd_low_lines[8*pick +: 8]  = odd_low[pick];
+    end
+  end
+
+  for (genvar high = 0; high < HIGHS; high++) begin : g_high
+    logic [PORTS-1:0]        landing_high;
+    logic [LANES*SLICES-1:0] mark_lanes;
+    logic [1:0]              even_pick;
+    logic [1:0]              odd_pick;
+
+    always_comb begin
+      for (int port = 0; port < PORTS; port++) begin
+        landing_high[port] = landing_stage_high[port][high];
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        mark_lanes[LANES*slice +: LANES] = mark_high_lane[slice][high];
+      end
+      for (int pick = 0; pick < 2; pick++) begin
+        even_pick[pick] = even_high[pick][high];
+        odd_pick[pick]  = odd_high[pick][high];
+      end
+    end
+
+    sge_emit_rows u_rows (
+      .clk          (clk),
+      .landing_high (landing_high),
+      .landing_low  (landing_low_lines),
+      .mark_lane    (mark_lanes),
+      .mark_low     (mark_low_lines),
+      .admit_high   (admit_high[high]),
+      .admit_low    (admit_low),
+      .admit_mask   (admit_mask),
+      .even_high    (even_pick),
+      .even_low     (even_low_lines),
+      .odd_high     (odd_pick),
+      .odd_low      (odd_low_lines),
+      .even_lanes   (even_part[high]),
+      .odd_lanes    (odd_part[high])
+    );
+  end
+
   // Lanes of the four rows as they will be after this edge, if no clear or
   // admission reaches them. Those two are found by compares at the two
   // candidates. The rows are looked up lane by lane and reduced after the
   // lookup, so that refetch_due meets four rows and not every row of its
-  // parity.
+  // parity. Each group looks up its own rows, and only its partial result
+  // is ORed here.
   always_comb begin
     for (int pick = 0; pick < 2; pick++) begin
       even_lanes[pick] = '0;
       odd_lanes[pick]  = '0;
-      for (int pair = 0; pair < ROWS / 2; pair++) begin
-        even_lanes[pick] = even_lanes[pick] |
-                           ({LANES{even_high[pick][pair / 8] & even_low[pick][pair % 8]}} & landed_set[2*pair]);
-        odd_lanes[pick]  = odd_lanes[pick] |
-                           ({LANES{odd_high[pick][pair / 8] & odd_low[pick][pair % 8]}} & landed_set[2*pair + 1]);
+      for (int high = 0; high < HIGHS; high++) begin
+        even_lanes[pick] = even_lanes[pick] | even_part[high][LANES*pick +: LANES];
+        odd_lanes[pick]  = odd_lanes[pick]  | odd_part[high][LANES*pick +: LANES];
       end
     end
   end

@@ -17,8 +17,8 @@ COMMON               = $(SGE_ROOT)/flow/common
 # The slices are hardened apart, so only the top's own units are read. The
 # slice Liberty makes sge_slice a black box.
 TOP_UNITS = sge_clock_gate sge_sync sge_reset_sync sge_cmd_queue sge_index_unit \
-            sge_dist_xbar sge_store_sort sge_issue_alloc sge_out_xbar sge_emit \
-            sge_ring sge_top
+            sge_dist_xbar sge_store_sort sge_issue_alloc sge_out_xbar sge_emit_rows \
+            sge_emit sge_ring sge_top
 
 export VERILOG_FILES      = $(foreach unit,$(TOP_UNITS),$(SGE_ROOT)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
