@@ -265,5 +265,49 @@ All twelve runs                         pass, 22.4 s of simulation
 ======================================  ============================
 
 The figure on the bench seed fell from 7.118 with the 4,000-cycle window
-to 7.046, and the block meets its 7.0 with a margin of about 0.05 on
+to 7.046, and the block met its 7.0 with a margin of about 0.05 on
 average and 0.02 on the slowest seeds found.
+
+Stimulus independent of the build
+---------------------------------
+
+The figures above came from a bench whose stimulus was not a function of
+the seed alone. The simulator gives all processes one ``$urandom``
+stream and orders the processes of one clock edge differently from one
+build to the next, and the clocks took a random start value, so a falling
+edge at time 0 drew a few words more or less. The RTL build, the
+synthesized netlist and the final netlist therefore ran different traffic
+from the same seed: the slice's whole sign-off run of R31 measured
+``workload`` (seed 1) at 6.967 elements per cycle on the slice's final
+netlist from an all-ones start, against 7.046 on the RTL, and RTL runs of
+the same seed ranged from 7.018 to 7.090 over four start states. Traced
+port by port, the netlist ran cycle for cycle as the RTL whenever it got
+the same stimulus.
+
+Since the bench change of R31 every draw at the falling edge of ``clk`` is made in
+the driver's one process (the command feeder included), the clocks start
+at 0, and the bank models and the ring driver draw from streams of their
+own, keyed by the seed, the stream and the count of the draw. Every seed
+now gives one stimulus on every build and from every start state. This
+changes the traffic of every run. Over seeds 1 to 40 at the 20,000-cycle
+window the new stimulus gives the figures below (bench binary of the
+bench group, run ``R31``).
+
+==========  ======  ======  ======  ======  ======  ==========  ====================
+Window      Seeds   Mean    Min     Max     Spread  Std. dev.   Below 7.0
+(cycles)
+==========  ======  ======  ======  ======  ======  ==========  ====================
+20,000      1-40    7.080   6.971   7.148   0.177   0.042       3 (seeds 15, 21, 33)
+==========  ======  ======  ======  ======  ======  ==========  ====================
+
+The bench seed gives 7.132 and ``peak`` 7.984. The mean is that of the
+old stimulus, but three seeds of forty fall under 7.0 (6.971, 6.984 and
+6.988), so the block does not hold the specification's 7.0 over every
+20,000-cycle window of this workload. That is a listed miss and the
+reason for an RTL change (design review C6); it is reproduced by
+
+.. code-block:: sh
+
+   bench +test=workload +seed=15 +window=20000 +period_ns=1.176
+
+which fails. The sign-off bench runs seed 1 only.

@@ -30,6 +30,7 @@ module sge_bank_model
   logic [31:0] memory [logic [29:0]];
   logic        pipe_valid [2];
   logic [31:0] pipe_data  [2];
+  logic [29:0] draw_count;
 
   initial begin
     req_ready     = 1'b0;
@@ -40,6 +41,7 @@ module sge_bank_model
     pipe_valid[1] = 1'b0;
     pipe_data[0]  = 32'h0;
     pipe_data[1]  = 32'h0;
+    draw_count    = '0;
   end
 
   function automatic logic [31:0] read_word(logic [29:0] word);
@@ -75,15 +77,20 @@ module sge_bank_model
 
   // Drive after the falling edge. The request of the coming edge is already
   // on req_addr here, so a held word is refused whenever it is presented.
+  // Refusals and idle words come from the bank's own stream, so that the
+  // bank never shifts the stimulus drawn with $urandom.
   always @(negedge clk) begin
+    logic [63:0] noise;
+    noise = private_word(salt, 4'(BANK), draw_count);
+    draw_count++;
     if (pipe_valid[1]) begin
       rsp_valid = 1'b1;
       rsp_data  = pipe_data[1];
     end else begin
       rsp_valid = junk_response;
-      rsp_data  = $urandom;
+      rsp_data  = noise[31:0];
     end
-    req_ready = $urandom_range(99) >= refuse_pct;
+    req_ready = int'(noise[63:32] % 100) >= refuse_pct;
     if (hold_valid && req_valid === 1'b1 && req_addr[31:2] == hold_word)
       req_ready = 1'b0;
   end

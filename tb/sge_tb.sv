@@ -12,7 +12,9 @@ module sge_tb;
   // Ports of the block
   // ==========================================================================
 
-  logic         clk;
+  // The clocks start at 0, so that setting them in the first initial block
+  // makes no falling edge at time 0.
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         cmd_valid;
   wire          cmd_ready;
@@ -32,7 +34,7 @@ module sge_tb;
   wire  [255:0] bank_req_addr;
   wire  [7:0]   bank_rsp_valid;
   wire  [255:0] bank_rsp_data;
-  logic         ring_clk;
+  logic         ring_clk = 1'b0;
   logic         ring_rst_n;
   logic         ring_in_valid;
   logic [47:0]  ring_in_data;
@@ -315,12 +317,12 @@ module sge_tb;
   int feed_parameter;
   int feed_scale_max;
 
-  always @(negedge clk) begin
+  function automatic void feed();
     if (feed_enable && rst_n && cmd_queue.size() < 2 && idx_queue.size() < 64)
       add_gather(feed_kind, random_base(), 2'($urandom_range(feed_scale_max)),
                  32'(8 * $urandom_range(24, 64) - ($urandom_range(3) == 0 ? $urandom_range(7) : 0)),
                  feed_parameter);
-  end
+  endfunction
 
   // ==========================================================================
   // Stores
@@ -474,6 +476,9 @@ module sge_tb;
   logic next_rst_n;
   logic next_ring_rst_n;
 
+  // The simulator gives all processes one $urandom stream and orders the
+  // processes of one edge differently from build to build, so every draw at
+  // the falling edge is made in this one process, feeder included.
   always @(negedge clk) begin
     logic rising;
     rising = !rst_n && next_rst_n;
@@ -518,6 +523,8 @@ module sge_tb;
       st_data = {1'b1, 31'(store_counter), 1'b1, 31'(store_counter + 1)};
       store_counter += 2;
     end
+
+    feed();
   end
 
   // ==========================================================================
@@ -1141,15 +1148,22 @@ module sge_tb;
     ->ring_sampled;
   end
 
+  // The idle words come from a stream of their own, because a falling edge
+  // of ring_clk can meet one of clk.
+  logic [29:0] ring_draw_count;
+
   always @(negedge ring_clk) begin
+    logic [63:0] noise;
+    noise = private_word(salt, 4'd8, ring_draw_count);
+    ring_draw_count++;
     ring_rst_n = next_ring_rst_n;
     if (!ring_rst_n)
       enable_model = 1'b1;
     ring_in_valid = 1'b0;
-    ring_in_data = {$urandom, $urandom};
+    ring_in_data = noise[47:0];
     ring_driven_sequence = -1;
     if (!ring_rst_n) begin
-      ring_in_valid = $urandom_range(1);
+      ring_in_valid = noise[48];
     end else if (ring_send_queue.size() > 0) begin
       ring_item_t item;
       item = ring_send_queue.pop_front();
@@ -3329,6 +3343,7 @@ module sge_tb;
     ring_stage[1] = '0;
     ring_driven_sequence = -1;
     ring_next_sequence = 0;
+    ring_draw_count = '0;
     ring_rise_cycle = 0;
     ring_low_cycles = 0;
     ring_active_last = 0;

@@ -49,6 +49,17 @@ package sge_tb_pkg;
     return {2'b00, word ^ salt};
   endfunction
 
+  // Random words for a process that must not draw from $urandom, whose one
+  // stream all processes share. A word depends only on the seed, the stream
+  // number and the count of the draw.
+  function automatic logic [63:0] private_word(logic [29:0] seed, logic [3:0] stream, logic [29:0] count);
+    logic [63:0] x;
+    x = {seed, stream, count} + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
   function automatic logic [5:0] bucket_of(logic [31:0] addr);
     return addr[10:5] ^ addr[16:11];
   endfunction
