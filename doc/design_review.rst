@@ -543,8 +543,15 @@ whose covering run has not been made names the run that will cover it.
      - serious
      - The workload runs 20,000 cycles. Over seeds 1 to 40 its mean is
        7.084 and its lowest 7.018 (performance model document, section
-       Bench workload).
-     - ``workload`` at the new length, 40 seeds.
+       Bench workload). The bench's stimulus then depended on the build
+       and the start state (one shared ``$urandom`` stream, a falling
+       edge at time 0), and the slice's final netlist read 6.967 on the
+       bench seed from an all-ones start (r31). With the stimulus made a
+       function of the seed alone, seeds 1 to 40 give 7.080 on average
+       and three seeds fall under 7.0 (lowest 6.971, seed 15). Open: the
+       reason for an RTL change that raises the sustained figure.
+     - ``workload`` at the new length, 40 seeds, r31: fails on seeds 15,
+       21 and 33.
    * - C7
      - The top-level floorplan gave the outline as about 3.2:1 in its text
        and 3.48:1 in its table (923.616 x 265.14 um).
@@ -559,7 +566,7 @@ whose covering run has not been made names the run that will cover it.
        74.5 um strip. The architecture sized the strip for about 1,000
        long wires.
      - serious
-     - Open. A narrower crossing of the emitter (its landed bitmap and
+     - A narrower crossing of the emitter (its landed bitmap and
        landing stage) with r26 as the RTL change's reason, or more
        horizontal tracks at the centre, judged at global routing. Fencing
        the bitmap's flops and their own logic into columns by row index
@@ -572,8 +579,12 @@ whose covering run has not been made names the run that will cover it.
        crossing from 2,907 to 2,480 at placement; its placement routes
        globally without overflow in 6 rounds at the derates of r26, where
        the frozen RTL's has 122 after 30 (r30).
+       The change is taken into the RTL (commit be04f16, r31): the rebuilt
+       top routes globally with no overflow after six extra rounds at
+       those derates, and its first detailed-route pass leaves 34,418
+       violations in 25 min against 60,622 in 58 min (r27).
      - r26 gives the case; r28 the placement trial (not taken); r30 the
-       RTL candidate, globally routed without repair only.
+       RTL candidate; r31 the top rebuilt on it.
 
 Late change review
 ==================

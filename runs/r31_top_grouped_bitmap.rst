@@ -1,0 +1,146 @@
+==============================================================
+R31: top rebuilt with the emitter's bitmap in group modules
+==============================================================
+
+The frozen RTL's top did not finish detailed routing (R29): the emitter's
+landed bitmap put 2,875 nets across the strip's centre (R26), and fencing
+did not narrow it (R28). R30 restructured the bitmap into eight kept group
+modules (``sge_emit_rows``), proved the new emitter cycle-equivalent to the
+frozen one and routed its placement globally without overflow. This run
+takes that change into the RTL of record (commit be04f16, reason: the
+reports of R26 and R28, design review C8) and builds the top from
+synthesis on it, with the derates of R26 again (M2 0.50, M4 and M6 0.10,
+commit 010c30f) and every other setting as in R26 and R27. The slice is
+unchanged (R24).
+
+1. RTL and function
+===================
+
+The RTL change is the patch of R30 applied as it stands: ``rtl/sge_emit.sv``
+and the new ``rtl/sge_emit_rows.sv``, the unit lists of both design files
+and of the top's flow, and the proof script ``scripts/emit_rows_equiv.sh``
+with the analysis script ``scripts/bitmap_groups.tcl``. Its proof, bench,
+coverage and mutants figures are those of R30.
+
+The top's bench was also built with Verilator from the RTL alone, with the
+frozen emitter and with the new one, and the ``workload`` run (seed 1) was
+started from all ones and from three random starts. Both emitters gave the
+same element count from each start: 140,366, 141,801, 140,366 and 141,094
+elements in cycles 609 to 20,609. The figure therefore depends on the start
+state (7.018 to 7.090 elements per cycle), but not on the change.
+
+The slice's whole sign-off run on the changed file lists (its bench
+builds the top's RTL) then failed one item of gatesim: ``workload``
+(seed 1) on the slice's final netlist from an all-ones start measured
+139,336 elements (6.967 per cycle, under the bench's 7.0), where the
+synthesized netlist gave 140,366 and the RTL 140,366 from the same start.
+Every other run of the bench passed on both netlists. The cause is the
+bench, not the netlist: the simulator gives all processes one
+``$urandom`` stream and orders the processes of one falling edge
+differently in each build (driver, command feeder and the eight bank
+models all draw there), and the clocks took a random start value, so that
+setting them to 0 made a falling edge at time 0 from an all-ones start.
+Traced port by port with one stimulus, the final netlist ran cycle for
+cycle as the RTL over all 21,506 cycles. The bench was changed (commit
+6fb5ec8) so that every draw at the falling edge of ``clk`` is made in
+the driver's one process, the clocks start at 0, and the bank models and
+the ring driver draw from streams of their own keyed by seed, stream and
+count. Every seed now gives one stimulus on every build and from every
+start: the RTL, the synthesized and the final netlist all gave 142,638
+elements on seed 1 from all ones, all zeros and three random starts.
+
+This changes the traffic of every run. ``signoff run --only
+lock,design,bench`` passed on both levels (7.132 elements per cycle on the
+bench seed, peak 7.984), and the four-state Icarus run passed. Over seeds
+1 to 40 at the 20,000-cycle window the workload gives 7.080 on average
+(standard deviation 0.042), and seeds 15, 21 and 33 fall under 7.0
+(6.971, 6.984, 6.988); with the old stimulus the lowest of 40 seeds was
+7.018. The block therefore does not hold 7.0 over every window of this
+workload: a listed miss (design review C6, performance document, section
+Bench workload).
+
+The slice's whole sign-off run with the new bench (``make signoff-slice``,
+30 min 6 s) ended SIGNOFF PASS with 29 groups passing: gatesim 24 of 24,
+coverage 100% of 495 lines and 143 of 144 branches, mutants 30 of 30 and
+19 of 20 (survivor 100, the lane FIFO's write-pointer reset, as before),
+the record group within 2% of ``runs/signoff.csv``.
+
+2. Placement and tree stage
+===========================
+
+Synthesis and floorplan took about 5 min, global placement 18 min 33 s
+(four threads), the rest of placement 6 min. The flow's report after
+detailed placement read -67.38 ps on the flow SDC, as in R30's placement
+of the same netlist (-67.4 ps). The tree stage took 398 s:
+
+======================================  ==================  ==============
+Figure (placement parasitics, SS)       R26 (frozen RTL)    This run
+======================================  ==================  ==============
+Slice clock pins (ps)                   286.7 to 288.8      278.2 to 280.2
+Latest top register (ps)                525.6               520.3
+Evening buffers                         344                 249
+Setup WNS after the stage's repair      +0.03 ps            +0.39 ps
+Hold buffers inserted                   4,081               2,065
+Cells after the stage                                       67,603
+======================================  ==================  ==============
+
+The late change's what-if report on the placement (ideal clock, placement
+parasitics, ``make whatif-top``) finds only the ``gv`` link missing at
+590 ps: 63 ``gv_data`` and ``gv_reach`` captures in the emitter at up to
+-53.3 ps and 42 ``gv_data`` outputs at up to -127.3 ps; the ``gv`` outputs
+were already -7.3 ps at the base's 470 ps there. The ``cmd``, ``idx`` and
+``st`` groups keep 246 ps or more.
+
+3. Global-route stage
+=====================
+
+The stage took 2,241 s (2,525 s in R27). The router reached no overflow
+after six extra rounds (340 s), and the incremental routes after each
+repair kept it there. The figures with the flow SDC are given below.
+
+==========================================  =========  ==================
+Figure                                      R27        This run
+==========================================  =========  ==================
+Derates M2 / M4 / M6                        0.35 /     0.50 / 0.10 / 0.10
+                                            0 / 0
+Pin access (s)                              228        134
+Global route (s), rounds                    735, 9     340, 6 extra
+Total overflow after the stage              0          0
+Wire length (mm)                            1,681.0    1,752.3
+Usage M2 / M4 / M6                          31.5% /    34.5% / 36.0% /
+                                            29.6% /    30.5%
+                                            25.6%
+Slew violations found by the repair         530        923 (at 85%)
+Buffers of the electrical repair, resized   897, 83    1,678, 167
+Electrical repair (s)                       1,088      1,415
+Setup endpoints failing before repair       272        485
+Setup WNS after repair, SS (ps)             +0.3       -14.9 (TNS -53.2)
+Setup repair (s)                            302        251
+Hold WNS, FF (ps)                           -80.2      -98.4 (left to the
+                                                       ECO round)
+==========================================  =========  ==================
+
+The usage is of the derated capacity, so the two runs' percentages differ
+in base. The setup repair ended at +0.10 ps on its own estimate; the
+incremental route of its changes and a new estimate left -14.9 ps.
+
+4. Detailed route
+=================
+
+Detailed routing started at once on twelve threads. Its first pass took
+24 min 54 s (23.3 GB peak) and left 34,418 violations, against 60,622
+after 58 min in R27, mostly end-of-line keep-outs on M2 (10,872), shorts
+on M2 and M4 (2,350, 2,034) and spacing on M3 and M4. The second pass
+took 31 min 42 s and left 9,127, the third 7,974.
+
+The first attempt was then killed by the kernel's out-of-memory killer in
+its fourth pass (at 4,066 violations), because the slice's whole sign-off
+run had been started beside it: the router held about 23 GB and the
+sign-off run's tile routing check, netlist simulation builds and timing
+sessions about 25 GB of the machine's 47 GB. The router was started again
+from the global-route stage's database, on the same twelve threads, with
+the out-of-memory score of an ordinary process, so that the sign-off run,
+in its last 20 minutes and started with the raised score of a secondary
+run, would be stopped first. Since the router repeats exactly at a fixed
+thread count, it retraces the same passes. No other run shares the
+machine with the top's detailed route from here on.

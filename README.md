@@ -47,8 +47,8 @@ The targets and the measured figures are given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 7.046 on the bench seed over 20,000 cycles; 7.084 mean over seeds 1 to 40 at that length, lowest 7.018 (seed 6) | bench `workload`; performance model document, section Bench workload |
-| Peak throughput, permutation traffic | 8 elements per cycle | 7.965 | bench `peak` |
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 7.132 on the bench seed over 20,000 cycles; 7.080 mean over seeds 1 to 40 at that length, three seeds under 7.0 (lowest 6.971, seed 15): **missed** on some windows (r31, bench stimulus of commit 6fb5ec8) | bench `workload`; performance model document, section Bench workload |
+| Peak throughput, permutation traffic | 8 elements per cycle | 7.984 (r31) | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met at every corner in both modes on the frozen RTL (setup +8.0 ps, hold +5.5 ps); -35.0 ps at SS on the base route of r18 | `signoff run` (slack 36 of 36), r24 |
 | Top setup and hold, routed and extracted | met | setup -886 ps at SS (2,042 endpoints, emitter head decision), hold -133 ps at FF (2,582 endpoints) (r16); flat timing of the same pair agrees to within 9 ps | `signoff run`, `make flat-timing`, r16 |
