@@ -142,5 +142,28 @@ from the global-route stage's database, on the same twelve threads, with
 the out-of-memory score of an ordinary process, so that the sign-off run,
 in its last 20 minutes and started with the raised score of a secondary
 run, would be stopped first. Since the router repeats exactly at a fixed
-thread count, it retraces the same passes. No other run shares the
-machine with the top's detailed route from here on.
+thread count, it retraces the same passes.
+
+The second attempt gave the same counts for the first three passes and
+finished clean after eight passes in 1 h 26 min 13 s (stage 5,478 s), at
+24.4 GB peak:
+
+=====  ===========  ==========
+Pass   Violations   Time
+=====  ===========  ==========
+0      34,418       25 min 14 s
+1      9,127        29 min 13 s
+2      7,974        17 min 15 s
+3      349          9 min 36 s
+4      60           2 min 33 s
+5      10           38 s
+6      10           9 s
+7      0            1 min 24 s
+=====  ===========  ==========
+
+The routed top has 1,590.7 mm of signal wire and 1,043,761 vias. R29, on
+the frozen RTL at the smaller reserve, still had 262 violations after
+thirteen passes and 4 h 19 min. Pass 3, the first with the wider rip-up,
+took the count from 7,974 to 349 here, where R29's took it from 28,203 to
+7,380: with half of M2 kept for pin access the router finds room for the
+emitter's pins once it may move the wires around them.

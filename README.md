@@ -23,25 +23,27 @@ ECO round with its clock leaves split (r24), drawn by `make picture-slice`.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at commit 756fd6a
-(section Status). The slice of record is the routed slice of r24 on the
-frozen RTL, and it is signed off: its whole `signoff run` (both modes)
-ends SIGNOFF PASS with 28 groups passing (r24). The top of record is still
-the routed top of r16, on the RTL before the freeze, which ended SIGNOFF
-FAIL with 16 groups passing. The top of the frozen RTL has been taken
-through its tree stage and global routing (r26, r27) into detailed
-routing, which was down to 262 violations after thirteen passes (4 h 19
-min), all at the emitter, and was stopped (r29), so it has no routed
-layout yet. Every miss
-of the layouts of record is listed in `signoff/pending`. Figures come from
-the runs named in the last column; the slice's figures come from commit
-65994e7, the top's routed figures from the flow of commit 2bb5dfe and its
-global-route figures from commits 5fdc804 (r25), 75fa8c4 (r26) and
-9a5e1a5 (r27), its detailed-route figures from commit b0809c9 (r29), and
-the emitter trials' figures from commits b0809c9 and 9280c85 with the
-patches of r28 and r30. Every
-SRAM timing and power figure rests on the register files' typical-only
-model and is an estimate.
+The design is **not signed off**. The RTL of record is the RTL frozen at
+commit 756fd6a with one change since, the emitter's landed bitmap as eight
+kept group modules (commit be04f16, r30 and r31), proved cycle-equivalent
+to the frozen emitter, and the bench's stimulus was made a function of the
+seed alone (commit 6fb5ec8, r31). The slice of record is the routed slice
+of r24 on the frozen RTL, and it is signed off: its whole `signoff run`
+with the current bench ends SIGNOFF PASS with 29 groups passing (r31).
+The top of record is still the routed top of r16, on the RTL before the
+freeze, which ended SIGNOFF FAIL with 16 groups passing. The top of the
+RTL of record was rebuilt from synthesis through global routing with no
+overflow (r31) and is in detailed routing. Every miss of the layouts of
+record is listed in `signoff/pending`. Figures come from the runs named
+in the last column; the slice's figures come from commit 65994e7 and its
+whole run of r31 from commit 6fb5ec8, the top's routed figures from the
+flow of commit 2bb5dfe, the frozen RTL's global-route figures from
+commits 5fdc804 (r25), 75fa8c4 (r26) and 9a5e1a5 (r27), its
+detailed-route figures from commit b0809c9 (r29), the emitter trials'
+figures from commits b0809c9 and 9280c85 with the patches of r28 and r30,
+and the rebuilt top's from commits 010c30f and 6fb5ec8 (r31). Every SRAM
+timing and power figure rests on the register files' typical-only model
+and is an estimate.
 
 The targets and the measured figures are given below.
 
@@ -70,16 +72,21 @@ The targets and the measured figures are given below.
 
 ## Status
 
-The RTL is frozen at commit 756fd6a. It holds the REFETCHES correction of
+The RTL was frozen at commit 756fd6a. It holds the REFETCHES correction of
 the slice (r16) and the top's report-path round (r17), which is proved
 cycle-equivalent to the RTL before it and leaves every bench figure as it
 was. Any later RTL change needs a reason from a report, a review or a
-failing test, and is named with that reason in its run record. The known
-candidate is the landing stage of the emitter (r17, -120.3 ps at
-placement), whose reason is the report of r17. A proved trial that
-registers the crossbar's select cut that class to -25.2 ps, but in its
-placement the worst path moved to the command queue and the index unit's
-credits (-139.2 ps), so it was not taken (r20).
+failing test, and is named with that reason in its run record. One has
+been taken: the emitter's landed bitmap as eight kept group modules
+(commit be04f16), whose reason is the strip centre's wiring demand (r26,
+r28, design review C8), proved cycle-equivalent to the frozen emitter at
+the top's 128 rows (r30) and taken in r31. The other known candidate is
+the landing stage of the emitter (r17, -120.3 ps at placement), whose
+reason is the report of r17. A proved trial that registers the crossbar's
+select cut that class to -25.2 ps, but in its placement the worst path
+moved to the command queue and the index unit's credits (-139.2 ps), so it
+was not taken (r20). The throughput miss on some workload seeds (r31,
+C6) is a reason for an RTL change that has not been made.
 
 The final outlines are the die of 923.616 x 265.14 um (244,887 um2) and
 the slice of 110.592 x 185.76 um (20,543 um2).
