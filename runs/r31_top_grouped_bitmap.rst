@@ -167,3 +167,81 @@ thirteen passes and 4 h 19 min. Pass 3, the first with the wider rip-up,
 took the count from 7,974 to 349 here, where R29's took it from 28,203 to
 7,380: with half of M2 kept for pin access the router finds room for the
 emitter's pins once it may move the wires around them.
+
+The finish stage (fill, extraction, the flow's report and the GDS merge
+with the eight slice GDS) took 959 s. Its static analysis of the top's
+own grid read 0.74% on VDD and 0.78% on VSS (the flow's figure, without
+the slices' current). The layout picture ``doc/top_layout.png`` is drawn
+from this top's GDS (``scripts/layout_picture.py`` as in ``make
+picture-top``, on the ``base`` variant).
+
+5. Sign-off groups before the ECO round
+=======================================
+
+The finished top was judged before its ECO round with ``signoff run
+signoff/sge_top.toml -D variant=base --only lock,size,structure,equiv,
+placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,
+sdc,constrained,exceptions,lvs,power,ir,levels,goals`` in its own folder.
+The ECO round (hold and setup repair on extracted parasitics, with the
+grid's global connection) was not run in this session, nor were drc,
+gatesim, mutants, coverage, rtl and crossings on this layout. The groups
+that had ended when this record was written are given below; every miss
+is expected of a layout before its ECO round except where a cause is
+named.
+
+===========  =============  ==========================================================
+Group        Result         Figures and misses
+===========  =============  ==========================================================
+lock         pass
+size         pass
+structure    pass           7 of 7
+placement    pass
+equiv        pass           6 of 6
+grid         fail           116 supply pins of the 56 spare cells and their two ties
+                            on no net: ``spares.tcl`` places them after the tree
+                            stage's ``global_connect``; the ECO round connects them
+macros       open           the top's database holds the placed slice's LEF, whose
+                            obstructions lack the SLVTN and SLVTP layers of the
+                            routed slice's (its SLVT tree cells, R21)
+parasitics   pass           3 of 3
+electrical   fail           slew: 712 pins over 0.32 ns at SS, 162 at TT, 125 at FF,
+                            worst 0.618 ns at ``u_out_xbar/land_data[400]``; no
+                            capacitance miss
+slack        fail           setup -179.2 ps at SS (func), 440 of 18,691 endpoints,
+                            TNS -17.28 ns, worst ``u_slice7/mk_lane[2]`` to
+                            ``u_issue_alloc/row_pick_column[0][15]``; hold -91.6 /
+                            -124.2 / -153.4 ps at SS / TT / FF, 1,631 endpoints at
+                            FF; port setup and shift-mode port hold met
+corners      pass           11 of 11
+power        pass           4 of 4
+ir           error          the current of the unconnected spare cells cannot be
+                            counted (same cause as grid)
+===========  =============  ==========================================================
+
+The setup figure at SS is -179.2 ps routed against -14.9 ps on
+global-route parasitics; it was not read further in this run. The
+pending rows of ``signoff/pending`` that described the top of R16 were
+rewritten for this layout; the rows under which nothing fails now
+(capacitance, output setup at SS, output hold in shift mode) were removed.
+
+6. Clock at every corner
+========================
+
+``scripts/clock_tree_check.tcl`` (as ``make clock-check``, with the base
+variant's netlist and SPEF) gave:
+
+=======  =========  ============  ==========  ===============
+Corner   Latest     Earliest      Skew        Worst tree slew
+         (ps)       (ps)          (ps)        (ps)
+=======  =========  ============  ==========  ===============
+SS       751.4      475.2         276.2       415.3
+TT       636.2      377.3         259.0       420.6
+=======  =========  ============  ==========  ===============
+
+The latest sinks are slice flops (644.1 to 751.4 ps at SS, 61 to 62 ps
+of skew inside each slice), the earliest top registers (475.2 ps). The
+slices' clock pins come about 100 to 140 ps later than the tree stage's
+placement estimate of 278 to 280 ps, and the worst tree slew is at the
+input of a top register leaf buffer (``clkbuf_leaf_59_clk_regs``). Against
+the routed top of R16 (879.9 ps, 299.2 ps) the insertion fell by 128 ps,
+but both figures still miss 595 ps and 100 ps (design review C1, open).

@@ -34,3 +34,6 @@ r27,9a5e1a5,sge_top,5_2_route,0.000,0,-0.080,0,29570,,"frozen RTL top, M2 derate
 r28,b0809c9,sge_top,3_4_place_resized,,,,,,,"C8 trial (not taken): landed bitmap fenced into 8 columns by high index with the cells that feed one column alone (7,646): crossings at x = 525 / 550 um 2,623 / 3,934 against 2,907 / 2,470 on R26; 1,237 to 1,395 nets reach several groups for any index order and 3,312 join the bitmap to the rest of the emitter (patch runs/r28_bitmap_columns.patch)"
 r29,b0809c9,sge_top,5_2_route,,,,0,262,,"frozen RTL top, detailed route of R27's global-route stage run further on 12 threads: 60,622 / 29,570 / 28,203 / 7,380 / 3,267 / 1,932 / 1,342 / 925 / 741 / 632 / 414 / 315 / 262 violations after passes 1 to 13 (3 h 56 min to pass 12, pass 13 23 min on 2.3 busy threads), all at the emitter x 475-550 um; stopped in pass 14 (258 at 70%), no database"
 r30,9280c85,sge_top,3_place,,,,,,,"C8 RTL trial (patch runs/r30_bitmap_groups.patch, not in the RTL of record): landed bitmap as 8 kept group modules, proved cycle-equivalent at ROWS 128 (4,542 equiv cells), bench figures unchanged; nets between row groups 314 against 1,237; crossing at x = 525 um 2,480 against 2,907 without regions (-15%), columns per group 2,954 at x = 575 um; global route without repair at the derates of R26: 0 overflow after 6 rounds (3 min 38 s) against 122 after 30 for the R26 placement"
+r31,010c30f,sge_top,5_1_grt,-0.015,-0.053,-0.098,0,,,"RTL with the emitter's bitmap in eight kept group modules (be04f16) and the derates of r26: placement -67.4 ps on the flow SDC, tree stage +0.39 ps with 2,065 hold buffers, global route no overflow after 6 extra rounds (340 s), stage 2,241 s with 1,678 buffers of electrical repair; hold left to the ECO round"
+r31,6fb5ec8,sge_top,6_final,-0.179,-17.28,-0.153,0,0,,"same top routed in detail on twelve threads: 34,418 / 9,127 / 7,974 / 349 / 60 / 10 / 10 / 0 violations in 8 passes, 1 h 26 min, 24.4 GB (first attempt killed for memory beside a sign-off run); before its ECO round: setup -179.2 ps SS, hold -153.4 ps FF, 712 slew pins, clock 751.4 ps and 276.2 ps of skew at SS, spare cells without supply connection; lvs clean"
+r31,6fb5ec8,sge_slice,6_final,0.008,0,0.005,0,0,8647,"slice of r24 judged again with the bench whose stimulus depends on the seed alone: whole sign-off run SIGNOFF PASS, 29 groups (30 min 6 s); before the bench change its gatesim failed workload on the final netlist from all ones (6.967)"

@@ -12,8 +12,8 @@ strip.
 
 ![Routed top](doc/top_layout.png)
 
-The first picture is the routed top of r16, drawn from its GDS by `make
-picture-top`: the eight slices in a row along the south edge, with their
+The first picture is the routed top of r31 before its ECO round, drawn
+from its GDS by the script of `make picture-top`: the eight slices in a row along the south edge, with their
 register-file columns at the side edges, and the top's own logic in the
 north strip, densest at its centre where every slice meets the allocator,
 the emitter and the crossbars. The second is the routed slice after its
@@ -30,10 +30,11 @@ to the frozen emitter, and the bench's stimulus was made a function of the
 seed alone (commit 6fb5ec8, r31). The slice of record is the routed slice
 of r24 on the frozen RTL, and it is signed off: its whole `signoff run`
 with the current bench ends SIGNOFF PASS with 29 groups passing (r31).
-The top of record is still the routed top of r16, on the RTL before the
-freeze, which ended SIGNOFF FAIL with 16 groups passing. The top of the
-RTL of record was rebuilt from synthesis through global routing with no
-overflow (r31) and is in detailed routing. Every miss of the layouts of
+The top of the RTL of record was rebuilt from synthesis and routed clean
+(r31); its ECO round has not run, and judged before it by a subset of the
+sign-off groups it misses setup, hold, slew and clock figures (section
+Status). The routed top of r16, on the RTL before the freeze, ended
+SIGNOFF FAIL with 16 groups passing and is no longer of record. Every miss of the layouts of
 record is listed in `signoff/pending`. Figures come from the runs named
 in the last column; the slice's figures come from commit 65994e7 and its
 whole run of r31 from commit 6fb5ec8, the top's routed figures from the
@@ -53,17 +54,17 @@ The targets and the measured figures are given below.
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 (r31) | bench `peak` |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met at every corner in both modes on the frozen RTL (setup +8.0 ps, hold +5.5 ps); -35.0 ps at SS on the base route of r18 | `signoff run` (slack 36 of 36), r24 |
-| Top setup and hold, routed and extracted | met | setup -886 ps at SS (2,042 endpoints, emitter head decision), hold -133 ps at FF (2,582 endpoints) (r16); flat timing of the same pair agrees to within 9 ps | `signoff run`, `make flat-timing`, r16 |
-| Top functional setup at placement | met | -120.3 ps at SS on the frozen RTL (landing stage), -220.3 ps before it, with the flow of r13 (r17); -125.3 ps (TNS -1.51 ns, 47 endpoints, allocator report capture) with the flow of r19, against -407.3 ps for the RTL before r17 (r19); +0.03 ps on the flow SDC after the tree stage's repair (r26) | `top-report`, r17, r19, r26 |
-| Slew | 0.32 ns | slice none (r21); top 10,953 pins over at SS, worst 0.99 ns (r16) | `signoff run` |
-| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21; 3 h 15 min and 2 h 36 min before, r18, r14); top 1,615 mm after 8 passes (2 h 54 min on seven threads, r16). The frozen RTL's top: 1,723 global-route overflow after 20 rounds over the emitter (r26); with M2, M4 and M6 less derated no overflow (r27), and the detailed route on twelve threads left 60,622 violations after its first pass (53 min), 7,380 after the fourth 315 after the twelfth (3 h 56 min of passes, 24.1 GB) and 262 after the thirteenth, all at the emitter; stopped in the fourteenth, no database (r29) | r16, r21, r26, r27, r29 |
+| Top setup and hold, routed and extracted | met | routed top of r31 before its ECO round: setup -179.2 ps at SS (440 endpoints, slice 7's mark lane into the allocator's row pick), hold -91.6 / -124.2 / -153.4 ps at SS / TT / FF (1,631 endpoints at FF); the ECO round, which repairs both on extracted parasitics, has not run. Routed top of r16 (RTL before the freeze): setup -886 ps, hold -133 ps | `signoff run -D variant=base --only ...`, r31; r16 |
+| Top functional setup at placement | met | -67.4 ps on the flow SDC after detailed placement, +0.39 ps after the tree stage's repair, -14.9 ps after the global-route stage's repair (r31); -120.3 ps at SS on the frozen RTL (landing stage) with the flow of r13 (r17); -125.3 ps with the flow of r19 (r19) | `top-report`, flow reports, r17, r19, r31 |
+| Slew | 0.32 ns | slice none (r21); top of r31 before its ECO round 712 pins over at SS, worst 0.618 ns (10,953 on r16) | `signoff run` |
+| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21); top of r31 1,590.7 mm and 1,043,761 vias after 8 passes in 1 h 26 min on twelve threads (24.4 GB), lvs clean by the tool's trace. The frozen RTL's top, before the bitmap's group modules, still had 262 violations after 13 passes and 4 h 19 min (r29) | r21, r29, r31 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 55,594 cells at synthesis on the frozen RTL; 49,823 counted by the size check on the routed slice, which passes | `signoff run`, r21 |
 | Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 46,821 cells counted by the size check, which passes (r16); 47,183 at synthesis on the frozen RTL (r17) | `signoff run`, r16 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Slice utilization | 52% routed | 48.0% (r14); 50.6% on the rebuilt slice, inside the 50 to 54% band (r18) | `scripts/check_routed.tcl` |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Insertion delay, skew | 595 ps, 100 ps | routed top of r16 with the slice of r14: latest flop 879.9 ps at SS, 724.9 ps at TT, 641.4 ps at FF, skew 299.2, 266.4 and 258.2 ps. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew (266.6 ps at SS from its first cell, 330.6 in r18). Top structure of r23 with the views of r21, placement estimate at SS: about 574 ps and 98 ps; the same structure at global route (r25): slice pins 315.9 to 411.2 ps at up to 397 ps of slew, top registers to 763.4 ps, skew 243.4 ps, so it was not taken. SLVT trunk with the builder's register tree on the frozen RTL, placement estimate at SS: slice pins 286.7 to 288.8 ps, latest top register 525.6 ps (r26) | `make clock-check`, r16, r21, r23, r25, r26 |
-| Static IR drop | top 2.0%, slice 1.0% | slice 0.60% VDD, 0.59% VSS (r24, estimate); top 2.73% VSS, 2.38% VDD with the bump feed points, worst inside `u_slice5` (r16); the new top grid reads 0.97% / 1.26% on the r16 layout (estimate, top-level floorplan, section Power grid) | `signoff run` |
+| Insertion delay, skew | 595 ps, 100 ps | routed top of r31 before its ECO round with the slice of r24: latest flop 751.4 ps at SS, 636.2 ps at TT, 580.0 ps at FF, skew 276.2, 259.0 and 252.4 ps; worst tree slew 415 ps at SS. Routed top of r16: 879.9 ps and 299.2 ps at SS. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew. The designed structure of r23 failed at global routing (r25) | `scripts/clock_tree_check.tcl` (as `make clock-check`), r16, r21, r25, r31 |
+| Static IR drop | top 2.0%, slice 1.0% | slice 0.60% VDD, 0.59% VSS (r24, estimate); top of r31: the ir group could not count the current of 56 spare cells left unconnected before the ECO round; the flow's analysis of the top's own grid 0.74% VDD, 0.78% VSS without the slices' current; top of r16 2.73% VSS, 2.38% VDD | `signoff run`, flow report, r16, r31 |
 | Power | none | slice 54.16 mW on the 20,000-cycle workload at TT (r24, estimate); top 455.91 mW with the eight slices at their own figure (r16) | `signoff run` |
 | SLVT share | at most 32% | slice of r21: 1,591 of 58,571 cells (2.7%, clock tree and repair swaps); 0% over the top of r16 | netlist count, `scripts/check_vt_share.py` (r16) |
 | Scan | full scan, ICG gating | all 19 chains of the routed top and both of the routed slice flush | `scripts/scan_shift_sim.sh`, r14, r16 |
@@ -105,44 +106,31 @@ each seen to fail on a doctored input.
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The top of record is r16, of the RTL before the freeze, with the placed
-  slice's LEF: setup -886 ps, hold -133 ps, 10,953 slew pins, port skew,
-  IR 2.73% / 2.38%, two lvs shorts into the slices and no sign-off record.
-- The frozen RTL's top has no routed layout yet. Its first global route
-  left 1,723 overflow after 20 rounds, all horizontal over the emitter at
-  the strip's centre (r26): 2,875 nets cross the line x = 525 um at
-  placement, 1,611 of them inside the emitter, against about 3,330
-  horizontal tracks that the router kept in the 74.5 um strip (the slices
-  close M1 to M6 below it). The architecture sized the strip for about
-  1,000 long wires. With less of M2, M4 and M6 held back the global route
-  reaches no overflow in 9 rounds (r27). The detailed router's first pass
-  left 60,622 violations, mostly end-of-line keep-outs and shorts on M2
-  and M4, and its thirteenth 262, all at the emitter between x = 475 and
-  550 um, after 4 h 19 min of passes on twelve threads (r29). Its later
-  passes grew longer again while the count fell by about 15% each, so it
-  was stopped in the fourteenth and wrote no database. Fencing the
-  emitter's landed bitmap into columns by row index with its own logic
-  made the crossing worse (3,934
-  nets at the columns' edge), because 1,100 to 1,400 synthesized nets
-  reach several row groups whichever index orders them (r28, not taken).
-  The way on is a narrower emitter crossing from the RTL's structure (an
-  RTL change with r26 and r28 as its reason) or a detailed route that
-  converges at this demand. The candidate RTL change, the bitmap as eight
-  kept group modules, is proved cycle-equivalent and keeps the bench's
-  figures, lowers the centre's crossing to 2,480 nets at placement, and
-  its placement routes globally without overflow in 6 rounds at the
-  derates of r26, where the frozen RTL's still had 122 after 30 (r30). It
-  is kept as a patch; its coverage matches the frozen RTL's (100% of
-  lines, 99.7% of branches), its mutants meet both bars (29 of 30, 15 of
-  20), and it has had no tree stage, detailed route or gate-level run.
+- The top of the RTL of record is routed (r31): with the emitter's bitmap
+  in eight group modules the strip centre's crossing fell from 2,907 to
+  2,480 nets at placement, the global route reached no overflow after six
+  extra rounds at the derates of r26, and the detailed route finished
+  clean after eight passes in 1 h 26 min (the frozen RTL's still had 262
+  violations after thirteen passes and 4 h 19 min, r29, design review
+  C8). Its ECO round has not run, so it has no layout of record for the
+  sign-off: judged before the round (`-D variant=base`, a subset of the
+  groups) it misses setup by 179.2 ps at SS, hold by up to 153.4 ps at
+  FF, slew on 712 pins, clock slew and port skew, and its 56 spare cells
+  have no supply connection (grid, ir). drc, gatesim, mutants, coverage,
+  rtl and crossings have not run on it. The rows of `signoff/pending`
+  describe this layout. The top of r16, on the RTL before the freeze, is
+  no longer of record.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
   The designed structure of r23 failed at global routing (r25): a chain of
   15 delay cells and a gate root net of 581 um without repeaters put the
   latest register at 763.4 ps, and the trunk's last net into a slice pin
   took 59 um of M2, so the slice pins came at up to 397 ps of slew. The
-  flow builds the SLVT slice trunk with the builder's register tree again
-  (about 526 ps at SS on placement estimates, r26). `make clock-check` has
-  not run on a top of the frozen RTL.
+  flow builds the SLVT slice trunk with the builder's register tree. On
+  the routed top of r31 the latest flop is at 751.4 ps at SS with 276.2 ps
+  of skew (580.0 and 252.4 ps at FF): the slices' clock pins arrive 100 to
+  140 ps later than the tree stage's placement estimate (278 to 280 ps),
+  the top's registers from 475.2 ps, and the tree's worst slew is 415 ps.
+  Open.
 - Placement bounds for the strip (C3): three region plans from the data
   flow placed far worse than the top without them (best -1,088.7 ps
   against -125.3 ps), because the global placer keeps every non-member out
@@ -153,14 +141,18 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   change's ECO, which rebuilds the enable tree and upsizes the output
   drivers; the base now leaves 56 spare cells at the north-east end and the
   centre for it.
-- The top's grid (C5) is built into the frozen RTL's floorplan (r26) but
-  has no routed layout, so no drc, lvs or drop analysis has run with it.
+- The top's grid (C5) is routed in r31 and lvs traces clean, but the
+  sign-off drop analysis could not run before the ECO round connects the
+  spare cells, and drc has not run on it.
 - The late change's ECO stage (`make top-eco-late`) is written and was
   tried on the routed top of r16: its late paths went from -205.5 to
   -129.0 ps before routing with 0.29% of the cells touched and the store
   pins in place; its detailed route was stopped after a first pass of
-  1 h 24 min. It has no base of the frozen RTL to run on, so its sign-off,
-  `eco-checks`, `pin-order` and `handoff` have not run.
+  1 h 24 min. Its base, the routed top of r31 after its ECO round, does
+  not exist yet, so its sign-off, `eco-checks`, `pin-order` and `handoff`
+  have not run. The late change's what-if report on r31's placement finds
+  only the `gv` link missing at 590 ps (captures -53.3 ps, outputs
+  -127.3 ps).
 - One mutant of the slice survives: the lane FIFO's write pointer 0
   stepping instead of clearing at a reset edge with an insert. It shows
   only under a reset of one edge, below the specification's 16 cycles, and
@@ -180,8 +172,12 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   option so that it passes on the frozen RTL.
 - The bench's twelve runs take about 57 s against the 40 s that the design
   file gives them, so the mutants and gate-level groups run slowly.
-- The throughput margin is thin: over 20,000 cycles the figure is 7.084 on
-  average over 40 seeds and 7.018 on the slowest (seed 6).
+- Throughput (C6): with the bench's stimulus a function of the seed alone
+  (r31), the workload's figure over 20,000 cycles is 7.080 on average over
+  40 seeds, and seeds 15, 21 and 33 fall under the specification's 7.0
+  (lowest 6.971). `bench +test=workload +seed=15` fails. This is a listed
+  miss and the reason for an RTL change that has not been made; the
+  sign-off bench runs seed 1 (7.132).
 - The message model takes 235 s of its 300 s limit on three threads when
   the machine is busy.
 - Synthesis of the top merges the eight slice reset registers
@@ -216,7 +212,7 @@ and then the top, runs the own checks (`scan-sim`, `vt-check`,
 `routed-check`, `clock-check`, `flat-timing`), and then builds the
 late-change revision (`top-eco-late`) and runs its sign-off and
 `eco-checks`. It takes hours (the slice's detailed routing took 54 min on eight
-threads in r21, the top's 3 h 01 min on seven in r16)
+threads in r21, the top's stage 1 h 31 min on twelve in r31)
 and runs outside CI. `make bumps` writes `signoff/sge_top_bumps.toml`, the
 top's supply feed points, from its routed database, and `make
 picture-slice` and `make picture-top` draw the layout pictures. The top's
@@ -229,7 +225,8 @@ perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make
 strip-crossings [CROSS_ODB=...]` counts the nets across each vertical cut
 line of the placed top, the demand on the strip's horizontal tracks. The top's
-detailed route peaked at 21.0 GB, so it should have the machine to itself.
+detailed route peaked at 24.4 GB (r31), so it should have the machine to
+itself: a sign-off run beside it (about 25 GB) had it killed for memory.
 
 The late change has its own entry points. `make whatif-top TOP_ODB=...
 [TOP_SPEF=...]` times a top database at the late budgets with its store
