@@ -24,31 +24,32 @@ north edge and gives the command, index, gathered-vector and store links
 590 ps. It is built by an ECO on the routed base, which keeps the slices,
 the clock tree and the outline (implementation plan, section Late change).
 The ECO stage that builds it (``make top-eco-late``) has not yet run on a
-routed base of the frozen RTL.
+routed base of the RTL of record.
 
-The block is not signed off. The slice of record is the routed slice of r24
-on the frozen RTL (commit 756fd6a), whose whole sign-off run ends SIGNOFF
-PASS. The top of record is the routed top of r16, of the RTL before the
-freeze. The top of the frozen RTL does not yet route: its global route
-converges only with the horizontal layers barely held back (r27), and its
-detailed route still had 262 violations over the emitter at the strip's
-centre after thirteen passes (r29). The figures of
-record are given below. Those marked as estimates rest on the register
+The block is not signed off. The RTL of record is the RTL frozen at commit
+756fd6a with the emitter's landed bitmap as eight group modules (commit
+be04f16), proved cycle-equivalent to the frozen emitter. The slice of
+record is the routed slice of r24, whose whole sign-off run ends SIGNOFF
+PASS (r31, with the current bench). The top of the RTL of record is routed
+clean (r31), but its ECO round has not run, so it has no layout of record;
+its figures below were taken before that round, with a subset of the
+sign-off groups. The figures marked as estimates rest on the register
 files' typical-only model (section `Register-file figures`_).
 
-============================================  ============  ==============  ==============
-Figure                                        Limit         Slice (r24)     Top (r16)
-============================================  ============  ==============  ==============
-Setup slack, worst, SS                        met           +8.0 ps         -886 ps
-Hold slack, worst, FF                         met           +5.5 ps         -133 ps
-Static drop (estimate)                        slice 1.0%,   0.60% VDD,      2.38% VDD,
-                                              top 2.0%      0.59% VSS       2.73% VSS
-Power at TT on the bench workload (estimate)  none          54.16 mW        455.91 mW
-Sign-off run                                  SIGNOFF PASS  SIGNOFF PASS,   SIGNOFF FAIL,
-                                                            28 groups pass  16 groups pass
-============================================  ============  ==============  ==============
-
-The top's figures are those of r16 with the slice of r14.
+============================================  ============  ==============  ==================
+Figure                                        Limit         Slice (r24)     Top (r31, before
+                                                                            its ECO round)
+============================================  ============  ==============  ==================
+Setup slack, worst, SS                        met           +8.0 ps         -179.2 ps
+Hold slack, worst, FF                         met           +5.5 ps         -153.4 ps
+Static drop (estimate)                        slice 1.0%,   0.60% VDD,      not counted (spare
+                                              top 2.0%      0.59% VSS       cells unconnected)
+Power at TT on the bench workload (estimate)  none          54.16 mW        group passes
+Clock insertion and skew, SS                  595 ps,       (slice alone)   751.4 ps, 276.2 ps
+                                              100 ps
+Sign-off run                                  SIGNOFF PASS  SIGNOFF PASS,   subset only
+                                                            29 groups pass
+============================================  ============  ==============  ==================
 
 Clocks and modes
 ================
@@ -286,34 +287,31 @@ each 128x64 to the view's own power.
 Listed misses
 =============
 
-The slice has no listed miss. The misses of the top of record are rows of
-``signoff/pending`` and are listed below. All are of the routed top of r16,
-and each will be judged again on the rebuilt top.
+The slice has no listed miss. The misses of the routed top of r31 before
+its ECO round are rows of ``signoff/pending`` and are listed below; each
+will be judged again after the round.
 
 ======================================  ====================================================
-Key                                     Miss on the top of r16
+Key                                     Miss on the top of r31 before its ECO round
 ======================================  ====================================================
-``sge_top:slack:setup/*``               2,042 endpoints at SS, worst at the emitter's head
-                                        decision
-``sge_top:slack:hold/*``                2,582 endpoints at FF, worst from the distribution
-                                        crossbar into ``u_slice2``
-``sge_top:slack:output_setup/func/SS``  ``gv_data`` 58.6 ps over its budget, 14 of 564 ports
-``sge_top:slack:output_hold/shift/FF``  ``scan_out[16]`` 9.2 ps short of hold
-``sge_top:electrical:slew/*``           10,953 pins over 0.32 ns at SS, worst 0.99 ns
-``sge_top:electrical:capacitance/*``    29 to 31 pins over, worst 73 fF
-``sge_top:clocks:port_skew/*``          port registers up to 83 ps from the mean arrival,
-                                        217 of 937 at SS
-``sge_top:clocks:slew/*``               20 clock pins of the index unit at 133 ps at TT,
-                                        against 60 ps
-``sge_top:ir:drop/VDD``                 over 2.0%, worst inside ``u_slice5``
-``sge_top:ir:drop/VSS``                 over 2.0%, worst inside ``u_slice5``
-``sge_top:lvs:shorts``                  VDD into ``u_slice0`` and VSS into ``u_slice4``,
-                                        where the placed slice's LEF is narrower than the
-                                        routed slice
-``sge_top:macros:lef/sge_slice``        the database holds the placed slice's LEF
+``sge_top:slack:setup/*``               -179.2 ps at SS, 440 endpoints, worst from slice
+                                        7's mark lane into the allocator's row pick
+``sge_top:slack:hold/*``                -153.4 ps at FF, 1,631 endpoints
+``sge_top:electrical:slew/*``           712 pins over 0.32 ns at SS, worst 0.618 ns
+``sge_top:clocks:port_skew/*``          port registers up to 74.7 ps from the mean arrival
+                                        at FF against 58.8 ps
+``sge_top:clocks:slew/*``               69 clock pins of the index unit over 60 ps at TT,
+                                        worst 229.2 ps
+``sge_top:grid:pins``                   116 supply pins of the spare cells on no net
+``sge_top:ir:run``                      the drop analysis cannot count the spare cells
+``sge_top:macros:lef/sge_slice``        the database holds the placed slice's LEF, without
+                                        the routed slice's SLVT obstructions
 ``sge_top:record:run``                  no sign-off record of the top
-``sge_top:rtl``                         the netlist is of RTL fa428fa, not the frozen RTL
 ======================================  ====================================================
+
+The workload's throughput falls under 7.0 on three of 40 seeds over
+20,000 cycles (lowest 6.971, performance document, section Bench
+workload); the sign-off bench's seed gives 7.132.
 
 Some open items that concern integration are not judged by the sign-off
 command, or not yet. They are given below.
@@ -321,15 +319,20 @@ command, or not yet. They are given below.
 =========================================  =================================================
 Item                                       State
 =========================================  =================================================
-Clock insertion and skew over both levels  ``make clock-check`` has not run on a rebuilt top
-``gv`` link at the late change's 590 ps    misses in the what-if report, ``gv_ready`` by
-                                           123.2 ps and ``gv_data`` by 178.6 ps (r16), by
-                                           75.3 ps and 155.0 ps on placement (r19). Its
-                                           distribution for 590 ps is not designed.
-Late-change revision                       its ECO stage is not written, so ``eco-checks``,
-                                           ``pin-order`` and ``handoff`` fail on the missing
-                                           database
-Mutants of the top                         not run to the end on the frozen RTL
+Clock insertion and skew over both levels  751.4 ps and 276.2 ps at SS on the routed top of
+                                           r31 before its ECO round (595 ps, 100 ps)
+``gv`` link at the late change's 590 ps    misses in the what-if report on the placement of
+                                           r31: captures by 53.3 ps, ``gv_data`` outputs by
+                                           127.3 ps (ideal clock). Left to the late
+                                           change's ECO.
+Late-change revision                       its ECO stage is written but has no routed base
+                                           after an ECO round to run on, so
+                                           ``eco-checks``, ``pin-order`` and ``handoff``
+                                           fail on the missing database
+Mutants of the top                         29 of 30 and 14 of 20 on the frozen RTL with
+                                           the bench before its stimulus change (third
+                                           run); not run on the RTL of record with the
+                                           current bench
 =========================================  =================================================
 
 Rebuilding the views

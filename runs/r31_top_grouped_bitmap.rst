@@ -216,6 +216,16 @@ corners      pass           11 of 11
 power        pass           4 of 4
 ir           error          the current of the unconnected spare cells cannot be
                             counted (same cause as grid)
+lvs          fail           only on the pending row of R16's shorts, since removed:
+                            the metal traced to the cells' pins has no short or open
+                            (the kit has no LVS deck)
+clocks       open           clock-pin slew 229.2 ps at TT against 60 ps (69 pins of
+                            the index unit); port skew 66.5 ps at TT and 74.7 ps at
+                            FF against 58.8 ps (42 and 94 of 937 port registers,
+                            worst ``u_emit/skid_data[194]``)
+exceptions   pass           3 of 3
+constrained  pass           19 of 19
+sdc          pass           21 of 21
 ===========  =============  ==========================================================
 
 The setup figure at SS is -179.2 ps routed against -14.9 ps on
@@ -236,6 +246,7 @@ Corner   Latest     Earliest      Skew        Worst tree slew
 =======  =========  ============  ==========  ===============
 SS       751.4      475.2         276.2       415.3
 TT       636.2      377.3         259.0       420.6
+FF       580.0      327.6         252.4       440.5
 =======  =========  ============  ==========  ===============
 
 The latest sinks are slice flops (644.1 to 751.4 ps at SS, 61 to 62 ps
