@@ -229,7 +229,12 @@ sdc          pass           21 of 21
 ===========  =============  ==========================================================
 
 The setup figure at SS is -179.2 ps routed against -14.9 ps on
-global-route parasitics; it was not read further in this run. The
+global-route parasitics. The worst path is the allocator's capture of an
+end slice's report, the class of R17: slice 7's clock pin at 418.1 ps,
+its ``mk_lane[2]`` output 454.8 ps later, then five placement buffers over
+the strip to the allocator at the centre (560 ps, slews up to 178 ps on
+30 fF loads driven by ``BUFx3`` and ``BUFx5``) and two gates (261 ps),
+against a capture clock of 422.1 ps. Only this worst path was read. The
 pending rows of ``signoff/pending`` that described the top of R16 were
 rewritten for this layout; the rows under which nothing fails now
 (capacitance, output setup at SS, output hold in shift mode) were removed.
@@ -256,3 +261,34 @@ placement estimate of 278 to 280 ps, and the worst tree slew is at the
 input of a top register leaf buffer (``clkbuf_leaf_59_clk_regs``). Against
 the routed top of R16 (879.9 ps, 299.2 ps) the insertion fell by 128 ps,
 but both figures still miss 595 ps and 100 ps (design review C1, open).
+
+7. ECO round, started
+=====================
+
+The ECO round (``make top-eco``, seven threads) was started on the
+finished top at the end of the session. Its figures before its own
+routing, on extracted parasitics for the nets it did not touch and
+placement estimates for the rest, are given below.
+
+==============================  ==================  ==================
+Figure                          Before the round    After its repairs
+==============================  ==================  ==================
+Setup WNS, SS (ps)              -179.2              +5.1
+Hold WNS, SS (ps)               -101.9              +7.8
+Hold WNS, FF (ps)               -159.9 (TNS         -64.5 (TNS -1.20 ns)
+                                -96.7 ns)
+Slew pins                       713                 107
+Cells added, resized                                11,273, 363
+Nets whose wires were removed                       5,109
+==============================  ==================  ==================
+
+Most of the added cells are hold buffers: 1,926 endpoints missed hold,
+and 71 more were buffered one by one at their endpoint, nearly all of
+them slice inputs (``st_addr`` of slices 5 to 7, ``bank_rsp_data`` and
+``bank_req_ready`` of slice 3, ``dist_addr`` of slice 2). The added
+cells are 16% of the finished top's 69,268 standard cells (fill and taps
+aside); the late change's ECO may touch at
+most 4%, so a base that needs this many hold buffers leaves it little
+room. The round's incremental route of the 5,109 nets had not ended when
+the session closed, so the round wrote no database and the top has no
+layout of record yet.
