@@ -112,8 +112,11 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   extra rounds at the derates of r26, and the detailed route finished
   clean after eight passes in 1 h 26 min (the frozen RTL's still had 262
   violations after thirteen passes and 4 h 19 min, r29, design review
-  C8). Its ECO round has not run, so it has no layout of record for the
-  sign-off: judged before the round (`-D variant=base`, a subset of the
+  C8). Its ECO round was started but did not finish: before its own
+  routing it reached +5.1 ps of setup at SS and -64.5 ps of hold at FF
+  with 11,273 cells added (16% of the top's standard cells, nearly all
+  hold buffers on slice inputs), which leaves the late change's 4% little
+  room. The top therefore has no layout of record for the sign-off: judged before the round (`-D variant=base`, a subset of the
   groups) it misses setup by 179.2 ps at SS, hold by up to 153.4 ps at
   FF, slew on 712 pins, clock slew and port skew, and its 56 spare cells
   have no supply connection (grid, ir). drc, gatesim, mutants, coverage,
