@@ -184,10 +184,10 @@ placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,
 sdc,constrained,exceptions,lvs,power,ir,levels,goals`` in its own folder.
 The ECO round (hold and setup repair on extracted parasitics, with the
 grid's global connection) was not run in this session, nor were drc,
-gatesim, mutants, coverage, rtl and crossings on this layout. The groups
-that had ended when this record was written are given below; every miss
-is expected of a layout before its ECO round except where a cause is
-named.
+gatesim, mutants, coverage, rtl and crossings on this layout. The run
+ended SIGNOFF FAIL with 13 groups passing; its groups are given below.
+Every miss is expected of a layout before its ECO round except where a
+cause is named.
 
 ===========  =============  ==========================================================
 Group        Result         Figures and misses
@@ -213,7 +213,8 @@ slack        fail           setup -179.2 ps at SS (func), 440 of 18,691 endpoint
                             -124.2 / -153.4 ps at SS / TT / FF, 1,631 endpoints at
                             FF; port setup and shift-mode port hold met
 corners      pass           11 of 11
-power        pass           4 of 4
+power        pass           480.8 mW at TT on the bench workload, each slice at its
+                            own run's 54.18 mW (estimate)
 ir           error          the current of the unconnected spare cells cannot be
                             counted (same cause as grid)
 lvs          fail           only on the pending row of R16's shorts, since removed:
@@ -226,6 +227,10 @@ clocks       open           clock-pin slew 229.2 ps at TT against 60 ps (69 pins
 exceptions   pass           3 of 3
 constrained  pass           19 of 19
 sdc          pass           21 of 21
+routing      pass           6 of 6 (2,148 s)
+levels       pass           the slice's whole run of this session passed
+goals        error          the throughput goal needs the bench group, not in this
+                            subset
 ===========  =============  ==========================================================
 
 The setup figure at SS is -179.2 ps routed against -14.9 ps on
