@@ -59,13 +59,13 @@ The targets and the measured figures are given below.
 | Slew | 0.32 ns | slice none (r21); top of r31 before its ECO round 712 pins over at SS, worst 0.618 ns (10,953 on r16) | `signoff run` |
 | Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21); top of r31 1,590.7 mm and 1,043,761 vias after 8 passes in 1 h 26 min on twelve threads (24.4 GB), lvs clean by the tool's trace. The frozen RTL's top, before the bitmap's group modules, still had 262 violations after 13 passes and 4 h 19 min (r29) | r21, r29, r31 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 55,594 cells at synthesis on the frozen RTL; 49,823 counted by the size check on the routed slice, which passes | `signoff run`, r21 |
-| Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 46,821 cells counted by the size check, which passes (r16); 47,183 at synthesis on the frozen RTL (r17) | `signoff run`, r16 |
+| Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 48,270 cells at synthesis on the RTL of record (size check passes, r31); 47,183 on the frozen RTL (r17) | `signoff run`, r31 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Slice utilization | 52% routed | 48.0% (r14); 50.6% on the rebuilt slice, inside the 50 to 54% band (r18) | `scripts/check_routed.tcl` |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
 | Insertion delay, skew | 595 ps, 100 ps | routed top of r31 before its ECO round with the slice of r24: latest flop 751.4 ps at SS, 636.2 ps at TT, 580.0 ps at FF, skew 276.2, 259.0 and 252.4 ps; worst tree slew 415 ps at SS. Routed top of r16: 879.9 ps and 299.2 ps at SS. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew. The designed structure of r23 failed at global routing (r25) | `scripts/clock_tree_check.tcl` (as `make clock-check`), r16, r21, r25, r31 |
 | Static IR drop | top 2.0%, slice 1.0% | slice 0.60% VDD, 0.59% VSS (r24, estimate); top of r31: the ir group could not count the current of 56 spare cells left unconnected before the ECO round; the flow's analysis of the top's own grid 0.74% VDD, 0.78% VSS without the slices' current; top of r16 2.73% VSS, 2.38% VDD | `signoff run`, flow report, r16, r31 |
-| Power | none | slice 54.16 mW on the 20,000-cycle workload at TT (r24, estimate); top 455.91 mW with the eight slices at their own figure (r16) | `signoff run` |
+| Power | none | slice 54.18 mW on the 20,000-cycle workload at TT (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate); top of r16 455.91 mW | `signoff run` |
 | SLVT share | at most 32% | slice of r21: 1,591 of 58,571 cells (2.7%, clock tree and repair swaps); 0% over the top of r16 | netlist count, `scripts/check_vt_share.py` (r16) |
 | Scan | full scan, ICG gating | all 19 chains of the routed top and both of the routed slice flush | `scripts/scan_shift_sim.sh`, r14, r16 |
 | Coverage | 90% of lines and branches | frozen RTL: slice 100% of 495 lines and 99.3% of 144 branches, top 100% of 1,340 lines and 99.7% of 377 branches; the one branch missed is the else of the refetch queue's assertion arming | `signoff run --only coverage` |
