@@ -294,6 +294,7 @@ them slice inputs (``st_addr`` of slices 5 to 7, ``bank_rsp_data`` and
 cells are 16% of the finished top's 69,268 standard cells (fill and taps
 aside); the late change's ECO may touch at
 most 4%, so a base that needs this many hold buffers leaves it little
-room. The round's incremental route of the 5,109 nets had not ended when
-the session closed, so the round wrote no database and the top has no
-layout of record yet.
+room. With the new cells' nets the round had 16,384 nets to route, and its
+detailed router was still in its first pass after 10 min on seven
+threads when the round was stopped at the end of the session, so it
+wrote no database and the top has no layout of record yet.
