@@ -51,12 +51,12 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=peak +seed=2",
-   "+test=hazard +seed=3",
+   "+test=hazard +then=store_after_transfer +seed=3",
    "+test=same_bank_stores +seed=4",
-   "+test=backpressure +seed=5",
+   "+test=backpressure +then=bank_phase +seed=5",
    "+test=stride_splat +seed=6",
    "+test=reset_clk +seed=7",
-   "+test=reset_ring +seed=8",
+   "+test=reset_ring +then=ring_reset_copies +seed=8",
    "+test=reset_both +seed=9",
    "+test=ring +seed=10",
    "+test=partial +seed=11",

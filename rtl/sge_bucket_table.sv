@@ -14,6 +14,7 @@ module sge_bucket_table #(
   input  logic [1:0]   st_valid,
   input  logic [59:0]  st_addr,
   input  logic         xfer_valid,
+  input  logic [255:0] live_next,
 
   input  logic [5:0]   insert_bucket,
   input  logic [63:0]  insert_bucket_select,
@@ -171,7 +172,20 @@ module sge_bucket_table #(
     end
   end
 
+  // A way whose vector has been transferred stays valid until its vid is
+  // freed, and a store to its word must not mark it. The vid of each way
+  // read is looked up in the live bits of the next edge, so that row_live
+  // is the live bit of the way's vid while the row is compared.
+  logic [7:0] row_live;
+  logic [7:0] read_live;
+
+  always_comb begin
+    for (int way = 0; way < 8; way++)
+      read_live[way] = live_next[row_data[way / 2][32*(way % 2) + 3 +: 8]];
+  end
+
   always_ff @(posedge clk) begin
+    row_live      <= read_live;
     row           <= {row_data[3], row_data[2], row_data[1], row_data[0]};
     row_tag       <= stage2_tag;
     row_bucket    <= stage2_bucket;
@@ -243,20 +257,26 @@ module sge_bucket_table #(
     end
   end
 
+  // A way refilled by a recent insert holds an element not yet loaded, so
+  // its vector is live.
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       logic tag_equal;
+      logic way_live;
       if (recent_here[0] && recent_way[0] == 3'(way)) begin
         tag_equal     = recent_tag_equal[0];
         way_word[way] = recent_word[0];
+        way_live      = 1'b1;
       end else if (recent_here[1] && recent_way[1] == 3'(way)) begin
         tag_equal     = recent_tag_equal[1];
         way_word[way] = recent_word[1];
+        way_live      = 1'b1;
       end else begin
         tag_equal     = row[32*way+11 +: 21] == row_tag;
         way_word[way] = row[32*way +: 32];
+        way_live      = row_live[way];
       end
-      hit[way]       = row_valid && row_compare && row_valid_ways[way] && tag_equal;
+      hit[way]       = row_valid && row_compare && row_valid_ways[way] && way_live && tag_equal;
       candidate[way] = row_valid && (row_marked_ways[way] || hit[way] || (second_same && row_valid_ways[way]));
     end
   end

@@ -21,7 +21,8 @@ module sge_lane_rob (
   output logic         rd_used,
   output logic [31:0]  rd_data,
 
-  output logic [255:0] live
+  output logic [255:0] live,
+  output logic [255:0] live_next
 );
 
   // ==========================================================================
@@ -31,20 +32,28 @@ module sge_lane_rob (
   logic [255:0] used;
   logic [7:0]   transfer_pointer;
 
+  // live_next is the value that live takes at the next edge. The bucket
+  // table looks up the vids of the row it reads in it, so that its compare
+  // sees whether each way's vector is still live.
+  always_comb begin
+    live_next = live;
+    if (xfer_valid)
+      live_next[transfer_pointer] = 1'b0;
+    if (|dist_valid)
+      live_next[dist_vid] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live             <= '0;
       used             <= '0;
       transfer_pointer <= '0;
     end else begin
-      if (xfer_valid) begin
-        live[transfer_pointer] <= 1'b0;
-        transfer_pointer       <= transfer_pointer + 1'b1;
-      end
-      if (|dist_valid) begin
-        live[dist_vid] <= 1'b1;
+      live <= live_next;
+      if (xfer_valid)
+        transfer_pointer <= transfer_pointer + 1'b1;
+      if (|dist_valid)
         used[dist_vid] <= dist_valid[slice_id];
-      end
     end
   end
 

@@ -234,11 +234,31 @@ module sge_refetch_queue #(
   // Head report
   // ==========================================================================
 
+  // A refused request comes back to its bank through a pipeline of fixed
+  // length, so a bank that is ready only in some phases of a period could
+  // refuse every retry. After each refusal the head report is held back one
+  // cycle when the next bit of a 16-bit LFSR is set, so that the intervals
+  // between retries do not repeat and every phase is reached.
+  logic [15:0] backoff_lfsr;
+  logic        backoff;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backoff_lfsr <= 16'hACE1;
+      backoff      <= 1'b0;
+    end else begin
+      if (refusal_valid)
+        backoff_lfsr <= {backoff_lfsr[14:0],
+                         backoff_lfsr[15] ^ backoff_lfsr[13] ^ backoff_lfsr[12] ^ backoff_lfsr[10]};
+      backoff <= refusal_valid && backoff_lfsr[15];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       rf_valid <= 1'b0;
     else
-      rf_valid <= head_valid && !head_dead;
+      rf_valid <= head_valid && !head_dead && !backoff;
   end
 
   always_ff @(posedge clk) begin

@@ -138,8 +138,14 @@ module sge_ring (
   // Snapshot handshake, ring_clk side
   // ==========================================================================
 
-  // After ring_rst_n the acknowledge waits three cycles, so the request
-  // synchronizer holds a level taken after the reset.
+  // ring_rst_n leaves the copies and the handshake alone, so that a read
+  // after it returns the values from before it and then copies taken since.
+  // Both are reset only while both resets are applied, as at power-up: the
+  // clk domain's reset is brought to ring_clk for that. After that reset
+  // the acknowledge waits three cycles, so the request synchronizer holds a
+  // level taken after the reset.
+  logic                clk_reset_seen_n;
+  logic                power_reset_n;
   logic                request_seen;
   logic [1:0]          ring_settle_count;
   logic                ring_settled;
@@ -156,12 +162,20 @@ module sge_ring (
     .data_out (request_seen)
   );
 
-  assign ring_settled = &ring_settle_count;
+  sge_reset_sync u_clk_reset_sync (
+    .clk         (ring_clk),
+    .test_mode   (test_mode),
+    .raw_reset_n (reset_n),
+    .reset_n     (clk_reset_seen_n)
+  );
 
-  // The copies are reset so that a read before the first copy returns
-  // the documented reset value.
+  assign power_reset_n = ring_reset_n | clk_reset_seen_n;
+  assign ring_settled  = &ring_settle_count;
+
+  // The copies are reset with both resets, so that a read after power-up
+  // and before the first copy returns the documented reset value.
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!power_reset_n) begin
       ring_settle_count  <= 2'd0;
       acknowledge        <= 1'b0;
       copy_idle          <= 1'b0;

@@ -201,6 +201,8 @@ module sge_slice #(
   logic [1:0]   kill_valid;
   logic [17:0]  kill_target;
   logic [511:0] marked;
+  logic [255:0] live;
+  logic [255:0] live_next;
 
   sge_bucket_table #(
     .ORDER_DEPTH (ORDER_DEPTH),
@@ -213,6 +215,7 @@ module sge_slice #(
     .st_valid             (st_valid_q),
     .st_addr              (st_addr_q),
     .xfer_valid           (xfer_valid_q),
+    .live_next            (live_next),
     .insert_bucket        (insert_bucket),
     .insert_bucket_select (insert_bucket_select),
     .head_bucket_select   (head_bucket_select),
@@ -279,7 +282,6 @@ module sge_slice #(
   logic         refetch_head_valid;
   logic [46:0]  refetch_head_entry;
   logic         refetch_head_dead;
-  logic [255:0] live;
 
   sge_refetch_queue #(
     .REFETCH_DEPTH (REFETCH_DEPTH)
@@ -364,7 +366,8 @@ module sge_slice #(
     .rd_valid   (rd_valid),
     .rd_used    (rd_used),
     .rd_data    (rd_data),
-    .live       (live)
+    .live       (live),
+    .live_next  (live_next)
   );
 
 endmodule

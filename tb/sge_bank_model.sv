@@ -13,6 +13,9 @@ module sge_bank_model
   input  logic [29:0] salt,
   input  logic        check_enable,
   input  int          refuse_pct,
+  input  int          ready_period,
+  input  int          ready_phase,
+  input  int          cycle,
   input  logic        junk_response,
   input  logic        hold_valid,
   input  logic [29:0] hold_word,
@@ -91,6 +94,10 @@ module sge_bank_model
       rsp_data  = noise[31:0];
     end
     req_ready = int'(noise[63:32] % 100) >= refuse_pct;
+
+    // Ready in one cycle of each period
+    if (ready_period > 0)
+      req_ready = (cycle + 1) % ready_period == ready_phase;
     if (hold_valid && req_valid === 1'b1 && req_addr[31:2] == hold_word)
       req_ready = 1'b0;
   end

@@ -91,6 +91,8 @@ module sge_tb;
   logic        bank_hold_valid [8];
   logic [29:0] bank_hold_word  [8];
   int          bank_hold_refusals [8];   // refusals left before the hold ends, 0 for none
+  int          bank_ready_period [8];    // ready one cycle in this many, 0 for random refusals
+  int          bank_ready_phase [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     sge_bank_model #(.BANK(k)) u_bank (
@@ -98,6 +100,9 @@ module sge_tb;
       .salt          (salt),
       .check_enable  (armed_clk),
       .refuse_pct    (k == hot_bank ? hot_bank_refuse_pct : bank_refuse_pct),
+      .ready_period  (bank_ready_period[k]),
+      .ready_phase   (bank_ready_phase[k]),
+      .cycle         (cycle),
       .junk_response (bank_junk),
       .hold_valid    (bank_hold_valid[k]),
       .hold_word     (bank_hold_word[k]),
@@ -118,6 +123,7 @@ module sge_tb;
   // ==========================================================================
 
   string   test_name;
+  string   then_name;
   int      seed;
   real     period_ns;
   real     ring_phase_ns;
@@ -143,7 +149,8 @@ module sge_tb;
       return;
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s seed %0d ended at cycle %0d with %0d errors", test_name, seed, cycle, total_errors());
+    $display("run %s%s seed %0d ended at cycle %0d with %0d errors", test_name, then_name != "" ? {" then ", then_name} : "",
+             seed, cycle, total_errors());
     if (total_errors() != 0)
       $display("BENCH FAIL");
     else
@@ -175,6 +182,8 @@ module sge_tb;
     finished = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -338,6 +347,8 @@ module sge_tb;
   int          store_counter;
   int          stores_aimed;
   longint      elements_taken;
+  longint      elements_drawn;
+  int          aimed_pending;
   int          last_rise_cycle;
 
   function automatic void schedule_store(int at_cycle, int slot, logic [31:0] addr);
@@ -362,6 +373,26 @@ module sge_tb;
         addr = lane_address(expected_queue[v], lane);
         if (bank < 0 || addr[4:2] == bank[2:0])
           return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Vector taken and not yet transferred, then one of its lanes
+  function automatic bit pick_uniform(output logic [31:0] addr);
+    int v;
+    int lane;
+    if (inflight_vectors == 0)
+      return 1'b0;
+    v = $urandom_range(inflight_vectors - 1);
+    lane = $urandom_range($countones(expected_queue[v].mask) - 1);
+    for (int j = 0; j < 8; j++) begin
+      if (expected_queue[v].mask[j]) begin
+        if (lane == 0) begin
+          addr = lane_address(expected_queue[v], j);
+          return 1'b1;
+        end
+        lane--;
       end
     end
     return 1'b0;
@@ -409,6 +440,14 @@ module sge_tb;
     front_pair = '0;
     paired = 1'b0;
     next_cycle = cycle + 1;
+
+    // Elements taken at the last edge, each chosen for an aimed store
+    while (elements_drawn < elements_taken) begin
+      elements_drawn++;
+      if (st_share_permille > 0 && $urandom_range(999) < st_share_permille)
+        aimed_pending++;
+    end
+
     st_valid = '0;
     st_addr  = {$urandom, $urandom};
     for (int i = 0; i < 2; i++) begin
@@ -439,10 +478,15 @@ module sge_tb;
         end else if (st_front && i == 1 && paired) begin
           drive = 1'b1;
           addr = {word_in_bucket(front_pair[4:2], bucket_of(front_pair)), 2'b00};
-        end else if (st_share_permille > 0 && longint'(stores_aimed) * 1000 < longint'(st_share_permille) * elements_taken
-                     && pick_inflight(-1, addr)) begin
-          drive = 1'b1;
-          stores_aimed++;
+        end else if (st_share_permille > 0) begin
+          if ($urandom_range(999) < st_random_permille) begin
+            drive = 1'b1;
+            addr = $urandom;
+          end else if (aimed_pending > 0 && pick_uniform(addr)) begin
+            drive = 1'b1;
+            aimed_pending--;
+            stores_aimed++;
+          end
         end else if ($urandom_range(999) < st_hit_permille && pick_inflight(-1, addr)) begin
           drive = 1'b1;
           stores_aimed++;
@@ -554,6 +598,15 @@ module sge_tb;
   int           reset_transfers;
   int           taken_cycle [int];
   int           transfer_cycle [int];
+
+  // Requests to a bank that is ready one cycle in a period
+  int           phase_requests [8];
+  logic [15:0]  phase_residues [8];
+
+  // Stores after the transfer
+  bit           late_store_check;
+  bit           stored_words [logic [29:0]];
+  vector_t      late_transfers [$];
 
   // Counters since the last clk reset
   int           vectors_since_reset;
@@ -717,6 +770,13 @@ module sge_tb;
     push_sample(reload_high_history, 0);
   endfunction
 
+  function automatic bit vector_stored(vector_t vector);
+    for (int lane = 0; lane < 8; lane++)
+      if (vector.mask[lane] && stored_words.exists(vector.addr[32*lane+2 +: 30]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_vector(vector_t vector);
     if (gv_mask !== vector.mask)
       fail($sformatf("vector %0d: gv_mask %02h, expected %02h", vector.id, gv_mask, vector.mask));
@@ -798,6 +858,8 @@ module sge_tb;
         entry.data = st_data[32*i +: 32];
         store_history.push_back(entry);
         store_cycle_of[int'(entry.data[30:0])] = cycle;
+        if (late_store_check)
+          stored_words[entry.word] = 1'b1;
         last_store_cycle = cycle;
         if (rst_n)
           stores_since_reset++;
@@ -833,6 +895,10 @@ module sge_tb;
         if (bank_req_valid[k] && !bank_req_ready[k]) begin
           refusals_since_reset++;
           last_refusal_cycle[bank_req_addr[32*k+2 +: 30]] = cycle;
+        end
+        if (bank_req_valid[k] && bank_ready_period[k] > 0) begin
+          phase_requests[k]++;
+          phase_residues[k][cycle % bank_ready_period[k]] = 1'b1;
         end
         if (bank_req_valid[k] && !first_request_cycle.exists(bank_req_addr[32*k+2 +: 30]))
           first_request_cycle[bank_req_addr[32*k+2 +: 30]] = cycle;
@@ -887,6 +953,9 @@ module sge_tb;
             fail("gv_valid fell without a transfer, while no store in flight could mark an element");
           if (cycle - last_store_cycle > 64)
             fail($sformatf("gv_valid fell without a transfer, and the last store was in cycle %0d", last_store_cycle));
+          if (late_store_check && expected_queue.size() > 0 && !vector_stored(expected_queue[0]))
+            fail($sformatf("gv_valid fell under vector %0d without a transfer, and no word of that vector was stored",
+                           expected_queue[0].id));
         end
       end
       if (gv_valid && gv_ready) begin
@@ -901,6 +970,8 @@ module sge_tb;
             if (vector.mask[lane])
               count_word(word_transferred, vector.addr[32*lane+2 +: 30]);
           transfer_cycle[int'(vector.id)] = cycle;
+          if (late_store_check)
+            late_transfers.push_back(vector);
           vectors_since_reset++;
           vectors_total++;
           elements_since_reset += $countones(vector.mask);
@@ -1977,16 +2048,20 @@ module sge_tb;
   // Dead refetch entry across a vid wrap
   // ==========================================================================
 
-  // A store that hits an element after its vector has left queues a refetch
-  // of a vid that is no longer live. Once that vid is admitted again, only
-  // the kill of the freed way keeps the entry from loading the old word into
-  // the new vector. Two elements of vid 143, which bank 0 refuses, hold the
-  // entry behind them until then, so it never reaches the head while its vid
-  // is idle.
+  // A single store to the word of a transferred vector has no effect, but
+  // the second of two stores of one cycle to one bank marks every valid way
+  // of its bucket. A pair to the old word's bucket, sent after its vector
+  // has left, therefore queues a refetch of a vid that is no longer live:
+  // the old element's, or that of an older element of the bucket not yet
+  // freed. Every such vid is admitted again after the wrap, and only the
+  // kill of the freed way keeps the entry from loading its old word into the
+  // new vector. Two elements of vid 143, which bank 0 refuses, hold the
+  // entry behind them until then, so it never reaches the head while its
+  // vid is idle.
   //
   // Slice 0 frees 112 older elements at two per cycle, which keeps the old
-  // tags valid until the store. Four refetches after the reset put the dead
-  // entry in slot 6 of the eight-entry queue.
+  // tags valid until the pair. Four refetches after the reset put the first
+  // dead entry in slot 6 of the eight-entry queue.
   localparam int DEAD_BACKLOG  = 112;
   localparam int DEAD_OLD_VID  = DEAD_BACKLOG / 8;
   localparam int DEAD_HELD_VID = DEAD_OLD_VID + 129;
@@ -1996,8 +2071,13 @@ module sge_tb;
     logic [29:0] old_word;
     logic [29:0] held_words [2];
     logic [31:0] hits;
+    logic [5:0]  old_bucket;
+    logic [29:0] stride_start;
+    logic [29:0] dead_words [$];
+    int dead_loads [$];
     int first_id;
     int waited;
+    int bucket_sharers;
 
     settle("dead refetch");
     clk_reset(CLK_RESET_CYCLES);
@@ -2006,12 +2086,19 @@ module sge_tb;
     first_id = next_vector_id;
 
     // Vids 0 to 13 in bank 0 only, vid 14 with lane 0 in bank 0
-    add_gather(STRIDE, random_base(), 2'd2, 32'(DEAD_BACKLOG), int'(word_in_bank(0)));
+    stride_start = word_in_bank(0);
+    add_gather(STRIDE, random_base(), 2'd2, 32'(DEAD_BACKLOG), int'(stride_start));
     word_list.push_back(word_in_bank(0));
     for (int j = 1; j < 8; j++)
       word_list.push_back(word_in_bank(1 + $urandom_range(6)));
     add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
     old_word = lane_address(expected_queue[expected_queue.size() - 1], 0) >> 2;
+    old_bucket = bucket_of({old_word, 2'b00});
+    dead_words.push_back(old_word);
+    for (int n = 0; n < DEAD_BACKLOG; n++)
+      if (bucket_of({stride_start + 30'(8 * n), 2'b00}) == old_bucket)
+        dead_words.push_back(stride_start + 30'(8 * n));
+    bucket_sharers = dead_words.size() - 1;
 
     // Vids 15 to 142 outside bank 0, vid 143 with lanes 0 and 1 in bank 0,
     // then vids 144 to 270 outside bank 0, the last of them vid 14 again.
@@ -2019,8 +2106,15 @@ module sge_tb;
     // the other slices' free-order queues.
     for (int v = DEAD_OLD_VID + 1; v < DEAD_HELD_VID; v++)
       add_gather(OTHER_BANKS, random_base(), 2'd2, 32'd1, 0);
-    for (int j = 0; j < 8; j++)
-      word_list.push_back(j < 2 ? word_in_bank(0) : word_in_bank(1 + $urandom_range(6)));
+    // The held words stay out of the old word's bucket, so that the store
+    // pair below marks no live element.
+    for (int j = 0; j < 8; j++) begin
+      logic [29:0] word;
+      word = word_in_bank(j < 2 ? 0 : 1 + $urandom_range(6));
+      while (j < 2 && bucket_of({word, 2'b00}) == old_bucket)
+        word = word_in_bank(0);
+      word_list.push_back(word);
+    end
     add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
     for (int j = 0; j < 2; j++)
       held_words[j] = lane_address(expected_queue[expected_queue.size() - 1], j) >> 2;
@@ -2054,21 +2148,37 @@ module sge_tb;
       hot_bank = -1;
       return;
     end
-    schedule_store(cycle + 1, 0, {old_word, 2'b00});
+    schedule_store(cycle + 1, 0, {word_in_bucket(0, old_bucket), 2'b00});
+    schedule_store(cycle + 1, 1, {old_word, 2'b00});
 
     // The old vid is admitted again behind the held vector, and its loads
     // land before bank 0 takes requests again.
+    // Once bank 0 takes requests again, no word of the old bucket may be
+    // loaded: a dead entry that escaped its kill would load it now.
     wait_taken(first_id + 256 + DEAD_OLD_VID, 2000, "dead refetch");
     wait_cycles(40);
+    foreach (dead_words[n])
+      dead_loads.push_back(accepts_of({dead_words[n], 2'b00}));
     hot_bank_refuse_pct = 0;
     hot_bank = -1;
     wait_drain(2000, "dead refetch");
+    foreach (dead_words[n])
+      if (accepts_of({dead_words[n], 2'b00}) != dead_loads[n])
+        fail($sformatf("dead refetch: %08h loaded after its vid was freed and admitted again", {dead_words[n], 2'b00}));
 
-    // Each store hit one element
+    // The four single stores hit one element each. The pair adds one hit
+    // for each way that it marks and the slice picks before the way is
+    // freed, so at most the old element and the older elements of its
+    // bucket. With only four hits, no dead entry was queued.
     wait_cycles(COPY_SETTLE_CYCLES);
     ring_read(REG_STORE_HITS, hits);
-    if (hits != 32'(DEAD_SLOT - 1))
-      fail($sformatf("bench: dead refetch: STORE_HITS %0d after %0d stores that each hit one element", hits, DEAD_SLOT - 1));
+    note($sformatf("dead refetch: STORE_HITS %0d, with %0d older elements in bucket %0d of the old word",
+                   hits, bucket_sharers, old_bucket));
+    if (hits < 32'(DEAD_SLOT - 2) || hits > 32'(DEAD_SLOT - 1 + bucket_sharers))
+      fail($sformatf("dead refetch: STORE_HITS %0d after %0d single stores that each hit one element and a pair that marks at most %0d ways",
+                     hits, DEAD_SLOT - 2, 1 + bucket_sharers));
+    else if (hits == 32'(DEAD_SLOT - 2))
+      fail("bench: dead refetch: the store pair marked no way, so no dead entry was queued");
   endtask
 
   // ==========================================================================
@@ -2451,64 +2561,107 @@ module sge_tb;
 
   // A refused refetch goes back in front of the head, and a dead head must
   // wait in that cycle rather than be dropped. R, the refetch of P's element
-  // in one bank, is refused at every request, so it returns to the head
-  // in a steady rhythm. A store to the element of T, transferred just before,
-  // picks a dead entry that reaches the head in the cycle of one of these
-  // returns: the refetch is granted one cycle before its request and
+  // in one bank, is refused at every request, so it keeps returning to the
+  // head. A store pair to the bucket of T's element in that bank, sent just
+  // after T is transferred, picks a dead entry (a single store there has no
+  // effect). The refetch is granted one cycle before its request and
   // returns two cycles after the grant, and the pick is counted six cycles
-  // after its store. Every later refetch of the slice is then checked by
-  // the round that follows.
-  localparam int DEAD_HEAD_LEAD = 5;
+  // after its store, so a pair sent DEAD_HEAD_LEAD cycles before a request
+  // of R lines up its dead entry with that refusal.
+  //
+  // After each refusal the slice may hold R back one more cycle, so the
+  // next request cannot be predicted. Each attempt aims at the shortest
+  // interval seen and then checks when R came back. A bank is repeated
+  // with new vectors until an attempt meets R, and every later refetch of
+  // the slice is checked by the round that follows.
+  localparam int DEAD_HEAD_LEAD      = 5;
+  localparam int DEAD_HEAD_REFUSALS  = 8;
+  localparam int DEAD_HEAD_ATTEMPTS  = 12;
 
-  task automatic dead_head_round(int bank);
+  task automatic dead_head_round(int bank, output bit met);
     logic [31:0] t_lanes [8];
     logic [31:0] p_lanes [8];
+    logic [5:0]  t_bucket;
     int t_id;
     int p_id;
     int lane;
-    int period;
-    int next_return;
+    int shortest;
+    int counted;
+    int refusal;
     int store_cycle;
     int waited;
 
+    met = 1'b0;
     settle("dead head");
     gv_mode = 2;
     lane = crossing_lane_of_bank(bank);
+
+    // T and P cross the banks, with their elements in this bank in two buckets
     t_id = add_crossing_vector(t_lanes);
-    p_id = add_crossing_vector(p_lanes);
+    t_bucket = bucket_of(t_lanes[lane]);
+    for (int j = 0; j < 8; j++) begin
+      logic [29:0] word;
+      word = word_in_bank(crossing_lane_bank(j));
+      while (j == lane && bucket_of({word, 2'b00}) == t_bucket)
+        word = word_in_bank(bank);
+      word_list.push_back(word);
+    end
+    p_id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    for (int j = 0; j < 8; j++)
+      p_lanes[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
     wait_taken(p_id, 200, "dead head");
     wait_bank_quiet(20, 1000, "dead head");
 
+    // R refused at every request
     bank_hold_word[bank] = p_lanes[lane][31:2];
     bank_hold_refusals[bank] = 0;
     held_refusal_count[bank] = 0;
     bank_hold_valid[bank] = 1'b1;
     schedule_store(cycle + 1, 0, p_lanes[lane]);
+    shortest = 1 << 30;
+    counted = 0;
     waited = 0;
-    while (held_refusal_count[bank] < 3 && waited < 200) begin
+    while (held_refusal_count[bank] < DEAD_HEAD_REFUSALS && waited < 400) begin
       @(sampled);
       waited++;
+      if (held_refusal_count[bank] != counted) begin
+        counted = held_refusal_count[bank];
+        if (counted > 1 && held_refusal_last[bank] - held_refusal_previous[bank] < shortest)
+          shortest = held_refusal_last[bank] - held_refusal_previous[bank];
+      end
     end
-    if (held_refusal_count[bank] < 3) begin
+    if (held_refusal_count[bank] < DEAD_HEAD_REFUSALS) begin
       fail($sformatf("dead head: the refetch of an element in bank %0d was not requested", bank));
       bank_hold_valid[bank] = 1'b0;
       return;
     end
-    period = held_refusal_last[bank] - held_refusal_previous[bank];
 
+    // T leaves right after a refusal of R, and the pair aims at the next
+    while (held_refusal_count[bank] == counted)
+      @(sampled);
+    counted = held_refusal_count[bank];
+    store_cycle = held_refusal_last[bank] + shortest - DEAD_HEAD_LEAD;
     gv_mode = 0;
+    schedule_store(store_cycle, 0, {word_in_bucket(bank, t_bucket), 2'b00});
+    schedule_store(store_cycle, 1, t_lanes[lane]);
     while (!transfer_cycle.exists(t_id))
       @(sampled);
     gv_mode = 2;
-    next_return = held_refusal_last[bank];
-    while (next_return - DEAD_HEAD_LEAD <= transfer_cycle[t_id] + 1)
-      next_return += period;
-    store_cycle = next_return - DEAD_HEAD_LEAD;
-    schedule_store(store_cycle, 1, t_lanes[lane]);
-    wait_cycles(store_cycle - cycle + 12);
-    if (held_refusal_last[bank] != next_return)
-      fail($sformatf("bench: dead head: bank %0d refused the refetch in cycle %0d, not in %0d, so the pick missed it",
-                     bank, held_refusal_last[bank], next_return));
+    if (transfer_cycle[t_id] >= store_cycle)
+      fail($sformatf("bench: dead head: T was transferred in cycle %0d, not before the store pair in cycle %0d",
+                     transfer_cycle[t_id], store_cycle));
+
+    waited = 0;
+    while (held_refusal_count[bank] == counted && waited < 100) begin
+      @(sampled);
+      waited++;
+    end
+    refusal = held_refusal_last[bank];
+    met = refusal == store_cycle + DEAD_HEAD_LEAD;
+    note($sformatf("dead head: bank %0d, store pair in cycle %0d aimed at a refusal in cycle %0d, R refused in cycle %0d",
+                   bank, store_cycle, store_cycle + DEAD_HEAD_LEAD, refusal));
+    wait_cycles(12);
 
     bank_hold_valid[bank] = 1'b0;
     gv_mode = 0;
@@ -2518,8 +2671,15 @@ module sge_tb;
   task automatic dead_head_case();
     logic [31:0] lanes [8];
     int id;
-    for (int bank = 0; bank < 8; bank++)
-      dead_head_round(bank);
+    for (int bank = 0; bank < 8; bank++) begin
+      bit met;
+      met = 1'b0;
+      for (int attempt = 0; attempt < DEAD_HEAD_ATTEMPTS && !met; attempt++)
+        dead_head_round(bank, met);
+      if (!met)
+        fail($sformatf("bench: dead head: R in bank %0d came back later than its shortest interval in all %0d attempts, so no pick met it",
+                       bank, DEAD_HEAD_ATTEMPTS));
+    end
 
     // One more refetch in every slice
     settle("dead head, last refetches");
@@ -2533,6 +2693,133 @@ module sge_tb;
     gv_mode = 0;
     wait_drain(1000, "dead head, last refetches");
   endtask
+
+  // ==========================================================================
+  // Bank ready one cycle in a period
+  // ==========================================================================
+
+  // A refused request comes back after a fixed number of cycles unless the
+  // block varies it, so a bank that is ready in one phase of a period can
+  // refuse every retry. Each case loads one element from such a bank.
+  localparam int PHASE_BANK  = 3;
+  localparam int PHASE_LIMIT = 600;
+
+  int phase_longest;
+
+  function automatic string residues_text(logic [15:0] residues, int period);
+    string text;
+    text = "";
+    for (int r = 0; r < period; r++)
+      if (residues[r])
+        text = {text, text.len() > 0 ? " " : "", $sformatf("%0d", r)};
+    return text.len() > 0 ? text : "none";
+  endfunction
+
+  task automatic bank_phase_case(int bank, int period, int phase);
+    logic [31:0] addr;
+    int id;
+    int start;
+
+    settle("bank phase");
+    bank_ready_period[bank] = period;
+    bank_ready_phase[bank] = phase;
+    phase_requests[bank] = 0;
+    phase_residues[bank] = '0;
+    word_list.push_back(word_in_bank(bank));
+    id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'd1, 0);
+    addr = lane_address(expected_queue[expected_queue.size() - 1], 0);
+
+    start = cycle;
+    while (!transfer_cycle.exists(id) && cycle - start < PHASE_LIMIT)
+      @(sampled);
+    if (accepts_of(addr) == 0 || !transfer_cycle.exists(id))
+      fail($sformatf("bank phase: bank %0d ready only in cycles %0d mod %0d: element %08h requested %0d times, in cycles %s mod %0d, accepted %0d times, vector %0d %s after %0d cycles",
+                     bank, phase, period, addr, phase_requests[bank], residues_text(phase_residues[bank], period), period,
+                     accepts_of(addr), id, transfer_cycle.exists(id) ? "transferred" : "not transferred", PHASE_LIMIT));
+    else if (transfer_cycle[id] - start > phase_longest)
+      phase_longest = transfer_cycle[id] - start;
+
+    bank_ready_period[bank] = 0;
+    wait_drain(400, "bank phase");
+  endtask
+
+  // ==========================================================================
+  // Stores to the words of transferred vectors
+  // ==========================================================================
+
+  // The tags of a transferred vector stay valid until its vid is freed. A
+  // store to one of its words in the cycles after the transfer must mark
+  // nothing, so it neither counts in STORE_HITS nor drops gv_valid. Stores
+  // use slot 0 only, one per cycle, so no pair marks a whole bucket.
+  localparam int LATE_STORE_WINDOW = 14;
+  localparam int LATE_TRAFFIC_CYCLES = 2000;
+
+  bit late_store_cycles [int];
+
+  function automatic bit word_in_flight(logic [29:0] word);
+    foreach (expected_queue[v])
+      for (int j = 0; j < 8; j++)
+        if (expected_queue[v].mask[j] && expected_queue[v].addr[32*j+2 +: 30] == word)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit aim_after_transfer(vector_t vector, int transferred);
+    logic [31:0] addr;
+    int lane;
+    int offset;
+    lane = $urandom_range(7);
+    while (!vector.mask[lane])
+      lane = (lane + 1) % 8;
+    addr = lane_address(vector, lane);
+    if (word_in_flight(addr[31:2]))
+      return 1'b0;
+    offset = $urandom_range(LATE_STORE_WINDOW - 1);
+    for (int n = 0; n < LATE_STORE_WINDOW; n++) begin
+      int at;
+      at = transferred + 1 + (offset + n) % LATE_STORE_WINDOW;
+      if (at > cycle && !late_store_cycles.exists(at)) begin
+        late_store_cycles[at] = 1'b1;
+        schedule_store(at, 0, addr);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Read-only registers across ring_rst_n
+  // ==========================================================================
+
+  // Reads sent during the reset leave in every ring cycle from its rise.
+  localparam logic [7:0] READ_ONLY_REGISTERS [6] = '{REG_ID, REG_STATUS, REG_VECTORS, REG_REFETCHES,
+                                                    REG_STORE_HITS, REG_BANK_REFUSALS};
+  localparam int RING_BURST_ROUNDS = 10;
+  localparam int VECTORS_BURST     = 40;
+  localparam int POWER_UP_ROUNDS   = 4;
+
+  int power_up_reads [$];
+  bit power_up_pending;
+
+  // rst_n is held past the ring reset at power-up, so the first reads find
+  // the clk domain still in reset and no copy taken. The first case of the
+  // run waits for the last answer, because traffic before it would change
+  // STATUS.
+  initial begin
+    #0.1;
+    if (case_listed("ring_reset_copies")) begin
+      logic [47:0] result;
+      bit          answered;
+      power_up_pending = 1'b1;
+      clk_reset_remaining = 120;
+      for (int round = 0; round < POWER_UP_ROUNDS; round++)
+        foreach (READ_ONLY_REGISTERS[n])
+          power_up_reads.push_back(ring_send(ring_packet(1'b0, READ_ONLY_REGISTERS[n], 32'h0, 4'd0)));
+      ring_wait(power_up_reads[$], result, answered);
+      power_up_pending = 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Runs
@@ -2858,12 +3145,9 @@ module sge_tb;
       void'(ring_send(ring_packet(1'b0, REG_CTRL, 32'h0, 4'd0)));
       void'(ring_send(ring_packet(1'b0, REG_SCRATCH, 32'h0, 4'd0)));
       void'(ring_send(ring_packet(1'b0, REG_VECTORS, 32'h0, 4'd2)));
-      // Counter reads right after the reset return the reset copies (0),
-      // which the 200 ns freshness rule of the interface forbids. The
-      // frozen RTL fails this, so the reads run only with +ring_reset_reads.
-      if ($test$plusargs("ring_reset_reads"))
-        for (int read = 0; read < 6; read++)
-          void'(ring_send(ring_packet(1'b0, read % 2 ? REG_VECTORS : REG_REFETCHES, 32'h0, 4'd0)));
+      // Counter reads right after the reset, held to the 200 ns rule
+      for (int read = 0; read < 6; read++)
+        void'(ring_send(ring_packet(1'b0, read % 2 ? REG_VECTORS : REG_REFETCHES, 32'h0, 4'd0)));
       while (ring_rst_n_seen !== 1'b1)
         @(ring_sampled);
       rise_ps = now_ps();
@@ -3142,123 +3426,326 @@ module sge_tb;
     vid_reuse_case(0, 1'b1);
   endtask
 
+  task automatic test_bank_phase();
+    int periods [] = '{4, 6, 8, 12, 16};
+    watchdog_cycles = 40000;
+    phase_longest = 0;
+
+    // Ready in even cycles, then in odd cycles
+    bank_phase_case(PHASE_BANK, 2, 0);
+    bank_phase_case(PHASE_BANK, 2, 1);
+
+    // Longer periods, a slice for each phase in turn
+    foreach (periods[n])
+      for (int phase = 0; phase < periods[n]; phase++)
+        bank_phase_case((PHASE_BANK + phase) % 8, periods[n], phase);
+    note($sformatf("bank phase: longest wait from descriptor to transfer %0d cycles, limit %0d", phase_longest, PHASE_LIMIT));
+  endtask
+
+  task automatic test_store_after_transfer();
+    logic [31:0] hits;
+    int transfers;
+    int stores;
+    watchdog_cycles = 10000;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    bank_refuse_pct = 40;
+    gv_ready_pct = 50;
+    late_store_check = 1'b1;
+    feed_enable = 1'b1;
+    transfers = 0;
+    stores = 0;
+
+    // gv_ready low in 30 cycles of every 100, at random otherwise
+    for (int n = 0; n < LATE_TRAFFIC_CYCLES; n++) begin
+      gv_mode = n % 100 < 30 ? 2 : 1;
+      @(sampled);
+      while (late_transfers.size() > 0) begin
+        vector_t vector;
+        vector = late_transfers.pop_front();
+        transfers++;
+        if (feed_enable)
+          stores += aim_after_transfer(vector, transfer_cycle[int'(vector.id)]);
+      end
+    end
+    feed_enable = 1'b0;
+    gv_mode = 0;
+    wait_drain(4000, "store after transfer");
+    wait_cycles(LATE_STORE_WINDOW + 2);
+    bank_refuse_pct = 0;
+
+    check_refetch_count("store after transfer");
+    ring_read(REG_STORE_HITS, hits);
+    note($sformatf("store after transfer: %0d stores after %0d transfers, gv_valid fell %0d times, STORE_HITS %0d",
+                   stores, transfers, gv_falls, hits));
+    if (stores < transfers / 2)
+      fail($sformatf("bench: store after transfer: only %0d stores for %0d transfers", stores, transfers));
+    if (hits != 0)
+      fail($sformatf("STORE_HITS %0d after %0d stores, each to a word of a vector already transferred and of no element in flight",
+                     hits, stores));
+    late_store_check = 1'b0;
+  endtask
+
+  task automatic test_ring_reset_copies();
+    logic [7:0]  burst_registers [3] = '{REG_VECTORS, REG_STATUS, REG_REFETCHES};
+    logic [31:0] quiet_values [3];
+    logic [47:0] result;
+    bit          answered;
+    int          burst [$];
+    int          first_id;
+    int          status_zero;
+    int          status_idle;
+    watchdog_cycles = 20000;
+
+    // Reset values after power-up
+    status_zero = 0;
+    status_idle = 0;
+    foreach (power_up_reads[n]) begin
+      logic [7:0]  addr;
+      logic [31:0] expected;
+      addr = READ_ONLY_REGISTERS[n % $size(READ_ONLY_REGISTERS)];
+      expected = addr == REG_ID ? ID_VALUE : 32'h0;
+      ring_wait(power_up_reads[n], result, answered);
+      if (!answered)
+        continue;
+      if (addr == REG_STATUS && result[31:0] == 32'h1)
+        status_idle++;
+      else if (result[31:0] != expected)
+        fail($sformatf("register %02h read %08h after power-up, reset value %08h", addr, result[31:0], expected));
+      else if (addr == REG_STATUS)
+        status_zero++;
+    end
+    note($sformatf("ring reset copies: STATUS read %0d times as its reset value and %0d times as IDLE after power-up",
+                   status_zero, status_idle));
+    if (status_zero == 0)
+      fail("bench: ring reset copies: no STATUS read after power-up came before the first copy");
+
+    // 40 vectors with refetches, then 5 held by gv_ready
+    gv_mode = 2;
+    first_id = next_vector_id;
+    add_gather(PERMUTATION, random_base(), 2'd2, 32'd320, 0);
+    wait_taken(first_id + 39, 1000, "ring reset copies");
+    wait_bank_quiet(20, 1000, "ring reset copies");
+    for (int n = 0; n < 6; n++)
+      schedule_store(cycle + 1 + n, 0, lane_address(expected_queue[7 * n], n));
+    wait_cycles(30);
+    gv_mode = 0;
+    wait_drain(1000, "ring reset copies");
+    gv_mode = 2;
+    add_gather(PERMUTATION, random_base(), 2'd2, 32'd40, 0);
+    wait_bank_quiet(20, 1000, "ring reset copies");
+    wait_cycles(COPY_SETTLE_CYCLES);
+    foreach (burst_registers[n])
+      ring_read(burst_registers[n], quiet_values[n]);
+    if (quiet_values[0] != 32'd40 || quiet_values[1][0] !== 1'b0 || quiet_values[1][16:8] != 9'd5 || int'(quiet_values[2]) != reload_low)
+      fail($sformatf("ring reset copies: VECTORS %0d, STATUS %08h, REFETCHES %0d with 40 vectors transferred, 5 held and %0d refetches",
+                     quiet_values[0], quiet_values[1], quiet_values[2], reload_low));
+    wait_cycles(800);
+
+    // Reads from the first ring cycle after ring_rst_n
+    ring_reset_remaining = RING_RESET_CYCLES;
+    while (ring_rst_n_seen !== 1'b0)
+      @(ring_sampled);
+    for (int n = 0; n < 3 * RING_BURST_ROUNDS; n++)
+      burst.push_back(ring_send(ring_packet(1'b0, burst_registers[n % 3], 32'h0, 4'd0)));
+    foreach (burst[n]) begin
+      ring_wait(burst[n], result, answered);
+      if (answered && result[31:0] != quiet_values[n % 3])
+        fail($sformatf("register %02h read %08h in ring cycle %0d after ring_rst_n rose, %08h before the reset",
+                       burst_registers[n % 3], result[31:0], n + 1, quiet_values[n % 3]));
+    end
+    gv_mode = 0;
+    wait_drain(1000, "ring reset copies");
+
+    // The same reset with vectors flowing, VECTORS read in every ring cycle
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    gv_mode = 1;
+    gv_ready_pct = 30;
+    wait_cycles(300);
+    for (int round = 0; round < 8; round++) begin
+      burst.delete();
+      ring_reset_remaining = RING_RESET_CYCLES;
+      while (ring_rst_n_seen !== 1'b0)
+        @(ring_sampled);
+      for (int n = 0; n < VECTORS_BURST; n++)
+        burst.push_back(ring_send(ring_packet(1'b0, REG_VECTORS, 32'h0, 4'd0)));
+      ring_wait(burst[VECTORS_BURST - 1], result, answered);
+      wait_ring_cycles($urandom_range(2, 9));
+    end
+    feed_enable = 1'b0;
+    gv_mode = 0;
+    wait_drain(4000, "ring reset copies");
+    check_vectors_register("ring reset copies");
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
 
-  // One initial block per run keeps each program in its own coroutine, which
-  // keeps the generated C++ files small enough to compile in parallel.
-  bit tests_started;
+  // A run executes the case of +test and then the case of +then, if given.
+  // A second case starts from a drained block, quiet knobs and a clk reset,
+  // which clears every counter that its checks read. One initial block per
+  // case keeps each program in its own coroutine, which keeps the generated
+  // C++ files small enough to compile in parallel.
+  localparam string CASE_NAMES [15] = '{"workload", "peak", "hazard", "same_bank_stores", "backpressure", "stride_splat",
+                                        "reset_clk", "reset_ring", "reset_both", "ring", "partial", "model_cases",
+                                        "bank_phase", "store_after_transfer", "ring_reset_copies"};
 
-  task automatic end_test();
+  bit    tests_started;
+  string current_case;
+  int    case_turn;
+  int    cases_ended;
+  int    case_start_cycle;
+
+  function automatic int case_number(string name);
+    foreach (CASE_NAMES[n])
+      if (CASE_NAMES[n] == name)
+        return n;
+    return -1;
+  endfunction
+
+  // The generated C++ of a wait expression that holds a string literal
+  // does not compile, so the turn is compared as a number.
+  task automatic wait_turn(string name);
+    int number;
+    number = case_number(name);
+    wait (case_turn == number);
+  endtask
+
+  function automatic bit case_listed(string name);
+    return test_name == name || then_name == name;
+  endfunction
+
+  task automatic end_case();
     wait_cycles(20);
     if (!drained())
-      fail("run ended with traffic left");
-    finish_run();
+      fail($sformatf("case %s ended with traffic left", current_case));
+    cases_ended++;
+  endtask
+
+  task automatic start_next_case(string name);
+    quiet_knobs();
+    refetch_poll = 1'b0;
+    ring_background = 1'b0;
+    settle($sformatf("before case %s", name));
+    clk_reset(CLK_RESET_CYCLES);
+    wait_cycles(CLK_RESET_GRACE + 2);
+    note($sformatf("case %s after rst_n", name));
   endtask
 
   initial begin
+    string names [$];
     wait (tests_started);
-    if (test_name == "workload") begin
-      test_workload();
-      end_test();
+    names.push_back(test_name);
+    if (then_name != "")
+      names.push_back(then_name);
+    foreach (names[n]) begin
+      if (case_number(names[n]) < 0) begin
+        fail($sformatf("unknown test %s", names[n]));
+        finish_run();
+      end
     end
+    foreach (names[n]) begin
+      case_start_cycle = cycle;
+      if (n > 0)
+        start_next_case(names[n]);
+      current_case = names[n];
+      case_turn = case_number(names[n]);
+      wait (cases_ended == n + 1);
+    end
+    finish_run();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "peak") begin
-      test_peak();
-      end_test();
-    end
+    wait_turn("workload");
+    test_workload();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "hazard") begin
-      test_hazard();
-      end_test();
-    end
+    wait_turn("peak");
+    test_peak();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "same_bank_stores") begin
-      test_same_bank_stores();
-      end_test();
-    end
+    wait_turn("hazard");
+    test_hazard();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      end_test();
-    end
+    wait_turn("same_bank_stores");
+    test_same_bank_stores();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "stride_splat") begin
-      test_stride_splat();
-      end_test();
-    end
+    wait_turn("backpressure");
+    test_backpressure();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "reset_clk") begin
-      test_reset_clk();
-      end_test();
-    end
+    wait_turn("stride_splat");
+    test_stride_splat();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "reset_ring") begin
-      test_reset_ring();
-      end_test();
-    end
+    wait_turn("reset_clk");
+    test_reset_clk();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "reset_both") begin
-      test_reset_both();
-      end_test();
-    end
+    wait_turn("reset_ring");
+    test_reset_ring();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "ring") begin
-      test_ring();
-      end_test();
-    end
+    wait_turn("reset_both");
+    test_reset_both();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "partial") begin
-      test_partial();
-      end_test();
-    end
+    wait_turn("ring");
+    test_ring();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (test_name == "model_cases") begin
-      test_model_cases();
-      end_test();
-    end
+    wait_turn("partial");
+    test_partial();
+    end_case();
   end
 
   initial begin
-    wait (tests_started);
-    if (!(test_name inside {"workload", "peak", "hazard", "same_bank_stores", "backpressure", "stride_splat", "reset_clk", "reset_ring", "reset_both", "ring", "partial", "model_cases"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
+    wait_turn("model_cases");
+    test_model_cases();
+    end_case();
+  end
+
+  initial begin
+    wait_turn("bank_phase");
+    test_bank_phase();
+    end_case();
+  end
+
+  initial begin
+    wait_turn("store_after_transfer");
+    test_store_after_transfer();
+    end_case();
+  end
+
+  initial begin
+    wait_turn("ring_reset_copies");
+    test_ring_reset_copies();
+    end_case();
   end
 
   // ==========================================================================
@@ -3301,7 +3788,12 @@ module sge_tb;
       held_refusal_last[k] = -1;
       held_refusal_previous[k] = -1;
       held_refusal_count[k] = 0;
+      bank_ready_period[k] = 0;
+      bank_ready_phase[k] = 0;
+      phase_requests[k] = 0;
+      phase_residues[k] = '0;
     end
+    late_store_check = 1'b0;
     gv_fall_forbidden = 1'b0;
     gv_period = 4;
     quiet_knobs();
@@ -3313,6 +3805,8 @@ module sge_tb;
     store_counter = 0;
     stores_aimed = 0;
     elements_taken = 0;
+    elements_drawn = 0;
+    aimed_pending = 0;
     last_store_cycle = -1000;
     clk_resets = 0;
     reset_active_outputs = '0;
@@ -3355,6 +3849,11 @@ module sge_tb;
     ring_background = 1'b0;
     refetch_poll = 1'b0;
     tests_started = 1'b0;
+    current_case = "";
+    case_turn = -1;
+    cases_ended = 0;
+    power_up_pending = 1'b0;
+    case_start_cycle = 0;
     watchdog_cycles = 60000;
     reload_low = 0;
     reload_high = 0;
@@ -3366,8 +3865,8 @@ module sge_tb;
   end
 
   always @(sampled) begin
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    if (cycle - case_start_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: case %s still going after %0d cycles", current_case, watchdog_cycles));
       finish_run();
     end
   end
@@ -3376,6 +3875,7 @@ module sge_tb;
     wait (armed_clk === 1'b1 && armed_ring === 1'b1);
     wait_ring_cycles(RING_RESET_GRACE + 1);
     wait_cycles(CLK_RESET_GRACE + 1);
+    wait (!power_up_pending);
     tests_started = 1'b1;
   end
 
