@@ -109,27 +109,10 @@ estimates (r26); it has not been routed.
 Resets
 ======
 
-Both resets are asynchronous and active low. Each is synchronized inside the
-block to the clock of the logic that it resets, and each can be applied
-alone. Their minimum lengths and their effect at the ports are given below
-(interface document, section Resets).
-
-==============  =====================  ===============  =================================
-Reset           Minimum length         Logic in reset   Ports held quiet
-==============  =====================  ===============  =================================
-``rst_n``       16 ``clk`` cycles      within 6 cycles  from the 6th cycle after the fall
-                                       of the fall      to up to 8 cycles after the rise
-``ring_rst_n``  4 ``ring_clk`` cycles  within 3 cycles  from the 3rd cycle after the fall
-                                       of the fall      to up to 4 cycles after the rise
-==============  =====================  ===============  =================================
-
-While ``rst_n`` holds the ports quiet, ``cmd_ready``, ``idx_ready``,
-``gv_valid`` and ``bank_req_valid`` are low and the ``st`` and ``bank_rsp``
-inputs are ignored. A transfer taken before the logic enters reset is lost.
-While ``ring_rst_n`` holds them quiet, ``ring_out_valid`` is low and
-``ring_in`` is ignored. ``rst_n`` leaves the ring registers as they are, and
-``ring_rst_n`` lets gathers go on. In ``test_mode`` both synchronizers are
-bypassed.
+Both resets are asynchronous and active low, and each is synchronized inside
+the block to the clock of the logic that it resets. Their minimum lengths, the
+cycles in which the ports are held quiet and their effect on the registers are
+defined in the interface document, section Resets.
 
 The constraints bound each reset's arrival to one period of its clock
 (1,176 ps and 10,000 ps), without clock latency, because the source is off

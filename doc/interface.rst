@@ -19,8 +19,9 @@ Conventions
 All ports of the ``clk`` domain are sampled on the rising edge of ``clk``. A
 signal "in cycle n" is the value sampled at rising edge n. A transfer on a
 valid/ready link happens in a cycle in which both valid and ready are high.
-Addresses are byte addresses. Elements are 32-bit words, so address bits
-[1:0] are ignored everywhere, and the bank of an address is bits [4:2].
+Addresses are byte addresses. Elements are 32-bit words, so bits [1:0] are
+ignored in element, store and bank addresses, and the bank of an address is
+bits [4:2].
 Bank-indexed and lane-indexed buses are packed with the index outermost: bank
 or lane k owns bit ``[k]`` or bits ``[32k+31:32k]``.
 
@@ -117,6 +118,8 @@ The throughput targets are eight elements per cycle with every bank ready,
 ``gv_ready`` high and indices that fall in eight different banks in each
 vector, and at least seven elements per cycle with indices spread uniformly
 over the banks and 2% of the elements overwritten by stores while in flight.
+Both hold within one gather of many vectors. Gathers of one vector each reach
+6.4 elements per cycle (four vectors in five cycles).
 
 Bank ports
 ==========
@@ -164,6 +167,9 @@ stage of its life                               returned, landed, released or pr
                                                 can fall from ``gv_valid`` and is presented again later.
 A store that overwrites up to eight in-flight   Every such element is loaded again. ``gv_valid`` can fall
 elements of one bank                            while they are reported, and release resumes after.
+Stores to one word of a vector, each before     The vector waits until they stop. A vector whose eight lanes
+the refetch of the one before has returned      hold one word waits while that word is stored every 24
+(closer than about 12 cycles)                   cycles or more often.
 A store to a word of an element whose vector    No effect.
 has already been transferred
 Several lanes of one vector in one bank         All are loaded. That bank takes one element per cycle, so the
@@ -172,7 +178,8 @@ Several lanes with one address                  Each lane is its own element and
 A refused bank request                          The element is requested again later. The order of requests
                                                 to a bank is free.
 ``gv_ready`` low for any time                   No vector is lost or repeated. Loads go on until 128 vectors
-                                                wait for transfer or the queues are full.
+                                                wait for transfer, or a slice holds 128 elements not yet
+                                                freed, or a bucket is full.
 Eight or more in-flight elements of one bucket  The ninth waits until an older element of that bucket is freed
                                                 after its vector is transferred. It cannot deadlock.
 ==============================================  ==============================================================
@@ -199,10 +206,10 @@ reserved   [47]      passed unchanged
 Every packet leaves on ``ring_out`` exactly two ``ring_clk`` cycles after it
 arrives, so the node adds no gaps and needs no back-pressure. A request with a
 hop count of 0 is for this node. It is performed and leaves as a response in
-the same slot, with resp set, the address and hop unchanged, and data holding
-the read value (for a read) or the written value (for a write). A request with
-a non-zero hop count leaves with the count decreased by one. A response passes
-unchanged. One request per cycle can be taken.
+the same slot, with resp set, the address, hop and write bits unchanged, and
+data holding the read value (for a read) or the written value (for a write).
+A request with a non-zero hop count leaves with the count decreased by one. A
+response passes unchanged. One request per cycle can be taken.
 
 The registers are listed below.
 
@@ -219,15 +226,24 @@ Addr     Name              Access  Reset       Function
 0x1C     BANK_REFUSALS     RO      0x00000000  bank requests withdrawn
 =======  ================  ======  ==========  ===================================================
 
-Any other address, and a write to a read-only register, is answered with err
-set and data 0, and changes nothing. The counters wrap at 2^32 and are
-cleared by ``rst_n``.
+An address that is not a multiple of 4, or not in the table, is unmapped. An
+access to an unmapped address, and a write to a read-only register, is
+answered with err set and data 0, and changes nothing. The counters wrap at
+2^32 and are cleared by ``rst_n``.
 
 The read-only registers are copies that the ``clk`` domain sends to the ring
-domain continuously, so a read returns a value at most 200 ns old. IDLE is set
-when the command queue is empty and no vector is in flight. Clearing ENABLE
-stops new descriptors (``cmd_ready`` low) within 100 ns and lets every accepted
-descriptor finish.
+domain continuously. Apart from the cases given in section `Resets`_, a read
+returns a value at most 200 ns old.
+
+IDLE is set when the command queue is empty and no vector is in flight. A
+descriptor of which some index vectors have been taken is still in the command
+queue. STATUS bits [16:8] count the vector ids admitted by the index unit and
+not yet freed by every slice. A vector stays counted for some cycles after its
+transfer, and an index vector still waiting in the index unit is not counted.
+
+Clearing ENABLE stops new descriptors (``cmd_ready`` low) within 100 ns and
+lets every accepted descriptor finish. CTRL bits [31:1] are not stored and
+read as 0.
 
 Resets
 ======
@@ -242,20 +258,28 @@ Reset            Minimum length         Effect
 ===============  =====================  ===========================================================
 ``rst_n``        16 ``clk`` cycles      Clears every descriptor, vector, element and counter of the
                                         ``clk`` domain. Bank returns in flight are dropped. The ring
-                                        keeps its registers and goes on answering, and the
-                                        read-only registers show zeros once the next copy arrives.
+                                        keeps its registers and goes on answering. While ``rst_n``
+                                        is low, reads return the values from before it. The first
+                                        copy after its rise, within 200 ns, brings the cleared
+                                        values: the counters read 0 and STATUS reads 0x00000001
+                                        (IDLE).
 ``ring_rst_n``   4 ``ring_clk`` cycles  Sets CTRL and SCRATCH to their reset values and drops ring
-                                        packets in flight. Gathers in the ``clk`` domain go on, and
-                                        ENABLE returns to 1 there within 100 ns.
+                                        packets in flight. The read-only registers keep their
+                                        values. Gathers in the ``clk`` domain go on, and ENABLE
+                                        returns to 1 there within 100 ns after ``ring_rst_n``
+                                        rises.
 ===============  =====================  ===========================================================
 
+When both resets are applied together, as at power-up, the read-only
+registers take the reset values of the register table and read them until the
+first copy.
+
 Each reset reaches the logic through its synchronizer and a short reset
-pipeline. The block enters reset within six ``clk`` cycles after ``rst_n``
-falls, and a transfer taken in those cycles is lost. From the sixth cycle
-after ``rst_n`` falls until up to eight cycles after it rises, ``cmd_ready``,
-``idx_ready``, ``gv_valid`` and ``bank_req_valid`` are low, and the ``st`` and
-``bank_rsp`` inputs are ignored. Likewise the ring node enters reset within
-three ``ring_clk`` cycles after ``ring_rst_n`` falls, and from the third cycle
+pipeline. From the seventh rising edge of ``clk`` that samples ``rst_n`` low
+until up to eight cycles after it rises, ``cmd_ready``, ``idx_ready``,
+``gv_valid`` and ``bank_req_valid`` are low, and the ``st`` and ``bank_rsp``
+inputs are ignored. A transfer taken at one of the six edges before is lost.
+From the fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` low
 until up to four ``ring_clk`` cycles after it rises, ``ring_out_valid`` is low
 and ``ring_in`` is ignored. No port takes a transfer while the logic behind it
 is in reset.
