@@ -70,11 +70,12 @@ picture-top: top-eco
 lock:
 	$(SIGNOFF) run signoff/sge_top.toml --only lock --out $(BUILD)/signoff_lock
 
+# CI's function groups: the bench, its coverage and its mutants
 bench-top:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench --out $(BUILD)/signoff_bench_top
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/sge_slice.toml --only lock,design,bench --out $(BUILD)/signoff_bench_slice
+	$(SIGNOFF) run signoff/sge_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench_slice
 
 early-slice: slice-place
 	$(SIGNOFF) run signoff/sge_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice

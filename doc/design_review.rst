@@ -433,12 +433,11 @@ REFETCHES copied at every ring cycle
 1. As above, each value the mutant copies is the REFETCHES counter at some
    ``clk`` edge, and between handshakes it is newer than the design's copy.
    Every value read is still at most 200 ns old.
-2. In the first ``ring_clk`` cycles after ``ring_rst_n`` the design reads 0
-   from REFETCHES until the first copy, while the mutant reads the count.
-   The interface gives ``ring_rst_n`` no effect on the read-only registers,
-   so the mutant's value is allowed there, and the design's 0 rests on the
-   reset value in the register table. The interface does not say which
-   holds in these cycles.
+2. Since r33 ``ring_rst_n`` leaves the copies and the handshake alone, so
+   after it the design and the mutant both go on returning copies at most
+   200 ns old (interface, section Resets). Before r33 the design read 0
+   there until the first copy, and that RTL fails the bench's
+   ``reset_ring`` run.
 3. Copying while the snapshot may change is, as above, a hazard of the
    crossing that this simulation cannot show.
 
@@ -560,11 +559,12 @@ whose covering run has not been made names the run that will cover it.
        and the start state (one shared ``$urandom`` stream, a falling
        edge at time 0), and the slice's final netlist read 6.967 on the
        bench seed from an all-ones start (r31). With the stimulus made a
-       function of the seed alone, seeds 1 to 40 give 7.080 on average
-       and three seeds fall under 7.0 (lowest 6.971, seed 15). Open: the
-       reason for an RTL change that raises the sustained figure.
-     - ``workload`` at the new length, 40 seeds, r31: fails on seeds 15,
-       21 and 33.
+       function of the seed alone and the aimed stores drawn at random
+       per element taken, so that two can fall in one cycle, seeds 1 to
+       40 give 6.906 on average, lowest 6.783 (seed 32). Open: the reason
+       for an RTL change that raises the sustained figure.
+     - ``workload``, 40 seeds, r33: every seed under 7.0, the bench seed
+       6.896.
    * - C7
      - The top-level floorplan gave the outline as about 3.2:1 in its text
        and 3.48:1 in its table (923.616 x 265.14 um).

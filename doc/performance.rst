@@ -211,103 +211,40 @@ Bench workload
 
 The bench's ``workload`` run measures the block's own figure on the RTL and
 prints it as ``FIGURE elements_per_cycle``. Its traffic is the uniform
-workload above: random words at scales 0 to 2, stores aimed at elements in
-flight for 2% of the elements taken, and random stores in 3% of the cycles
-on each store slot. ``gv_ready`` is always high and the banks refuse
-nothing. The window opens 500 cycles after the traffic starts and lasts
+workload above: random words at scales 0 to 2, aimed stores and random
+stores. Each element taken on ``idx`` is chosen at random with a
+probability of 0.02, and for each one chosen a store is made on the next
+free store slot to an element in flight. That element is picked uniformly,
+first a vector taken and not yet transferred, then one of its lanes. Two
+aimed stores can therefore fall in one cycle. Random stores go to random
+addresses in 3% of the cycles on each store slot. ``gv_ready`` is always
+high and the banks refuse nothing. The window opens 500 cycles after the traffic starts and lasts
 ``+window=N`` cycles, 20,000 by default. A run fails below 7.0 or when
 ``idx_valid`` is low in any cycle of the window.
 
-With a window of 4,000 cycles the figure moved by 0.2 between seeds, and
-seeds 6 and 38 fell below 7.0 (R13). The figure was therefore measured over
-20 or 40 seeds at three window lengths, with the bench binary that the
-bench group builds (``make bench-top`` leaves it in
-``build/signoff_bench_top/bench/obj/bench``), run from the project's root:
+The figure is measured with the bench binary that the bench group builds
+(``make bench-top`` leaves it in ``build/signoff_bench_top/bench/obj/bench``),
+run from the project's root:
 
 .. code-block:: sh
 
    bench +test=workload +seed=N +window=W +period_ns=1.176
 
-The results on the frozen RTL are given below. The run time is the
-simulation's wall time per run on the 15-core build machine, shared with
-place-and-route jobs (load average 9 to 15).
+Every draw is made from streams keyed by the seed, so a seed gives one
+stimulus on the RTL and on every netlist, from every start state. The window
+is 20,000 cycles: shorter windows spread the figure by about 0.2 between
+seeds, and 40,000 cycles take about 23 s per run, more than the bench's time
+allows beside its other runs.
 
-==========  ======  ======  ======  ======  ======  ==========  ===========  ==========
-Window      Seeds   Mean    Min     Max     Spread  Std. dev.   Below 7.0    Run time
+The figures over seeds 1 to 40 on the RTL of record (r33) are given below.
+
+==========  ======  ======  ===============  ===============  ==========  ===========
+Window      Seeds   Mean    Min              Max              Std. dev.   Below 7.0
 (cycles)
-==========  ======  ======  ======  ======  ======  ==========  ===========  ==========
-4,000       1-20    7.085   6.955   7.152   0.197   0.052       1 (seed 6)   2.0 s
-20,000      1-40    7.084   7.018   7.136   0.118   0.032       none         11.6 s
-40,000      1-20    7.081   7.004   7.116   0.112   0.024       none         23.2 s
-==========  ======  ======  ======  ======  ======  ==========  ===========  ==========
+==========  ======  ======  ===============  ===============  ==========  ===========
+20,000      1-40    6.906   6.783 (seed 32)  6.987 (seed 34)  0.050       all 40
+==========  ======  ======  ===============  ===============  ==========  ===========
 
-The mean is 7.08 at every length. The spread falls by about 40% from 4,000
-to 20,000 cycles and little beyond, because the lowest seeds stay low (seed
-6 gives 6.955, 7.018 and 7.004 at the three lengths). Their traffic stays
-slow over the whole run, not only in a short window, so the margin of the
-slowest seeds over 7.0 is about 0.02 at any length. The window is
-20,000 cycles, since 40,000 cycles take about 23 s per run, which with the
-other eleven runs (about 12 s) leaves no margin under the 40 s that the
-bench may take.
-
-The bench group on the frozen RTL (``signoff run signoff/sge_top.toml
---only lock,design,bench``, folder ``build/so_bench_top``) gave the figures
-below.
-
-======================================  ============================
-Figure                                  Value
-======================================  ============================
-``workload`` (seed 1), elements/cycle   7.046, cycles 609 to 20,609
-``workload`` run length                 21,523 cycles, 10.5 s
-``peak`` (seed 2), elements/cycle       7.965
-All twelve runs                         pass, 22.4 s of simulation
-                                        (26.8 s in a second run)
-======================================  ============================
-
-The figure on the bench seed fell from 7.118 with the 4,000-cycle window
-to 7.046, and the block met its 7.0 with a margin of about 0.05 on
-average and 0.02 on the slowest seeds found.
-
-Stimulus independent of the build
----------------------------------
-
-The figures above came from a bench whose stimulus was not a function of
-the seed alone. The simulator gives all processes one ``$urandom``
-stream and orders the processes of one clock edge differently from one
-build to the next, and the clocks took a random start value, so a falling
-edge at time 0 drew a few words more or less. The RTL build, the
-synthesized netlist and the final netlist therefore ran different traffic
-from the same seed: the slice's whole sign-off run of R31 measured
-``workload`` (seed 1) at 6.967 elements per cycle on the slice's final
-netlist from an all-ones start, against 7.046 on the RTL, and RTL runs of
-the same seed ranged from 7.018 to 7.090 over four start states. Traced
-port by port, the netlist ran cycle for cycle as the RTL whenever it got
-the same stimulus.
-
-Since the bench change of R31 every draw at the falling edge of ``clk`` is made in
-the driver's one process (the command feeder included), the clocks start
-at 0, and the bank models and the ring driver draw from streams of their
-own, keyed by the seed, the stream and the count of the draw. Every seed
-now gives one stimulus on every build and from every start state. This
-changes the traffic of every run. Over seeds 1 to 40 at the 20,000-cycle
-window the new stimulus gives the figures below (bench binary of the
-bench group, run ``R31``).
-
-==========  ======  ======  ======  ======  ======  ==========  ====================
-Window      Seeds   Mean    Min     Max     Spread  Std. dev.   Below 7.0
-(cycles)
-==========  ======  ======  ======  ======  ======  ==========  ====================
-20,000      1-40    7.080   6.971   7.148   0.177   0.042       3 (seeds 15, 21, 33)
-==========  ======  ======  ======  ======  ======  ==========  ====================
-
-The bench seed gives 7.132 and ``peak`` 7.984. The mean is that of the
-old stimulus, but three seeds of forty fall under 7.0 (6.971, 6.984 and
-6.988), so the block does not hold the specification's 7.0 over every
-20,000-cycle window of this workload. That is a listed miss and the
-reason for an RTL change (design review C6); it is reproduced by
-
-.. code-block:: sh
-
-   bench +test=workload +seed=15 +window=20000 +period_ns=1.176
-
-which fails. The sign-off bench runs seed 1 only.
+The bench seed (1) gives 6.896, so the ``workload`` run fails. The block
+does not reach the specification's 7.0 elements per cycle on this workload.
+This is a listed miss (design review C6).
