@@ -145,10 +145,14 @@ proc levels_of {pins} {
 }
 
 set figures {}
+set missed  {}
 foreach {check side} {setup max hold min} {
   set wns        [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set tns        [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set violations [sta::endpoint_violation_count $side]
+  if {$wns < 0.0} {
+    lappend missed [format "%s %.1f ps (%d endpoints)" $check $wns $violations]
+  }
   append figures [format " %s_wns_ps=%.1f %s_tns_ps=%.1f %s_violations=%d" \
     $check $wns $check $tns $check $violations]
 
@@ -180,7 +184,17 @@ foreach {check side} {setup max hold min} {
 }
 say ""
 
+# A negative setup or hold slack fails the corner.
+set status pass
+if {[llength $missed]} {
+  set status fail
+  say "flat_timing: FAIL $design, mode $mode, $corner: [join $missed {, }]"
+}
+
 say "flat_timing: paths in $stem.setup.txt and $stem.hold.txt"
-say "FLAT_TIMING design=$design mode=$mode corner=$corner$figures unannotated=[llength $unannotated] runtime_s=[expr {[clock seconds] - $start_time}] status=ran"
+say "FLAT_TIMING design=$design mode=$mode corner=$corner$figures unannotated=[llength $unannotated] runtime_s=[expr {[clock seconds] - $start_time}] status=$status"
 close $summary
+if {$status ne "pass"} {
+  exit 1
+}
 close [open $stem.ok w]
