@@ -188,10 +188,22 @@ puts "eco: $split_count clock leaf buffers"
 # ----------------------------------------------------------------------------
 
 # The slew margin keeps repaired nets under the 0.32 ns limit once their
-# estimated wires are routed.
+# estimated wires are routed. On r33's slice the routed round read 13 ps
+# worse than its estimate in setup (hazard loop, SS) and in hold at the
+# registers behind the split clock leaves (FF), whose new leaf nets are
+# only estimated here. Setup repair keeps 20 ps, and those registers get
+# 15 ps of extra hold uncertainty for the repair alone. A 20 ps hold
+# margin everywhere added 7,389 buffers. Setup repair clones no gate: a
+# clone placed by the round drove 14.5 fF at 224 ps of slew once routed
+# and left the hazard loop at -44 ps.
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -verbose
+
+set split_sinks [get_pins -of_objects [get_nets clock_leaf_split_*_net] -filter "direction == input"]
+puts "eco: [llength $split_sinks] clock pins behind split leaves"
+set_clock_uncertainty -hold 25 $split_sinks
+repair_timing -hold -setup_margin 20 -hold_margin 5 -verbose
+unset_clock_uncertainty -hold $split_sinks
 
 # An endpoint that hold repair leaves behind gets a buffer of its own ahead
 # of its pin.
@@ -275,6 +287,8 @@ foreach inst [$block getInsts] {
 # round on these pins of untouched nets, so their nets are routed afresh.
 set blocked_pins {
     {u_lane_fifos/g_fifo\[2\].g_slot\[0\].stored\[41\]$_DFF_P_/D}
+    {u_insert/g_entry\[22\].stored\[29\]$_DFF_P_/SE}
+    {u_bank_port/served\[503\]$_SDFF_PN0_/SE}
 }
 
 proc pin_net {block pin_name} {
@@ -366,6 +380,17 @@ while {$rerouted > 0 || $created > 0 || $unrouted > 0} {
 }
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
+}
+
+# A route after a DRT-1231 retry once ended with 641 violations that no
+# later iteration touched, so the round stops on any violation left.
+if {$rerouted > 0 || $created > 0 || $unrouted > 0} {
+    set report [open $reports/eco_route_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    if {$violations > 0} {
+        error "eco: detailed routing left $violations violations ($reports/eco_route_drc.rpt)"
+    }
 }
 
 # ----------------------------------------------------------------------------

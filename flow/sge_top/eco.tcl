@@ -248,6 +248,15 @@ if {![design_is_routed]} {
     error "top_eco: nets are left unrouted"
 }
 
+# A slice route after a DRT-1231 retry once ended with 641 violations that
+# no later iteration touched, so the round stops on any violation left.
+set report [open $reports/top_eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+    error "top_eco: detailed routing left $violations violations ($reports/top_eco_route_drc.rpt)"
+}
+
 # ----------------------------------------------------------------------------
 # Fill and results
 # ----------------------------------------------------------------------------
