@@ -26,30 +26,29 @@ the clock tree and the outline (implementation plan, section Late change).
 The ECO stage that builds it (``make top-eco-late``) has not yet run on a
 routed base of the RTL of record.
 
-The block is not signed off. The RTL of record is the RTL frozen at commit
-756fd6a with the emitter's landed bitmap as eight group modules (commit
-be04f16), proved cycle-equivalent to the frozen emitter. The slice of
-record is the routed slice of r24, whose whole sign-off run ends SIGNOFF
-PASS (r31, with the current bench). The top of the RTL of record is routed
-clean (r31), but its ECO round has not run, so it has no layout of record;
-its figures below were taken before that round, with a subset of the
-sign-off groups. The figures marked as estimates rest on the register
+The block is not signed off. The RTL of record is commit 777d3bb (r33): the
+RTL frozen at commit 756fd6a with the emitter's landed bitmap as eight group
+modules and three mends to the bank retries, stores after a transfer and
+the ring reset. The slice of record is the routed slice of r33 after its ECO
+round. The top of the RTL of record is routed only globally (r33), so the
+top's column gives the latest routed top, r32 on the RTL before the mends,
+before its ECO round. The figures marked as estimates rest on the register
 files' typical-only model (section `Register-file figures`_).
 
-============================================  ============  ==============  ==================
-Figure                                        Limit         Slice (r24)     Top (r31, before
-                                                                            its ECO round)
-============================================  ============  ==============  ==================
-Setup slack, worst, SS                        met           +8.0 ps         -179.2 ps
-Hold slack, worst, FF                         met           +5.5 ps         -153.4 ps
-Static drop (estimate)                        slice 1.0%,   0.60% VDD,      not counted (spare
-                                              top 2.0%      0.59% VSS       cells unconnected)
-Power at TT on the bench workload (estimate)  none          54.16 mW        group passes
-Clock insertion and skew, SS                  595 ps,       (slice alone)   751.4 ps, 276.2 ps
+============================================  ============  ================  ==================
+Figure                                        Limit         Slice (r33)       Top (r32, before
+                                                                              its ECO round)
+============================================  ============  ================  ==================
+Setup slack, worst, SS                        met           -2.7 ps           -205.8 ps (flat)
+Hold slack, worst, FF                         met           +5.4 ps           not measured
+Static drop (estimate)                        slice 1.0%,   not measured      not judged
+                                              top 2.0%      (workload fails)
+Power at TT on the bench workload (estimate)  none          not measured      not judged
+Clock insertion and skew, SS                  595 ps,       (slice alone)     733.8 ps, 247.7 ps
                                               100 ps
-Sign-off run                                  SIGNOFF PASS  SIGNOFF PASS,   subset only
-                                                            29 groups pass
-============================================  ============  ==============  ==================
+Sign-off run                                  SIGNOFF PASS  SIGNOFF FAIL,     not run
+                                                            21 groups pass
+============================================  ============  ================  ==================
 
 Clocks and modes
 ================
@@ -270,53 +269,25 @@ each 128x64 to the view's own power.
 Listed misses
 =============
 
-The slice has no listed miss. The misses of the routed top of r31 before
-its ECO round are rows of ``signoff/pending`` and are listed below; each
-will be judged again after the round.
+Every miss that the sign-off command judges is a row of ``signoff/pending``,
+with its figure and the run that measured it, and the README's table of
+targets gives the measured figures. Those that concern integration are the
+following:
 
-======================================  ====================================================
-Key                                     Miss on the top of r31 before its ECO round
-======================================  ====================================================
-``sge_top:slack:setup/*``               -179.2 ps at SS, 440 endpoints, worst from slice
-                                        7's mark lane into the allocator's row pick
-``sge_top:slack:hold/*``                -153.4 ps at FF, 1,631 endpoints
-``sge_top:electrical:slew/*``           712 pins over 0.32 ns at SS, worst 0.618 ns
-``sge_top:clocks:port_skew/*``          port registers up to 74.7 ps from the mean arrival
-                                        at FF against 58.8 ps
-``sge_top:clocks:slew/*``               69 clock pins of the index unit over 60 ps at TT,
-                                        worst 229.2 ps
-``sge_top:grid:pins``                   116 supply pins of the spare cells on no net
-``sge_top:ir:run``                      the drop analysis cannot count the spare cells
-``sge_top:macros:lef/sge_slice``        the database holds the placed slice's LEF, without
-                                        the routed slice's SLVT obstructions
-``sge_top:record:run``                  no sign-off record of the top
-======================================  ====================================================
-
-The workload's throughput falls under 7.0 on three of 40 seeds over
-20,000 cycles (lowest 6.971, performance document, section Bench
-workload); the sign-off bench's seed gives 7.132.
-
-Some open items that concern integration are not judged by the sign-off
-command, or not yet. They are given below.
-
-=========================================  =================================================
-Item                                       State
-=========================================  =================================================
-Clock insertion and skew over both levels  751.4 ps and 276.2 ps at SS on the routed top of
-                                           r31 before its ECO round (595 ps, 100 ps)
-``gv`` link at the late change's 590 ps    misses in the what-if report on the placement of
-                                           r31: captures by 53.3 ps, ``gv_data`` outputs by
-                                           127.3 ps (ideal clock). Left to the late
-                                           change's ECO.
-Late-change revision                       its ECO stage is written but has no routed base
-                                           after an ECO round to run on, so
-                                           ``eco-checks``, ``pin-order`` and ``handoff``
-                                           fail on the missing database
-Mutants of the top                         29 of 30 and 14 of 20 on the frozen RTL with
-                                           the bench before its stimulus change (third
-                                           run); not run on the RTL of record with the
-                                           current bench
-=========================================  =================================================
+- The throughput with 2% conflicting elements is under the specification's
+  7.0 elements per cycle on every seed of the bench workload (performance
+  document, section Bench workload).
+- The slice of r33 misses setup by 2.7 ps at SS on two endpoints inside the
+  slice, so its timing views carry that path.
+- The top of the RTL of record is routed only globally. The latest routed
+  top (r32, RTL before the mends) read a clock insertion of 733.8 ps with
+  247.7 ps of skew at SS against 595 ps and 100 ps, before its ECO round.
+- The ``gv`` link misses the late change's 590 ps in the what-if report on
+  the placement of r31 (captures by 53.3 ps, ``gv_data`` outputs by
+  127.3 ps, ideal clock), which is left to the late change's ECO.
+- The late-change revision's ECO stage has no routed base after an ECO
+  round to run on, so ``eco-checks``, ``pin-order`` and ``handoff`` fail on
+  the missing database.
 
 Rebuilding the views
 ====================

@@ -39,3 +39,8 @@ r31,6fb5ec8,sge_top,6_final,-0.179,-17.28,-0.153,0,0,,"same top routed in detail
 r31,6fb5ec8,sge_slice,6_final,0.008,0,0.005,0,0,8647,"slice of r24 judged again with the bench whose stimulus depends on the seed alone: whole sign-off run SIGNOFF PASS, 29 groups (30 min 6 s); before the bench change its gatesim failed workload on the final netlist from all ones (6.967)"
 r32,68ca4aa,sge_top,5_1_grt,-0.084,,-0.094,0,,,"slice LEF with SLVT obstructions (placement reran, same netlist), spares joined to the supplies before dont_touch (58), slice trunk of one driver per wire with 2x width and spacing on M4-M7 (32 cells): tree stage 435 s, 2,148 hold buffers; global-route stage 2,556 s, 0 overflow; slice pins 291.0-306.2 ps at SS on global-route parasitics (R31's trunk on its own placement 378.2-430.9); setup -83.5 ps after repair (st_addr into slice 0), hold -94.1 ps left to the ECO round"
 r32,b610bf3,sge_top,6_final,-0.206,-17.76,-0.106,0,0,,"same top routed in detail on twelve threads after pre_route.tcl narrowed the trunk rule on M4/M5 (first attempt with twice the width on M4-M7 stopped at 39 rectangle-only and spacing violations on trunk nets after 10 passes): 33,194 / 8,812 / 7,471 / 317 / 35 / 15 / 3 / 3 / 0 in 9 passes, 1 h 37 min, 24.1 GB; clock check before the ECO round 733.8 ps / 247.7 ps at SS, 624.8 / 239.0 at TT, 572.9 / 237.8 at FF; flat timing func SS setup -205.8 ps (414), hold -106.2 ps (slice pins about 405-460 ps at SS: trunk routed on M4); ECO round and sign-off not run"
+r33,777d3bb,sge_slice,5_1_grt,0.040,0,0.002,0,,,"RTL with the r33 mends (bank retries, no mark after transfer, ring reset): synthesis to global route with the flow of R24; global placement 427 s, tree stage 97 s, global-route stage 997 s (setup met at its 40 ps margin, 889 hold endpoints repaired)"
+r33,f5dfb73,sge_slice,6_final,-0.015,-0.085,0.005,0,0,,"base route clean after 5 passes (23,864 / 3,455 / 2,539 / 112 / 0), 40 min 21 s on eight threads, 23.6 GB, 596.1 mm; flat timing func: setup -14.6 ps (18 endpoints) at SS, hold +5.0 ps at FF"
+r33,0b04eae,sge_slice,6_eco,-0.003,-0.004,0.005,0,0,,"ECO round, fifth try (130 cells; setup repair at 20 ps without cloning, extra hold uncertainty behind split clock leaves, two pins routed afresh): clean in three passes; setup -2.7 ps at SS (hazard loop), hold +5.4 ps at FF; earlier tries left 641 stuck violations, -7.9 / -8.1 ps, 7,389 buffers, -44.0 ps"
+r33,777d3bb,sge_top,4_cts,0.000,,0.010,,,,"top on the globally routed slice's views (TOP_VIEWS=grt): tree stage 383 s, slice clock pins 274.3 to 276.6 ps at SS on placement parasitics, 4,076 hold buffers, setup +0.1 ps after repair"
+r33,777d3bb,sge_top,5_1_grt,-0.089,,,0,,,"global-route stage 2,096 s, no overflow; setup -89.0 ps after repair (u_slice0/st_addr); the flow SDC's worst -236.7 ps and hold -135.5 ps include the test ports timed at the functional period; detailed route, ECO round and sign-off not run"

@@ -12,194 +12,149 @@ strip.
 
 ![Routed top](doc/top_layout.png)
 
-The first picture is the routed top of r32 before its ECO round, drawn
-from its GDS by the script of `make picture-top`: the eight slices in a row along the south edge, with their
-register-file columns at the side edges, and the top's own logic in the
-north strip, densest at its centre where every slice meets the allocator,
-the emitter and the crossbars. The second is the routed slice after its
-ECO round with its clock leaves split (r24), drawn by `make picture-slice`.
+The first picture is the routed top of r32 (RTL before r33's mends) before
+its ECO round, drawn from its GDS by the script of `make picture-top`: the
+eight slices in a row along the south edge, with their register-file
+columns at the side edges, and the top's own logic in the north strip,
+densest at its centre where every slice meets the allocator, the emitter
+and the crossbars. The second is the routed slice of r33 after its ECO
+round, drawn by `make picture-slice`.
 
 ![Routed slice](doc/slice_layout.png)
 
 ## Targets and results
 
-The design is **not signed off**. The RTL of record is the RTL frozen at
-commit 756fd6a with one change since, the emitter's landed bitmap as eight
-kept group modules (commit be04f16, r30 and r31), proved cycle-equivalent
-to the frozen emitter, and the bench's stimulus was made a function of the
-seed alone (commit 6fb5ec8, r31). The slice of record is the routed slice
-of r24 on the frozen RTL, and it is signed off: its whole `signoff run`
-with the current bench ends SIGNOFF PASS with 29 groups passing (r31).
-The top of the RTL of record was rebuilt from synthesis and routed clean
-(r31); its ECO round has not run, and judged before it by a subset of the
-sign-off groups it missed setup, hold, slew and clock figures (section
-Status). It was rebuilt again as r32 with three causes of those misses
-removed (a slice trunk of one driver per wire, the slice LEF with every
-Vt implant obstructed, the spare cells joined to the supplies); r32 has
-not been judged by `signoff`, and its state is given in section Status. The routed top of r16, on the RTL before the freeze, ended
-SIGNOFF FAIL with 16 groups passing and is no longer of record. Every miss of the layouts of
-record is listed in `signoff/pending`. Figures come from the runs named
-in the last column; the slice's figures come from commit 65994e7 and its
-whole run of r31 from commit 6fb5ec8, the top's routed figures from the
-flow of commit 2bb5dfe, the frozen RTL's global-route figures from
-commits 5fdc804 (r25), 75fa8c4 (r26) and 9a5e1a5 (r27), its
-detailed-route figures from commit b0809c9 (r29), the emitter trials'
-figures from commits b0809c9 and 9280c85 with the patches of r28 and r30,
-and the rebuilt top's from commits 010c30f and 6fb5ec8 (r31) and
-68ca4aa and b610bf3 (r32). Every SRAM
-timing and power figure rests on the register files' typical-only model
-and is an estimate.
+The design is **not signed off**. The RTL of record is commit 777d3bb: the
+RTL frozen at commit 756fd6a, the emitter's landed bitmap as eight kept
+group modules (commit be04f16, r30, r31) and the mends of r33 (bank retries
+that reach every phase of a periodically ready bank, no mark on a vector
+already transferred, `ring_rst_n` leaving the read-only registers). Both
+levels were rebuilt from synthesis on it in r33 with the flow of r32, the
+slice through its ECO round and the top through global routing. The slice of r33 is routed with its ECO round and judged by a whole `signoff` run, which misses setup by 2.7 ps at SS and fails the groups that rest on the workload run (section Status). The top of r33 is placed and routed globally; its detailed route, ECO round and sign-off have not run, and the latest routed top is r32's, on the RTL before the mends. Every miss is listed in `signoff/pending`. The
+figures come from the runs named in the last column, those of r33 from
+commits 777d3bb to 0b04eae. Every SRAM timing and power figure rests on
+the register files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 7.132 on the bench seed over 20,000 cycles; 7.080 mean over seeds 1 to 40 at that length, three seeds under 7.0 (lowest 6.971, seed 15): **missed** on some windows (r31, bench stimulus of commit 6fb5ec8) | bench `workload`; performance model document, section Bench workload |
-| Peak throughput, permutation traffic | 8 elements per cycle | 7.984 (r31) | bench `peak` |
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.896 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.906 mean over seeds 1 to 40, lowest 6.783 (seed 32), every seed under 7.0: **missed** | bench `workload`, r33; performance model document, section Bench workload |
+| Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | met at every corner in both modes on the frozen RTL (setup +8.0 ps, hold +5.5 ps); -35.0 ps at SS on the base route of r18 | `signoff run` (slack 36 of 36), r24 |
-| Top setup and hold, routed and extracted | met | routed top of r31 before its ECO round: setup -179.2 ps at SS (440 endpoints, slice 7's mark lane into the allocator's row pick), hold -91.6 / -124.2 / -153.4 ps at SS / TT / FF (1,631 endpoints at FF); the ECO round, which repairs both on extracted parasitics, has not run. Top of r32 on global-route parasitics before its ECO round: setup -83.5 ps, hold -94.1 ps; routed, by the flat timing at SS in the functional mode, setup -205.8 ps (414 endpoints) and hold -106.2 ps. Routed top of r16 (RTL before the freeze): setup -886 ps, hold -133 ps | `signoff run -D variant=base --only ...`, r31; flow report, r32; r16 |
-| Top functional setup at placement | met | -67.4 ps on the flow SDC after detailed placement, +0.39 ps after the tree stage's repair, -14.9 ps after the global-route stage's repair (r31); -120.3 ps at SS on the frozen RTL (landing stage) with the flow of r13 (r17); -125.3 ps with the flow of r19 (r19) | `top-report`, flow reports, r17, r19, r31 |
-| Slew | 0.32 ns | slice none (r21); top of r31 before its ECO round 712 pins over at SS, worst 0.618 ns (10,953 on r16) | `signoff run` |
-| Detailed routing | no violation | both levels clean; slice 518.8 mm after 6 passes in 54 min on eight threads (22.2 GB), its ECO round in 24 min (r21); top of r31 1,590.7 mm and 1,043,761 vias after 8 passes in 1 h 26 min on twelve threads (24.4 GB), lvs clean by the tool's trace. Top of r32 clean after 9 passes in 1 h 37 min on twelve threads (24.1 GB), after a first attempt stopped at 39 violations on trunk nets. The frozen RTL's top, before the bitmap's group modules, still had 262 violations after 13 passes and 4 h 19 min (r29) | r21, r29, r31 |
-| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 55,594 cells at synthesis on the frozen RTL; 49,823 counted by the size check on the routed slice, which passes | `signoff run`, r21 |
-| Top size | 94,000 cells planned (twice the trial synthesis of the frozen RTL) | 48,270 cells at synthesis on the RTL of record (size check passes, r31); 47,183 on the frozen RTL (r17) | `signoff run`, r31 |
+| Slice setup and hold, routed and extracted | met | slice of r33 after its ECO round: setup -2.7 ps at SS in the functional mode (2 of 21,762 endpoints, hazard loop), hold +5.4 ps at FF, every other mode and corner met (sign-off and flat timing agree); base route before the round -14.6 ps at SS | `signoff run`, `scripts/flat_timing.tcl`, r33 |
+| Top setup and hold, routed and extracted | met | top of r33 not yet routed in detail: -89.0 ps of setup at SS on global-route parasitics after the global-route stage's repair (store addresses into slice 0), hold left to the ECO round. Routed top of r32 (RTL before r33) before its ECO round: setup -205.8 ps (414 endpoints), hold -106.2 ps at SS in flat timing. The top's ECO round has never run | flow reports, r32, r33 |
+| Slew | 0.32 ns | slice: none over the limit on the r33 slice (electrical group passes); top of r31 before its ECO round 712 pins over at SS, worst 0.618 ns | `signoff run`, r31, r33 |
+| Detailed routing | no violation | slice of r33 clean after 5 passes in 40 min on eight threads (23.6 GB, 596.1 mm, 771,541 vias), its ECO round clean after three passes (130 cells added); top of r32 (RTL before r33) clean after 9 passes in 1 h 37 min on twelve threads (24.1 GB); top of r33 not routed in detail | r32, r33 |
+| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 59,696 cells at synthesis on the RTL of record, 63,430 placed on the routed slice of r33; the size check passes | `signoff run`, r33 |
+| Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
+| Slice utilization | 52% routed | 52.8% on the r33 slice after its ECO round, inside the 50 to 54% band | `scripts/check_routed.tcl`, r33 |
+| Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
+| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
+| Power | none | slice not measured on r33 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
+| SLVT share | at most 32% | slice of r33: 1,642 of 63,430 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py` |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
-| Slice utilization | 52% routed | 48.0% (r14); 50.6% on the rebuilt slice, inside the 50 to 54% band (r18) | `scripts/check_routed.tcl` |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Insertion delay, skew | 595 ps, 100 ps | routed top of r32 before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps; routed top of r31 before its ECO round with the slice of r24: latest flop 751.4 ps at SS, 636.2 ps at TT, 580.0 ps at FF, skew 276.2, 259.0 and 252.4 ps; worst tree slew 415 ps at SS. Routed top of r16: 879.9 ps and 299.2 ps at SS. Slice of r21 alone from its clock pin: 333.7, 258.8 and 223.0 ps with 61.0, 53.4 and 50.5 ps of skew. The designed structure of r23 failed at global routing (r25) | `scripts/clock_tree_check.tcl` (as `make clock-check`), r16, r21, r25, r31, r32 |
-| Static IR drop | top 2.0%, slice 1.0% | slice 0.60% VDD, 0.59% VSS (r24, estimate); top of r31: the ir group could not count the current of 56 spare cells left unconnected before the ECO round; the flow's analysis of the top's own grid 0.74% VDD, 0.78% VSS without the slices' current; top of r16 2.73% VSS, 2.38% VDD | `signoff run`, flow report, r16, r31 |
-| Power | none | slice 54.18 mW on the 20,000-cycle workload at TT (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate); top of r16 455.91 mW | `signoff run` |
-| SLVT share | at most 32% | slice of r21: 1,591 of 58,571 cells (2.7%, clock tree and repair swaps); 0% over the top of r16 | netlist count, `scripts/check_vt_share.py` (r16) |
-| Scan | full scan, ICG gating | all 19 chains of the routed top and both of the routed slice flush | `scripts/scan_shift_sim.sh`, r14, r16 |
-| Coverage | 90% of lines and branches | frozen RTL: slice 100% of 495 lines and 99.3% of 144 branches, top 100% of 1,340 lines and 99.7% of 377 branches; the one branch missed is the else of the refetch queue's assertion arming | `signoff run --only coverage` |
-| Mutants | as `signoff` bars | slice 30 of 30 (all) and 19 of 20 (control) on the frozen RTL, again with the current bench (r31); the survivor is shown unobservable in the design review record (section Surviving mutants). Top on the frozen RTL: 24 of 30 and 14 of 20 (the all draw under its 85% bar) with the bench before commit d6dd571, then 28 of 30 and 14 of 20, both bars met, with that commit's cases, and 29 of 30 and 14 of 20 with the tag-RAM case of commit 443031a (third run, 1,268 s); every survivor is answered there or listed open. On the RTL of record (bitmap in group modules) 29 of 30 and 15 of 20 with the bench before its stimulus change (r30), and 29 of 30 and 15 of 20 with the current bench (r32, 1,456 s; survivors as in the design review record); top coverage with the current bench 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only mutants`, r32 |
+| Scan | full scan, ICG gating | both chains of the r33 slice flush (5,217 and 5,216 flops); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r33 |
+| Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
+| Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
 
 ## Status
 
-The RTL was frozen at commit 756fd6a. It holds the REFETCHES correction of
-the slice (r16) and the top's report-path round (r17), which is proved
-cycle-equivalent to the RTL before it and leaves every bench figure as it
-was. Any later RTL change needs a reason from a report, a review or a
-failing test, and is named with that reason in its run record. One has
-been taken: the emitter's landed bitmap as eight kept group modules
-(commit be04f16), whose reason is the strip centre's wiring demand (r26,
-r28, design review C8), proved cycle-equivalent to the frozen emitter at
-the top's 128 rows (r30) and taken in r31. The other known candidate is
-the landing stage of the emitter (r17, -120.3 ps at placement), whose
-reason is the report of r17. A proved trial that registers the crossbar's
-select cut that class to -25.2 ps, but in its placement the worst path
-moved to the command queue and the index unit's credits (-139.2 ps), so it
-was not taken (r20). The throughput miss on some workload seeds (r31,
-C6) is a reason for an RTL change that has not been made.
+The RTL was frozen at commit 756fd6a. Any later RTL change needs a reason
+from a report, a review or a failing test, and is named with that reason in
+its run record. Two have been taken: the emitter's landed bitmap as eight
+kept group modules (commit be04f16), for the strip centre's wiring demand
+(r26, r28, design review C8), proved cycle-equivalent to the frozen emitter
+(r30); and the three mends of commit 777d3bb (r33), each against a rule of
+the interface document and each with a bench case that fails on the RTL
+before it. The throughput miss (C6) is the reason for an RTL change that
+has not been made.
 
-The final outlines are the die of 923.616 x 265.14 um (244,887 um2) and
-the slice of 110.592 x 185.76 um (20,543 um2).
-
-Closed: the specification (`doc/`), the Murphi models of the hazard protocol
-(both under `make model`'s limit), the reference and throughput models, the
-RTL of both levels, the testbench (every run passes on both levels on the
-frozen RTL; the workload runs 20,000 cycles), coverage of both levels on the
-frozen RTL, the constraints of both levels and modes, the slice on the
-frozen RTL routed with its ECO round and timing views at three corners,
-signed off with SIGNOFF PASS (r24), and the project's own checks (scan shift simulation, clock insertion
-and skew at every corner, flat timing at every mode and corner, SLVT share,
-routed utilization and channels, bump feed points, layout picture, and the
-late change's what-if timing, moved-cell, store-pin and clock-drift checks),
-each seen to fail on a doctored input.
+Closed: the specification (`doc/`), the Murphi models of the hazard
+protocol, the reference and throughput models, the RTL of both levels, the
+constraints of both levels and modes, and the project's own checks (scan
+shift simulation, clock insertion and skew at every corner, flat timing at
+every mode and corner, SLVT share, routed utilization and channels, bump
+feed points, layout picture, and the late change's what-if timing,
+moved-cell, store-pin and clock-drift checks), each seen to fail on a
+doctored input or, for flat timing, on the slice's base route of r33 (setup
+-14.6 ps at SS).
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The top of the RTL of record was routed clean in r31, and its ECO round
-  was started but did not finish: before its own routing it reached +5.1
-  ps of setup at SS and -64.5 ps of hold at FF with 11,273 cells added
-  (16% of the top's standard cells, nearly all hold buffers on slice
-  inputs). Judged before the round (`-D variant=base`, a subset of the
-  groups) r31 missed setup by 179.2 ps at SS, hold by up to 153.4 ps at
-  FF, slew on 712 pins, clock slew and port skew, and its 56 spare cells
-  had no supply connection (grid, ir), and the slice LEF in its database
-  lacked the SLVT obstructions (macros). The rows of `signoff/pending`
-  describe that layout. r32 rebuilds the top with the causes of the last
-  three removed and the slice trunk redesigned (C1 below): on global-route
-  parasitics it reads -83.5 ps of setup (store addresses into slice 0,
-  which the earlier slice clock no longer helps) and -94.1 ps of hold
-  before the ECO round. Its detailed route finished clean after nine passes
-  in 1 h 37 min, once the trunk's double-width rule on M4 and M5 had been
-  narrowed (at that width the router left 39 rectangle-only and spacing
-  violations on trunk nets). Its ECO round, `signoff` run, drc,
-  gatesim, rtl and crossings have not run. The top's function groups
-  with the current bench pass: bench 16 of 16, coverage 100% of lines,
-  mutants 29 of 30 and 15 of 20 (r32).
+- The top of r33 was synthesized, placed, given its clock tree and routed
+  globally on the RTL of record, against the globally routed slice's views
+  (`TOP_VIEWS=grt`), so that it could start while the slice was routed:
+  tree stage 383 s with 4,076 hold buffers and the slice clock pins at
+  274.3 to 276.6 ps at SS on placement parasitics, global-route stage
+  2,096 s with no overflow and -89.0 ps of setup left after repair (store
+  addresses into slice 0). Its detailed route, ECO round and sign-off have
+  not run. A rebuild with `make` reads the routed slice's views and repeats
+  the tree stage. The latest routed top is r32's, on the RTL before r33: its
+  detailed route was clean, but before its ECO round it read setup -205.8
+  ps and hold -106.2 ps at SS in flat timing, and its clock 733.8 ps with
+  247.7 ps of skew. The top's ECO round has never run on a top of the RTL
+  of record, so no top has been judged after it. The r32 fixes of the spare
+  cells' supplies and the slice LEF's Vt obstructions have not been judged
+  by sign-off either.
+- The slice of r33 is routed clean with its ECO round and its whole
+  `signoff` run passes 21 groups (drc, lvs, routing, equiv, rtl, electrical,
+  clocks and the rest) but misses setup by 2.7 ps at SS on 2 endpoints of
+  the hazard loop: the round's repair estimated +21.3 ps and the routed
+  wires read 24 ps worse. A second round on the routed result stopped in the
+  resizer (RSZ-0074) and is not in the flow. The workload run's miss also
+  fails its gate-level runs and leaves power and drop unmeasured, and the
+  record check finds the figures of the slice of r24 (r33).
+- Throughput (C6): with the aimed stores drawn at random per element taken,
+  as the performance model document defines the workload, every seed of 1
+  to 40 falls under 7.0 elements per cycle (mean 6.906, lowest 6.783), and
+  the bench's `workload` run fails on its seed (6.896). This is a listed
+  miss and the reason for an RTL change that has not been made. Since the
+  tool runs coverage, mutants and the gate-level runs only when every bench
+  run passes, none of them has measured the RTL of record; CI runs them and
+  they are listed as pending.
 - Clock (review finding C1): the budget is in the plan (section Clocking).
-  The designed structure of r23 failed at global routing (r25): a chain of
-  15 delay cells and a gate root net of 581 um without repeaters put the
-  latest register at 763.4 ps, and the trunk's last net into a slice pin
-  took 59 um of M2, so the slice pins came at up to 397 ps of slew. The
-  flow builds the SLVT slice trunk with the builder's register tree. On
-  the routed top of r31 the latest flop is at 751.4 ps at SS with 276.2 ps
-  of skew (580.0 and 252.4 ps at FF): the slices' clock pins arrive 100 to
-  140 ps later than the tree stage's placement estimate (278 to 280 ps),
-  the top's registers from 475.2 ps, and the tree's worst slew is 415 ps.
-  The cause of the late slice pins was the trunk's branch points, each
-  driving both branches: the port's drove 385 um of routed wire and 83 fF,
-  149 ps in one stage. In r32 every trunk buffer drives one wire of at
-  most 120 um, with twice the width and spacing on M6 and M7; on
-  global-route parasitics the slice pins come at 291 to 306 ps at SS
-  against 378 to 431 ps with r31's trunk on the same placement. The top's
-  register tree is unchanged: 543 to 732 ps at SS there, a spread of 190
-  ps by itself, so the skew target needs a designed register tree as
-  well. Routed, r32 reads 733.8 ps and 247.7 ps of skew at SS (572.9 and
-  237.8 ps at FF): the routed trunk runs on M4 rather than on the
-  double-width upper layers that the global-route estimate assumed, so
-  the slice pins came at about 405 to 460 ps at SS; the next tree stage
-  should hold the trunk to M6 and M7. Open.
+  The flow builds an SLVT slice trunk of one driver per wire with the tree
+  builder's register tree. On the routed top of r32 the latest flop came at
+  733.8 ps at SS with 247.7 ps of skew: the routed trunk lay on M4 rather
+  than on the double-width M6 and M7 that the tree stage's estimate assumed,
+  so the slice pins came at about 405 to 460 ps, and the register tree
+  alone spread 245 ps. Holding the trunk to M6 and M7 in routing and a
+  designed register tree are the next steps; neither has been made.
 - Placement bounds for the strip (C3): three region plans from the data
   flow placed far worse than the top without them (best -1,088.7 ps
   against -125.3 ps), because the global placer keeps every non-member out
   of every region (r22). Not taken.
 - The gathered-vector port (C4): at the late budgets only the `gv` link
-  misses, `gv_ready` -47.7 ps and `gv_data` -115.9 ps on the frozen RTL's
-  tree stage (r26, ideal clock). Its distribution is left to the late
-  change's ECO, which rebuilds the enable tree and upsizes the output
-  drivers; the base now leaves 56 spare cells at the north-east end and the
-  centre for it.
-- The top's grid (C5) is routed in r31 and lvs traces clean, but the
-  sign-off drop analysis could not run before the ECO round connects the
-  spare cells, and drc has not run on it.
+  misses, at 590 ps (captures -53.3 ps, outputs -127.3 ps on r31's
+  placement). Its distribution is left to the late change's ECO, which
+  rebuilds the enable tree and upsizes the output drivers, with 58 spare
+  cells at the north-east end and the centre.
 - The late change's ECO stage (`make top-eco-late`) is written and was
-  tried on the routed top of r16: its late paths went from -205.5 to
-  -129.0 ps before routing with 0.29% of the cells touched and the store
-  pins in place; its detailed route was stopped after a first pass of
-  1 h 24 min. Its base, the routed top of r31 after its ECO round, does
-  not exist yet, so its sign-off, `eco-checks`, `pin-order` and `handoff`
-  have not run. The late change's what-if report on r31's placement finds
-  only the `gv` link missing at 590 ps (captures -53.3 ps, outputs
-  -127.3 ps).
-- One mutant of the slice survives: the lane FIFO's write pointer 0
-  stepping instead of clearing at a reset edge with an insert. It shows
-  only under a reset of one edge, below the specification's 16 cycles, and
-  the design review record proves that no input within the interface
-  reveals it.
-- Mutants of the top left open (design review, section Surviving mutants):
-  a lane FIFO kill flag of slice 0 (no test and no proof), one lane of the
-  emitter's landed bit of row 78 (the case needs about 8,000 cycles), the
-  store-hit counter's carry (at least 12,300 cycles). The tag-RAM write
-  mask bit of slice 1 that the second run let survive is caught by its
-  own case in `stride_splat` in the third run (29 of 30 and 14 of 20).
-- After `ring_rst_n`, REFETCHES reads 0 until the next snapshot copy,
-  although the interface gives that reset no effect on the read-only
-  registers and asks every read to be at most 200 ns old. The interface
-  does not settle which holds. The `reset_ring` run shows it with
-  `+ring_reset_reads` (four fails on seed 8); the bench runs without that
-  option so that it passes on the frozen RTL.
-- The bench's twelve runs take about 57 s against the 40 s that the design
-  file gives them, so the mutants and gate-level groups run slowly.
-- Throughput (C6): with the bench's stimulus a function of the seed alone
-  (r31), the workload's figure over 20,000 cycles is 7.080 on average over
-  40 seeds, and seeds 15, 21 and 33 fall under the specification's 7.0
-  (lowest 6.971). `bench +test=workload +seed=15` fails. This is a listed
-  miss and the reason for an RTL change that has not been made; the
-  sign-off bench runs seed 1 (7.132).
+  tried on the routed top of r16 (late paths from -205.5 to -129.0 ps
+  before routing, 0.29% of the cells touched). It has not run on a top of
+  the RTL of record, so its sign-off, `eco-checks`, `pin-order` and
+  `handoff` fail on its missing base.
+- One mutant of the slice survived on the frozen RTL: the lane FIFO's write
+  pointer 0 stepping instead of clearing at a reset edge with an insert. It
+  shows only under a reset of one edge, below the specification's 16
+  cycles, and the design review record proves that no input within the
+  interface reveals it. Mutants of the top left open on r32's RTL: a lane
+  FIFO kill flag of slice 0 (no test and no proof), one lane of the
+  emitter's landed bit of row 78 (the case needs about 8,000 cycles) and
+  the store-hit counter's carry (at least 12,300 cycles).
+- The `bank_phase` case bounds the wait of an element refused by a
+  periodically ready bank at 600 cycles, a bound of the bench's own (the
+  interface gives none); waits up to 323 cycles were seen. The
+  `ring_reset_copies` check of the reset values after power-up has force
+  only in gate-level runs from random starts, since an RTL simulation
+  starts from zeros. The `dead head` case in `backpressure` aims its store
+  pair at the measured retry and retries up to 12 times, a limit that rests
+  on the seed.
+- The bench's twelve runs take about 28 s of simulation on one core; on the
+  busy build machine the tool has timed them at about 57 s against the
+  40 s that the design file gives them.
 - The message model takes 235 s of its 300 s limit on three threads when
   the machine is busy.
 - Synthesis of the top merges the eight slice reset registers
@@ -222,11 +177,16 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the reference model's self-test, the four-state Icarus run,
-`signoff run --only lock,design,bench` on both levels, the slice flow through
-placement with its constraint checks, the floorplan and scan check on the
-placed slice, `signoff run --early` on the placed slice, and `signoff run
---early` on the top's synthesized netlist timed against the placed slice's
-views (`make early-top`).
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+slice flow through placement with its constraint checks, the floorplan and
+scan check on the placed slice, `signoff run --early` on the placed slice,
+and `signoff run --early` on the top's synthesized netlist timed against the
+placed slice's views (`make early-top`). While the workload run fails its
+7.0 elements-per-cycle check, the tool runs neither coverage nor mutants
+(both need every run to pass), and both stand in `signoff/pending`; the
+whole of `make ci` took 27 min on a clean clone beside layout runs (r33).
+When the top's mutants can run they take about 24 min (1,456 s in r32),
+over the 20 minutes that CI aims at, so CI would then take about 50 min.
 
 `make signoff` takes both levels to GDS through their ECO rounds
 (`slice-eco`, `slice-abstract-eco`, `top-eco`), runs `signoff` on the slice
