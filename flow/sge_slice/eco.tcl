@@ -597,8 +597,11 @@ dict for {name reason} $vt_refused {
     puts "eco: vt swap refused for $name ($reason)"
 }
 
-# A swap may not cost hold or the electrical limits; the database is written
-# again with the swapped cells.
+# A swap may not cost hold or the electrical limits. Extraction re-encodes
+# the wires of this session's database and drops the router's patches (the
+# slice written from it after extraction broke M2 minimum area 17,500 times
+# and lost three shapes from its GDS), so the swaps go into a copy of the
+# database written above, read afresh.
 if {[llength $vt_swaps] > 0} {
     slack_summary after
     set swapped_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
@@ -608,7 +611,21 @@ if {[llength $vt_swaps] > 0} {
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $routed_electrical} {
         error "eco: the threshold-voltage swap added slew or capacitance violations"
     }
-    write_db $results/6_1_fill.odb
+    set written [odb::dbDatabase_create]
+    odb::read_db $written $results/6_1_fill.odb
+    set written_block [[$written getChip] getBlock]
+    foreach swap $vt_swaps {
+        lassign $swap name from to
+        set inst   [$written_block findInst $name]
+        set master [$written findMaster $to]
+        if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from
+            || ![$inst swapMaster $master]} {
+            error "eco: the swap of $name to $to could not be written"
+        }
+    }
+    odb::write_db $written $results/6_1_fill.odb
+    odb::dbDatabase_destroy $written
+    puts "eco: [llength $vt_swaps] swaps written to 6_1_fill.odb"
 }
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/eco_after_setup.rpt
