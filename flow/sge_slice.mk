@@ -38,7 +38,7 @@ SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/common/clock_wire.tcl flow/sge_slice/
 SLICE_GRT_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/fastroute.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
 SLICE_FINISH_INPUTS = $(SLICE_BACKEND)
-SLICE_ECO_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/eco.tcl flow/sge_slice/fastroute.tcl \
+SLICE_ECO_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/eco.tcl flow/common/vt_swap.tcl flow/sge_slice/fastroute.tcl \
                      constraints/sge_slice.sdc constraints/sge_slice_func.sdc constraints/sge_slice_shift.sdc
 
 SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \

@@ -148,7 +148,7 @@ top-finish: top-route
 # nothing else of the flow runs beside it (about 24 GB).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sge_top/eco
 TOP_ECO_ORFS    = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=12
-TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc
+TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/common/vt_swap.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc
 TOP_ECO_RUN     = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl \
                   RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb; \
                   $(TOP_ECO_ORFS)

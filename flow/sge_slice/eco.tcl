@@ -419,216 +419,26 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $objects/6_eco_after.spef
 read_parasitics $objects/6_eco_after.spef
 slack_summary routed
-set routed_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set routed_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage swap on the routed wires
 # ----------------------------------------------------------------------------
 
-# Repair above works on estimated wires for the nets that it changes, and
-# the routed round can read a few picoseconds short of it: r33's read
-# -2.7 ps at SS on two register-to-register paths of the bucket table's
-# store pick. Such paths get cells swapped for their faster
-# threshold-voltage twin (RVT to LVT, then LVT to SLVT). A twin has the
-# same outline and pins, which is checked below, so the routed wires stay
-# as they are and the SPEF stays true. On each path below the margin the
-# cell of the largest stage delay is swapped, one a path a pass. A cell is
-# left when it lies on a path from or to a port, so that the slice's timing
-# views for the top stay as they are, when it drives a clock net, or when
-# its output has under 15 ps of hold slack.
-set vt_setup_margin 10.0
-set vt_hold_floor   15.0
-set vt_max_passes   20
-
-proc faster_twin {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} {
-        return NULL
-    }
-    set twin [[ord::get_db] findMaster ${stem}[dict get {R L L SL} $flavour]]
-    if {$twin eq "NULL"} {
-        return NULL
-    }
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern [$twin getName]]} {
-            return NULL
-        }
-    }
-    # Same outline and the same pin shapes, or the routed wires would no
-    # longer meet the pins
-    if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-        return NULL
-    }
-    foreach mterm [$master getMTerms] {
-        set other [$twin findMTerm [$mterm getName]]
-        if {$other eq "NULL" || [mterm_shapes $mterm] ne [mterm_shapes $other]} {
-            return NULL
-        }
-    }
-    return $twin
-}
-
-proc mterm_shapes {mterm} {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return [lsort $shapes]
-}
-
-proc pin_arrival {pin} {
-    return [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-}
-
-# Cells on a path from an input port or to an output port: the
-# combinational cones of the ports, traced through the database up to the
-# registers and macros. (Path searches from the ports through a pin
-# crashed the timer on this build.)
-proc port_cone_cells {block} {
-    set cone [dict create]
-    set stops {}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        lappend stops [list [$bterm getIoType] $net]
-    }
-    set seen [dict create]
-    while {[llength $stops] > 0} {
-        lassign [lindex $stops end] direction net
-        set stops [lrange $stops 0 end-1]
-        if {[dict exists $seen $direction,[$net getName]]} continue
-        dict set seen $direction,[$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock]} continue
-            if {$direction eq "INPUT" && [$iterm isInputSignal]} {
-                set next OUTPUT
-            } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
-                set next INPUT
-            } else {
-                continue
-            }
-            dict set cone [$inst getName] 1
-            foreach other [$inst getITerms] {
-                set other_net [$other getNet]
-                if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
-                if {($next eq "OUTPUT" && [$other isOutputSignal]) || ($next eq "INPUT" && [$other isInputSignal])} {
-                    lappend stops [list $direction $other_net]
-                }
-            }
-        }
-    }
-    return $cone
-}
-set port_cone [port_cone_cells [ord::get_db_block]]
-puts "eco: [dict size $port_cone] cells in the ports' cones"
-
-set vt_swaps {}
-set vt_refused [dict create]
-for {set pass 0} {$pass < $vt_max_passes} {incr pass} {
-    set failing [find_timing_paths -path_delay max -scenes slow -slack_max $vt_setup_margin \
-                     -group_path_count 200 -endpoint_path_count 1]
-    if {[llength $failing] == 0} break
-    # The pins are read off every path first: a later timing query frees
-    # the path objects of the search (the timer crashed on them).
-    set path_pins [lmap path_end $failing { lreverse [[$path_end path] pins] }]
-    set chosen [dict create]
-    foreach pins $path_pins {
-        set first 0
-        for {set index 0} {$index < [llength $pins]} {incr index} {
-            if {[get_property [lindex $pins $index] is_register_clock]} {
-                set first $index
-            }
-        }
-        set best ""
-        set best_delay -1
-        set previous ""
-        foreach pin [lrange $pins $first end] {
-            if {$previous ne "" && [get_property $pin direction] eq "output"} {
-                set iterm [sta::sta_to_db_pin $pin]
-                if {$iterm ne "NULL"} {
-                    set inst [$iterm getInst]
-                    set name [$inst getName]
-                    set delay [expr {[pin_arrival $pin] - [pin_arrival $previous]}]
-                    if {$delay > $best_delay && ![dict exists $vt_refused $name] && ![dict exists $chosen $name]} {
-                        set reason ""
-                        if {[[$inst getMaster] isSequential]} {
-                            set reason sequential
-                        } elseif {[faster_twin [$inst getMaster]] eq "NULL"} {
-                            set reason "no twin"
-                        } elseif {[[$iterm getNet] getSigType] eq "CLOCK"} {
-                            set reason clock
-                        } elseif {[get_property $pin slack_min] < $vt_hold_floor} {
-                            set reason hold
-                        } elseif {[dict exists $port_cone $name]} {
-                            set reason port
-                        }
-                        if {$reason eq ""} {
-                            set best $inst
-                            set best_delay $delay
-                        } elseif {$reason ne "sequential"} {
-                            dict set vt_refused $name $reason
-                        }
-                    }
-                }
-            }
-            set previous $pin
-        }
-        if {$best ne ""} {
-            dict set chosen [$best getName] $best
-        }
-    }
-    if {[dict size $chosen] == 0} break
-    dict for {name inst} $chosen {
-        set from [[$inst getMaster] getName]
-        set twin [faster_twin [$inst getMaster]]
-        # Each corner has its own library of the twin; the first stands for
-        # all, as in the resizer.
-        replace_cell [get_cells $name] [lindex [get_lib_cells */[$twin getName]] 0]
-        lappend vt_swaps [list $name $from [$twin getName]]
-        puts "eco: vt swap $name $from -> [$twin getName]"
-    }
-}
-puts "eco: [llength $vt_swaps] cells swapped to a faster threshold voltage in $pass passes"
-dict for {name reason} $vt_refused {
-    puts "eco: vt swap refused for $name ($reason)"
-}
-
-# A swap may not cost hold or the electrical limits. Extraction re-encodes
-# the wires of this session's database and drops the router's patches (the
-# slice written from it after extraction broke M2 minimum area 17,500 times
-# and lost three shapes from its GDS), so the swaps go into a copy of the
-# database written above, read afresh.
-if {[llength $vt_swaps] > 0} {
-    slack_summary after
-    set swapped_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-    if {$swapped_hold < 0.0 && $swapped_hold < $routed_hold} {
-        error "eco: the threshold-voltage swap left hold at $swapped_hold ps at FF"
-    }
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $routed_electrical} {
-        error "eco: the threshold-voltage swap added slew or capacitance violations"
-    }
-    set written [odb::dbDatabase_create]
-    odb::read_db $written $results/6_1_fill.odb
-    set written_block [[$written getChip] getBlock]
-    foreach swap $vt_swaps {
-        lassign $swap name from to
-        set inst   [$written_block findInst $name]
-        set master [$written findMaster $to]
-        if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from
-            || ![$inst swapMaster $master]} {
-            error "eco: the swap of $name to $to could not be written"
-        }
-    }
-    odb::write_db $written $results/6_1_fill.odb
-    odb::dbDatabase_destroy $written
-    puts "eco: [llength $vt_swaps] swaps written to 6_1_fill.odb"
-}
+# Repair above works on estimated wires, and r33's routed round read 24 ps
+# short of its estimate: -2.7 ps at SS on two register-to-register paths of
+# the bucket table's store pick. Paths under 10 ps at SS get faster
+# threshold-voltage twins (flow/common/vt_swap.tcl), leaving cells with
+# under 15 ps of hold slack and the ports' cones, so that the slice's timing
+# views for the top stay as they are. The swaps may not cost hold or add
+# electrical violations, and go into 6_1_fill.odb as the last step.
+source [file join [file dirname [file normalize [info script]]] .. common vt_swap.tcl]
+set vt_swaps [vt_swap::round eco: 10.0 15.0 20 1]
+slack_summary after
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/eco_after_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/eco_after_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
+if {[llength $vt_swaps] > 0} {
+    vt_swap::write eco: $vt_swaps $results/6_1_fill.odb
+}

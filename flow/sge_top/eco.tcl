@@ -274,9 +274,25 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $objects/6_top_eco_after.spef
 read_corner_spef $objects/6_top_eco_after.spef
+report_slack routed
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swap on the routed wires
+# ----------------------------------------------------------------------------
+
+# Paths that the routed wires leave under 10 ps at SS get faster
+# threshold-voltage twins (flow/common/vt_swap.tcl), leaving cells with
+# under 15 ps of hold slack. The top has no level above it, so cells on
+# port paths may be swapped too. The swaps may not cost hold or add
+# electrical violations, and go into 6_1_fill.odb as the last step.
+source [file join [file dirname [file normalize [info script]]] .. common vt_swap.tcl]
+set vt_swaps [vt_swap::round top_eco: 10.0 15.0 20 0]
 report_slack after
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/top_eco_after_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/top_eco_after_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/top_eco_after_electrical.rpt
+if {[llength $vt_swaps] > 0} {
+    vt_swap::write top_eco: $vt_swaps $results/6_1_fill.odb
+}
