@@ -100,3 +100,38 @@ Open                            bench, coverage, mutants, gatesim, power, ir
                                 and record, all on the workload run's
                                 throughput miss or the figures of R24
 ==============================  ==============================================
+
+4. Top: ECO round
+=================
+
+The top's ECO round (``make top-eco``) ran for the first time on a top of
+the RTL of record, on the flow SDC, which leaves ``scan_en`` free and
+times the test ports at the functional period:
+
+==========================  =============  =============  ================
+Point                       Setup, SS      Hold, FF       Slew violations
+==========================  =============  =============  ================
+routed top, before          -186.0 ps      -98.4 ps       526
+after repair (estimated)    -39.9 ps       +5.0 ps        60
+==========================  =============  =============  ================
+
+The worst hold paths before the round were the bank responses
+(``bank_rsp_data``, ``bank_rsp_valid``, ``bank_req_ready``) into the
+slices, -93 to -98 ps at FF. Repair inserted 408 buffers for slew, 3,919
+hold buffers and the rest for setup: 6,432 cells added and 304 resized.
+The wires of 4,846 nets were removed, and 11,278 nets were left to route.
+
+The detailed route stopped in its third pass with DRT-1231 on
+``u_emit/track_vid[0][18]/D``, a pin of a net the round had not touched;
+the round stripped that net and routed again. The second route went
+35,913 / 3,239 / 2,410 / 1,308 and then stayed at 1,277 violations from the
+fourth to the 64th pass (432 end-of-line keep-out, 423 shorts, 215 metal
+spacing, 105 cut spacing, 96 end-of-line spacing, 6 cut shorts), most of
+them in the strip's centre (x 300 to 600 um, y 150 to 250 um) on the
+emitter's and output crossbar's nets and the supply rails. The round
+stops on any violation left, so it wrote no result, and no top after an
+ECO round exists. The slice's round of R33 had met the same: a route
+after a DRT-1231 retry with violations that no later pass touched.
+
+The top's sign-off did not run, since it judges the result of the ECO
+round.

@@ -44,3 +44,7 @@ r33,f5dfb73,sge_slice,6_final,-0.015,-0.085,0.005,0,0,,"base route clean after 5
 r33,0b04eae,sge_slice,6_eco,-0.003,-0.004,0.005,0,0,,"ECO round, fifth try (130 cells; setup repair at 20 ps without cloning, extra hold uncertainty behind split clock leaves, two pins routed afresh): clean in three passes; setup -2.7 ps at SS (hazard loop), hold +5.4 ps at FF; earlier tries left 641 stuck violations, -7.9 / -8.1 ps, 7,389 buffers, -44.0 ps"
 r33,777d3bb,sge_top,4_cts,0.000,,0.010,,,,"top on the globally routed slice's views (TOP_VIEWS=grt): tree stage 383 s, slice clock pins 274.3 to 276.6 ps at SS on placement parasitics, 4,076 hold buffers, setup +0.1 ps after repair"
 r33,777d3bb,sge_top,5_1_grt,-0.089,,,0,,,"global-route stage 2,096 s, no overflow; setup -89.0 ps after repair (u_slice0/st_addr); the flow SDC's worst -236.7 ps and hold -135.5 ps include the test ports timed at the functional period; detailed route, ECO round and sign-off not run"
+r34,cc772c0,sge_slice,6_eco,0.019,0,0.005,0,0,,"ECO round with threshold-voltage swaps on the routed wires (flow/common/vt_swap.tcl): 130 cells added, 24 resized, clean in three passes, then ten cells swapped (none in the ports' cones): setup -2.7 ps before the swaps, +19.3 ps after at SS, hold +5.4 ps at FF; views byte-identical to r33's; sign-off: 21 groups pass, slack passes once its pending row is gone"
+r34,777d3bb,sge_top,4_cts,,,,,,,"tree stage again on the routed slice's views (TOP_VIEWS=routed), 426 s"
+r34,777d3bb,sge_top,5_1_grt,-0.095,,-0.078,0,,,"global-route stage 1,941 s, no overflow; setup -95.3 ps and hold -78.0 ps after repair on the flow SDC (test ports at the functional period)"
+r34,777d3bb,sge_top,6_final,-0.186,-13.862,-0.098,0,0,,"detailed route clean after 7 passes (31,904 / 8,295 / 7,171 / 337 / 19 / 3 / 0), 1 h 7 min 31 s on twelve threads, 24.5 GB, 1,561.2 mm, 1,012,801 vias; on the flow SDC setup -186.0 ps at SS, hold -98.4 ps at FF (bank responses into the slices), 526 slew violations"

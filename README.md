@@ -17,7 +17,7 @@ its ECO round, drawn from its GDS by the script of `make picture-top`: the
 eight slices in a row along the south edge, with their register-file
 columns at the side edges, and the top's own logic in the north strip,
 densest at its centre where every slice meets the allocator, the emitter
-and the crossbars. The second is the routed slice of r33 after its ECO
+and the crossbars. The second is the routed slice of r34 after its ECO
 round, drawn by `make picture-slice`.
 
 ![Routed slice](doc/slice_layout.png)
@@ -29,11 +29,16 @@ RTL frozen at commit 756fd6a, the emitter's landed bitmap as eight kept
 group modules (commit be04f16, r30, r31) and the mends of r33 (bank retries
 that reach every phase of a periodically ready bank, no mark on a vector
 already transferred, `ring_rst_n` leaving the read-only registers). Both
-levels were rebuilt from synthesis on it in r33 with the flow of r32, the
-slice through its ECO round and the top through global routing. The slice of r33 is routed with its ECO round and judged by a whole `signoff` run, which misses setup by 2.7 ps at SS and fails the groups that rest on the workload run (section Status). The top of r33 is placed and routed globally; its detailed route, ECO round and sign-off have not run, and the latest routed top is r32's, on the RTL before the mends. Every miss is listed in `signoff/pending`. The
-figures come from the runs named in the last column, those of r33 from
-commits 777d3bb to 0b04eae. Every SRAM timing and power figure rests on
-the register files' typical-only model and is an estimate.
+levels were rebuilt from synthesis on it in r33. In r34 the slice's ECO
+round gained threshold-voltage swaps on the routed wires, and the slice
+meets timing at every mode and corner; its whole `signoff` run passes
+every group but those that rest on the workload run's throughput miss and
+the record (section Status). The top of r34 is routed in detail on the
+routed slice's views; its ECO round and sign-off are reported in section
+Status. Every miss is listed in `signoff/pending`. The figures come from
+the runs named in the last column, those of r34 from commits cc772c0 to
+252b03b. Every SRAM timing and power figure rests on the register files'
+typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
 
@@ -42,20 +47,20 @@ The targets and the measured figures are given below.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.896 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.906 mean over seeds 1 to 40, lowest 6.783 (seed 32), every seed under 7.0: **missed** | bench `workload`, r33; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | slice of r33 after its ECO round: setup -2.7 ps at SS in the functional mode (2 of 21,762 endpoints, hazard loop), hold +5.4 ps at FF, every other mode and corner met (sign-off and flat timing agree); base route before the round -14.6 ps at SS | `signoff run`, `scripts/flat_timing.tcl`, r33 |
-| Top setup and hold, routed and extracted | met | top of r33 not yet routed in detail: -89.0 ps of setup at SS on global-route parasitics after the global-route stage's repair (store addresses into slice 0), hold left to the ECO round. Routed top of r32 (RTL before r33) before its ECO round: setup -205.8 ps (414 endpoints), hold -106.2 ps at SS in flat timing. The top's ECO round has never run | flow reports, r32, r33 |
-| Slew | 0.32 ns | slice: none over the limit on the r33 slice (electrical group passes); top of r31 before its ECO round 712 pins over at SS, worst 0.618 ns | `signoff run`, r31, r33 |
-| Detailed routing | no violation | slice of r33 clean after 5 passes in 40 min on eight threads (23.6 GB, 596.1 mm, 771,541 vias), its ECO round clean after three passes (130 cells added); top of r32 (RTL before r33) clean after 9 passes in 1 h 37 min on twelve threads (24.1 GB); top of r33 not routed in detail | r32, r33 |
+| Slice setup and hold, routed and extracted | met | met: slice of r34 after its ECO round, setup +19.3 ps at SS, hold +5.4 ps at FF in the functional mode, every mode and corner met (sign-off and flat timing agree); the round's threshold-voltage swaps (ten cells) took setup from -2.7 ps; base route before the round -14.6 ps at SS | `signoff run`, `scripts/flat_timing.tcl`, r33, r34 |
+| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode: setup -405.1 ps at SS (436 endpoints), hold -86.6 ps at FF (1,001 endpoints); its ECO round left the route with violations, so no top after a round exists | `scripts/flat_timing.tcl`, r34 |
+| Slew | 0.32 ns | slice: none over the limit on the r34 slice (electrical group passes); top of r34 before its ECO round: 526 slew violations on the flow SDC | `signoff run`, r34 |
+| Detailed routing | no violation | slice of r33 clean after 5 passes in 40 min on eight threads (23.6 GB, 596.1 mm, 771,541 vias), its ECO round clean after three passes (130 cells added, r34 the same); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r34 stopped with 1,277 violations that passes 4 to 64 did not reduce | r33, r34 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 59,696 cells at synthesis on the RTL of record, 63,430 placed on the routed slice of r33; the size check passes | `signoff run`, r33 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
-| Slice utilization | 52% routed | 52.8% on the r33 slice after its ECO round, inside the 50 to 54% band | `scripts/check_routed.tcl`, r33 |
+| Slice utilization | 52% routed | 52.8% on the r34 slice after its ECO round, inside the 50 to 54% band | `scripts/check_routed.tcl`, r34 |
 | Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
 | Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
 | Power | none | slice not measured on r33 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
-| SLVT share | at most 32% | slice of r33: 1,642 of 63,430 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py` |
+| SLVT share | at most 32% | slice of r34: 1,645 of 63,430 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py`, r34 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Scan | full scan, ICG gating | both chains of the r33 slice flush (5,217 and 5,216 flops); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r33 |
+| Scan | full scan, ICG gating | both chains of the r34 slice flush (5,217 and 5,216 flops); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r34 |
 | Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
 | Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
 
@@ -83,29 +88,23 @@ doctored input or, for flat timing, on the slice's base route of r33 (setup
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The top of r33 was synthesized, placed, given its clock tree and routed
-  globally on the RTL of record, against the globally routed slice's views
-  (`TOP_VIEWS=grt`), so that it could start while the slice was routed:
-  tree stage 383 s with 4,076 hold buffers and the slice clock pins at
-  274.3 to 276.6 ps at SS on placement parasitics, global-route stage
-  2,096 s with no overflow and -89.0 ps of setup left after repair (store
-  addresses into slice 0). Its detailed route, ECO round and sign-off have
-  not run. A rebuild with `make` reads the routed slice's views and repeats
-  the tree stage. The latest routed top is r32's, on the RTL before r33: its
-  detailed route was clean, but before its ECO round it read setup -205.8
-  ps and hold -106.2 ps at SS in flat timing, and its clock 733.8 ps with
-  247.7 ps of skew. The top's ECO round has never run on a top of the RTL
-  of record, so no top has been judged after it. The r32 fixes of the spare
-  cells' supplies and the slice LEF's Vt obstructions have not been judged
-  by sign-off either.
-- The slice of r33 is routed clean with its ECO round and its whole
-  `signoff` run passes 21 groups (drc, lvs, routing, equiv, rtl, electrical,
-  clocks and the rest) but misses setup by 2.7 ps at SS on 2 endpoints of
-  the hazard loop: the round's repair estimated +21.3 ps and the routed
-  wires read 24 ps worse. A second round on the routed result stopped in the
-  resizer (RSZ-0074) and is not in the flow. The workload run's miss also
-  fails its gate-level runs and leaves power and drop unmeasured, and the
-  record check finds the figures of the slice of r24 (r33).
+- The top of r34 (RTL of record) was given its tree again on the routed
+  slice's views (426 s), routed globally (1,941 s, no overflow, setup
+  -95.3 ps on the flow SDC after repair) and routed in detail, clean after
+  seven passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm,
+  1,012,801 vias). Before its ECO round it read setup -186.0 ps at SS and
+  hold -98.4 ps at FF (bank responses into the slices), with 526 slew
+  violations, on the flow SDC, which also times the test ports at the
+  functional period. Its ECO round (repair estimated at setup -39.9 ps and hold +5.0 ps, with 6,432 cells added, 3,919 of them hold buffers) left 1,277 violations in the strip's centre that detailed routing did not clear in 64 passes, so it wrote no result and the top's sign-off has not run on it.
+- The slice of r34 meets setup and hold at every mode and corner (setup
+  +19.3 ps at SS, hold +5.4 ps at FF, in sign-off and flat timing). Its
+  ECO round repairs on estimated wires, and the routed result read 24 ps
+  short of the estimate (-2.7 ps at SS); the round now ends with
+  threshold-voltage swaps on the routed wires (`flow/common/vt_swap.tcl`:
+  ten cells of the store pick, none in the ports' cones, so the timing
+  views for the top are unchanged). Its whole sign-off run ends SIGNOFF OPEN: 22 groups pass, and bench, coverage, mutants, gatesim, power, ir and record stay open on their pending rows. The workload run's
+  miss also fails its gate-level runs and leaves power and drop
+  unmeasured, and the record check finds the figures of the slice of r24.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle (mean 6.906, lowest 6.783), and
