@@ -173,9 +173,10 @@ module sge_bucket_table #(
   end
 
   // A way whose vector has been transferred stays valid until its vid is
-  // freed, and a store to its word must not mark it. The vid of each way
-  // read is looked up in the live bits of the next edge, so that row_live
-  // is the live bit of the way's vid while the row is compared.
+  // freed, and no store may mark it. The vid of each way read is looked up
+  // in the live bits of the next edge, so that row_live is the live bit of
+  // the way's vid while the row is compared. The second store's bucket is
+  // not read, and its transferred ways come from the free-order queue.
   logic [7:0] row_live;
   logic [7:0] read_live;
 
@@ -231,6 +232,8 @@ module sge_bucket_table #(
   logic [7:0]  row_valid_ways;
   logic [7:0]  row_marked_ways;
   logic [7:0]  second_valid_ways;
+  logic [7:0]  second_dead_ways;
+  logic [7:0]  second_live_ways;
   logic [1:0]  recent_here;
   logic [1:0]  recent_tag_equal;
   logic [7:0]  hit;
@@ -249,6 +252,8 @@ module sge_bucket_table #(
       second_valid_ways = second_valid_ways | ({8{second_select[bucket]}} & valid_flops[bucket]);
     end
   end
+
+  assign second_live_ways = second_valid_ways & ~second_dead_ways;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -277,7 +282,7 @@ module sge_bucket_table #(
         way_live      = row_live[way];
       end
       hit[way]       = row_valid && row_compare && row_valid_ways[way] && way_live && tag_equal;
-      candidate[way] = row_valid && (row_marked_ways[way] || hit[way] || (second_same && row_valid_ways[way]));
+      candidate[way] = row_valid && (row_marked_ways[way] || hit[way] || (second_same && second_live_ways[way]));
     end
   end
 
@@ -337,7 +342,7 @@ module sge_bucket_table #(
   logic [63:0] pending_next;
 
   assign row_pending    = |remaining;
-  assign second_pending = second_valid_q && (|second_valid_ways);
+  assign second_pending = second_valid_q && (|second_live_ways);
 
   // A second store to the row's own bucket is already among the candidates.
   always_comb begin
@@ -395,7 +400,7 @@ module sge_bucket_table #(
         logic [7:0] pick_ways;
         insert_ways = {8{insert_bucket_select[bucket]}} & insert_way_fire;
         mark_ways   = ({8{row_select[bucket]}} & hit)
-                    | ({8{second_valid_q && second_select[bucket]}} & valid_flops[bucket]);
+                    | ({8{second_valid_q && second_select[bucket]}} & second_live_ways);
         pick_ways   = {8{row_select[bucket]}} & pick_select;
         valid_flops[bucket]  <= (valid_flops[bucket] | insert_ways) & ~kill_ways[bucket];
         marked_flops[bucket] <= (marked_flops[bucket] | mark_ways) & ~pick_ways & ~kill_ways[bucket];
@@ -530,6 +535,51 @@ module sge_bucket_table #(
 
   always_ff @(posedge clk) begin
     kill_target <= {order_second[16:8], order_first[16:8]};
+  end
+
+  // ==========================================================================
+  // Transferred entries
+  // ==========================================================================
+
+  // An entry is flagged when its vid is transferred and cleared when it is
+  // freed. The flags of stage 2 give the ways that the second store must
+  // leave at stage 3: an entry freed in the stage 2 cycle still has a valid
+  // way at stage 3, and one freed earlier has none.
+  logic [7:0]             transfer_vid;
+  logic [ORDER_DEPTH-1:0] order_used;
+  logic [ORDER_DEPTH-1:0] order_transferred;
+  logic [ORDER_DEPTH-1:0] transferred_now;
+  logic [ORDER_DEPTH-1:0] slot_insert;
+  logic [ORDER_DEPTH-1:0] slot_free;
+  logic [7:0]             dead_ways_next;
+
+  always_comb begin
+    dead_ways_next = '0;
+    for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
+      slot_insert[slot]     = insert_fire && (order_tail == ORDER_POINTER_WIDTH'(slot));
+      slot_free[slot]       = (free_first && (order_head == ORDER_POINTER_WIDTH'(slot)))
+                              || (free_second && (order_head + 1'b1 == ORDER_POINTER_WIDTH'(slot)));
+      transferred_now[slot] = order_used[slot]
+                              && (order_transferred[slot] || (xfer_valid && order_data[slot][7:0] == transfer_vid));
+      if (transferred_now[slot] && order_data[slot][16:11] == stage2_second_bucket)
+        dead_ways_next[order_data[slot][10:8]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_vid      <= '0;
+      order_used        <= '0;
+      order_transferred <= '0;
+    end else begin
+      transfer_vid      <= transfer_vid + 8'(xfer_valid);
+      order_used        <= (order_used | slot_insert) & ~slot_free;
+      order_transferred <= transferred_now & ~slot_free & ~slot_insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_dead_ways <= dead_ways_next;
   end
 
 endmodule

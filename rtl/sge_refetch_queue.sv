@@ -43,8 +43,9 @@ module sge_refetch_queue #(
   logic [POINTER_WIDTH-1:0] tail;
   logic [COUNT_WIDTH-1:0]   count;
 
-  logic [46:0]              entry_data   [REFETCH_DEPTH];
-  logic                     entry_killed [REFETCH_DEPTH];
+  logic [46:0]              entry_data    [REFETCH_DEPTH];
+  logic                     entry_refused [REFETCH_DEPTH];
+  logic                     entry_killed  [REFETCH_DEPTH];
   logic                     entry_clock  [REFETCH_DEPTH];
   logic [REFETCH_DEPTH-1:0] entry_write;
   logic [REFETCH_DEPTH-1:0] entry_from_pick;
@@ -135,12 +136,15 @@ module sge_refetch_queue #(
     );
 
     logic [46:0] stored;
+    logic        stored_refused;
 
     always_ff @(posedge entry_clock[slot]) begin
-      stored <= entry_from_pick[slot] ? pick_held : refusal_entry;
+      stored         <= entry_from_pick[slot] ? pick_held : refusal_entry;
+      stored_refused <= !entry_from_pick[slot];
     end
 
-    assign entry_data[slot] = stored;
+    assign entry_data[slot]    = stored;
+    assign entry_refused[slot] = stored_refused;
 
     logic killed_unless_refused;
     logic killed_if_popped;
@@ -234,31 +238,28 @@ module sge_refetch_queue #(
   // Head report
   // ==========================================================================
 
-  // A refused request comes back to its bank through a pipeline of fixed
-  // length, so a bank that is ready only in some phases of a period could
-  // refuse every retry. After each refusal the head report is held back one
-  // cycle when the next bit of a 16-bit LFSR is set, so that the intervals
-  // between retries do not repeat and every phase is reached.
-  logic [15:0] backoff_lfsr;
-  logic        backoff;
+  // The way from the head report back to the bank is a fixed pipeline, so
+  // retries paced by it alone repeat with one interval, and a bank ready in
+  // some phases of a period can refuse every one of them. While the head is
+  // a refused element, its report is dropped in each cycle in which a
+  // free-running LFSR bit is set, which adds a random delay to each retry.
+  logic [15:0] retry_lfsr;
+  logic        head_refused;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      backoff_lfsr <= 16'hACE1;
-      backoff      <= 1'b0;
-    end else begin
-      if (refusal_valid)
-        backoff_lfsr <= {backoff_lfsr[14:0],
-                         backoff_lfsr[15] ^ backoff_lfsr[13] ^ backoff_lfsr[12] ^ backoff_lfsr[10]};
-      backoff <= refusal_valid && backoff_lfsr[15];
-    end
+    if (!rst_n)
+      retry_lfsr <= 16'hACE1;
+    else
+      retry_lfsr <= {retry_lfsr[14:0], retry_lfsr[15] ^ retry_lfsr[13] ^ retry_lfsr[12] ^ retry_lfsr[10]};
   end
+
+  assign head_refused = entry_refused[head];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       rf_valid <= 1'b0;
     else
-      rf_valid <= head_valid && !head_dead && !backoff;
+      rf_valid <= head_valid && !head_dead && !(head_refused && retry_lfsr[15]);
   end
 
   always_ff @(posedge clk) begin
