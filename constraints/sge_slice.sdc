@@ -91,5 +91,16 @@ set_input_delay  {*}$outside -min 0   $test_inputs
 # port buffer and the short wire between the block edge and the slice.
 set_input_delay  {*}$outside -max 430 $bank_inputs
 set_input_delay  {*}$outside -min 0   $bank_inputs
+
+# Hold budget of the landing and bank inputs. At the top, the slice's
+# registers are clocked about 170 ps after the top's mean arrival at FF,
+# which the block's bank budgets and the crossbar's landing registers
+# follow, so these inputs can change up to 100 ps before the slice's own
+# mean. The delay goes in here, beside the slice's input pins, and not in
+# the top's strip, where 3,900 hold buffers left the routed top with
+# violations that no pass cleared.
+set landing_inputs [get_ports {land_valid* land_row* land_data*}]
+set_input_delay  {*}$outside -min -100 $landing_inputs
+set_input_delay  {*}$outside -min -100 $bank_inputs
 set_output_delay {*}$outside -max 430 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs

@@ -83,7 +83,11 @@ An element goes through the following steps.
    wavefront pass form one cycle; only the grant distribution is pipelined.
 5. The granted slice sends the load to its bank. A refused request is
    withdrawn and its element moves to the refetch queue, so a refused request
-   never shifts a later return. The return is checked against the marked flop
+   never shifts a later return. While the head of that queue is a refused
+   element, its report to the allocator is dropped in each cycle in which a
+   free-running LFSR bit is set, so each retry comes a random number of
+   cycles after the earliest grant and a periodically ready bank is met in
+   every phase. The return is checked against the marked flop
    of its way: a marked return is discarded, since a refetch will follow.
 6. The return crosses the output crossbar to the slice of its lane and is
    written into that slice's reorder buffer, even vids in one 128x64 SRAM and
@@ -129,7 +133,10 @@ refetch, clears its marked flop and reports its vid and lane. A store that
 hits more ways than the pick takes leaves the rest marked and sets the
 bucket's pending bit. When both stores of a cycle go to one slice, the first is
 compared and the second marks every valid way of its bucket in the same cycle
-and sets the pending bit. A pending bucket is read again in any cycle in which
+and sets the pending bit. Ways whose vector has been transferred are left
+out of every compare and mark: the first store looks up each way's vid in
+the reorder buffer's live bits, and the second store's bucket, which is not
+read, takes them from a transferred flag kept with each free-order entry. A pending bucket is read again in any cycle in which
 no store needs the read port, and its marked ways are picked one per cycle.
 The refetch queue keeps one entry free for every lane FIFO grant that can
 still be refused, so a pick waits, with its way marked and its bucket
