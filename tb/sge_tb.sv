@@ -2700,11 +2700,23 @@ module sge_tb;
 
   // A refused request comes back after a fixed number of cycles unless the
   // block varies it, so a bank that is ready in one phase of a period can
-  // refuse every retry. Each case loads one element from such a bank.
+  // refuse every retry. Each case loads one to three elements from such a
+  // bank. The elements of one bank are loaded one at a time, so the limit
+  // grows with their number.
   localparam int PHASE_BANK  = 3;
+  localparam int GROUP_BANK  = 2;
   localparam int PHASE_LIMIT = 600;
 
+  // Random gathers with every bank ready in even cycles only
+  localparam int PHASE_GATHERS      = 24;
+  localparam int PHASE_GATHER_LIMIT = 1200;
+
   int phase_longest;
+  int phase_group_longest;
+  int phase_group_late;
+  int phase_group_cases;
+  int phase_gather_longest;
+  int phase_gather_late;
 
   function automatic string residues_text(logic [15:0] residues, int period);
     string text;
@@ -2715,33 +2727,104 @@ module sge_tb;
     return text.len() > 0 ? text : "none";
   endfunction
 
-  task automatic bank_phase_case(int bank, int period, int phase);
-    logic [31:0] addr;
+  task automatic bank_phase_case(int bank, int period, int phase, int elements = 1);
+    logic [31:0] addresses [8];
     int id;
     int start;
+    int limit;
+    int loaded;
 
     settle("bank phase");
     bank_ready_period[bank] = period;
     bank_ready_phase[bank] = phase;
     phase_requests[bank] = 0;
     phase_residues[bank] = '0;
-    word_list.push_back(word_in_bank(bank));
+    for (int j = 0; j < elements; j++)
+      word_list.push_back(word_in_bank(bank));
     id = next_vector_id;
-    add_gather(LIST, random_base(), 2'd2, 32'd1, 0);
-    addr = lane_address(expected_queue[expected_queue.size() - 1], 0);
+    add_gather(LIST, random_base(), 2'd2, 32'(elements), 0);
+    for (int j = 0; j < elements; j++)
+      addresses[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
 
+    limit = PHASE_LIMIT * elements;
     start = cycle;
-    while (!transfer_cycle.exists(id) && cycle - start < PHASE_LIMIT)
+    while (!transfer_cycle.exists(id) && cycle - start < limit)
       @(sampled);
-    if (accepts_of(addr) == 0 || !transfer_cycle.exists(id))
-      fail($sformatf("bank phase: bank %0d ready only in cycles %0d mod %0d: element %08h requested %0d times, in cycles %s mod %0d, accepted %0d times, vector %0d %s after %0d cycles",
-                     bank, phase, period, addr, phase_requests[bank], residues_text(phase_residues[bank], period), period,
-                     accepts_of(addr), id, transfer_cycle.exists(id) ? "transferred" : "not transferred", PHASE_LIMIT));
-    else if (transfer_cycle[id] - start > phase_longest)
+    loaded = 0;
+    for (int j = 0; j < elements; j++)
+      loaded += accepts_of(addresses[j]) > 0;
+    if (loaded < elements || !transfer_cycle.exists(id)) begin
+      if (elements > 1)
+        phase_group_late++;
+      fail($sformatf("bank phase: bank %0d ready only in cycles %0d mod %0d: %0d of %0d elements loaded after %0d requests, in cycles %s mod %0d, vector %0d %s after %0d cycles",
+                     bank, phase, period, loaded, elements, phase_requests[bank], residues_text(phase_residues[bank], period),
+                     period, id, transfer_cycle.exists(id) ? "transferred" : "not transferred", limit));
+    end else if (elements == 1 && transfer_cycle[id] - start > phase_longest)
       phase_longest = transfer_cycle[id] - start;
+    else if (elements > 1 && transfer_cycle[id] - start > phase_group_longest)
+      phase_group_longest = transfer_cycle[id] - start;
 
     bank_ready_period[bank] = 0;
     wait_drain(400, "bank phase");
+  endtask
+
+  // One gather of 8 to 24 elements at random addresses, every bank ready
+  // in even cycles only. Each vector must leave within the limit of its
+  // index vector being taken.
+  task automatic bank_phase_gather_case();
+    int first_id;
+    int last_id;
+    int start;
+    bit late;
+
+    settle("bank phase gather");
+    for (int k = 0; k < 8; k++) begin
+      bank_ready_period[k] = 2;
+      bank_ready_phase[k] = 0;
+    end
+    first_id = next_vector_id;
+    add_gather(UNIFORM, random_base(), 2'($urandom_range(2)), 32'($urandom_range(8, 24)), 0);
+    last_id = next_vector_id - 1;
+
+    start = cycle;
+    late = 1'b0;
+    while (!transfer_cycle.exists(last_id) && !late) begin
+      @(sampled);
+      for (int id = first_id; id <= last_id; id++)
+        if (!transfer_cycle.exists(id) && cycle - (taken_cycle.exists(id) ? taken_cycle[id] : start) > PHASE_GATHER_LIMIT)
+          late = 1'b1;
+    end
+
+    for (int id = first_id; id <= last_id; id++) begin
+      int taken;
+      taken = taken_cycle.exists(id) ? taken_cycle[id] : start;
+      if (!transfer_cycle.exists(id)) begin
+        vector_t vector;
+        string   waiting;
+        int      oldest;
+        oldest = int'(expected_queue[0].id);
+        vector = expected_queue[id - oldest];
+        waiting = "";
+        for (int j = 0; j < 8; j++) begin
+          logic [31:0] addr;
+          addr = lane_address(vector, j);
+          if (vector.mask[j] && accepts_of(addr) == 0)
+            waiting = {waiting, waiting.len() > 0 ? ", " : "",
+                       $sformatf("lane %0d in bank %0d (first request in cycle %0d, last refusal in cycle %0d)", j, addr[4:2],
+                                 first_request_cycle.exists(addr[31:2]) ? first_request_cycle[addr[31:2]] : -1,
+                                 last_refusal_cycle.exists(addr[31:2]) ? last_refusal_cycle[addr[31:2]] : -1)};
+        end
+        phase_gather_late++;
+        fail($sformatf("bank phase gather: banks ready in even cycles only: vector %0d not transferred %0d cycles after its index vector, %s",
+                       id, cycle - taken, waiting.len() > 0 ? {"not loaded: ", waiting} : "every element loaded"));
+      end else if (transfer_cycle[id] - taken > phase_gather_longest) begin
+        phase_gather_longest = transfer_cycle[id] - taken;
+      end
+    end
+
+    for (int k = 0; k < 8; k++)
+      bank_ready_period[k] = 0;
+    wait_drain(400, "bank phase gather");
   endtask
 
   // ==========================================================================
@@ -2787,6 +2870,75 @@ module sge_tb;
     end
     return 1'b0;
   endfunction
+
+  // Lanes 0 and 1 of one vector lie in one bank, and a store pair hits
+  // both words one to six cycles after the vector is transferred. The pair
+  // goes to one slice, whose second store marks its bucket without a
+  // compare, and that must not reach the ways of a vector that has left.
+  localparam int PAIR_OFFSETS = 6;
+
+  int pair_stores;
+
+  task automatic late_pair_case(bit same_bucket, int offset);
+    logic [29:0] words [2];
+    logic [31:0] lanes [2];
+    int bank;
+    int buckets [2];
+    int id;
+    int start;
+    int transferred;
+
+    settle("late pair");
+    bank = $urandom_range(7);
+    buckets[0] = $urandom_range(63);
+    buckets[1] = same_bucket ? buckets[0] : (buckets[0] + 1 + $urandom_range(62)) % 64;
+    words[0] = word_in_bucket(bank, buckets[0]);
+    words[1] = word_in_bucket(bank, buckets[1]);
+    while (words[1] == words[0])
+      words[1] = word_in_bucket(bank, buckets[1]);
+    word_list.push_back(words[0]);
+    word_list.push_back(words[1]);
+    for (int j = 2; j < 8; j++)
+      word_list.push_back(word_in_bank((bank + j) % 8));
+    id = next_vector_id;
+    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    for (int j = 0; j < 2; j++)
+      lanes[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
+
+    gv_fall_forbidden = 1'b1;
+    start = cycle;
+    while (!transfer_cycle.exists(id)) begin
+      @(sampled);
+      if (cycle - start > 400) begin
+        fail($sformatf("late pair: vector %0d not transferred", id));
+        gv_fall_forbidden = 1'b0;
+        return;
+      end
+    end
+    transferred = transfer_cycle[id];
+    schedule_store(transferred + offset, 0, lanes[0]);
+    schedule_store(transferred + offset, 1, lanes[1]);
+    pair_stores += 2;
+    wait_cycles(offset + 30);
+    gv_fall_forbidden = 1'b0;
+  endtask
+
+  task automatic late_pair_sweep();
+    logic [31:0] hits;
+    logic [31:0] refetches;
+    for (int arrangement = 0; arrangement < 2; arrangement++)
+      for (int offset = 1; offset <= PAIR_OFFSETS; offset++)
+        late_pair_case(arrangement == 0, offset);
+    settle("late pair");
+    check_refetch_count("late pair");
+    ring_read(REG_STORE_HITS, hits);
+    ring_read(REG_REFETCHES, refetches);
+    note($sformatf("late pair: %0d stores in pairs 1 to %0d cycles after each transfer, STORE_HITS %0d, REFETCHES %0d",
+                   pair_stores, PAIR_OFFSETS, hits, refetches));
+    if (hits != 0 || refetches != 0)
+      fail($sformatf("late pair: STORE_HITS %0d and REFETCHES %0d after %0d store pairs, each to two words of a vector already transferred",
+                     hits, refetches, 2 * PAIR_OFFSETS));
+  endtask
 
   // ==========================================================================
   // Read-only registers across ring_rst_n
@@ -3428,8 +3580,14 @@ module sge_tb;
 
   task automatic test_bank_phase();
     int periods [] = '{4, 6, 8, 12, 16};
+    int group_periods [] = '{3, 4, 6, 8, 12, 16};
     watchdog_cycles = 40000;
     phase_longest = 0;
+    phase_group_longest = 0;
+    phase_group_late = 0;
+    phase_group_cases = 0;
+    phase_gather_longest = 0;
+    phase_gather_late = 0;
 
     // Ready in even cycles, then in odd cycles
     bank_phase_case(PHASE_BANK, 2, 0);
@@ -3440,6 +3598,26 @@ module sge_tb;
       for (int phase = 0; phase < periods[n]; phase++)
         bank_phase_case((PHASE_BANK + phase) % 8, periods[n], phase);
     note($sformatf("bank phase: longest wait from descriptor to transfer %0d cycles, limit %0d", phase_longest, PHASE_LIMIT));
+
+    // Two and three elements waiting in one slice
+    for (int elements = 2; elements <= 3; elements++) begin
+      foreach (group_periods[n]) begin
+        for (int phase = 0; phase < group_periods[n]; phase++) begin
+          watchdog_cycles += elements * PHASE_LIMIT + 400;
+          phase_group_cases++;
+          bank_phase_case((GROUP_BANK + phase) % 8, group_periods[n], phase, elements);
+        end
+      end
+    end
+    note($sformatf("bank phase: two and three elements in one bank at periods 3 to 16, %0d of %0d cases late, longest wait %0d cycles, limit %0d per element",
+                   phase_group_late, phase_group_cases, phase_group_longest, PHASE_LIMIT));
+
+    // Every bank ready in even cycles
+    watchdog_cycles += PHASE_GATHERS * (PHASE_GATHER_LIMIT + 400);
+    for (int n = 0; n < PHASE_GATHERS; n++)
+      bank_phase_gather_case();
+    note($sformatf("bank phase: %0d gathers with every bank ready in even cycles, %0d vectors late, longest vector %0d cycles after its index vector, limit %0d",
+                   PHASE_GATHERS, phase_gather_late, phase_gather_longest, PHASE_GATHER_LIMIT));
   endtask
 
   task automatic test_store_after_transfer();
@@ -3484,6 +3662,11 @@ module sge_tb;
       fail($sformatf("STORE_HITS %0d after %0d stores, each to a word of a vector already transferred and of no element in flight",
                      hits, stores));
     late_store_check = 1'b0;
+
+    // Store pairs to one slice after the transfer
+    pair_stores = 0;
+    watchdog_cycles += 6000;
+    late_pair_sweep();
   endtask
 
   task automatic test_ring_reset_copies();
