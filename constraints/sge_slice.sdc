@@ -37,8 +37,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 set strip_inputs [get_ports {
     rst_n scan_in[*] slice_id[*]
-    dist_* st_* grant_* land_* rel_* xfer_valid
+    dist_* st_* grant_* rel_* xfer_valid
 }]
+set landing_inputs [get_ports land_*]
 set test_inputs  [get_ports {scan_en test_mode}]
 set strip_outputs [get_ports {
     scan_out[*] ins_* rf_* fifo_stop arr_credit ret_* mk_* hold
@@ -56,6 +57,7 @@ set bank_outputs [get_ports {bank_req_valid bank_req_addr[*]}]
 if {![info exists abstract_view] || !$abstract_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $strip_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $landing_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $bank_inputs
 }
@@ -89,18 +91,18 @@ set_input_delay  {*}$outside -min 0   $test_inputs
 
 # Bank ports take the block's 410 ps bank budget plus 20 ps for the top's
 # port buffer and the short wire between the block edge and the slice.
-set_input_delay  {*}$outside -max 430 $bank_inputs
-set_input_delay  {*}$outside -min 0   $bank_inputs
-
-# Hold budget of the landing and bank inputs. At the top, the slice's
-# registers are clocked about 170 ps after the top's mean arrival at FF,
-# which the block's bank budgets and the crossbar's landing registers
-# follow, so these inputs can change up to 100 ps before the slice's own
-# mean. The delay goes in here, beside the slice's input pins, and not in
-# the top's strip, where 3,900 hold buffers left the routed top with
-# violations that no pass cleared.
-set landing_inputs [get_ports {land_valid* land_row* land_data*}]
-set_input_delay  {*}$outside -min -100 $landing_inputs
-set_input_delay  {*}$outside -min -100 $bank_inputs
 set_output_delay {*}$outside -max 430 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs
+
+# Landing and bank inputs, shifted 100 ps earlier. At the top, the
+# slice's registers are clocked about 170 ps after the top's mean arrival
+# at FF, which the block's bank budgets and the crossbar's landing
+# registers follow. These inputs therefore change up to 100 ps before the
+# slice's own mean, and arrive as much earlier in the slow case. The hold
+# delay then goes in beside the slice's input pins, and not in the top's
+# strip, where 3,900 hold buffers left the routed top with violations that
+# no pass cleared.
+set_input_delay  {*}$outside -max 660  $landing_inputs
+set_input_delay  {*}$outside -min -100 $landing_inputs
+set_input_delay  {*}$outside -max 330  $bank_inputs
+set_input_delay  {*}$outside -min -100 $bank_inputs
