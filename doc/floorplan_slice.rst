@@ -156,14 +156,16 @@ samples the strip ports with its own registers across the north strip. The
 delays are set against the mean clock arrival at the slice registers. The
 budgets are given below, for the 1,176 ps period.
 
-=====================  ============  ============  ==========================
-Ports                  Outside       Inside        Reason
-=====================  ============  ============  ==========================
-strip inputs, outputs  760 ps        416 ps        strip wire in the top
-bank inputs, outputs   430 ps        746 ps        bank budget plus top wire
-``scan_en``,           200 ps        976 ps        change only between modes
+=====================  ============  ============  ============  ==========================
+Ports                  Outside       Inside        Minimum       Reason
+=====================  ============  ============  ============  ==========================
+strip inputs, outputs  760 ps        416 ps        0 ps          strip wire in the top
+landing inputs         660 ps        516 ps        -100 ps       crossbar registers early
+bank inputs            330 ps        846 ps        -100 ps       bank budget, top clock
+bank outputs           430 ps        746 ps        0 ps          bank budget plus top wire
+``scan_en``,           200 ps        976 ps        0 ps          change only between modes
 ``test_mode``
-=====================  ============  ============  ==========================
+=====================  ============  ============  ============  ==========================
 
 The top needs its clock-to-output of about 50 ps, up to 700 um of repeated
 strip wire at about 0.3 ps/um for the broadcast of ``dist`` and ``st`` along
@@ -173,7 +175,13 @@ buffer, up to 30 um of wire to its port register, setup and uncertainty,
 about 90 ps, and keeps 416 ps, so the split leaves both sides a margin of
 several hundred picoseconds. The bank ports carry the specification's 410 ps
 bank budget plus 20 ps for the top's port buffer and the short wire from the
-block edge to the slice. Minimum delays are 0 ps on every port. Inputs are
+block edge to the slice. At the top, the slice's registers are clocked
+about 170 ps after the top's mean arrival at FF, to which the bank budgets
+and the output crossbar's landing registers are set. The landing
+(``land_*``) and bank inputs therefore change up to 100 ps before the
+slice's own mean and arrive as much earlier in the slow case, so both of
+their delays are 100 ps lower, and the hold delay that they need lies
+beside the slice's input pins. Inputs are
 driven by BUFx4_ASAP7_75t_R and outputs see 8 fF, which stands for about
 35 um of strip wire and the pin of the top's first repeater.
 
