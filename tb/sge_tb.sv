@@ -2048,137 +2048,116 @@ module sge_tb;
   // Dead refetch entry across a vid wrap
   // ==========================================================================
 
-  // A single store to the word of a transferred vector has no effect, but
-  // the second of two stores of one cycle to one bank marks every valid way
-  // of its bucket. A pair to the old word's bucket, sent after its vector
-  // has left, therefore queues a refetch of a vid that is no longer live:
-  // the old element's, or that of an older element of the bucket not yet
-  // freed. Every such vid is admitted again after the wrap, and only the
-  // kill of the freed way keeps the entry from loading its old word into the
-  // new vector. Two elements of vid 143, which bank 0 refuses, hold the
-  // entry behind them until then, so it never reaches the head while its
-  // vid is idle.
+  // A store sent fewer than STORE_BOUND cycles before its vector's transfer
+  // can mark the element and queue its refetch while the vector still
+  // leaves. The entry's vid is then idle, and the entry must be dropped
+  // unloaded, also once the vid has been freed and admitted again. Bank 0
+  // refuses every request from the store until then, so the entry is never
+  // served while its vid is live. Each round resets the block, holds the old
+  // vector on gv, stores to its element in bank 0 and raises gv_ready a set
+  // number of cycles later. Which offsets both mark the element and let the
+  // vector go depends on the pipeline, so they are tried in turn.
   //
-  // Slice 0 frees 112 older elements at two per cycle, which keeps the old
-  // tags valid until the pair. Four refetches after the reset put the first
-  // dead entry in slot 6 of the eight-entry queue.
-  localparam int DEAD_BACKLOG  = 112;
-  localparam int DEAD_OLD_VID  = DEAD_BACKLOG / 8;
-  localparam int DEAD_HELD_VID = DEAD_OLD_VID + 129;
-  localparam int DEAD_SLOT     = 6;
-
-  task automatic dead_refetch_case();
+  // Note that the entry is dropped as idle when it reaches the head, so the
+  // kill of its freed way is not what stops it. Only entries queued ahead of
+  // it could keep it from the head until the wrap, and each of those belongs
+  // to a vid that must be transferred before vid 0 is admitted again.
+  task automatic dead_refetch_round(int offset, output bit met);
     logic [29:0] old_word;
-    logic [29:0] held_words [2];
+    logic [29:0] new_word;
     logic [31:0] hits;
-    logic [5:0]  old_bucket;
-    logic [29:0] stride_start;
-    logic [29:0] dead_words [$];
-    int dead_loads [$];
-    int first_id;
-    int waited;
-    int bucket_sharers;
+    int old_id;
+    int store_cycle;
+    int transfer;
 
+    met = 1'b0;
     settle("dead refetch");
     clk_reset(CLK_RESET_CYCLES);
     wait_cycles(CLK_RESET_GRACE + 2);
-    gv_mode = 2;
-    first_id = next_vector_id;
 
-    // Vids 0 to 13 in bank 0 only, vid 14 with lane 0 in bank 0
-    stride_start = word_in_bank(0);
-    add_gather(STRIDE, random_base(), 2'd2, 32'(DEAD_BACKLOG), int'(stride_start));
+    // Old vector, lane 0 in bank 0, presented and held
+    gv_mode = 2;
+    old_id = next_vector_id;
     word_list.push_back(word_in_bank(0));
     for (int j = 1; j < 8; j++)
       word_list.push_back(word_in_bank(1 + $urandom_range(6)));
     add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
     old_word = lane_address(expected_queue[expected_queue.size() - 1], 0) >> 2;
-    old_bucket = bucket_of({old_word, 2'b00});
-    dead_words.push_back(old_word);
-    for (int n = 0; n < DEAD_BACKLOG; n++)
-      if (bucket_of({stride_start + 30'(8 * n), 2'b00}) == old_bucket)
-        dead_words.push_back(stride_start + 30'(8 * n));
-    bucket_sharers = dead_words.size() - 1;
+    wait_taken(old_id, 200, "dead refetch");
+    wait_bank_quiet(20, 1000, "dead refetch");
+    if (!gv_valid)
+      fail("bench: dead refetch: the old vector was not presented");
 
-    // Vids 15 to 142 outside bank 0, vid 143 with lanes 0 and 1 in bank 0,
-    // then vids 144 to 270 outside bank 0, the last of them vid 14 again.
-    // These hold one element each, so the vectors held behind vid 143 fit
-    // the other slices' free-order queues.
-    for (int v = DEAD_OLD_VID + 1; v < DEAD_HELD_VID; v++)
-      add_gather(OTHER_BANKS, random_base(), 2'd2, 32'd1, 0);
-    // The held words stay out of the old word's bucket, so that the store
-    // pair below marks no live element.
-    for (int j = 0; j < 8; j++) begin
-      logic [29:0] word;
-      word = word_in_bank(j < 2 ? 0 : 1 + $urandom_range(6));
-      while (j < 2 && bucket_of({word, 2'b00}) == old_bucket)
-        word = word_in_bank(0);
-      word_list.push_back(word);
-    end
-    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
-    for (int j = 0; j < 2; j++)
-      held_words[j] = lane_address(expected_queue[expected_queue.size() - 1], j) >> 2;
-    for (int v = DEAD_HELD_VID + 1; v <= 256 + DEAD_OLD_VID; v++)
-      add_gather(OTHER_BANKS, random_base(), 2'd2, 32'd1, 0);
-    wait_bank_quiet(20, 2000, "dead refetch");
-
-    // Refetches that move the queue's tail
-    for (int n = 0; n < DEAD_SLOT - 2; n++) begin
-      logic [31:0] addr;
-      int loads_before;
-      addr = lane_address(expected_queue[n], n);
-      loads_before = accepts_of(addr);
-      schedule_store(cycle + 1, 0, addr);
-      wait_cycles(24);
-      if (accepts_of(addr) != loads_before + 1)
-        fail($sformatf("dead refetch: store to %08h was followed by %0d loads, not 1", addr, accepts_of(addr) - loads_before));
-    end
-
-    // Release, with bank 0 refusing everything
+    // Store, and the transfer offset cycles later
     hot_bank = 0;
     hot_bank_refuse_pct = 100;
-    gv_mode = 0;
-    waited = 0;
-    while (!(last_refusal_cycle.exists(held_words[0]) && last_refusal_cycle.exists(held_words[1])) && waited < 1000) begin
+    store_cycle = cycle + 1;
+    schedule_store(store_cycle, 0, {old_word, 2'b00});
+    while (cycle < store_cycle + offset - 1)
       @(sampled);
-      waited++;
+    gv_mode = 0;
+    wait_cycles(2 * STORE_BOUND);
+    transfer = transfer_cycle.exists(old_id) ? transfer_cycle[old_id] : -1;
+
+    // A vector held back waits for its refetch, which bank 0 must serve
+    if (transfer != store_cycle + offset) begin
+      hot_bank_refuse_pct = 0;
+      hot_bank = -1;
+      wait_drain(1000, "dead refetch");
     end
-    if (waited >= 1000 || !transfer_cycle.exists(first_id + DEAD_OLD_VID)) begin
-      fail("bench: dead refetch: the held elements were not refused after the old vector's transfer");
+
+    // A single store hits at most its own element
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_STORE_HITS, hits);
+    note($sformatf("dead refetch: store in cycle %0d, gv_ready raised for cycle %0d, old vector transferred in cycle %0d, STORE_HITS %0d",
+                   store_cycle, store_cycle + offset, transfer_cycle[old_id], hits));
+
+    if (hits > 1)
+      fail($sformatf("dead refetch: STORE_HITS %0d after a single store to one element", hits));
+    else if (hits == 0 && transfer != store_cycle + offset)
+      fail("dead refetch: the old vector was held back by a store that marked nothing");
+    met = hits == 1 && transfer == store_cycle + offset;
+    if (!met) begin
+      hot_bank_refuse_pct = 0;
       hot_bank = -1;
       return;
     end
-    schedule_store(cycle + 1, 0, {word_in_bucket(0, old_bucket), 2'b00});
-    schedule_store(cycle + 1, 1, {old_word, 2'b00});
 
-    // The old vid is admitted again behind the held vector, and its loads
-    // land before bank 0 takes requests again.
-    // Once bank 0 takes requests again, no word of the old bucket may be
-    // loaded: a dead entry that escaped its kill would load it now.
-    wait_taken(first_id + 256 + DEAD_OLD_VID, 2000, "dead refetch");
+    // Vids 1 to 255 outside bank 0, then vid 0 again with lane 0 in the old bucket
+    add_gather(OTHER_BANKS, random_base(), 2'd2, 32'(8 * 255), 0);
+    new_word = word_in_bucket(0, bucket_of({old_word, 2'b00}));
+    while (new_word == old_word)
+      new_word = word_in_bucket(0, bucket_of({old_word, 2'b00}));
+    word_list.push_back(new_word);
+    for (int j = 1; j < 8; j++)
+      word_list.push_back(word_in_bank(1 + $urandom_range(6)));
+    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    new_word = lane_address(expected_queue[expected_queue.size() - 1], 0) >> 2;
+
+    // Once bank 0 takes requests again, the old word must not be loaded
+    wait_taken(old_id + 256, 2000, "dead refetch");
     wait_cycles(40);
-    foreach (dead_words[n])
-      dead_loads.push_back(accepts_of({dead_words[n], 2'b00}));
+    if (transfer_cycle.exists(old_id + 256))
+      fail("bench: dead refetch: vid 0 was transferred again before bank 0 took requests");
     hot_bank_refuse_pct = 0;
     hot_bank = -1;
     wait_drain(2000, "dead refetch");
-    foreach (dead_words[n])
-      if (accepts_of({dead_words[n], 2'b00}) != dead_loads[n])
-        fail($sformatf("dead refetch: %08h loaded after its vid was freed and admitted again", {dead_words[n], 2'b00}));
+    if (accepts_of({old_word, 2'b00}) != 1)
+      fail($sformatf("dead refetch: %08h loaded %0d times, with its store before the transfer and bank 0 refusing from then until vid 0 was admitted again",
+                     {old_word, 2'b00}, accepts_of({old_word, 2'b00})));
+    if (accepts_of({new_word, 2'b00}) != 1)
+      fail($sformatf("dead refetch: %08h of the readmitted vid loaded %0d times, not once",
+                     {new_word, 2'b00}, accepts_of({new_word, 2'b00})));
+  endtask
 
-    // The four single stores hit one element each. The pair adds one hit
-    // for each way that it marks and the slice picks before the way is
-    // freed, so at most the old element and the older elements of its
-    // bucket. With only four hits, no dead entry was queued.
-    wait_cycles(COPY_SETTLE_CYCLES);
-    ring_read(REG_STORE_HITS, hits);
-    note($sformatf("dead refetch: STORE_HITS %0d, with %0d older elements in bucket %0d of the old word",
-                   hits, bucket_sharers, old_bucket));
-    if (hits < 32'(DEAD_SLOT - 2) || hits > 32'(DEAD_SLOT - 1 + bucket_sharers))
-      fail($sformatf("dead refetch: STORE_HITS %0d after %0d single stores that each hit one element and a pair that marks at most %0d ways",
-                     hits, DEAD_SLOT - 2, 1 + bucket_sharers));
-    else if (hits == 32'(DEAD_SLOT - 2))
-      fail("bench: dead refetch: the store pair marked no way, so no dead entry was queued");
+  task automatic dead_refetch_case();
+    bit met;
+    met = 1'b0;
+    for (int offset = 1; offset < STORE_BOUND && !met; offset++)
+      dead_refetch_round(offset, met);
+    if (!met)
+      fail($sformatf("bench: dead refetch: no store 1 to %0d cycles before the transfer marked the old element with the vector still transferred",
+                     STORE_BOUND - 1));
   endtask
 
   // ==========================================================================
