@@ -94,15 +94,18 @@ set_input_delay  {*}$outside -min 0   $test_inputs
 set_output_delay {*}$outside -max 430 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs
 
-# Landing and bank inputs, shifted 100 ps earlier. At the top, the
-# slice's registers are clocked about 170 ps after the top's mean arrival
-# at FF, which the block's bank budgets and the crossbar's landing
-# registers follow. These inputs therefore change up to 100 ps before the
-# slice's own mean, and arrive as much earlier in the slow case. The hold
-# delay then goes in beside the slice's input pins, and not in the top's
-# strip, where 3,900 hold buffers left the routed top with violations that
-# no pass cleared.
-set_input_delay  {*}$outside -max 660  $landing_inputs
+# Landing and bank inputs are set against the top's clock. At the top, the
+# slice's registers are clocked about 65 ps after the top's mean arrival at
+# SS and 170 ps after it at FF, and the bank budgets and the crossbar's
+# landing registers follow that mean. These inputs therefore change up to
+# 100 ps before the slice's own mean, and the bank data arrive 60 ps
+# earlier than the block's budget gives. The crossbar's landing data reach
+# the slice well inside 600 ps. The hold delay then goes in beside the
+# slice's input pins, and not in the top's strip, where 3,900 hold buffers
+# left the routed top with violations that no pass cleared. At 760 ps, a
+# -100 ps minimum left the landing paths a window that the buffers' ratio
+# of slow to fast delay (about 2.5) could not meet with the flow's margins.
+set_input_delay  {*}$outside -max 600  $landing_inputs
 set_input_delay  {*}$outside -min -100 $landing_inputs
-set_input_delay  {*}$outside -max 330  $bank_inputs
+set_input_delay  {*}$outside -max 370  $bank_inputs
 set_input_delay  {*}$outside -min -100 $bank_inputs
