@@ -160,8 +160,8 @@ budgets are given below, for the 1,176 ps period.
 Ports                  Outside       Inside        Minimum       Reason
 =====================  ============  ============  ============  ==========================
 strip inputs, outputs  760 ps        416 ps        0 ps          strip wire in the top
-landing inputs         660 ps        516 ps        -100 ps       crossbar registers early
-bank inputs            330 ps        846 ps        -100 ps       bank budget, top clock
+landing inputs         600 ps        576 ps        -100 ps       crossbar registers early
+bank inputs            370 ps        806 ps        -100 ps       bank budget, top clock
 bank outputs           430 ps        746 ps        0 ps          bank budget plus top wire
 ``scan_en``,           200 ps        976 ps        0 ps          change only between modes
 ``test_mode``
@@ -179,9 +179,12 @@ block edge to the slice. At the top, the slice's registers are clocked
 about 170 ps after the top's mean arrival at FF, to which the bank budgets
 and the output crossbar's landing registers are set. The landing
 (``land_*``) and bank inputs therefore change up to 100 ps before the
-slice's own mean and arrive as much earlier in the slow case, so both of
-their delays are 100 ps lower, and the hold delay that they need lies
-beside the slice's input pins. Inputs are
+slice's own mean, and the hold delay that they need lies beside the
+slice's input pins. The bank data arrive 60 ps before the block's budget
+(the slice's registers are about 65 ps after the top's mean at SS), and
+the landing data come from the crossbar's registers well inside 600 ps.
+The maximum delays leave room for the hold delay, which costs about 2.5
+times as much at SS as at FF. Inputs are
 driven by BUFx4_ASAP7_75t_R and outputs see 8 fF, which stands for about
 35 um of strip wire and the pin of the top's first repeater.
 
