@@ -2560,32 +2560,41 @@ module sge_tb;
   // ==========================================================================
 
   // A refused refetch goes back in front of the head, and a dead head must
-  // wait in that cycle rather than be dropped. R, the refetch of P's element
-  // in one bank, is refused at every request, so it keeps returning to the
-  // head. A store pair to the bucket of T's element in that bank, sent just
-  // after T is transferred, picks a dead entry (a single store there has no
-  // effect). The refetch is granted one cycle before its request and
-  // returns two cycles after the grant, and the pick is counted six cycles
-  // after its store, so a pair sent DEAD_HEAD_LEAD cycles before a request
-  // of R lines up its dead entry with that refusal.
+  // wait in that cycle rather than be dropped. V and P cross the banks, and
+  // V waits on gv with gv_ready low. R, the refetch of P's element in one
+  // bank, is refused at every request, so it keeps returning to the head.
+  // A store to V's element in that bank hits while V is live, and V is
+  // transferred DEAD_HEAD_TRANSFER cycles after the store, so the picked
+  // entry is dead when it is queued and must never be loaded. A transfer in
+  // the cycle of the store leaves V unmarked, and one three cycles after it
+  // leaves the entry live at the head. The entry is at the head six cycles
+  // after its store, and a refusal returns to the head one cycle after the
+  // bank refuses, so a store DEAD_HEAD_LEAD cycles before a refusal of R
+  // lines the two up.
   //
-  // After each refusal the slice may hold R back one more cycle, so the
-  // next request cannot be predicted. Each attempt aims at the shortest
-  // interval seen and then checks when R came back. A bank is repeated
-  // with new vectors until an attempt meets R, and every later refetch of
-  // the slice is checked by the round that follows.
+  // Each retry of R comes a random number of cycles after the last, so an
+  // attempt aims at the shortest interval seen in the case and then checks
+  // when R came back. The first round watches DEAD_HEAD_REFUSALS refusals to
+  // find that interval, and later rounds only two. A bank is repeated with
+  // new vectors until an attempt meets R. A dead head dropped in the cycle
+  // of the refusal puts the queue's pointers out of step with its count, so
+  // the next refetch of that slice, one of those at the end, is lost.
   localparam int DEAD_HEAD_LEAD      = 5;
+  localparam int DEAD_HEAD_TRANSFER  = 1;
   localparam int DEAD_HEAD_REFUSALS  = 8;
-  localparam int DEAD_HEAD_ATTEMPTS  = 12;
+  localparam int DEAD_HEAD_ATTEMPTS  = 16;
+
+  int dead_head_rounds;
+  int dead_head_shortest;
 
   task automatic dead_head_round(int bank, output bit met);
-    logic [31:0] t_lanes [8];
+    logic [31:0] v_lanes [8];
     logic [31:0] p_lanes [8];
-    logic [5:0]  t_bucket;
-    int t_id;
+    int v_id;
     int p_id;
     int lane;
-    int shortest;
+    int loads;
+    int needed;
     int counted;
     int refusal;
     int store_cycle;
@@ -2596,22 +2605,13 @@ module sge_tb;
     gv_mode = 2;
     lane = crossing_lane_of_bank(bank);
 
-    // T and P cross the banks, with their elements in this bank in two buckets
-    t_id = add_crossing_vector(t_lanes);
-    t_bucket = bucket_of(t_lanes[lane]);
-    for (int j = 0; j < 8; j++) begin
-      logic [29:0] word;
-      word = word_in_bank(crossing_lane_bank(j));
-      while (j == lane && bucket_of({word, 2'b00}) == t_bucket)
-        word = word_in_bank(bank);
-      word_list.push_back(word);
-    end
-    p_id = next_vector_id;
-    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
-    for (int j = 0; j < 8; j++)
-      p_lanes[j] = lane_address(expected_queue[expected_queue.size() - 1], j);
+    // V held on gv, P behind it
+    v_id = add_crossing_vector(v_lanes);
+    p_id = add_crossing_vector(p_lanes);
     wait_taken(p_id, 200, "dead head");
     wait_bank_quiet(20, 1000, "dead head");
+    if (!gv_valid || transfer_cycle.exists(v_id))
+      fail($sformatf("bench: dead head: vector %0d is not waiting on gv", v_id));
 
     // R refused at every request
     bank_hold_word[bank] = p_lanes[lane][31:2];
@@ -2619,38 +2619,40 @@ module sge_tb;
     held_refusal_count[bank] = 0;
     bank_hold_valid[bank] = 1'b1;
     schedule_store(cycle + 1, 0, p_lanes[lane]);
-    shortest = 1 << 30;
+    needed = dead_head_rounds == 0 ? DEAD_HEAD_REFUSALS : 2;
     counted = 0;
     waited = 0;
-    while (held_refusal_count[bank] < DEAD_HEAD_REFUSALS && waited < 400) begin
+    while (held_refusal_count[bank] < needed && waited < 400) begin
       @(sampled);
       waited++;
       if (held_refusal_count[bank] != counted) begin
         counted = held_refusal_count[bank];
-        if (counted > 1 && held_refusal_last[bank] - held_refusal_previous[bank] < shortest)
-          shortest = held_refusal_last[bank] - held_refusal_previous[bank];
+        if (counted > 1 && held_refusal_last[bank] - held_refusal_previous[bank] < dead_head_shortest)
+          dead_head_shortest = held_refusal_last[bank] - held_refusal_previous[bank];
       end
     end
-    if (held_refusal_count[bank] < DEAD_HEAD_REFUSALS) begin
+    if (held_refusal_count[bank] < needed) begin
       fail($sformatf("dead head: the refetch of an element in bank %0d was not requested", bank));
       bank_hold_valid[bank] = 1'b0;
+      gv_mode = 0;
+      wait_drain(1000, "dead head");
       return;
     end
 
-    // T leaves right after a refusal of R, and the pair aims at the next
+    // Store to V's element aimed at the next refusal, then V leaves
     while (held_refusal_count[bank] == counted)
       @(sampled);
     counted = held_refusal_count[bank];
-    store_cycle = held_refusal_last[bank] + shortest - DEAD_HEAD_LEAD;
-    gv_mode = 0;
-    schedule_store(store_cycle, 0, {word_in_bucket(bank, t_bucket), 2'b00});
-    schedule_store(store_cycle, 1, t_lanes[lane]);
-    while (!transfer_cycle.exists(t_id))
+    store_cycle = held_refusal_last[bank] + dead_head_shortest - DEAD_HEAD_LEAD;
+    loads = accepts_of(v_lanes[lane]);
+    schedule_store(store_cycle, 0, v_lanes[lane]);
+    while (cycle < store_cycle + DEAD_HEAD_TRANSFER - 1)
       @(sampled);
-    gv_mode = 2;
-    if (transfer_cycle[t_id] >= store_cycle)
-      fail($sformatf("bench: dead head: T was transferred in cycle %0d, not before the store pair in cycle %0d",
-                     transfer_cycle[t_id], store_cycle));
+    gv_mode = 0;
+    @(sampled);
+    if (!transfer_cycle.exists(v_id) || transfer_cycle[v_id] != store_cycle + DEAD_HEAD_TRANSFER)
+      fail($sformatf("bench: dead head: vector %0d transferred in cycle %0d, not %0d cycles after its store in cycle %0d",
+                     v_id, transfer_cycle.exists(v_id) ? transfer_cycle[v_id] : -1, DEAD_HEAD_TRANSFER, store_cycle));
 
     waited = 0;
     while (held_refusal_count[bank] == counted && waited < 100) begin
@@ -2659,25 +2661,43 @@ module sge_tb;
     end
     refusal = held_refusal_last[bank];
     met = refusal == store_cycle + DEAD_HEAD_LEAD;
-    note($sformatf("dead head: bank %0d, store pair in cycle %0d aimed at a refusal in cycle %0d, R refused in cycle %0d",
+    if (refusal - held_refusal_previous[bank] < dead_head_shortest)
+      dead_head_shortest = refusal - held_refusal_previous[bank];
+    note($sformatf("dead head: bank %0d, store in cycle %0d aimed at a refusal in cycle %0d, R refused in cycle %0d",
                    bank, store_cycle, store_cycle + DEAD_HEAD_LEAD, refusal));
     wait_cycles(12);
 
     bank_hold_valid[bank] = 1'b0;
-    gv_mode = 0;
     wait_drain(1000, "dead head");
+    dead_head_rounds++;
+    if (accepts_of(v_lanes[lane]) != loads)
+      fail($sformatf("dead head: element %08h of vector %0d loaded %0d more times after its store, though the vector was transferred %0d cycles after it",
+                     v_lanes[lane], v_id, accepts_of(v_lanes[lane]) - loads, DEAD_HEAD_TRANSFER));
+    if (accepts_of(p_lanes[lane]) != 2)
+      fail($sformatf("dead head: element %08h of vector %0d loaded %0d times, once before its store and once after",
+                     p_lanes[lane], p_id, accepts_of(p_lanes[lane])));
   endtask
 
   task automatic dead_head_case();
     logic [31:0] lanes [8];
+    logic [31:0] hits [2];
+    logic [31:0] refetches [2];
     int id;
+
+    settle("dead head");
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_STORE_HITS, hits[0]);
+    ring_read(REG_REFETCHES, refetches[0]);
+    dead_head_rounds = 0;
+    dead_head_shortest = 1 << 30;
+
     for (int bank = 0; bank < 8; bank++) begin
       bit met;
       met = 1'b0;
       for (int attempt = 0; attempt < DEAD_HEAD_ATTEMPTS && !met; attempt++)
         dead_head_round(bank, met);
       if (!met)
-        fail($sformatf("bench: dead head: R in bank %0d came back later than its shortest interval in all %0d attempts, so no pick met it",
+        fail($sformatf("bench: dead head: R in bank %0d came back later than its shortest interval in all %0d attempts, so no dead entry met it",
                        bank, DEAD_HEAD_ATTEMPTS));
     end
 
@@ -2692,6 +2712,19 @@ module sge_tb;
     wait_cycles(10);
     gv_mode = 0;
     wait_drain(1000, "dead head, last refetches");
+
+    // Each round's store to V is a hit that leaves no refetch
+    wait_cycles(COPY_SETTLE_CYCLES);
+    ring_read(REG_STORE_HITS, hits[1]);
+    ring_read(REG_REFETCHES, refetches[1]);
+    note($sformatf("dead head: %0d rounds, STORE_HITS up %0d, REFETCHES up %0d",
+                   dead_head_rounds, hits[1] - hits[0], refetches[1] - refetches[0]));
+    if (hits[1] - hits[0] != 32'(2 * dead_head_rounds + 8))
+      fail($sformatf("dead head: STORE_HITS up %0d over %0d rounds, not %0d, so some store to V queued no dead entry",
+                     hits[1] - hits[0], dead_head_rounds, 2 * dead_head_rounds + 8));
+    if (refetches[1] - refetches[0] != 32'(dead_head_rounds + 8))
+      fail($sformatf("dead head: REFETCHES up %0d over %0d rounds, not %0d, so a dead entry was loaded",
+                     refetches[1] - refetches[0], dead_head_rounds, dead_head_rounds + 8));
   endtask
 
   // ==========================================================================
