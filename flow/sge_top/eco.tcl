@@ -227,7 +227,7 @@ set attempts 0
 while 1 {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $reports/top_eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+        detailed_route -output_drc $reports/top_eco_route_drc.rpt -droute_end_iter 30 -verbose 1 \
             -drc_report_iter_step 5
     } message]
     set output [utl::teeStringEnd]

@@ -144,13 +144,24 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   emitter's landed bit of row 78 (the case needs about 8,000 cycles) and
   the store-hit counter's carry (at least 12,300 cycles).
 - The `bank_phase` case bounds the wait of an element refused by a
-  periodically ready bank at 600 cycles, a bound of the bench's own (the
-  interface gives none); waits up to 323 cycles were seen. The
+  periodically ready bank at 600 cycles for one element and 1,800 for
+  three, bounds of the bench's own (the interface gives none); the longest
+  waits seen on the RTL of record were 413 to 497 cycles for one element
+  and 1,241 for three. The retry delay comes from an LFSR that resets with
+  `rst_n`, so every seed sees the same delays, and a change to the LFSR or
+  to a case's start could cross a bound without a fault. The
   `ring_reset_copies` check of the reset values after power-up has force
   only in gate-level runs from random starts, since an RTL simulation
-  starts from zeros. The `dead head` case in `backpressure` aims its store
-  pair at the measured retry and retries up to 12 times, a limit that rests
-  on the seed.
+  starts from zeros.
+- The `dead head` case judges from port timing alone whether a round met
+  the refusal, on two delays measured on the RTL of record (a pick reaches
+  the head 6 cycles after its store, a transferred vector's elements stop
+  being live 4 cycles after the transfer), and allows 16 attempts a bank,
+  of which 6 were used. The `dead refetch` case passes with the refetch
+  queue's kill disabled: since a store no longer marks a transferred way,
+  a dead entry is dropped as idle one cycle after it is written, before
+  its vid can be admitted again, so no stimulus found shows the kill
+  (`entry_killed`) deciding an outcome, and its mutants may survive.
 - The bench's twelve runs take about 28 s of simulation on one core; on the
   busy build machine the tool has timed them at about 57 s against the
   40 s that the design file gives them.
