@@ -71,7 +71,8 @@ Bench runs are named by their ``+test`` argument.
        store queue compares A2 two cycles late.
      - moderate
      - No store queue. The second store of a cycle to one slice marks every
-       valid way of its bucket in the same cycle and sets the bucket pending.
+       element of its bucket that is in flight in the same cycle and sets
+       the bucket pending.
      - ``same_bank_stores``
    * - R7
      - A refetch needs tag, vid and lane from the row register, 33 bits in a
