@@ -28,13 +28,25 @@ sdc  = ["constraints/sge_slice_shift.sdc"]
 
 # The slice's budgets are the project's own, derived in the slice floorplan
 # document: bank ports take the block's 410 ps plus 20 ps of top buffer and
-# wire, strip ports leave the top 760 ps to cross the strip.
+# wire, strip ports leave the top 760 ps to cross the strip. The landing and
+# bank inputs are set against the top's clock, which reaches the slice's
+# registers after the top's mean: they change up to 100 ps before the
+# slice's mean, the bank data arrive 60 ps early against the block's budget,
+# and the crossbar's landing data well inside 600 ps.
 [[timing.port]]
-name      = ["bank_*"]
-input_ns  = [0.0, 0.43]
-output_ns = [0.0, 0.43]
+name      = ["bank_req_ready", "bank_rsp_*"]
+input_ns  = [-0.1, 0.37]
 driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["bank_req_valid", "bank_req_addr*"]
+output_ns = [0.0, 0.43]
 load_ff   = 8.0
+
+[[timing.port]]
+name      = ["land_*"]
+input_ns  = [-0.1, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["*"]
