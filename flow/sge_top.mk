@@ -146,16 +146,25 @@ top-finish: top-route
 # from which the flow's steps write its final database, SPEF and GDS. Its
 # detailed route runs on twelve threads like the base route's, since
 # nothing else of the flow runs beside it (about 24 GB).
+#
+# A slice change that keeps its LEF can be taken by the round alone: make
+# top-eco TOP_ECO_BASE=X.odb, with X.spef beside it, repairs a routed top
+# built on earlier views against the current ones. The views and the
+# slice's GDS are then inputs of the round.
+TOP_ECO_BASE    ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sge_top/eco
 TOP_ECO_ORFS    = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=12
-TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/common/vt_swap.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc
+TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/common/vt_swap.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc \
+                  $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),,$(TOP_ECO_BASE) \
+                  $(addprefix $(TOP_VIEW_DIR)/,sge_slice.lef sge_slice_slow.lib sge_slice_typical.lib sge_slice_fast.lib) \
+                  build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds)
 TOP_ECO_RUN     = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl \
-                  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb; \
+                  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(TOP_ECO_BASE)); \
                   $(TOP_ECO_ORFS)
 
 .PHONY: top-eco top-eco-report
 
-top-eco: top-finish
+top-eco: $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),top-finish,$(TOP_VIEW_TARGET) $(TOP_ECO_BASE))
 	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_FINISH_OUTPUTS),do-6_final.sdc do-6_report do-gds,$(TOP_ECO_RUN),$(TOP_ECO_RESULTS))
 
 # Each sign-off mode timed alone on the finished top, before and after the
