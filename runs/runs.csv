@@ -48,3 +48,8 @@ r34,cc772c0,sge_slice,6_eco,0.019,0,0.005,0,0,,"ECO round with threshold-voltage
 r34,777d3bb,sge_top,4_cts,,,,,,,"tree stage again on the routed slice's views (TOP_VIEWS=routed), 426 s"
 r34,777d3bb,sge_top,5_1_grt,-0.095,,-0.078,0,,,"global-route stage 1,941 s, no overflow; setup -95.3 ps and hold -78.0 ps after repair on the flow SDC (test ports at the functional period)"
 r34,777d3bb,sge_top,6_final,-0.186,-13.862,-0.098,0,0,,"detailed route clean after 7 passes (31,904 / 8,295 / 7,171 / 337 / 19 / 3 / 0), 1 h 7 min 31 s on twelve threads, 24.5 GB, 1,561.2 mm, 1,012,801 vias; on the flow SDC setup -186.0 ps at SS, hold -98.4 ps at FF (bank responses into the slices), 526 slew violations"
+r35,19fb920,model,bench,,,,,,,"RTL with the r35 mends: every bench run passes on both levels but workload, 6.969 elements per cycle on the bench seed; seeds 1 to 40 mean 6.912, lowest 6.791, highest 6.992"
+r35,ea20a6d,sge_slice,5_1_grt,0.040,0,-0.002,0,,,"RTL 19fb920, landing and bank inputs at -100 ps minimum (landing 600 ps, bank 370 ps maximum): tree stage 166 s with 3,394 hold buffers, global-route stage 964 s, setup met at its 40 ps margin, hold -1.6 ps on the flow SDC"
+r35,ea20a6d,sge_slice,6_final,-0.012,-0.065,-0.014,0,0,,"detailed route clean after 5 passes (26,018 / 4,379 / 3,240 / 114 / 0), 47 min 55 s on eight threads, 24.7 GB, 626.7 mm, 840,150 vias; setup -12.2 ps at SS, hold -13.5 ps at FF on the flow SDC"
+r35,ea20a6d,sge_slice,6_eco,0.021,0,-0.017,0,0,,"ECO round 2,047 s: 573 buffers, 57 resized, clean in five passes; setup +20.8 ps at SS, hold -17.4 ps at FF (refetch queue entries behind split clock leaves), no swap; sign-off: slack and clocks (106.7 ps at TT) fail, routing killed for memory; utilization 56.7%, LEF identical to r34's"
+r35,f76e20d,sge_top,6_eco,-0.091,-0.875,0.005,,,,"ECO round on the routed top of r34 against the r35 slice views (estimates): 2,721 hold buffers, 409 slew buffers, 3,131 cells added, 323 resized; route 31,503 / 1,897, DRT-1231 in pass 3, second route stopped unfinished at the session's end; no result"

@@ -24,43 +24,44 @@ round, drawn by `make picture-slice`.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL of record is commit 777d3bb: the
+The design is **not signed off**. The RTL of record is commit 19fb920: the
 RTL frozen at commit 756fd6a, the emitter's landed bitmap as eight kept
-group modules (commit be04f16, r30, r31) and the mends of r33 (bank retries
-that reach every phase of a periodically ready bank, no mark on a vector
-already transferred, `ring_rst_n` leaving the read-only registers). Both
-levels were rebuilt from synthesis on it in r33. In r34 the slice's ECO
-round gained threshold-voltage swaps on the routed wires, and the slice
-meets timing at every mode and corner; its whole `signoff` run passes
-every group but those that rest on the workload run's throughput miss and
-the record (section Status). The top of r34 is routed in detail on the
-routed slice's views; its ECO round and sign-off are reported in section
-Status. Every miss is listed in `signoff/pending`. The figures come from
-the runs named in the last column, those of r34 from commits cc772c0 to
-252b03b. Every SRAM timing and power figure rests on the register files'
-typical-only model and is an estimate.
+group modules (commit be04f16, r30, r31), the mends of r33 (commit
+777d3bb) and the two mends of r35 (refused elements retried after a random
+delay of the head report, and no mark by the second store of a pair on a
+vector already transferred). In r35 the slice was rebuilt from synthesis
+on it, with its landing and bank inputs constrained against the top's
+clock, and the routed top of r34 (built on the slice views of r34, whose
+LEF is byte-identical to r35's) was reworked by its ECO round against the
+new slice views. The slice misses hold by 17.4 ps at FF and clock slew at
+TT inside itself, and its routed utilization is over the band; the top's
+results are in section Status. Every miss is listed in `signoff/pending`.
+The figures come from the runs named in the last column, those of r35 from
+commits 19fb920 to f76e20d. Every
+SRAM timing and power figure rests on the register files' typical-only
+model and is an estimate.
 
 The targets and the measured figures are given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.896 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.906 mean over seeds 1 to 40, lowest 6.783 (seed 32), every seed under 7.0: **missed** | bench `workload`, r33; performance model document, section Bench workload |
+| Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.969 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.912 mean over seeds 1 to 40, lowest 6.791 (seed 5), highest 6.992, every seed under 7.0: **missed** | bench `workload`, r35; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | met: slice of r34 after its ECO round, setup +19.3 ps at SS, hold +5.4 ps at FF in the functional mode, every mode and corner met (sign-off and flat timing agree); the round's threshold-voltage swaps (ten cells) took setup from -2.7 ps; base route before the round -14.6 ps at SS | `signoff run`, `scripts/flat_timing.tcl`, r33, r34 |
-| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode: setup -405.1 ps at SS (436 endpoints), hold -86.6 ps at FF (1,001 endpoints); its ECO round left the route with violations, so no top after a round exists | `scripts/flat_timing.tcl`, r34 |
-| Slew | 0.32 ns | slice: none over the limit on the r34 slice (electrical group passes); top of r34 before its ECO round: 526 slew violations on the flow SDC | `signoff run`, r34 |
-| Detailed routing | no violation | slice of r33 clean after 5 passes in 40 min on eight threads (23.6 GB, 596.1 mm, 771,541 vias), its ECO round clean after three passes (130 cells added, r34 the same); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r34 stopped with 1,277 violations that passes 4 to 64 did not reduce | r33, r34 |
-| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 59,696 cells at synthesis on the RTL of record, 63,430 placed on the routed slice of r33; the size check passes | `signoff run`, r33 |
+| Slice setup and hold, routed and extracted | met | setup met, hold **missed**: slice of r35 after its ECO round, setup +20.8 ps at SS, hold -17.4 ps at FF on 14 endpoints of the refetch queue behind split clock leaves (sign-off agrees); base route before the round -12.2 ps and -13.5 ps on the flow SDC | `signoff run`, r35 |
+| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode on the slice of r34: setup -405.1 ps at SS, hold -86.6 ps at FF; its ECO round of r35 against the new slice views estimated setup -90.9 ps at SS (`st_addr` into slice 0) and hold +5.0 ps at FF after repair, and did not finish its route, so no top after a round exists | `scripts/flat_timing.tcl`, r34; `make top-eco`, r35 |
+| Slew | 0.32 ns | slice of r35: none over the limit (electrical group passes); clock slew inside the slice 106.7 ps at TT on 82 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r35 |
+| Detailed routing | no violation | slice of r35 clean after 5 passes in 47 min 55 s on eight threads (24.7 GB, 626.7 mm, 840,150 vias), its ECO round clean after five passes (573 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r35 read 31,503 and 1,897 violations, restarted its route after DRT-1231 and was stopped unfinished | r34, r35 |
+| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,971 cells at synthesis on the RTL of record, 69,499 on the routed slice of r35; the size check passes | `signoff run`, r35 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
-| Slice utilization | 52% routed | 52.8% on the r34 slice after its ECO round, inside the 50 to 54% band | `scripts/check_routed.tcl`, r34 |
+| Slice utilization | 52% routed | 56.7% on the r35 slice after its ECO round, over the 50 to 54% band (**missed**): the r35 mends add 5,275 cells at synthesis and the new input budgets 3,394 hold buffers | `scripts/check_routed.tcl`, r35 |
 | Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
-| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
-| Power | none | slice not measured on r33 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
-| SLVT share | at most 32% | slice of r34: 1,645 of 63,430 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py`, r34 |
+| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33 or r35, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
+| Power | none | slice not measured on r33 or r35 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
+| SLVT share | at most 32% | slice of r35: 1,826 of 69,499 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py`, r35 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Scan | full scan, ICG gating | both chains of the r34 slice flush (5,217 and 5,216 flops); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r34 |
+| Scan | full scan, ICG gating | both chains of the r34 slice flushed (5,217 and 5,216 flops); not run on the slice of r35; all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r34 |
 | Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
 | Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
 
@@ -71,10 +72,10 @@ from a report, a review or a failing test, and is named with that reason in
 its run record. Two have been taken: the emitter's landed bitmap as eight
 kept group modules (commit be04f16), for the strip centre's wiring demand
 (r26, r28, design review C8), proved cycle-equivalent to the frozen emitter
-(r30); and the three mends of commit 777d3bb (r33), each against a rule of
-the interface document and each with a bench case that fails on the RTL
-before it. The throughput miss (C6) is the reason for an RTL change that
-has not been made.
+(r30); the three mends of commit 777d3bb (r33) and the two of commit
+19fb920 (r35), each against a rule of the interface document and each with
+a bench case that fails on the RTL before it. The throughput miss (C6) is
+the reason for an RTL change that has not been made.
 
 Closed: the specification (`doc/`), the Murphi models of the hazard
 protocol, the reference and throughput models, the RTL of both levels, the
@@ -88,23 +89,31 @@ doctored input or, for flat timing, on the slice's base route of r33 (setup
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The top of r34 (RTL of record) was given its tree again on the routed
-  slice's views (426 s), routed globally (1,941 s, no overflow, setup
-  -95.3 ps on the flow SDC after repair) and routed in detail, clean after
-  seven passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm,
-  1,012,801 vias). Before its ECO round it read setup -186.0 ps at SS and
-  hold -98.4 ps at FF (bank responses into the slices), with 526 slew
-  violations, on the flow SDC, which also times the test ports at the
-  functional period. Its ECO round (repair estimated at setup -39.9 ps and hold +5.0 ps, with 6,432 cells added, 3,919 of them hold buffers) left 1,277 violations in the strip's centre that detailed routing did not clear in 64 passes, so it wrote no result and the top's sign-off has not run on it.
-- The slice of r34 meets setup and hold at every mode and corner (setup
-  +19.3 ps at SS, hold +5.4 ps at FF, in sign-off and flat timing). Its
-  ECO round repairs on estimated wires, and the routed result read 24 ps
-  short of the estimate (-2.7 ps at SS); the round now ends with
-  threshold-voltage swaps on the routed wires (`flow/common/vt_swap.tcl`:
-  ten cells of the store pick, none in the ports' cones, so the timing
-  views for the top are unchanged). Its whole sign-off run ends SIGNOFF OPEN: 22 groups pass, and bench, coverage, mutants, gatesim, power, ir and record stay open on their pending rows. The workload run's
-  miss also fails its gate-level runs and leaves power and drop
-  unmeasured, and the record check finds the figures of the slice of r24.
+- The slice of r35 (RTL of record, landing and bank inputs constrained
+  against the top's clock) routed clean in 47 min 55 s and its ECO round
+  in five passes, and meets setup (+20.8 ps at SS). It misses hold by
+  17.4 ps at FF on 14 entry registers of the refetch queue, whose clock
+  leaves the round splits: its repair allowed 25 ps of extra hold
+  uncertainty there and read +5.0 ps on estimated wires. Its clock slew
+  inside the slice reads 106.7 ps at TT on 82 pins of the free-order
+  slots, against 60 ps. Its routed utilization is 56.7%, over the 50 to
+  54% band, since the mends of r35 add 5,275 cells and the input budgets
+  3,394 hold buffers. Its sign-off was run in two parts (runs/r35,
+  section 3): 19 groups pass, slack and clocks fail on the misses above,
+  the routing group's rule check was killed for memory beside the top's
+  route and is not judged, and bench, coverage, mutants, gatesim, power
+  and ir stay open on the workload run's miss.
+- The top was not rebuilt. Its ECO round (`make top-eco
+  TOP_ECO_BASE=...`) took the routed top of r34, whose slice LEF is
+  byte-identical to r35's, and repaired it against the r35 slice views:
+  before it, setup -186.0 ps at SS and hold -81.6 ps at FF on the flow
+  SDC, with the landing and bank inputs no longer leading the hold list;
+  after repair (estimated) setup -90.9 ps (`st_addr` into slice 0) and
+  hold +5.0 ps, with 2,721 hold buffers (3,919 in r34's round). Its route
+  read 31,503 and 1,897 violations, stopped on DRT-1231 at a net the round
+  had not touched, restarted after stripping it, and was stopped
+  unfinished. No top after an ECO round exists, and the top's sign-off has
+  not run on the RTL of record.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle (mean 6.906, lowest 6.783), and
@@ -214,7 +223,10 @@ routing read the routed slice's, or the globally routed slice's with
 perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `slice-grt`, `slice-route`, `slice-eco`, `slice-eco-report`,
 `slice-abstract-eco`, `top-place`, `top-report`, `top-cts`, `top-grt`,
-`top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make
+`top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make top-eco
+TOP_ECO_BASE=X.odb` (X.spef beside it) runs the top's ECO round on a routed
+top built on earlier slice views whose LEF is unchanged, as r35 did with the
+routed top of r34. `make
 strip-crossings [CROSS_ODB=...]` counts the nets across each vertical cut
 line of the placed top, the demand on the strip's horizontal tracks. The top's
 detailed route peaked at 24.4 GB (r31), so it should have the machine to
