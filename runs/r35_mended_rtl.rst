@@ -170,8 +170,9 @@ store address's long wire from the store sorter to slice 0.
 The detailed route read 31,503 and then 1,897 violations, and stopped in
 its third pass with DRT-1231 on ``u_issue_alloc/count[1][117]/SE``, a net
 the round had not touched. The round stripped that net and routed again.
-That second route had not finished when the session's runs were stopped,
-so no top after an ECO round exists, and the top's sign-off has not run.
+That second route was stopped 30% into its first pass (11,485
+violations), since it could not end in the time left; no top after an ECO
+round exists, and the top's sign-off has not run.
 
 5. Left open
 ============

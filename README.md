@@ -112,7 +112,7 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   hold +5.0 ps, with 2,721 hold buffers (3,919 in r34's round). Its route
   read 31,503 and 1,897 violations, stopped on DRT-1231 at a net the round
   had not touched, restarted after stripping it, and was stopped
-  unfinished. No top after an ECO round exists, and the top's sign-off has
+  30% into the restarted route's first pass. No top after an ECO round exists, and the top's sign-off has
   not run on the RTL of record.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
