@@ -26,28 +26,30 @@ the clock tree and the outline (implementation plan, section Late change).
 The ECO stage that builds it (``make top-eco-late``) has not yet run on a
 routed base of the RTL of record.
 
-The block is not signed off. The RTL of record is commit 777d3bb (r33): the
+The block is not signed off. The RTL of record is commit 19fb920 (r35): the
 RTL frozen at commit 756fd6a with the emitter's landed bitmap as eight group
-modules and three mends to the bank retries, stores after a transfer and
-the ring reset. The slice of record is the routed slice of r33 after its ECO
-round. The top of the RTL of record is routed only globally (r33), so the
-top's column gives the latest routed top, r32 on the RTL before the mends,
-before its ECO round. The figures marked as estimates rest on the register
-files' typical-only model (section `Register-file figures`_).
+modules, the three mends of r33 (bank retries, stores after a transfer, the
+ring reset) and the two of r35 (retries of refused elements after a random
+delay, no mark by the second store of a pair on a transferred vector). The
+slice of record is the routed slice of r35 after its ECO round. No top of
+the RTL of record has finished an ECO round, so the top's column gives the
+routed top of r34 before its round, timed flat with the slice of r34. The
+figures marked as estimates rest on the register files' typical-only model
+(section `Register-file figures`_).
 
 ============================================  ============  ================  ==================
-Figure                                        Limit         Slice (r33)       Top (r32, before
+Figure                                        Limit         Slice (r35)       Top (r34, before
                                                                               its ECO round)
 ============================================  ============  ================  ==================
-Setup slack, worst, SS                        met           -2.7 ps           -205.8 ps (flat)
-Hold slack, worst, FF                         met           +5.4 ps           not measured
+Setup slack, worst, SS                        met           +20.8 ps          -405.1 ps (flat)
+Hold slack, worst, FF                         met           -17.4 ps          -86.6 ps (flat)
 Static drop (estimate)                        slice 1.0%,   not measured      not judged
                                               top 2.0%      (workload fails)
 Power at TT on the bench workload (estimate)  none          not measured      not judged
-Clock insertion and skew, SS                  595 ps,       (slice alone)     733.8 ps, 247.7 ps
+Clock insertion and skew, SS                  595 ps,       (slice alone)     759.4 ps, 190.3 ps
                                               100 ps
-Sign-off run                                  SIGNOFF PASS  SIGNOFF FAIL,     not run
-                                                            21 groups pass
+Sign-off run                                  SIGNOFF PASS  SIGNOFF FAIL      not run
+                                                            (slack, clocks)
 ============================================  ============  ================  ==================
 
 Clocks and modes
@@ -277,11 +279,15 @@ following:
 - The throughput with 2% conflicting elements is under the specification's
   7.0 elements per cycle on every seed of the bench workload (performance
   document, section Bench workload).
-- The slice of r33 misses setup by 2.7 ps at SS on two endpoints inside the
-  slice, so its timing views carry that path.
-- The top of the RTL of record is routed only globally. The latest routed
-  top (r32, RTL before the mends) read a clock insertion of 733.8 ps with
-  247.7 ps of skew at SS against 595 ps and 100 ps, before its ECO round.
+- The slice of r35 misses hold by 17.4 ps at FF on 14 registers of its
+  refetch queue, and clock slew at TT on 82 pins of its free-order slots.
+  Neither lies on a port path, so the timing views do not carry them.
+- The slice's landing (``land_*``) and bank inputs are constrained 100 ps
+  before the slice's mean clock arrival, because the top clocks the
+  slices' registers about 170 ps after its own mean at FF.
+- No top of the RTL of record has finished its ECO round. The routed top
+  of r34 read a clock insertion of 759.4 ps with 190.3 ps of skew at SS
+  against 595 ps and 100 ps before its round.
 - The ``gv`` link misses the late change's 590 ps in the what-if report on
   the placement of r31 (captures by 53.3 ps, ``gv_data`` outputs by
   127.3 ps, ideal clock), which is left to the late change's ECO.
