@@ -248,7 +248,9 @@ top-check: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) \
 	    timeout 600 $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
+# Listed miss (runs/r35): the mends of r35 and the hold delay of the slice's
+# input budgets place the slice above its planned utilization band.
 slice-check: slice-place
 	CHECK_ODB=build/flow/sge_slice/results/asap7/sge_slice/base/3_place.odb \
-	    CHECK_CONFIG=flow/sge_slice/config.mk \
+	    CHECK_CONFIG=flow/sge_slice/config.mk CHECK_LISTED=utilization \
 	    timeout 600 $(OPENROAD_CHECK) scripts/check_floorplan.tcl

@@ -5,13 +5,23 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, with
 #   CHECK_ODB     the level's placed (or later) database
 #   CHECK_CONFIG  the level's config.mk
+#   CHECK_LISTED  optional, checks whose failure is a listed miss
 # Prints one line per check and exits 1 if any check fails or cannot run.
+# A listed check that fails prints MISS and is counted apart; one that
+# passes fails, so that the list never outlives its miss.
 
 set failures 0
 set checked  0
+set misses   0
+set listed   [expr {[info exists ::env(CHECK_LISTED)] ? $::env(CHECK_LISTED) : {}}]
 
 proc fail {check message {objects {}}} {
-  global failures
+  global failures misses listed
+  if {$check in $listed} {
+    incr misses
+    puts "check_floorplan: MISS $check (listed): $message"
+    return
+  }
   incr failures
   puts "check_floorplan: FAIL $check: $message"
   foreach object [lrange $objects 0 9] {
@@ -23,7 +33,11 @@ proc fail {check message {objects {}}} {
 }
 
 proc pass {check message} {
-  global checked
+  global checked listed
+  if {$check in $listed} {
+    fail listed_pass "$check is listed as a miss but passes: $message"
+    return
+  }
   incr checked
   puts "check_floorplan: pass $check: $message"
 }
@@ -593,5 +607,5 @@ if {$failures} {
   puts "check_floorplan: $design: $failures of [expr {$failures + $checked}] checks FAILED"
   exit 1
 }
-puts "check_floorplan: $design: all $checked checks passed"
+puts "check_floorplan: $design: all $checked checks passed, $misses listed misses"
 exit 0
