@@ -97,7 +97,8 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   uncertainty there and read +5.0 ps on estimated wires. Its clock slew
   inside the slice reads 106.7 ps at TT on 82 pins of the free-order
   slots, against 60 ps. Its routed utilization is 56.7%, over the 50 to
-  54% band, since the mends of r35 add 5,275 cells and the input budgets
+  54% band (52.6% at placement against 44 to 50%, which CI's floorplan
+  check reports as a listed miss), since the mends of r35 add 5,275 cells and the input budgets
   3,394 hold buffers. Its sign-off was run in two parts (runs/r35,
   section 3): 19 groups pass, slack and clocks fail on the misses above,
   the routing group's rule check was killed for memory beside the top's
