@@ -238,13 +238,15 @@ module sge_refetch_queue #(
   // Head report
   // ==========================================================================
 
-  // The way from the head report back to the bank is a fixed pipeline, so
-  // retries paced by it alone repeat with one interval, and a bank ready in
-  // some phases of a period can refuse every one of them. While the head is
-  // a refused element, its report is dropped in each cycle in which a
-  // free-running LFSR bit is set, which adds a random delay to each retry.
-  logic [15:0] retry_lfsr;
-  logic        head_refused;
+  // The way from the head report back to the bank is a fixed pipeline, and
+  // the bank port gives a refetch grant to whatever head matches its lane
+  // and parity, so any report can carry a refused element back at a fixed
+  // interval. While any refused element waits, every head report is
+  // dropped in each cycle in which a free-running LFSR bit is set, which
+  // adds a random delay to each retry.
+  logic [15:0]            retry_lfsr;
+  logic [COUNT_WIDTH-1:0] refused_count;
+  logic                   refused_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -253,13 +255,29 @@ module sge_refetch_queue #(
       retry_lfsr <= {retry_lfsr[14:0], retry_lfsr[15] ^ retry_lfsr[13] ^ retry_lfsr[12] ^ retry_lfsr[10]};
   end
 
-  assign head_refused = entry_refused[head];
+  // refused entries held
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused_count <= '0;
+    else
+      refused_count <= refused_count + COUNT_WIDTH'(refusal_valid)
+                       - COUNT_WIDTH'(pop && entry_refused[head]);
+  end
+
+  assign refused_waiting = refused_count != '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
+      assert (refused_count <= count);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       rf_valid <= 1'b0;
     else
-      rf_valid <= head_valid && !head_dead && !(head_refused && retry_lfsr[15]);
+      rf_valid <= head_valid && !head_dead && !(refused_waiting && retry_lfsr[15]);
   end
 
   always_ff @(posedge clk) begin
