@@ -33,12 +33,12 @@ SLICE_FLOOR_INPUTS = $(SLICE_CONFIG) flow/sge_slice/pins.tcl flow/sge_slice/macr
                      flow/sge_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_GPL_INPUTS   = $(SLICE_CONFIG) flow/sge_slice/global_place.tcl flow/common/scan_stitch.tcl
 SLICE_PLACE_INPUTS = $(SLICE_CONFIG) flow/sge_slice/resize.tcl
-SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/common/clock_wire.tcl flow/sge_slice/post_cts.tcl \
+SLICE_CTS_INPUTS   = $(SLICE_BACKEND) flow/common/clock_wire.tcl flow/common/clock_leaves.tcl flow/sge_slice/post_cts.tcl \
                      flow/common/scan_reorder.tcl constraints/sge_slice.sdc
 SLICE_GRT_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/fastroute.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_BACKEND)
 SLICE_FINISH_INPUTS = $(SLICE_BACKEND)
-SLICE_ECO_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/eco.tcl flow/common/vt_swap.tcl flow/sge_slice/fastroute.tcl \
+SLICE_ECO_INPUTS   = $(SLICE_BACKEND) flow/sge_slice/eco.tcl flow/common/clock_leaves.tcl flow/common/vt_swap.tcl flow/sge_slice/fastroute.tcl \
                      constraints/sge_slice.sdc constraints/sge_slice_func.sdc constraints/sge_slice_shift.sdc
 
 SLICE_SYNTH_OUTPUTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \

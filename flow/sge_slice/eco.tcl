@@ -124,64 +124,10 @@ global_route -start_incremental
 # Clock leaf splits
 # ----------------------------------------------------------------------------
 
-# The refetch queue's slot registers spread over the slice's height, and the
-# tree builder gave each slot's gated clock a leaf of 8 registers over up to
-# 130 um, whose far pins saw 86 ps of slew at TT against 60 ps. Such a leaf
-# is cut by the median along its longer side until each part spans at most
-# 60 um (half perimeter), and each part gets a buffer at its centre.
-proc leaf_groups {pins limit} {
-    if {[llength $pins] < 2} {
-        return [list $pins]
-    }
-    set xs [lmap pin $pins {lindex $pin 0}]
-    set ys [lmap pin $pins {lindex $pin 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $limit} {
-        return [list $pins]
-    }
-    set sorted [lsort -integer -index [expr {$height > $width ? 1 : 0}] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [leaf_groups [lrange $sorted $half end] $limit]]
-}
-
-set leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set split_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal]} continue
-        if {![$master isSequential] && ![string match fakeregfile* [$master getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $x $y $iterm]
-    }
-    if {[llength $sinks] < 2} continue
-    set groups [leaf_groups $sinks [expr {60 * $dbu}]]
-    if {[llength $groups] < 2} continue
-    foreach group $groups {
-        set count [llength $group]
-        set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / double($count))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double($count))}]
-        set buffer [odb::dbInst_create $block $leaf_buffer clock_leaf_split_$split_count]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set part [odb::dbNet_create $block clock_leaf_split_${split_count}_net]
-        $part setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $part
-        foreach pin $group {
-            set iterm [lindex $pin 2]
-            $iterm disconnect
-            $iterm connect $part
-        }
-        incr split_count
-    }
-    puts "eco: clock leaf [$net getName] cut into [llength $groups] parts"
-}
-puts "eco: $split_count clock leaf buffers"
+# The tree stage cuts leaves that span more than 60 um. A leaf that repair
+# or legalization stretched since then is cut here.
+source [file join [file dirname [file normalize [info script]]] .. common clock_leaves.tcl]
+set split_count [clock_leaves::split_leaves eco: 60 BUFx12f_ASAP7_75t_SL eco_clock_leaf_split]
 
 # ----------------------------------------------------------------------------
 # Slew, setup and hold repair
@@ -189,21 +135,26 @@ puts "eco: $split_count clock leaf buffers"
 
 # The slew margin keeps repaired nets under the 0.32 ns limit once their
 # estimated wires are routed. On r33's slice the routed round read 13 ps
-# worse than its estimate in setup (hazard loop, SS) and in hold at the
-# registers behind the split clock leaves (FF), whose new leaf nets are
-# only estimated here. Setup repair keeps 20 ps, and those registers get
-# 15 ps of extra hold uncertainty for the repair alone. A 20 ps hold
-# margin everywhere added 7,389 buffers. Setup repair clones no gate: a
+# worse than its estimate in setup (hazard loop, SS), so setup repair keeps
+# 20 ps. Registers behind a leaf cut by this round sit on estimated clock
+# wires and get 25 ps of extra hold uncertainty for the repair alone (r35's
+# routed round still read 17 ps short behind such cuts, which is why the
+# tree stage now makes them). A 20 ps hold margin everywhere added 7,389
+# buffers. Setup repair clones no gate: a
 # clone placed by the round drove 14.5 fF at 224 ps of slew once routed
 # and left the hazard loop at -44 ps.
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -verbose
 
-set split_sinks [get_pins -of_objects [get_nets clock_leaf_split_*_net] -filter "direction == input"]
-puts "eco: [llength $split_sinks] clock pins behind split leaves"
-set_clock_uncertainty -hold 25 $split_sinks
+if {$split_count > 0} {
+    set split_sinks [get_pins -of_objects [get_nets eco_clock_leaf_split_*_net] -filter "direction == input"]
+    puts "eco: [llength $split_sinks] clock pins behind split leaves"
+    set_clock_uncertainty -hold 25 $split_sinks
+}
 repair_timing -hold -setup_margin 20 -hold_margin 5 -verbose
-unset_clock_uncertainty -hold $split_sinks
+if {$split_count > 0} {
+    unset_clock_uncertainty -hold $split_sinks
+}
 
 # An endpoint that hold repair leaves behind gets a buffer of its own ahead
 # of its pin.

@@ -10,6 +10,20 @@ read_sdc $::env(SLICE_SDC)
 
 source [file join [file dirname $::env(POST_CTS_TCL)] .. common scan_reorder.tcl]
 
+# Clock leaves
+
+# The refetch queue's slot registers spread over the slice's height, and the
+# tree builder gave each slot's gated clock a leaf of 8 registers over up to
+# 130 um, whose far pins saw 86 ps of slew at TT against 60 ps. Such a leaf
+# is cut here, before hold repair, so that repair and the route see it. The
+# builder also left some leaf buffers of the free-order slots 26 um from
+# their registers, at 107 ps of routed slew (r35), so a leaf buffer far
+# from its registers is moved to their centre.
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common clock_leaves.tcl]
+clock_leaves::split_leaves post_cts: 60 BUFx12f_ASAP7_75t_SL clock_leaf_split
+clock_leaves::centre_buffers post_cts: 10
+detailed_placement
+
 # Scan output port buffers
 
 # The scan stitch takes the port buffers off the scan outputs to connect
