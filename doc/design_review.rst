@@ -561,11 +561,11 @@ whose covering run has not been made names the run that will cover it.
        edge at time 0), and the slice's final netlist read 6.967 on the
        bench seed from an all-ones start (r31). With the stimulus made a
        function of the seed alone and the aimed stores drawn at random
-       per element taken, so that two can fall in one cycle, seeds 1 to
-       40 give 6.906 on average, lowest 6.783 (seed 32). Open: the reason
-       for an RTL change that raises the sustained figure.
-     - ``workload``, 40 seeds, r33: every seed under 7.0, the bench seed
-       6.896.
+       per element taken, so that two can fall in one cycle, every seed
+       of 1 to 40 falls under 7.0 (performance model document, section
+       Bench workload). Open: the reason for an RTL change that raises
+       the sustained figure.
+     - ``workload``, 40 seeds, r36: every seed under 7.0.
    * - C7
      - The top-level floorplan gave the outline as about 3.2:1 in its text
        and 3.48:1 in its table (923.616 x 265.14 um).

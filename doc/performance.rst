@@ -236,15 +236,16 @@ is 20,000 cycles: shorter windows spread the figure by about 0.2 between
 seeds, and 40,000 cycles take about 23 s per run, more than the bench's time
 allows beside its other runs.
 
-The figures over seeds 1 to 40 on the RTL of record (r33) are given below.
+The figures over seeds 1 to 40 on the RTL of record (r36) are given below.
 
 ==========  ======  ======  ===============  ===============  ==========  ===========
 Window      Seeds   Mean    Min              Max              Std. dev.   Below 7.0
 (cycles)
 ==========  ======  ======  ===============  ===============  ==========  ===========
-20,000      1-40    6.906   6.783 (seed 32)  6.987 (seed 34)  0.050       all 40
+20,000      1-40    6.912   6.791 (seed 5)   6.992 (seed 16)  0.048       all 40
 ==========  ======  ======  ===============  ===============  ==========  ===========
 
-The bench seed (1) gives 6.896, so the ``workload`` run fails. The block
-does not reach the specification's 7.0 elements per cycle on this workload.
+The standard deviation is that of the sample. The bench seed (1) gives
+6.969, so the ``workload`` run fails. The block does not reach the
+specification's 7.0 elements per cycle on this workload.
 This is a listed miss (design review C6).

@@ -117,8 +117,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   not run on the RTL of record.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
-  to 40 falls under 7.0 elements per cycle (mean 6.906, lowest 6.783), and
-  the bench's `workload` run fails on its seed (6.896). This is a listed
+  to 40 falls under 7.0 elements per cycle, and the bench's `workload` run
+  fails on its seed. The figures are given once, in the performance model
+  document, section Bench workload. This is a listed
   miss and the reason for an RTL change that has not been made. Since the
   tool runs coverage, mutants and the gate-level runs only when every bench
   run passes, none of them has measured the RTL of record; CI runs them and
