@@ -47,6 +47,13 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [all_outputs]
 
+# The slices' timing views give their input pins no transition limit, so a
+# long top-level net into a slice pin was never repaired: st_addr[11] of the
+# routed top of r34 reached slices 0 to 4 from one buffer over 615 um of
+# wire, at 2.2 ns of slew. The specification's 320 ps is set on the whole
+# design.
+set_max_transition 320 [current_design]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------

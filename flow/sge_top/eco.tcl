@@ -188,7 +188,26 @@ foreach inst [$block getInsts] {
         dict set touched $name 1
     }
 }
+
+# DRT-1231 (a pin without an access point) stopped r35's round in its
+# second pass on this pin of an untouched net, and the retry started the
+# route again, so its net is routed afresh from the first pass.
+set blocked_pins {
+    {u_issue_alloc/count\[1\]\[117\]$_SDFF_PN0_/SE}
+}
 set rerouted 0
+foreach pin_name $blocked_pins {
+    set split [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "top_eco: no instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
 foreach net [$block getNets] {
     if {![routed_net $net] || [$net getWire] eq "NULL"} continue
     set name [$net getName]
