@@ -209,6 +209,7 @@ module sge_tb;
   bit   hold_cmd;
   int   gv_mode;                // 0 ready, 1 random, 2 held low, 3 one cycle in gv_period
   int   gv_period;
+  int   gv_phase;
   int   gv_ready_pct;
   int   st_hit_permille;        // per store slot, aimed at an element in flight
   int   st_share_permille;      // stores aimed at elements in flight, per element taken
@@ -554,7 +555,7 @@ module sge_tb;
       case (gv_mode)
         0:       gv_ready = 1'b1;
         1:       gv_ready = $urandom_range(99) < gv_ready_pct;
-        3:       gv_ready = (cycle + 1) % gv_period == 0;
+        3:       gv_ready = (cycle + 1) % gv_period == gv_phase;
         default: gv_ready = 1'b0;
       endcase
     end
@@ -2839,6 +2840,189 @@ module sge_tb;
     wait_drain(400, "bank phase gather");
   endtask
 
+  // One element in a bank that is ready one cycle in a period, its first
+  // request refused, and one store to its word one to eight cycles later
+  // while it waits for the retry. The phase is set from the request latency
+  // of an idle block, measured once, so that the first request falls in a
+  // cycle that is not ready. A case whose first request is accepted anyway
+  // tests nothing and is only counted. The element can be requested once
+  // for the refusal and once more for the store, so it gets the limit twice.
+  localparam int STORE_BANK        = 5;
+  localparam int STORE_DELAYS      = 8;
+  localparam int PHASE_STORE_LIMIT = 2 * PHASE_LIMIT;
+
+  int phase_request_latency;
+  int phase_store_cases;
+  int phase_store_late;
+  int phase_store_accepted;
+  int phase_store_longest;
+
+  function automatic void phase_store_gather(int bank, output logic [31:0] address);
+    word_list.push_back(word_in_bank(bank));
+    for (int j = 1; j < 8; j++)
+      word_list.push_back(word_in_bank((bank + j) % 8));
+    add_gather(LIST, random_base(), 2'd2, 32'd8, 0);
+    address = lane_address(expected_queue[expected_queue.size() - 1], 0);
+  endfunction
+
+  task automatic phase_store_probe();
+    logic [31:0] address;
+    int start;
+
+    settle("bank phase store probe");
+    start = cycle;
+    phase_store_gather(STORE_BANK, address);
+    while (!first_request_cycle.exists(address[31:2]) && cycle - start < 200)
+      @(sampled);
+    if (!first_request_cycle.exists(address[31:2]))
+      fail("bank phase store probe: no request for lane 0 within 200 cycles of the descriptor");
+    else
+      phase_request_latency = first_request_cycle[address[31:2]] - start;
+    wait_drain(400, "bank phase store probe");
+  endtask
+
+  task automatic bank_phase_store_case(int bank, int period, int offset, int delay);
+    logic [31:0] address;
+    int id;
+    int start;
+    int refused;
+    int phase;
+
+    settle("bank phase store");
+    start = cycle;
+    phase = (start + phase_request_latency + offset) % period;
+    bank_ready_period[bank] = period;
+    bank_ready_phase[bank] = phase;
+    phase_requests[bank] = 0;
+    phase_residues[bank] = '0;
+    id = next_vector_id;
+    phase_store_gather(bank, address);
+
+    // Store after the first refusal
+    while (!first_request_cycle.exists(address[31:2]) && cycle - start < 200)
+      @(sampled);
+    refused = -1;
+    if (!first_request_cycle.exists(address[31:2]))
+      fail($sformatf("bank phase store: no request for lane 0 in bank %0d within 200 cycles of the descriptor", bank));
+    else if (accepts_of(address) > 0)
+      phase_store_accepted++;
+    else begin
+      refused = cycle;
+      schedule_store(refused + delay, 0, address);
+      phase_store_cases++;
+    end
+
+    while (!transfer_cycle.exists(id) && cycle - start < PHASE_STORE_LIMIT)
+      @(sampled);
+    if (refused >= 0 && (accepts_of(address) == 0 || !transfer_cycle.exists(id))) begin
+      phase_store_late++;
+      fail($sformatf("bank phase store: bank %0d ready only in cycles %0d mod %0d, lane 0 refused in cycle %0d and stored %0d cycles later: %s after %0d requests, in cycles %s mod %0d, vector %0d %s after %0d cycles",
+                     bank, phase, period, refused, delay, accepts_of(address) > 0 ? "loaded" : "not loaded",
+                     phase_requests[bank], residues_text(phase_residues[bank], period), period, id,
+                     transfer_cycle.exists(id) ? "transferred" : "not transferred", PHASE_STORE_LIMIT));
+    end else if (refused >= 0 && transfer_cycle[id] - start > phase_store_longest)
+      phase_store_longest = transfer_cycle[id] - start;
+
+    bank_ready_period[bank] = 0;
+    wait_drain(400, "bank phase store");
+  endtask
+
+  // Random gathers with every bank ready in even cycles and gv_ready high
+  // in odd cycles, and stores at elements in flight. Vectors may wait while
+  // the stores go on, so the limit counts from the last store.
+  localparam int STORE_TRAFFIC_CYCLES = 6000;
+  localparam int STORE_TRAFFIC_LIMIT  = 6000;
+
+  task automatic bank_phase_store_traffic();
+    int start;
+    int stopped;
+    int left;
+    int vectors;
+    string waiting;
+
+    // Traffic and stores
+    settle("bank phase store traffic");
+    for (int k = 0; k < 8; k++) begin
+      bank_ready_period[k] = 2;
+      bank_ready_phase[k] = 0;
+    end
+    gv_mode = 3;
+    gv_period = 2;
+    gv_phase = 1;
+    feed_kind = UNIFORM;
+    feed_scale_max = 2;
+    feed_enable = 1'b1;
+    st_hit_permille = 150;
+    start = cycle;
+    vectors = vectors_since_reset;
+    wait_cycles(STORE_TRAFFIC_CYCLES);
+    feed_enable = 1'b0;
+    st_hit_permille = 0;
+    stopped = cycle;
+
+    // Drain after the last store
+    while (!drained() && cycle - stopped < STORE_TRAFFIC_LIMIT)
+      @(sampled);
+    left = expected_queue.size();
+    if (left > 0) begin
+      vector_t vector;
+      vector = expected_queue[0];
+      waiting = "";
+      for (int j = 0; j < 8; j++) begin
+        logic [29:0] word;
+        word = vector.addr[32*j+2 +: 30];
+        if (vector.mask[j] && last_refusal_cycle.exists(word)
+            && (!last_accept_cycle.exists(word) || last_accept_cycle[word] < last_refusal_cycle[word]))
+          waiting = {waiting, waiting.len() > 0 ? ", " : "",
+                     $sformatf("lane %0d in bank %0d, %0d loads, last refused in cycle %0d", j, word[2:0],
+                               accepts_of({word, 2'b00}), last_refusal_cycle[word])};
+      end
+      fail($sformatf("bank phase store traffic: banks ready in even cycles, gv_ready in odd cycles, stores at elements in flight in cycles %0d to %0d: %0d vectors not transferred %0d cycles after the last store, oldest vector %0d %s",
+                     start, stopped, left, STORE_TRAFFIC_LIMIT, vector.id,
+                     waiting.len() > 0 ? {"waits for ", waiting} : "has no lane refused since its last load"));
+    end
+    note($sformatf("bank phase store traffic: %0d vectors in %0d cycles with stores at elements in flight, %0d left %0d cycles after the last store, limit %0d",
+                   vectors_since_reset - vectors, STORE_TRAFFIC_CYCLES, left, cycle - stopped, STORE_TRAFFIC_LIMIT));
+
+    // Every bank ready again
+    for (int k = 0; k < 8; k++)
+      bank_ready_period[k] = 0;
+    gv_mode = 0;
+    gv_period = 4;
+    gv_phase = 0;
+    wait_drain(4000, "bank phase store traffic");
+  endtask
+
+  task automatic bank_phase_store_group();
+    int periods [] = '{2, 3, 4, 6, 8, 12, 16};
+    phase_store_cases = 0;
+    phase_store_late = 0;
+    phase_store_accepted = 0;
+    phase_store_longest = 0;
+    phase_store_probe();
+    foreach (periods[n]) begin
+      int late;
+      int cases;
+      late = phase_store_late;
+      cases = phase_store_cases;
+      // Every ready cycle after the refusal, with half the store delays to
+      // keep the run short. The delays alternate with the offset.
+      for (int offset = 1; offset < periods[n]; offset++) begin
+        for (int delay = 2 - offset % 2; delay <= STORE_DELAYS; delay += 2) begin
+          watchdog_cycles += PHASE_STORE_LIMIT + 400;
+          bank_phase_store_case((STORE_BANK + phase_store_cases + phase_store_accepted) % 8, periods[n], offset, delay);
+        end
+      end
+      note($sformatf("bank phase store: ready one cycle in %0d, %0d of %0d cases late", periods[n],
+                     phase_store_late - late, phase_store_cases - cases));
+    end
+    note($sformatf("bank phase: one store 1 to %0d cycles after the first refusal, %0d of %0d cases late, %0d first requests accepted and not counted, longest wait %0d cycles, limit %0d, request %0d cycles after the descriptor",
+                   STORE_DELAYS, phase_store_late, phase_store_cases, phase_store_accepted, phase_store_longest,
+                   PHASE_STORE_LIMIT, phase_request_latency));
+    if (phase_store_cases == 0)
+      fail("bank phase store: no first request was refused, so no case ran");
+  endtask
+
   // ==========================================================================
   // Stores to the words of transferred vectors
   // ==========================================================================
@@ -3624,6 +3808,11 @@ module sge_tb;
     note($sformatf("bank phase: two and three elements in one bank at periods 3 to 16, %0d of %0d cases late, longest wait %0d cycles, limit %0d per element",
                    phase_group_late, phase_group_cases, phase_group_longest, PHASE_LIMIT));
 
+    // One store to a refused element
+    bank_phase_store_group();
+    watchdog_cycles += STORE_TRAFFIC_CYCLES + STORE_TRAFFIC_LIMIT + 4400;
+    bank_phase_store_traffic();
+
     // Every bank ready in even cycles
     watchdog_cycles += PHASE_GATHERS * (PHASE_GATHER_LIMIT + 400);
     for (int n = 0; n < PHASE_GATHERS; n++)
@@ -3991,6 +4180,7 @@ module sge_tb;
     late_store_check = 1'b0;
     gv_fall_forbidden = 1'b0;
     gv_period = 4;
+    gv_phase = 0;
     quiet_knobs();
     st_quiet_after_reset = CLK_RESET_GRACE;
     last_rise_cycle = 0;
