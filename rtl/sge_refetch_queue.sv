@@ -241,9 +241,9 @@ module sge_refetch_queue #(
   // The way from the head report back to the bank is a fixed pipeline, and
   // the bank port gives a refetch grant to whatever head matches its lane
   // and parity, so any report can carry a refused element back at a fixed
-  // interval. While any refused element waits, every head report is
-  // dropped in each cycle in which a free-running LFSR bit is set, which
-  // adds a random delay to each retry.
+  // interval. While a refused element waits, every head report is dropped
+  // in each cycle in which a free-running LFSR bit is set, which adds a
+  // random delay to each retry.
   logic [15:0]            retry_lfsr;
   logic [COUNT_WIDTH-1:0] refused_count;
   logic                   refused_waiting;
@@ -264,7 +264,19 @@ module sge_refetch_queue #(
                        - COUNT_WIDTH'(pop && entry_refused[head]);
   end
 
-  assign refused_waiting = refused_count != '0;
+  // A refused element granted again is out of the queue until its next
+  // refusal returns two cycles later, and a report raised in between can
+  // carry it back at the fixed interval, so those two cycles count too.
+  logic [1:0] refused_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused_granted <= '0;
+    else
+      refused_granted <= {refused_granted[0], grant_pop && entry_refused[head]};
+  end
+
+  assign refused_waiting = (refused_count != '0) || (refused_granted != '0);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
