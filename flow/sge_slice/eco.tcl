@@ -143,6 +143,44 @@ set split_count [clock_leaves::split_leaves eco: 60 BUFx12f_ASAP7_75t_SL eco_clo
 # buffers. Setup repair clones no gate: a
 # clone placed by the round drove 14.5 fF at 224 ps of slew once routed
 # and left the hazard loop at -44 ps.
+# Routed slew violations
+
+# Long nets that the routed wires put over the slew limit read about 2.5
+# times less capacitance once repaired on estimated wires (r36: ret_data[17]
+# from the bank port, 135 um up the slice, came back at 575 ps after the
+# round's repair). Each load pin within 10% of the limit on the routed
+# wires gets a buffer halfway along its wire first, and repair goes on from
+# there. The slice's own limit is the library's 320 ps, which the design
+# limit below is set back to.
+set_max_transition 288 [current_design]
+report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
+set_max_transition 320 [current_design]
+set report [open $reports/eco_before_electrical.rpt]
+set slew_pins {}
+foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        lappend slew_pins $pin_name
+    }
+}
+close $report
+set slew_splits 0
+foreach pin_name [lsort -unique $slew_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+        -buffer_name slew_split -net_name slew_split_net
+    puts [format "eco: slew buffer halfway to %s at (%.1f, %.1f) um" $pin_name $x $y]
+    incr slew_splits
+}
+puts "eco: $slew_splits slew buffers on routed wires"
+
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -verbose
 
