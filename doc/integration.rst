@@ -26,23 +26,24 @@ the clock tree and the outline (implementation plan, section Late change).
 The ECO stage that builds it (``make top-eco-late``) has not yet run on a
 routed base of the RTL of record.
 
-The block is not signed off. The RTL of record is commit 19fb920 (r35): the
+The block is not signed off. The RTL of record is commit 5a00ca6 (r36): the
 RTL frozen at commit 756fd6a with the emitter's landed bitmap as eight group
 modules, the three mends of r33 (bank retries, stores after a transfer, the
-ring reset) and the two of r35 (retries of refused elements after a random
-delay, no mark by the second store of a pair on a transferred vector). The
-slice of record is the routed slice of r35 after its ECO round. No top of
-the RTL of record has finished an ECO round, so the top's column gives the
-routed top of r34 before its round, timed flat with the slice of r34. The
+ring reset), the two of r35 and the one of r36 (head reports of the refetch
+queue dropped at random while a refused element waits, no mark by the
+second store of a pair on a transferred vector). The slice of record is
+the routed slice of r36 after its ECO round. No top of the RTL of record
+has finished an ECO round, so the top's column gives the routed top of r34
+before its round, timed flat with the slice of r34. The
 figures marked as estimates rest on the register files' typical-only model
 (section `Register-file figures`_).
 
 ============================================  ============  ================  ==================
-Figure                                        Limit         Slice (r35)       Top (r34, before
+Figure                                        Limit         Slice (r36)       Top (r34, before
                                                                               its ECO round)
 ============================================  ============  ================  ==================
-Setup slack, worst, SS                        met           +20.8 ps          -405.1 ps (flat)
-Hold slack, worst, FF                         met           -17.4 ps          -86.6 ps (flat)
+Setup slack, worst, SS                        met           +6.2 ps           -405.1 ps (flat)
+Hold slack, worst, FF                         met           +6.0 ps           -86.6 ps (flat)
 Static drop (estimate)                        slice 1.0%,   not measured      not judged
                                               top 2.0%      (workload fails)
 Power at TT on the bench workload (estimate)  none          not measured      not judged
@@ -279,9 +280,9 @@ following:
 - The throughput with 2% conflicting elements is under the specification's
   7.0 elements per cycle on every seed of the bench workload (performance
   document, section Bench workload).
-- The slice of r35 misses hold by 17.4 ps at FF on 14 registers of its
-  refetch queue, and clock slew at TT on 82 pins of its free-order slots.
-  Neither lies on a port path, so the timing views do not carry them.
+- The slice of r36 misses clock slew at TT on 6 pins of its free-order
+  slots (71.6 ps against 60 ps). It lies on no port path, so the timing
+  views do not carry it.
 - The slice's landing (``land_*``) and bank inputs are constrained 100 ps
   before the slice's mean clock arrival, because the top clocks the
   slices' registers about 170 ps after its own mean at FF.

@@ -83,11 +83,11 @@ An element goes through the following steps.
    wavefront pass form one cycle; only the grant distribution is pipelined.
 5. The granted slice sends the load to its bank. A refused request is
    withdrawn and its element moves to the refetch queue, so a refused request
-   never shifts a later return. While the head of that queue is a refused
-   element, its report to the allocator is dropped in each cycle in which a
-   free-running LFSR bit is set, so each retry comes a random number of
-   cycles after the earliest grant and a periodically ready bank is met in
-   every phase. The return is checked against the marked flop
+   never shifts a later return. While that queue holds a refused element,
+   and in the two cycles after one is granted again, every head report to
+   the allocator is dropped in each cycle in which a free-running LFSR bit
+   is set, so a retry comes a random number of cycles after the earliest
+   grant. The return is checked against the marked flop
    of its way: a marked return is discarded, since a refetch will follow.
 6. The return crosses the output crossbar to the slice of its lane and is
    written into that slice's reorder buffer, even vids in one 128x64 SRAM and

@@ -53,3 +53,8 @@ r35,ea20a6d,sge_slice,5_1_grt,0.040,0,-0.002,0,,,"RTL 19fb920, landing and bank 
 r35,ea20a6d,sge_slice,6_final,-0.012,-0.065,-0.014,0,0,,"detailed route clean after 5 passes (26,018 / 4,379 / 3,240 / 114 / 0), 47 min 55 s on eight threads, 24.7 GB, 626.7 mm, 840,150 vias; setup -12.2 ps at SS, hold -13.5 ps at FF on the flow SDC"
 r35,ea20a6d,sge_slice,6_eco,0.021,0,-0.017,0,0,,"ECO round 2,047 s: 573 buffers, 57 resized, clean in five passes; setup +20.8 ps at SS, hold -17.4 ps at FF (refetch queue entries behind split clock leaves), no swap; sign-off: slack and clocks (106.7 ps at TT) fail, routing killed for memory; utilization 56.7%, LEF identical to r34's"
 r35,f76e20d,sge_top,6_eco,-0.091,-0.875,0.005,,,,"ECO round on the routed top of r34 against the r35 slice views (estimates): 2,721 hold buffers, 409 slew buffers, 3,131 cells added, 323 resized; route 31,503 / 1,897, DRT-1231 in pass 3, second route stopped unfinished at the session's end; no result"
+r36,5a00ca6,model,bench,,,,,,,"RTL with the r36 mend (head reports dropped at random while a refused element waits or was granted in the last two cycles): every bench run passes on both levels but workload, 6.969 elements per cycle on the bench seed; seeds 1 to 40 mean 6.912, lowest 6.791, highest 6.992, sample standard deviation 0.048"
+r36,05423a7,sge_slice,5_1_grt,-0.214,,0.002,0,,,"RTL 5a00ca6; tree stage moved 201 leaf buffers to their registers' centre and added 3,326 hold buffers; global-route stage 1,048 s, its repair ended at +40.1 ps setup and +1.6 ps hold, and its closing timing on global-route wires read -214.1 ps on the output ret_data[17] (a 135 um net from the bank port)"
+r36,05423a7,sge_slice,6_final,-0.062,-0.693,0.004,0,0,,"detailed route clean after 8 passes (26,927 / 4,582 / 3,577 / 193 / 17 / 5 / 5 / 0), 38 min 34 s on eight threads, 24.1 GB, 637.7 mm, 850,048 vias; setup -61.7 ps at SS (bank port ret_data nets), hold +4.2 ps at FF on the flow SDC"
+r36,305762c,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"ECO round 1,716 s with 116 slew buffers halfway along routed wires near the limit: 117 cells added, 117 resized, clean in four passes; setup +15.3 ps at SS after one swap, hold +6.0 ps at FF; sign-off: slack +6.2 / +6.0 ps, clocks 71.6 ps at TT on 6 pins, routing killed for memory; utilization 56.7%, LEF identical to r35's"
+r36,305762c,sge_top,6_eco,0.005,0,0.005,,,,"ECO round on the routed top of r34 against the r36 slice views, with the 320 ps transition limit on the whole top (estimates): 462 slew buffers, 1,726 hold buffers, 3,277 cells added, 362 resized; route 35,310 / 1,935, DRT-1231 on u_issue_alloc/count[1][27]/SI in pass 3, restarted route stopped at once; no result"

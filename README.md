@@ -17,29 +17,29 @@ its ECO round, drawn from its GDS by the script of `make picture-top`: the
 eight slices in a row along the south edge, with their register-file
 columns at the side edges, and the top's own logic in the north strip,
 densest at its centre where every slice meets the allocator, the emitter
-and the crossbars. The second is the routed slice of r34 after its ECO
+and the crossbars. The second is the routed slice of r36 after its ECO
 round, drawn by `make picture-slice`.
 
 ![Routed slice](doc/slice_layout.png)
 
 ## Targets and results
 
-The design is **not signed off**. The RTL of record is commit 19fb920: the
+The design is **not signed off**. The RTL of record is commit 5a00ca6: the
 RTL frozen at commit 756fd6a, the emitter's landed bitmap as eight kept
 group modules (commit be04f16, r30, r31), the mends of r33 (commit
-777d3bb) and the two mends of r35 (refused elements retried after a random
-delay of the head report, and no mark by the second store of a pair on a
-vector already transferred). In r35 the slice was rebuilt from synthesis
-on it, with its landing and bank inputs constrained against the top's
-clock, and the routed top of r34 (built on the slice views of r34, whose
-LEF is byte-identical to r35's) was reworked by its ECO round against the
-new slice views. The slice misses hold by 17.4 ps at FF and clock slew at
-TT inside itself, and its routed utilization is over the band; the top's
-results are in section Status. Every miss is listed in `signoff/pending`.
-The figures come from the runs named in the last column, those of r35 from
-commits 19fb920 to f76e20d. Every
-SRAM timing and power figure rests on the register files' typical-only
-model and is an estimate.
+777d3bb), r35 (commit 19fb920) and r36 (commits b89484b and 5a00ca6). A
+slice's refetch queue drops every head report in the cycles in which an
+LFSR bit is set, while it holds a refused element or in the two cycles
+after one is granted, and the second store of a pair marks no way of a
+vector already transferred. In r36 the slice was rebuilt from synthesis on
+it, and the routed top of r34 (whose slice LEF is byte-identical to
+r36's) was reworked by its ECO round against the new slice views. The
+slice meets setup and hold; it misses clock slew at TT on six pins inside
+itself, and its routed utilization is over the band. The top's results
+are in section Status. Every miss is listed in `signoff/pending`. The
+figures come from the runs named in the last column, those of r36 from
+commits 5a00ca6 to 305762c. Every SRAM timing and power figure rests on
+the register files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
 
@@ -48,20 +48,20 @@ The targets and the measured figures are given below.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.969 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.912 mean over seeds 1 to 40, lowest 6.791 (seed 5), highest 6.992, every seed under 7.0: **missed** | bench `workload`, r35; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | setup met, hold **missed**: slice of r35 after its ECO round, setup +20.8 ps at SS, hold -17.4 ps at FF on 14 endpoints of the refetch queue behind split clock leaves (sign-off agrees); base route before the round -12.2 ps and -13.5 ps on the flow SDC | `signoff run`, r35 |
-| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode on the slice of r34: setup -405.1 ps at SS, hold -86.6 ps at FF; its ECO round of r35 against the new slice views estimated setup -90.9 ps at SS (`st_addr` into slice 0) and hold +5.0 ps at FF after repair, and did not finish its route, so no top after a round exists | `scripts/flat_timing.tcl`, r34; `make top-eco`, r35 |
-| Slew | 0.32 ns | slice of r35: none over the limit (electrical group passes); clock slew inside the slice 106.7 ps at TT on 82 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r35 |
-| Detailed routing | no violation | slice of r35 clean after 5 passes in 47 min 55 s on eight threads (24.7 GB, 626.7 mm, 840,150 vias), its ECO round clean after five passes (573 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r35 read 31,503 and 1,897 violations, restarted its route after DRT-1231 and was stopped unfinished | r34, r35 |
-| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,971 cells at synthesis on the RTL of record, 69,499 on the routed slice of r35; the size check passes | `signoff run`, r35 |
+| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps | `signoff run`, r36 |
+| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode on the slice of r34: setup -405.1 ps at SS, hold -86.6 ps at FF; its ECO round of r36 against the r36 slice views estimated setup +5.4 ps at SS and hold +5.0 ps at FF after repair, and did not finish its route, so no top after a round exists | `scripts/flat_timing.tcl`, r34; `make top-eco`, r36 |
+| Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
+| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r36 read 35,310 and 1,935 violations, stopped on DRT-1231 in its third pass and was not finished | r34, r36 |
+| Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
-| Slice utilization | 52% routed | 56.7% on the r35 slice after its ECO round, over the 50 to 54% band (**missed**): the r35 mends add 5,275 cells at synthesis and the new input budgets 3,394 hold buffers | `scripts/check_routed.tcl`, r35 |
+| Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
 | Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
-| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33 or r35, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
-| Power | none | slice not measured on r33 or r35 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
-| SLVT share | at most 32% | slice of r35: 1,826 of 69,499 cells (2.6%); 0% over the top of r16 | `scripts/check_vt_share.py`, r35 |
+| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, r35 or r36, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
+| Power | none | slice not measured on r33, r35 or r36 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
+| SLVT share | at most 32% | slice of r36: 1,979 of 69,344 cells (2.9%); 0% over the top of r16 | `scripts/check_vt_share.py`, r36 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
 | Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
-| Scan | full scan, ICG gating | both chains of the r34 slice flushed (5,217 and 5,216 flops); not run on the slice of r35; all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r34 |
+| Scan | full scan, ICG gating | both chains of the r36 slice flushed (5,359 flops each); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r36 |
 | Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
 | Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
 
@@ -72,9 +72,10 @@ from a report, a review or a failing test, and is named with that reason in
 its run record. Two have been taken: the emitter's landed bitmap as eight
 kept group modules (commit be04f16), for the strip centre's wiring demand
 (r26, r28, design review C8), proved cycle-equivalent to the frozen emitter
-(r30); the three mends of commit 777d3bb (r33) and the two of commit
-19fb920 (r35), each against a rule of the interface document and each with
-a bench case that fails on the RTL before it. The throughput miss (C6) is
+(r30); the three mends of commit 777d3bb (r33), the two of commit 19fb920
+(r35) and the one of commits b89484b and 5a00ca6 (r36), each against a
+rule of the interface document and each with a bench case that fails on
+the RTL before it. The throughput miss (C6) is
 the reason for an RTL change that has not been made.
 
 Closed: the specification (`doc/`), the Murphi models of the hazard
@@ -89,32 +90,34 @@ doctored input or, for flat timing, on the slice's base route of r33 (setup
 
 Open, and listed in `signoff/pending` where `signoff` judges them:
 
-- The slice of r35 (RTL of record, landing and bank inputs constrained
-  against the top's clock) routed clean in 47 min 55 s and its ECO round
-  in five passes, and meets setup (+20.8 ps at SS). It misses hold by
-  17.4 ps at FF on 14 entry registers of the refetch queue, whose clock
-  leaves the round splits: its repair allowed 25 ps of extra hold
-  uncertainty there and read +5.0 ps on estimated wires. Its clock slew
-  inside the slice reads 106.7 ps at TT on 82 pins of the free-order
-  slots, against 60 ps. Its routed utilization is 56.7%, over the 50 to
-  54% band (52.6% at placement against 44 to 50%, which CI's floorplan
-  check reports as a listed miss), since the mends of r35 add 5,275 cells and the input budgets
-  3,394 hold buffers. Its sign-off was run in two parts (runs/r35,
-  section 3): 19 groups pass, slack and clocks fail on the misses above,
-  the routing group's rule check was killed for memory beside the top's
-  route and is not judged, and bench, coverage, mutants, gatesim, power
-  and ir stay open on the workload run's miss.
+- The slice of r36 (RTL of record) routed clean in 38 min 34 s, and its
+  ECO round, which first buffers the routed wires near the slew limit, in
+  four passes. It meets setup and hold (sign-off +6.2 ps and +6.0 ps).
+  Its clock slew inside the slice reads 71.6 ps at TT on 6 pins of the
+  free-order slots, against 60 ps. Its routed utilization is 56.7%, over
+  the 50 to 54% band (52.6% at placement on r35 against 44 to 50%, which
+  CI's floorplan check reports as a listed miss), since the mends since
+  r33 add 5,150 cells and the input budgets most of the tree stage's 3,326
+  hold buffers. Its sign-off (runs/r36, section 3): 19 groups pass, slack
+  failed only on a pending row that r36 made obsolete (removed), clocks
+  is open on the slew above, record on figures that the rebuilt slice
+  moved, the routing group's rule check was killed for memory beside the
+  top's route, and bench, coverage, mutants, gatesim, power and ir stay
+  open on the workload run's miss.
 - The top was not rebuilt. Its ECO round (`make top-eco
   TOP_ECO_BASE=...`) took the routed top of r34, whose slice LEF is
-  byte-identical to r35's, and repaired it against the r35 slice views:
-  before it, setup -186.0 ps at SS and hold -81.6 ps at FF on the flow
-  SDC, with the landing and bank inputs no longer leading the hold list;
-  after repair (estimated) setup -90.9 ps (`st_addr` into slice 0) and
-  hold +5.0 ps, with 2,721 hold buffers (3,919 in r34's round). Its route
-  read 31,503 and 1,897 violations, stopped on DRT-1231 at a net the round
-  had not touched, restarted after stripping it, and was stopped
-  30% into the restarted route's first pass. No top after an ECO round exists, and the top's sign-off has
-  not run on the RTL of record.
+  byte-identical to r36's, and repaired it against the r36 slice views,
+  with the specification's 320 ps transition limit now set on the whole
+  top (the slice views give their input pins none, so the long `st_addr`
+  nets into the slices had never been buffered): before it, setup -186.0
+  ps at SS and hold -89.7 ps at FF on the flow SDC; after repair
+  (estimated) setup +5.4 ps and hold +5.0 ps, with 1,726 hold buffers and
+  3,277 cells added. Its route read 35,310 and 1,935 violations and
+  stopped in its third pass on DRT-1231 at a scan pin of
+  `u_issue_alloc/count[1][27]`, a net the round had not touched, as r35's
+  did at another register of that row; the restarted route was stopped at
+  once. No top after an ECO round exists, and the top's sign-off has not
+  run on the RTL of record (runs/r36, section 4).
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle, and the bench's `workload` run
@@ -155,12 +158,23 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   emitter's landed bit of row 78 (the case needs about 8,000 cycles) and
   the store-hit counter's carry (at least 12,300 cycles).
 - The `bank_phase` case bounds the wait of an element refused by a
-  periodically ready bank at 600 cycles for one element and 1,800 for
-  three, bounds of the bench's own (the interface gives none); the longest
-  waits seen on the RTL of record were 413 to 497 cycles for one element
-  and 1,241 for three. The retry delay comes from an LFSR that resets with
-  `rst_n`, so every seed sees the same delays, and a change to the LFSR or
-  to a case's start could cross a bound without a fault. The
+  periodically ready bank at 600 cycles for one element, 1,800 for three
+  and 1,200 for a refused element that a store marks, bounds of the
+  bench's own (the interface gives none). Over seeds 5 to 53 of its run on
+  the RTL of record the longest waits were 269 to 581 cycles for one
+  element, 953 to 1,505 for three and 405 to 659 for a marked one, so the
+  one-element bound is close. The retry delay comes from an LFSR that
+  resets with `rst_n`, so every seed of a case sees the same delays, and a
+  change to the LFSR or to a case's start could cross a bound without a
+  fault. Which store delays hang a faulty RTL depends on that LFSR's
+  state, so each seed catches a different subset. The marked-element cases
+  set their phase from the request latency of an idle block (18 cycles);
+  a change of latency would make cases uncounted, not failed. They also
+  pass on a variant that keeps only r35's check of a refused head and a
+  window after its grant, so no case shows the count of refused entries
+  deciding an outcome. By reasoning, not by a run: the allocator takes a
+  slice's pick report (`mk_*`) in place of a dropped head report, so a
+  store can still set the time of one retry of a refused element. The
   `ring_reset_copies` check of the reset values after power-up has force
   only in gate-level runs from random starts, since an RTL simulation
   starts from zeros.
@@ -173,9 +187,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   a dead entry is dropped as idle one cycle after it is written, before
   its vid can be admitted again, so no stimulus found shows the kill
   (`entry_killed`) deciding an outcome, and its mutants may survive.
-- The bench's twelve runs take about 28 s of simulation on one core; on the
-  busy build machine the tool has timed them at about 57 s against the
-  40 s that the design file gives them.
+- The bench's twelve runs take about 42 s in the tool on the RTL of record
+  (r36, beside a layout run), against the 40 s that the design file gives
+  them, which the tool notes as slowing gatesim and mutants.
 - The message model takes 235 s of its 300 s limit on three threads when
   the machine is busy.
 - Synthesis of the top merges the eight slice reset registers
@@ -227,7 +241,7 @@ perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `slice-abstract-eco`, `top-place`, `top-report`, `top-cts`, `top-grt`,
 `top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make top-eco
 TOP_ECO_BASE=X.odb` (X.spef beside it) runs the top's ECO round on a routed
-top built on earlier slice views whose LEF is unchanged, as r35 did with the
+top built on earlier slice views whose LEF is unchanged, as r35 and r36 did with the
 routed top of r34. `make
 strip-crossings [CROSS_ODB=...]` counts the nets across each vertical cut
 line of the placed top, the demand on the strip's horizontal tracks. The top's
