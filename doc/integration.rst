@@ -49,8 +49,9 @@ Static drop (estimate)                        slice 1.0%,   not measured      no
 Power at TT on the bench workload (estimate)  none          not measured      not judged
 Clock insertion and skew, SS                  595 ps,       (slice alone)     759.4 ps, 190.3 ps
                                               100 ps
-Sign-off run                                  SIGNOFF PASS  SIGNOFF FAIL      not run
-                                                            (slack, clocks)
+Sign-off run                                  SIGNOFF PASS  SIGNOFF OPEN      not run
+                                                            (clocks, record,
+                                                            workload)
 ============================================  ============  ================  ==================
 
 Clocks and modes

@@ -123,34 +123,35 @@ R35's.
 3. Slice sign-off
 =================
 
-The slice's whole ``signoff`` run was started beside the top's ECO round,
-with its own processes marked first for the kernel's out-of-memory killer,
-so that the top's route would not be the one to go. Its routing group's
-rule check was killed for memory (-9) once the top's detailed route grew
-to 25 GB, as in R35. The run gave the following.
+The slice's first whole ``signoff`` run was started beside the top's ECO
+round, with its own processes marked first for the kernel's out-of-memory
+killer, and its routing group's rule check was killed for memory (-9)
+once the top's detailed route grew to 25 GB, as in R35. It also failed
+slack on the hold row of R35, under which nothing failed any more, and
+record on the timed endpoints; both rows were put right. A second whole
+run, after the top's route had been stopped, gave SIGNOFF OPEN: 21 groups
+pass and every failure is on the pending list.
 
 ==============================  ==============================================
 Groups                          Result
 ==============================  ==============================================
-lock, placement, size,          pass (19 groups)
+lock, placement, size,          pass (21 groups)
 structure, grid, crossings,
-design, macros, equiv,
-parasitics, electrical,
-corners, lvs, drc, exceptions,
-constrained, sdc, rtl, goals
-slack                           fail on the pending list alone: setup +6.2 ps,
-                                hold +6.0 ps, and nothing fails under the
-                                hold row of R35, which is removed
+design, equiv, macros,
+parasitics, electrical, slack,
+corners, lvs, exceptions,
+constrained, sdc, drc, rtl,
+routing, goals
+slack                           setup +6.2 ps, hold +6.0 ps
 clocks                          open: clock slew 71.6 ps at TT against 60 ps
                                 on 6 pins of the free-order slots
                                 (``g_order[113].stored``), against 106.7 ps
                                 on 82 pins in R35
-routing                         not judged: killed for memory (-9)
 bench, coverage, mutants,       open on the workload run's throughput miss
 gatesim, power, ir              (6.969 elements per cycle)
-record                          fail: the timed endpoints (44,944 against
-                                43,704 recorded for R24) are new under it;
-                                the rest is on the pending list
+record                          open: the slice's figures against R24's
+                                (timed endpoints 44,944 against 43,704,
+                                cell area, synthesis cells, wire length)
 ==============================  ==============================================
 
 The project's own checks on the routed slice: routed utilization 56.7%,
