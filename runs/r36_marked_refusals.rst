@@ -198,17 +198,19 @@ that net and started the route again from its first pass. That route
 could not end within the session, so it was stopped at once: no top after
 an ECO round exists, and the top's sign-off has not run. Both stops fell
 on scan pins of ``u_issue_alloc/count[1][*]`` in the router's third pass,
-which points at that row's pin access after the round's legalization
-rather than at single nets, so stripping one more net before the route
+while its pin access stage had reported no standard-cell pin without an
+access point (``#stdCellPinNoAp = 0``). That matches a fault reported
+against the router (OpenROAD issue 6344: a point found by pin access is
+missing in detailed routing), so stripping one more net before the route
 would likely not be enough.
 
 5. Left open
 ============
 
-- The top's ECO round must route to the end. The pin access of the
-  ``u_issue_alloc/count[1][*]`` row after legalization needs to be read
-  before another route, for example by running the router's pin access on
-  the legalized database alone.
+- The top's ECO round must route to the end. Its legalized database
+  should be written before the route, so that a DRT-1231 retry starts
+  from it, and the cells around ``u_issue_alloc/count[1][*]`` read in the
+  router's debug output before another route.
 - The slice's clock slew on six free-order slot pins (71.6 ps at TT).
 - The slice's utilization is over its band.
 - The throughput miss (C6), and with it coverage, mutants, gate-level
