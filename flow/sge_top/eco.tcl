@@ -238,6 +238,9 @@ if {$unrouted > 2 * ($rerouted + $added)} {
     error "top_eco: $unrouted nets without wires, against $rerouted stripped and $added cells added"
 }
 
+# The repaired and legalized top, kept for a route started again by hand
+write_db $results/6_eco_legalized.odb
+
 # DRT-1231 (a pin without an access point) can stop the router on a net
 # that the round never touched. The message names only the pin, so the pin
 # is read from the router's output, its net is stripped too, and the route
