@@ -95,7 +95,7 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   four passes. It meets setup and hold (sign-off +6.2 ps and +6.0 ps).
   Its clock slew inside the slice reads 71.6 ps at TT on 6 pins of the
   free-order slots, against 60 ps. Its routed utilization is 56.7%, over
-  the 50 to 54% band (52.6% at placement on r35 against 44 to 50%, which
+  the 50 to 54% band (52.7% at placement against 44 to 50%, which
   CI's floorplan check reports as a listed miss), since the mends since
   r33 add 5,150 cells and the input budgets most of the tree stage's 3,326
   hold buffers. Its sign-off (runs/r36, section 3) gives SIGNOFF OPEN:
@@ -218,7 +218,7 @@ and `signoff run --early` on the top's synthesized netlist timed against the
 placed slice's views (`make early-top`). While the workload run fails its
 7.0 elements-per-cycle check, the tool runs neither coverage nor mutants
 (both need every run to pass), and both stand in `signoff/pending`; the
-whole of `make ci` took 27 min on a clean clone beside layout runs (r33).
+whole of `make ci` took 30 min on a clean clone beside the slice's sign-off run (r36).
 When the top's mutants can run they take about 24 min (1,456 s in r32),
 over the 20 minutes that CI aims at, so CI would then take about 50 min.
 
