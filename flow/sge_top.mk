@@ -151,6 +151,10 @@ top-finish: top-route
 # top-eco TOP_ECO_BASE=X.odb, with X.spef beside it, repairs a routed top
 # built on earlier views against the current ones. The views and the
 # slice's GDS are then inputs of the round.
+#
+# The round's repair and its detailed route run in two sessions (eco.tcl
+# gives the reason). make top-eco TOP_ECO_ROUTE_ONLY=1 runs the route
+# session alone, from the legalized database of the same inputs.
 TOP_ECO_BASE    ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sge_top/eco
 TOP_ECO_ORFS    = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=12
@@ -158,8 +162,9 @@ TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/common/vt_swap.tcl fl
                   $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),,$(TOP_ECO_BASE) \
                   $(addprefix $(TOP_VIEW_DIR)/,sge_slice.lef sge_slice_slow.lib sge_slice_typical.lib sge_slice_fast.lib) \
                   build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds)
-TOP_ECO_RUN     = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl \
-                  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(TOP_ECO_BASE)); \
+TOP_ECO_SESSION = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl ECO_SOURCE=$(abspath $(TOP_ECO_BASE))
+TOP_ECO_RUN     = $(if $(TOP_ECO_ROUTE_ONLY),,$(TOP_ECO_SESSION) RUN_LOG_NAME_STEM=6_eco;) \
+                  $(TOP_ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE_ONLY=1; \
                   $(TOP_ECO_ORFS)
 
 .PHONY: top-eco top-eco-report

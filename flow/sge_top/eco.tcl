@@ -65,8 +65,23 @@ if {[env_var_exists_and_non_empty ECO_REPORT_SDC]} {
 # Routed top
 # ----------------------------------------------------------------------------
 
-read_db $::env(ECO_SOURCE)
-remove_fillers
+# The round runs in two sessions. The first repairs and legalizes the top,
+# gives the changed nets their guides by an incremental global route and
+# writes 6_eco_legalized.odb. The second (ECO_ROUTE_ONLY) reads it and routes
+# in detail. Every DRT-1231 stop (a pin without an access point, after pin
+# access had found one for every pin) came in a session that had run the
+# incremental global route with new cells: r35's, r36's and r37's rounds, on
+# scan pins of nets the round had not touched. The base route, in a session
+# of its own, never met it.
+set route_only [env_var_exists_and_non_empty ECO_ROUTE_ONLY]
+
+if {$route_only} {
+    read_db $results/6_eco_legalized.odb
+} else {
+    file delete $results/6_eco_legalized.odb
+    read_db $::env(ECO_SOURCE)
+    remove_fillers
+}
 
 # The flow's SDC leaves scan_en free, so one session holds the paths of both
 # sign-off modes at the functional period.
@@ -76,202 +91,167 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extraction waits until the new wires are written: extracting in this
-# session first left the slice's round with about 947,000 violations in the
-# router's first pass over untouched wires.
-read_corner_spef [file rootname $::env(ECO_SOURCE)].spef
-report_slack before
-report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -format end \
-    > $reports/top_eco_before_setup_ends.rpt
-report_checks -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 -format end \
-    > $reports/top_eco_before_hold_ends.rpt
-
-# ----------------------------------------------------------------------------
-# Snapshot
-# ----------------------------------------------------------------------------
-
 set block [ord::get_db_block]
 
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] { $iterm getName }]
-    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    lsort $pins
+if {!$route_only} {
+
+    # Extraction waits until the new wires are written: extracting in this
+    # session first left the slice's round with about 947,000 violations in
+    # the router's first pass over untouched wires.
+    read_corner_spef [file rootname $::env(ECO_SOURCE)].spef
+    report_slack before
+    report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -format end \
+        > $reports/top_eco_before_setup_ends.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 -format end \
+        > $reports/top_eco_before_hold_ends.rpt
+
+    # Snapshot
+    proc net_pins {net} {
+        set pins [lmap iterm [$net getITerms] { $iterm getName }]
+        lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+        lsort $pins
+    }
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set connections [dict create]
+    foreach net [$block getNets] {
+        if {[routed_net $net]} {
+            dict set connections [$net getName] [net_pins $net]
+        }
+    }
+
+    # Repair
+    source $::env(SGE_TOP_FLOW)/fastroute.tcl
+    global_route -start_incremental
+
+    # The slew margin keeps repaired nets under the limit once their estimated
+    # wires are routed. The slices are fixed macros, so only the top's cells
+    # change.
+    repair_design -slew_margin 10 -verbose
+    repair_timing -setup -setup_margin 5 -verbose
+    repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+
+    # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay
+    # buffer of its own ahead of its pin.
+    set index 0
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set pin [$path pin]
+        if {[$path slack] >= 0 || [$pin is_top_level_port]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -buffer_name hold_endpoint_buffer_$index -net_name hold_endpoint_$index
+        puts "top_eco: hold buffer ahead of [get_full_name $pin]"
+        incr index
+    }
+    report_slack repaired
+
+    # Legalization
+    set touched [dict create]
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict set touched $name 1
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set touched $name 1
+            incr resized
+        }
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    puts "top_eco: $added cells added, $resized resized, $removed removed"
+
+    # Only new and resized cells may move: the rest are locked for the
+    # legalizer and released after it.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Rerouting
+    # A net is rerouted when its pins changed or one of its cells is new,
+    # resized or moved.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            dict set touched $name 1
+        }
+    }
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![routed_net $net] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$changed} break
+            set changed [dict exists $touched [[$iterm getInst] getName]]
+        }
+        if {$changed} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "top_eco: wires of $rerouted nets removed"
+
+    # Without -allow_congestion the incremental router would also strip every
+    # routed net through a gcell over its derated capacity.
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/top_eco_congestion.rpt
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[routed_net $net] && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "top_eco: $unrouted nets to route"
+    if {$unrouted > 2 * ($rerouted + $added)} {
+        error "top_eco: $unrouted nets without wires, against $rerouted stripped and $added cells added"
+    }
+
+    # The repaired and legalized top, which the route session reads
+    write_db $results/6_eco_legalized.odb
+    puts "top_eco: legalized top written, the route runs in a new session"
+    exit
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set connections [dict create]
+# Every signal net is routed afresh from its guides. Routes that kept the
+# untouched wires stalled in the strip's centre (1,277 violations in r34's
+# round, 1,477 in r37's, most of them where the new wires met old ones of
+# the emitter and the output crossbar), while the base route from the same
+# kind of guides converged in seven passes.
+set stripped 0
 foreach net [$block getNets] {
-    if {[routed_net $net]} {
-        dict set connections [$net getName] [net_pins $net]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-source $::env(SGE_TOP_FLOW)/fastroute.tcl
-global_route -start_incremental
-
-# The slew margin keeps repaired nets under the limit once their estimated
-# wires are routed. The slices are fixed macros, so only the top's cells
-# change.
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
-
-# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay
-# buffer of its own ahead of its pin.
-set index 0
-foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[$path slack] >= 0 || [$pin is_top_level_port]} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-        -buffer_name hold_endpoint_buffer_$index -net_name hold_endpoint_$index
-    puts "top_eco: hold buffer ahead of [get_full_name $pin]"
-    incr index
-}
-report_slack repaired
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
-set touched [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        dict set touched $name 1
-        incr added
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        dict set touched $name 1
-        incr resized
-    }
-}
-set removed 0
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-puts "top_eco: $added cells added, $resized resized, $removed removed"
-
-# Only new and resized cells may move: the rest are locked for the
-# legalizer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Rerouting
-# ----------------------------------------------------------------------------
-
-# A net is rerouted when its pins changed or one of its cells is new,
-# resized or moved.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        dict set touched $name 1
-    }
-}
-
-# DRT-1231 (a pin without an access point) stopped r35's round in its
-# second pass on this pin of an untouched net, and the retry started the
-# route again, so its net is routed afresh from the first pass.
-set blocked_pins {
-    {u_issue_alloc/count\[1\]\[117\]$_SDFF_PN0_/SE}
-}
-set rerouted 0
-foreach pin_name $blocked_pins {
-    set split [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "top_eco: no instance for pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr stripped
     }
 }
-foreach net [$block getNets] {
-    if {![routed_net $net] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {$changed} break
-        set changed [dict exists $touched [[$iterm getInst] getName]]
-    }
-    if {$changed} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "top_eco: wires of $rerouted nets removed"
+puts "top_eco: wires of $stripped signal nets removed before the route"
 
-# Without -allow_congestion the incremental router would also strip every
-# routed net through a gcell over its derated capacity.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/top_eco_congestion.rpt
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[routed_net $net] && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "top_eco: $unrouted nets to route"
-if {$unrouted > 2 * ($rerouted + $added)} {
-    error "top_eco: $unrouted nets without wires, against $rerouted stripped and $added cells added"
-}
-
-# The repaired and legalized top, kept for a route started again by hand
-write_db $results/6_eco_legalized.odb
-
-# DRT-1231 (a pin without an access point) can stop the router on a net
-# that the round never touched. The message names only the pin, so the pin
-# is read from the router's output, its net is stripped too, and the route
-# runs again.
-set attempts 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $reports/top_eco_route_drc.rpt -droute_end_iter 30 -verbose 1 \
-            -drc_report_iter_step 5
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    incr attempts
-    if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-        error $message
-    }
-    set split [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "top_eco: DRT-1231 on $pin_name, net [$net getName] stripped"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+detailed_route -output_drc $reports/top_eco_route_drc.rpt -droute_end_iter 30 -verbose 1 \
+    -drc_report_iter_step 5
 if {![design_is_routed]} {
     error "top_eco: nets are left unrouted"
 }
 
-# A slice route after a DRT-1231 retry once ended with 641 violations that
-# no later iteration touched, so the round stops on any violation left.
+# The round stops on any violation left.
 set report [open $reports/top_eco_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
