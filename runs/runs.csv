@@ -58,3 +58,4 @@ r36,05423a7,sge_slice,5_1_grt,-0.214,,0.002,0,,,"RTL 5a00ca6; tree stage moved 2
 r36,05423a7,sge_slice,6_final,-0.062,-0.693,0.004,0,0,,"detailed route clean after 8 passes (26,927 / 4,582 / 3,577 / 193 / 17 / 5 / 5 / 0), 38 min 34 s on eight threads, 24.1 GB, 637.7 mm, 850,048 vias; setup -61.7 ps at SS (bank port ret_data nets), hold +4.2 ps at FF on the flow SDC"
 r36,305762c,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"ECO round 1,716 s with 116 slew buffers halfway along routed wires near the limit: 117 cells added, 117 resized, clean in four passes; setup +15.3 ps at SS after one swap, hold +6.0 ps at FF; sign-off: slack +6.2 / +6.0 ps, clocks 71.6 ps at TT on 6 pins, routing killed for memory; utilization 56.7%, LEF identical to r35's"
 r36,305762c,sge_top,6_eco,0.005,0,0.005,,,,"ECO round on the routed top of r34 against the r36 slice views, with the 320 ps transition limit on the whole top (estimates): 462 slew buffers, 1,726 hold buffers, 3,277 cells added, 362 resized; route 35,310 / 1,935, DRT-1231 on u_issue_alloc/count[1][27]/SI in pass 3, restarted route stopped at once; no result"
+r37,7cacbd6,sge_top,6_eco,0.005,0,0.005,,1477,,"ECO round on the routed top of r34 against the r36 slice views again (estimates): the same repair as r36; route 35,310 / 1,935, DRT-1231 on u_issue_alloc/count[1][27]/SI in pass 3; retry in the same session 36,796 / 3,406 / 2,555 / 1,518 / 1,477, then 1,477 for passes 5 to 30 in the strip centre; route from the legalized database with every signal wire removed started in a new session, unfinished; no result"
