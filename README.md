@@ -31,15 +31,18 @@ group modules (commit be04f16, r30, r31), the mends of r33 (commit
 slice's refetch queue drops every head report in the cycles in which an
 LFSR bit is set, while it holds a refused element or in the two cycles
 after one is granted, and the second store of a pair marks no way of a
-vector already transferred. In r36 the slice was rebuilt from synthesis on
-it, and the routed top of r34 (whose slice LEF is byte-identical to
-r36's) was reworked by its ECO round against the new slice views. The
+vector already transferred. In r38 both levels were rebuilt from an
+empty build on it: the slice came out identical to r36's; the top was
+taken through its global route and did not finish its detailed route.
+The last finished top is r34's, of commit 777d3bb, before any ECO round:
+its slices do not hold the mends of 19fb920, b89484b and 5a00ca6. The
 slice meets setup and hold; it misses clock slew at TT on six pins inside
 itself, and its routed utilization is over the band. The top's results
 are in section Status. Every miss is listed in `signoff/pending`. The
 figures come from the runs named in the last column, those of r36 from
-commits 5a00ca6 to 305762c. Every SRAM timing and power figure rests on
-the register files' typical-only model and is an estimate.
+commits 5a00ca6 to 305762c, those of r38 from the flow of commit 00941c8
+on that RTL. Every SRAM timing and power figure rests on the register
+files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
 
@@ -48,10 +51,10 @@ The targets and the measured figures are given below.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.969 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.912 mean over seeds 1 to 40, lowest 6.791 (seed 5), highest 6.992, every seed under 7.0: **missed** | bench `workload`, r35; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps | `signoff run`, r36 |
-| Top setup and hold, routed and extracted | met | open: routed top of r34 before its ECO round, flat timing in the functional mode on the slice of r34: setup -405.1 ps at SS, hold -86.6 ps at FF; its ECO round of r36 against the r36 slice views estimated setup +5.4 ps at SS and hold +5.0 ps at FF after repair, and did not finish its route, so no top after a round exists | `scripts/flat_timing.tcl`, r34; `make top-eco`, r36 |
+| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
+| Top setup and hold, routed and extracted | met | open: no top holding the slice of the RTL of record has finished. The last finished top (r34, RTL 777d3bb, before any ECO round) reads setup -405.1 ps at SS and hold -86.6 ps at FF in flat timing; its ECO rounds of r36 and r37 estimated +5.4 ps and +5.0 ps after repair and never finished their route. The top rebuilt on the RTL of record left its global-route stage at setup -730.8 ps and hold -204.2 ps (global-route wires, views of the globally routed slice) | `scripts/flat_timing.tcl`, r34; `make top-eco`, r36, r37; `make top-finish TOP_VIEWS=grt`, r38 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
-| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO round of r36 read 35,310 and 1,935 violations, stopped on DRT-1231 in its third pass and was not finished | r34, r36 |
+| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 read 50,498 violations after its first pass (40 min) and did not finish | r34, r36, r37, r38 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
 | Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
@@ -103,20 +106,29 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   rebuilt slice moved against r24's) and bench, coverage, mutants,
   gatesim, power and ir (the workload run's miss) are open on the pending
   list.
-- The top was not rebuilt. Its ECO round (`make top-eco
-  TOP_ECO_BASE=...`) took the routed top of r34, whose slice LEF is
-  byte-identical to r36's, and repaired it against the r36 slice views,
-  with the specification's 320 ps transition limit now set on the whole
-  top (the slice views give their input pins none, so the long `st_addr`
-  nets into the slices had never been buffered): before it, setup -186.0
-  ps at SS and hold -89.7 ps at FF on the flow SDC; after repair
-  (estimated) setup +5.4 ps and hold +5.0 ps, with 1,726 hold buffers and
-  3,277 cells added. Its route read 35,310 and 1,935 violations and
-  stopped in its third pass on DRT-1231 at a scan pin of
-  `u_issue_alloc/count[1][27]`, a net the round had not touched, as r35's
-  did at another register of that row; the restarted route was stopped at
-  once. No top after an ECO round exists, and the top's sign-off has not
-  run on the RTL of record (runs/r36, section 4).
+- No top holding the slice of the RTL of record has finished, and the
+  top's sign-off has not run on that RTL. The last finished top is r34's
+  (commit 777d3bb), whose slices lack the mends of 19fb920, b89484b and
+  5a00ca6; the slice LEF has not changed since. Its ECO rounds of r36 and
+  r37 (`make top-eco TOP_ECO_BASE=...`) repaired it against the r36 slice
+  views under the specification's 320 ps transition limit on the whole
+  top (estimated setup +5.4 ps at SS, hold +5.0 ps at FF), and their
+  routes stopped on DRT-1231 at scan pins of `u_issue_alloc/count[1][*]`
+  that the round had not touched; r37's retry in the same session stalled
+  at 1,477 violations in the strip's centre. The round now repairs in one
+  session and routes every signal net afresh from its guides in another
+  (runs/r37); that form has not yet finished a route.
+- The top rebuilt on the RTL of record in r38 (`make top-finish
+  TOP_VIEWS=grt`, on the globally routed slice's views) is the first
+  placed under the whole-design transition limit: placement buffered
+  5,423 nets (11,865 buffers), the first global route took 72 min, and
+  the global-route stage ended at setup -730.8 ps and hold -204.2 ps. Its
+  worst paths are the index unit's clock-gate enables (-604.9 ps at the
+  tree stage) and the distribution bus, which one register at the east
+  end drives to all eight slices (-383.6 ps to slice 0). Its detailed
+  route read 50,498 violations after its first pass and did not finish
+  (runs/r38, section 3). The next step is the timing of those two path
+  kinds at placement, not another route.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle, and the bench's `workload` run
@@ -240,8 +252,10 @@ perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `slice-abstract-eco`, `top-place`, `top-report`, `top-cts`, `top-grt`,
 `top-route`, `top-finish`, `top-eco` and `top-eco-report`. `make top-eco
 TOP_ECO_BASE=X.odb` (X.spef beside it) runs the top's ECO round on a routed
-top built on earlier slice views whose LEF is unchanged, as r35 and r36 did with the
-routed top of r34. `make
+top built on earlier slice views whose LEF is unchanged, as r35 to r37 did with the
+routed top of r34. The round repairs in one session and routes in another;
+`TOP_ECO_ROUTE_ONLY=1` runs the route session alone from the round's
+legalized database. `make
 strip-crossings [CROSS_ODB=...]` counts the nets across each vertical cut
 line of the placed top, the demand on the strip's horizontal tracks. The top's
 detailed route peaked at 24.4 GB (r31), so it should have the machine to
