@@ -54,7 +54,7 @@ The targets and the measured figures are given below.
 | Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
 | Top setup and hold, routed and extracted | met | open: no top holding the slice of the RTL of record has finished. The last finished top (r34, RTL 777d3bb, before any ECO round) reads setup -405.1 ps at SS and hold -86.6 ps at FF in flat timing; its ECO rounds of r36 and r37 estimated +5.4 ps and +5.0 ps after repair and never finished their route. The top rebuilt on the RTL of record left its global-route stage at setup -730.8 ps and hold -204.2 ps (global-route wires, views of the globally routed slice) | `scripts/flat_timing.tcl`, r34; `make top-eco`, r36, r37; `make top-finish TOP_VIEWS=grt`, r38 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
-| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 read 50,498 violations after its first pass (40 min) and did not finish | r34, r36, r37, r38 |
+| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 read 50,498 and 10,131 violations after its first two passes (26 and 39 min) and did not finish | r34, r36, r37, r38 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
 | Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
@@ -126,7 +126,8 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   worst paths are the index unit's clock-gate enables (-604.9 ps at the
   tree stage) and the distribution bus, which one register at the east
   end drives to all eight slices (-383.6 ps to slice 0). Its detailed
-  route read 50,498 violations after its first pass and did not finish
+  route read 50,498 and 10,131 violations after its first two passes and
+  did not finish
   (runs/r38, section 3). The next step is the timing of those two path
   kinds at placement, not another route.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
