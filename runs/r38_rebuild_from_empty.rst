@@ -87,6 +87,33 @@ wires:
   from a register at one end of the strip it has no margin left.
 - ``slice_reset_n[0]`` to the ring's copy registers, -186.2 ps.
 
+On the global-route stage's database (global-route wires), 4,673
+endpoints fail setup. By the units of their start and end:
+
+=============================  =========  ============
+Start to end                   Failing    Worst
+=============================  =========  ============
+distribution bus to emitter    1,034      -522.2 ps
+distribution bus to slices     944        -731.0 ps
+top logic to output crossbar   486        -470.2 ps
+emitter to emitter             468        -552.7 ps
+index unit to index unit       451        -464.4 ps
+allocator to allocator         318        -497.2 ps
+store sort to slices           257        -552.0 ps
+top logic to emitter           225        -503.2 ps
+top logic to ring              143        -395.3 ps
+other pairs                    347        -617.8 to -20.5 ps
+=============================  =========  ============
+
+Paths inside one unit fail as badly as those across the strip. The worst
+inside the emitter (``odd_low[0][13]`` to ``head_early``) launches at
+733.6 ps in the register tree and is captured at 528.1 ps, 205.5 ps of
+skew against it, and spends about 600 ps in six repair buffers before it
+reaches the row group ``g_high[1]``: the register tree's spread and the
+distances inside the emitter, not the slices, set the figure. Hold fails
+at 1,766 endpoints (the stage repairs none after the tree), 740 of them
+from slice outputs to top registers (worst -204.2 ps).
+
 The unit spread on the globally placed top: ``u_index_unit`` (8,318
 cells) and ``u_dist_xbar`` (525) lie from x = 7 to 887 um, with their
 medians at the west end (90 and 69 um), as the lane-column plan places
@@ -99,7 +126,8 @@ median at 570 um.
 The detailed route ran on twelve threads from the global-route stage's
 database.
 Its first pass read 50,498 violations in 26 minutes (R34's top: 31,904)
-and its second 10,131 in 39 minutes (R34's: 8,295), at up to 24 GB. The route
+and its second 10,131 in 39 minutes (R34's: 8,295), its third 7,459
+(R34's: 7,171), at up to 24 GB. The route
 had not ended when the session closed, so this run has no routed top, and
 neither the top's ECO round nor its sign-off ran on it.
 
