@@ -1,5 +1,5 @@
 =====================================================================
-R38: both levels rebuilt from an empty build; the top far off timing
+R38: both levels rebuilt from an empty build; the top routed, off timing
 =====================================================================
 
 R38 rebuilt both levels from committed files into an empty build folder
@@ -125,13 +125,48 @@ median at 570 um.
 
 The detailed route ran on twelve threads from the global-route stage's
 database.
-Its first pass read 50,498 violations in 26 minutes (R34's top: 31,904)
-and its second 10,131 in 39 minutes (R34's: 8,295), its third 7,459
-(R34's: 7,171), at up to 24 GB. The route
-had not ended when the session closed, so this run has no routed top, and
-neither the top's ECO round nor its sign-off ran on it.
+It ended clean after eight passes in 1 h 50 min (6,631 s with the
+fill steps), at 25.8 GB:
 
-4. Left open
+==========  ===========  ===========
+DRT pass    Violations   R34's top
+==========  ===========  ===========
+0           50,498       31,904
+1           10,131       8,295
+2           7,459        7,171
+3           394          337
+4           26           19
+5           13           3
+6           13           0
+7           0
+==========  ===========  ===========
+
+The routed top holds 2,985.7 mm of wire and 1,500,759 vias, against
+1,561.2 mm and 1,012,801 on R34's top.
+
+This is the first finished top whose slices hold the mends of 19fb920,
+b89484b and 5a00ca6. It was not taken through the top's ECO round, whose
+repair would start from the setup and hold figures of section 2.
+
+4. Flat timing and sign-off, not finished
+=========================================
+
+Flat timing (``scripts/flat_timing.tcl``) on the routed top, with the
+routed slice's netlist and parasitics in each of the eight places, read
+in the functional mode at SS: setup -664.6 ps (total -1,349.6 ns, 4,603
+failing endpoints) and hold -84.4 ps (51 endpoints). The other five
+mode and corner runs had not ended when the session closed, so this run
+has no figure at FF or TT and none in the shift mode.
+
+The top's whole sign-off (``signoff run signoff/sge_top.toml -D
+variant=base``) was started at the session's end and stopped unfinished.
+Of its groups, lock, size, design, structure, equiv, placement, grid and
+macros had passed; crossings had failed 5 of its 6 items and gatesim 22
+of its 24 (which items failed was not read before the run was stopped);
+bench and coverage were open on the workload run's miss; frozen, rebuilt
+and antenna did not apply; drc and the remaining groups had not ended.
+
+5. Left open
 ============
 
 - The top's timing at placement. The two kinds of worst path above are

@@ -12,12 +12,12 @@ strip.
 
 ![Routed top](doc/top_layout.png)
 
-The first picture is the routed top of r32 (RTL before r33's mends) before
-its ECO round, drawn from its GDS by the script of `make picture-top`: the
+The first picture is the routed top of r38 (RTL of record) before any ECO
+round, drawn from its GDS by the script of `make picture-top`: the
 eight slices in a row along the south edge, with their register-file
 columns at the side edges, and the top's own logic in the north strip,
-densest at its centre where every slice meets the allocator, the emitter
-and the crossbars. The second is the routed slice of r36 after its ECO
+where every slice meets the allocator, the emitter and the crossbars.
+The second is the routed slice of r36 after its ECO
 round, drawn by `make picture-slice`.
 
 ![Routed slice](doc/slice_layout.png)
@@ -32,10 +32,10 @@ slice's refetch queue drops every head report in the cycles in which an
 LFSR bit is set, while it holds a refused element or in the two cycles
 after one is granted, and the second store of a pair marks no way of a
 vector already transferred. In r38 both levels were rebuilt from an
-empty build on it: the slice came out identical to r36's; the top was
-taken through its global route and did not finish its detailed route.
-The last finished top is r34's, of commit 777d3bb, before any ECO round:
-its slices do not hold the mends of 19fb920, b89484b and 5a00ca6. The
+empty build on it: the slice came out identical to r36's, and the top
+routed clean, the first finished top whose slices hold the mends of
+19fb920, b89484b and 5a00ca6. That top has not been through its ECO round
+and misses setup and hold by far. The
 slice meets setup and hold; it misses clock slew at TT on six pins inside
 itself, and its routed utilization is over the band. The top's results
 are in section Status. Every miss is listed in `signoff/pending`. The
@@ -52,18 +52,18 @@ The targets and the measured figures are given below.
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
-| Top setup and hold, routed and extracted | met | open: no top holding the slice of the RTL of record has finished. The last finished top (r34, RTL 777d3bb, before any ECO round) reads setup -405.1 ps at SS and hold -86.6 ps at FF in flat timing; its ECO rounds of r36 and r37 estimated +5.4 ps and +5.0 ps after repair and never finished their route. The top rebuilt on the RTL of record left its global-route stage at setup -730.8 ps and hold -204.2 ps (global-route wires, views of the globally routed slice) | `scripts/flat_timing.tcl`, r34; `make top-eco`, r36, r37; `make top-finish TOP_VIEWS=grt`, r38 |
+| Top setup and hold, routed and extracted | met | **missed**: routed top of r38 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS with 4,603 failing endpoints, hold -84.4 ps at SS; its global-route stage had read -730.8 ps and -204.2 ps. The top's ECO round has not run on it | `scripts/flat_timing.tcl`, `make top-finish TOP_VIEWS=grt`, r38 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
-| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 read 50,498 and 10,131 violations after its first two passes (26 and 39 min) and did not finish | r34, r36, r37, r38 |
+| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 clean after 8 passes in 1 h 50 min on twelve threads (25.8 GB, 2,985.7 mm, 1,500,759 vias) | r34, r36, r37, r38 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
 | Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
 | Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
 | Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, r35 or r36, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
 | Power | none | slice not measured on r33, r35 or r36 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
-| SLVT share | at most 32% | slice of r36: 1,979 of 69,344 cells (2.9%); 0% over the top of r16 | `scripts/check_vt_share.py`, r36 |
+| SLVT share | at most 32% | slice of r36 and r38: 1,979 of 69,344 cells (2.9%); top of r38 with its slices 18,325 of 630,973 (2.9%) | `scripts/check_vt_share.py`, r36, r38 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
-| Channels between slices | at most 10 um | 5.184 um, all seven | `scripts/check_routed.tcl`, r16 |
+| Channels between slices | at most 10 um | 5.184 um, all seven; all 77,584 signal nets of the r38 top routed | `scripts/check_routed.tcl`, r38 |
 | Scan | full scan, ICG gating | both chains of the r36 slice flushed (5,359 flops each); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r36 |
 | Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
 | Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
@@ -106,30 +106,29 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   rebuilt slice moved against r24's) and bench, coverage, mutants,
   gatesim, power and ir (the workload run's miss) are open on the pending
   list.
-- No top holding the slice of the RTL of record has finished, and the
-  top's sign-off has not run on that RTL. The last finished top is r34's
-  (commit 777d3bb), whose slices lack the mends of 19fb920, b89484b and
-  5a00ca6; the slice LEF has not changed since. Its ECO rounds of r36 and
-  r37 (`make top-eco TOP_ECO_BASE=...`) repaired it against the r36 slice
-  views under the specification's 320 ps transition limit on the whole
-  top (estimated setup +5.4 ps at SS, hold +5.0 ps at FF), and their
-  routes stopped on DRT-1231 at scan pins of `u_issue_alloc/count[1][*]`
-  that the round had not touched; r37's retry in the same session stalled
-  at 1,477 violations in the strip's centre. The round now repairs in one
-  session and routes every signal net afresh from its guides in another
-  (runs/r37); that form has not yet finished a route.
-- The top rebuilt on the RTL of record in r38 (`make top-finish
-  TOP_VIEWS=grt`, on the globally routed slice's views) is the first
-  placed under the whole-design transition limit: placement buffered
-  5,423 nets (11,865 buffers), the first global route took 72 min, and
-  the global-route stage ended at setup -730.8 ps and hold -204.2 ps. Its
-  worst paths are the index unit's clock-gate enables (-604.9 ps at the
-  tree stage) and the distribution bus, which one register at the east
-  end drives to all eight slices (-383.6 ps to slice 0). Its detailed
-  route read 50,498 and 10,131 violations after its first two passes and
-  did not finish
-  (runs/r38, section 3). The next step is the timing of those two path
-  kinds at placement, not another route.
+- The top of r38 (`make top-finish TOP_VIEWS=grt`, on the globally
+  routed slice's views) is the first finished top whose slices hold the
+  mends of 19fb920, b89484b and 5a00ca6, and the first placed under the
+  specification's 320 ps transition limit on the whole top (5,423 nets
+  buffered at placement with 11,865 buffers). It routed clean in eight
+  passes, and its own checks pass: all signal nets routed, channels 5.184
+  um, SLVT 2.9%. It misses timing by far: flat timing in the functional
+  mode reads setup -664.6 ps at SS (4,603 endpoints) and hold -84.4 ps at
+  SS; its runs at the other corners and in the shift mode did not finish
+  (runs/r38, section 4). The failures lie
+  inside units as well as across the strip: the distribution bus, which
+  one register at the east end drives to all eight slices, the index
+  unit's clock-gate enables, and the emitter, whose worst path loses 205
+  ps to register-tree skew and about 600 ps to repair buffers between its
+  row groups. The top's ECO round has not run on it, and its whole
+  sign-off did not finish within the session (runs/r38, section 4). The
+  next step is the register tree and the placement of those units, read
+  at placement and the tree stage, not another route.
+- The top's ECO round now repairs in one session and routes every signal
+  net afresh from its guides in another (runs/r37): its earlier form
+  stopped on DRT-1231 in r35 to r37 on the routed top of r34 (commit
+  777d3bb), and r37's retry in the same session stalled at 1,477
+  violations. The split round has not yet run.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle, and the bench's `workload` run
