@@ -88,6 +88,12 @@ modes  = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["slice_reset_n[0]"]
+modes  = ["func"]
+reason = "the core's synchronized reset, registered in clk, enters the ring's own reset synchronizer (u_ring.u_clk_reset_sync), so that the ring's copies are cleared at power-up and not by ring_rst_n alone; synthesis merges that register with the eight equal slice reset registers, so the netlist names it slice_reset_n[0]"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.ctrl_enable"]
 reason = "snapshot request and acknowledge, and the ring's enable, are levels held until the other side answers, each through a two-flop synchronizer"
