@@ -62,4 +62,7 @@ r37,7cacbd6,sge_top,6_eco,0.005,0,0.005,,1477,,"ECO round on the routed top of r
 r38,00941c8,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"rebuilt from an empty build on RTL 5a00ca6: every stage's figures identical to r36's (route 26,927 / 4,582 / 3,577 / 193 / 17 / 5 / 5 / 0, 2,578 s; ECO round 1,760 s, +15.3 ps at SS, +6.0 ps at FF); whole sign-off alone: SIGNOFF OPEN, 21 groups pass; bank_phase, store_after_transfer and ring_reset_copies pass on the RTL and both netlists"
 r38,00941c8,sge_top,5_1_grt,-0.731,-1068.957,-0.204,0,,,"rebuilt on RTL 5a00ca6 with TOP_VIEWS=grt, first top placed under the whole-design 320 ps transition limit: placement repair 11,865 buffers in 5,423 nets; tree stage 1,028 s, setup repair to -518.1 ps; global-route stage 8,083 s (first global route 4,295 s, overflow to 0); worst paths: index unit clock-gate enables, distribution bus from the east end to slice 0"
 r38,00941c8,sge_top,5_2_route,,,,,0,,"detailed route on twelve threads: clean after 8 passes (50,498 / 10,131 / 7,459 / 394 / 26 / 13 / 13 / 0), 6,631 s with the fill steps, 25.8 GB, 2,985.7 mm, 1,500,759 vias"
-r38,00941c8,sge_top,6_final,-0.665,-1349.619,-0.084,,0,,"flat timing in the functional mode at SS only (hold -84.4 ps at SS, 51 endpoints); the other mode and corner runs and the whole sign-off did not finish within the session"
+r38,00941c8,sge_top,6_final,-0.665,-1349.619,,,0,,"flat timing in the functional mode at SS only (hold -84.4 ps at SS, 51 endpoints); the other mode and corner runs and the whole sign-off did not finish within the session"
+r39,51c0c85,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"rebuilt from an empty build on RTL 5a00ca6, every figure as r36 and r38; whole sign-off SIGNOFF OPEN, 21 groups pass, bank_phase, store_after_transfer and ring_reset_copies pass on the RTL and both netlists"
+r39,51c0c85,sge_top,5_2_route,-0.731,-1068.957,-0.204,0,0,,"rebuilt as r38 with TOP_VIEWS=grt, every stage figure equal to r38's; global-route stage 8,341 s; detailed route clean after 8 passes, 6,604 s, 25.3 GB, 2,985.7 mm, 1,500,759 vias"
+r39,51c0c85,sge_top,6_final,-0.665,-1349.619,-0.125,,0,,"flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints), -444.0 ps at FF; hold -124.5 ps at FF (594), -84.4 ps at SS (51)"

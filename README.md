@@ -12,7 +12,7 @@ strip.
 
 ![Routed top](doc/top_layout.png)
 
-The first picture is the routed top of r38 (RTL of record) before any ECO
+The first picture is the routed top of r39 (RTL of record) before any ECO
 round, drawn from its GDS by the script of `make picture-top`: the
 eight slices in a row along the south edge, with their register-file
 columns at the side edges, and the top's own logic in the north strip,
@@ -31,17 +31,17 @@ group modules (commit be04f16, r30, r31), the mends of r33 (commit
 slice's refetch queue drops every head report in the cycles in which an
 LFSR bit is set, while it holds a refused element or in the two cycles
 after one is granted, and the second store of a pair marks no way of a
-vector already transferred. In r38 both levels were rebuilt from an
-empty build on it: the slice came out identical to r36's, and the top
-routed clean, the first finished top whose slices hold the mends of
-19fb920, b89484b and 5a00ca6. That top has not been through its ECO round
-and misses setup and hold by far. The
+vector already transferred. The routed top of r39, built on it and
+holding the slice of r36, is the finished top layout: it routed clean
+and has not been through its ECO round, and it misses setup and hold by
+far. The
 slice meets setup and hold; it misses clock slew at TT on six pins inside
 itself, and its routed utilization is over the band. The top's results
 are in section Status. Every miss is listed in `signoff/pending`. The
 figures come from the runs named in the last column, those of r36 from
-commits 5a00ca6 to 305762c, those of r38 from the flow of commit 00941c8
-on that RTL. Every SRAM timing and power figure rests on the register
+commits 5a00ca6 to 305762c, those of r38 and r39 from the flow of commit
+00941c8 on that RTL (r39 at commit 51c0c85, whose later changes are to
+documents only, and the top's sign-off configuration of f617e6e). Every SRAM timing and power figure rests on the register
 files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
@@ -52,9 +52,9 @@ The targets and the measured figures are given below.
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
-| Top setup and hold, routed and extracted | met | **missed**: routed top of r38 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS with 4,603 failing endpoints, hold -84.4 ps at SS; its global-route stage had read -730.8 ps and -204.2 ps. The top's ECO round has not run on it | `scripts/flat_timing.tcl`, `make top-finish TOP_VIEWS=grt`, r38 |
+| Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); TT and the shift mode in runs/r39, section 4 | `scripts/flat_timing.tcl`, r39 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
-| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes (117 cells added); top of r34 clean after 7 passes in 1 h 7 min on twelve threads (24.5 GB, 1,561.2 mm, 1,012,801 vias); the top's ECO rounds of r36 and r37 stopped on DRT-1231 in their third pass, and r37's retry stalled at 1,477; the top of r38 clean after 8 passes in 1 h 50 min on twelve threads (25.8 GB, 2,985.7 mm, 1,500,759 vias) | r34, r36, r37, r38 |
+| Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes; top of r39 clean after 8 passes in 1 h 46 min on twelve threads (25.3 GB, 2,985.7 mm, 1,500,759 vias) | r36, r39 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
 | Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
 | Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
@@ -106,29 +106,25 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   rebuilt slice moved against r24's) and bench, coverage, mutants,
   gatesim, power and ir (the workload run's miss) are open on the pending
   list.
-- The top of r38 (`make top-finish TOP_VIEWS=grt`, on the globally
-  routed slice's views) is the first finished top whose slices hold the
-  mends of 19fb920, b89484b and 5a00ca6, and the first placed under the
-  specification's 320 ps transition limit on the whole top (5,423 nets
-  buffered at placement with 11,865 buffers). It routed clean in eight
-  passes, and its own checks pass: all signal nets routed, channels 5.184
-  um, SLVT 2.9%. It misses timing by far: flat timing in the functional
-  mode reads setup -664.6 ps at SS (4,603 endpoints) and hold -84.4 ps at
-  SS; its runs at the other corners and in the shift mode did not finish
-  (runs/r38, section 4). The failures lie
-  inside units as well as across the strip: the distribution bus, which
-  one register at the east end drives to all eight slices, the index
-  unit's clock-gate enables, and the emitter, whose worst path loses 205
-  ps to register-tree skew and about 600 ps to repair buffers between its
-  row groups. The top's ECO round has not run on it, and its whole
-  sign-off did not finish within the session (runs/r38, section 4). The
-  next step is the register tree and the placement of those units, read
-  at placement and the tree stage, not another route.
-- The top's ECO round now repairs in one session and routes every signal
-  net afresh from its guides in another (runs/r37): its earlier form
-  stopped on DRT-1231 in r35 to r37 on the routed top of r34 (commit
-  777d3bb), and r37's retry in the same session stalled at 1,477
-  violations. The split round has not yet run.
+- The finished top is r39's (`make top-finish TOP_VIEWS=grt`, on the
+  globally routed slice's views, then timed and signed off with the
+  finished slice's), before any ECO round. It holds the slice of r36, so
+  the mends of 777d3bb, 19fb920, b89484b and 5a00ca6 are in the layout,
+  and it is placed under the specification's 320 ps transition limit on
+  the whole top. It routed clean in eight passes. It misses timing by
+  far (flat timing in the table above). The failures lie inside units
+  as well as across the strip: the distribution bus, which one register
+  at the east end drives to all eight slices, the index unit's clock-gate
+  enables, the emitter's paths between its row groups with about 200 ps
+  of register-tree skew against them, and at FF the merged reset
+  register's net. Its sign-off is in runs/r39, section 6. The next step
+  is the register tree and the placement of those units, read at
+  placement and the tree stage, then the top's ECO round.
+- The top's ECO round (`make top-eco`) repairs in one session and routes
+  every signal net afresh from its guides in another, the form of commit
+  00941c8; it has not run on the top of r39. The earlier one-session form
+  (commits 305762c and 7cacbd6, runs/r36 and r37) never finished a route
+  on the top of r34.
 - Throughput (C6): with the aimed stores drawn at random per element taken,
   as the performance model document defines the workload, every seed of 1
   to 40 falls under 7.0 elements per cycle, and the bench's `workload` run
