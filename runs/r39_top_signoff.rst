@@ -88,12 +88,17 @@ corner a session, every net annotated:
 Mode     Corner   Setup WNS, failing endpoints    Hold WNS, failing endpoints
 =======  =======  ==============================  ==============================
 func     SS       -664.6 ps, 4,603                -84.4 ps, 51
+func     TT       -536.9 ps, 1,722                -86.7 ps, 242
 func     FF       -444.0 ps, 57                   -124.5 ps, 594
+shift    SS       +4,158.7 ps                     -45.1 ps, 13
+shift    TT       +4,520.0 ps                     -52.8 ps, 46
+shift    FF       +4,757.4 ps                     -68.8 ps, 173
 =======  =======  ==============================  ==============================
 
-The four other pairs (func at TT, shift at SS, FF and TT) were first
-started beside the sign-off run and killed for memory; they run again
-after it, and are not yet read here.
+Each session took 491 to 645 s. Four of them (func at TT, shift at SS,
+FF and TT) were first started beside the sign-off run and killed for
+memory, and ran again once it had passed its peak; the figures are from
+those second runs.
 
 At SS the worst paths are those that R38's record reads by unit at the
 global-route stage. At FF the worst setup path runs from the merged

@@ -52,7 +52,7 @@ The targets and the measured figures are given below.
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
 | Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
-| Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); TT and the shift mode in runs/r39, section 4 | `scripts/flat_timing.tcl`, r39 |
+| Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); at TT setup -536.9 ps (1,722) and hold -86.7 ps (242); in the shift mode setup is met and hold misses by 45.1, 52.8 and 68.8 ps at SS, TT and FF | `scripts/flat_timing.tcl`, r39 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
 | Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes; top of r39 clean after 8 passes in 1 h 46 min on twelve threads (25.3 GB, 2,985.7 mm, 1,500,759 vias) | r36, r39 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
