@@ -32,26 +32,26 @@ modules, the three mends of r33 (bank retries, stores after a transfer, the
 ring reset), the two of r35 and the one of r36 (head reports of the refetch
 queue dropped at random while a refused element waits, no mark by the
 second store of a pair on a transferred vector). The slice of record is
-the routed slice of r36 after its ECO round. No top of the RTL of record
-has finished an ECO round, so the top's column gives the routed top of r34
-before its round, timed flat with the slice of r34. The
+the routed slice of r36 after its ECO round. The top of record is the
+routed top of r39, which holds that slice and has not been through its
+ECO round; the top's column gives it, timed flat with that slice. The
 figures marked as estimates rest on the register files' typical-only model
 (section `Register-file figures`_).
 
 ============================================  ============  ================  ==================
-Figure                                        Limit         Slice (r36)       Top (r34, before
+Figure                                        Limit         Slice (r36)       Top (r39, before
                                                                               its ECO round)
 ============================================  ============  ================  ==================
-Setup slack, worst, SS                        met           +6.2 ps           -405.1 ps (flat)
-Hold slack, worst, FF                         met           +6.0 ps           -86.6 ps (flat)
-Static drop (estimate)                        slice 1.0%,   not measured      not judged
-                                              top 2.0%      (workload fails)
-Power at TT on the bench workload (estimate)  none          not measured      not judged
-Clock insertion and skew, SS                  595 ps,       (slice alone)     759.4 ps, 190.3 ps
+Setup slack, worst, SS                        met           +6.2 ps           -664.6 ps (flat)
+Hold slack, worst, FF                         met           +6.0 ps           -124.5 ps (flat)
+Static drop (estimate)                        slice 1.0%,   not measured      not measured
+                                              top 2.0%      (workload fails)  (workload fails)
+Power at TT on the bench workload (estimate)  none          not measured      not measured
+Clock insertion and skew, SS                  595 ps,       (slice alone)     766.6 ps, 212.5 ps
                                               100 ps
-Sign-off run                                  SIGNOFF PASS  SIGNOFF OPEN      not run
-                                                            (clocks, record,
-                                                            workload)
+Sign-off run                                  SIGNOFF PASS  SIGNOFF OPEN      SIGNOFF FAIL
+                                                            (clocks, record,  (timing, slew,
+                                                            workload)         clocks, workload)
 ============================================  ============  ================  ==================
 
 Clocks and modes
@@ -287,9 +287,8 @@ following:
 - The slice's landing (``land_*``) and bank inputs are constrained 100 ps
   before the slice's mean clock arrival, because the top clocks the
   slices' registers about 170 ps after its own mean at FF.
-- No top of the RTL of record has finished its ECO round. The routed top
-  of r34 read a clock insertion of 759.4 ps with 190.3 ps of skew at SS
-  against 595 ps and 100 ps before its round.
+- The top of record (r39) has not been through its ECO round and misses
+  setup and hold by far (section `Design`_).
 - The ``gv`` link misses the late change's 590 ps in the what-if report on
   the placement of r31 (captures by 53.3 ps, ``gv_data`` outputs by
   127.3 ps, ideal clock), which is left to the late change's ECO.

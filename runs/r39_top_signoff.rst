@@ -112,18 +112,94 @@ inputs (-124.5 ps).
 5. Own checks on the routed top
 ===============================
 
-The clock check at every corner, the routed check, the Vt share and the
-scan shift simulation on the top of this run are queued after the flat
-timing and are not yet read here.
+Run on the base results of this run, after the sign-off:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+``clock_tree_check.tcl``   fail at every corner: latest ``clk`` sink 766.6,
+                           650.9 and 601.3 ps at SS, TT and FF against 595
+                           ps, skew 212.5, 215.7 and 229.6 ps against 100 ps
+                           (93,107 sinks, the latest inside ``u_slice4``);
+                           ``ring_clk`` 286.8 ps, skew 106.4 ps at SS
+``check_routed.tcl``       pass, 8 checks: all 77,584 signal nets routed,
+                           the seven channels 5.184 um
+``check_vt_share.py``      pass: top 2,493 of 76,221 cells SLVT (3.3%), with
+                           its slices 18,325 of 630,973 (2.9%)
+``scan_shift_sim.sh``      pass: all 19 chains of the top shift correctly
+=========================  ==================================================
 
 6. Sign-off
 ===========
 
 The top's whole sign-off (``signoff run signoff/sge_top.toml -D
-variant=base``, views of the slice after its ECO round) first ran beside
-the flat timing and was killed for memory after 9 minutes; in that run
-the crossings group found one crossing with no entry, the core's reset
-register into the ring's reset synchronizer, which commit f617e6e lists
-(the group alone then passed 7 of 7). The whole run was started again
-alone on that configuration and is not yet read here.
+variant=base``, with the views of the slice after its ECO round) first
+ran beside the flat timing and was killed for memory after 9 minutes; in
+that run the crossings group found one crossing with no entry, the
+core's reset register into the ring's reset synchronizer, which commit
+f617e6e lists (the group alone then passed 7 of 7). The whole run was
+started again on that configuration, with the flat timing held back
+until its peak had passed, and ended after 3,609 s with SIGNOFF FAIL:
 
+=============  ==========  ===================================================
+Group          Result      Misses
+=============  ==========  ===================================================
+lock, size,    pass        drc on 503 of the die's 2,511 windows (3,584 s), no
+design,                    judged marker; lvs 7 of 7; routing 6 of 6
+structure,
+placement,
+equiv, grid,
+crossings,
+macros,
+parasitics,
+corners,
+exceptions,
+constrained,
+sdc, rtl,
+lvs, routing,
+drc
+bench          open        ``workload`` at 6.969 elements per cycle; the
+                           other 15 runs pass, ``bank_phase``,
+                           ``store_after_transfer`` and ``ring_reset_copies``
+                           among them
+coverage,      open        need every bench run to pass
+mutants
+gatesim        fail        22 of 24: ``workload`` on the synthesized and the
+                           final netlist, from every start state; the three
+                           cases above pass on both netlists
+power, ir      error       take their activity from the workload run, which
+                           fails
+slack          fail        19 of 30: setup -664.6 ps at SS, -536.9 ps at TT,
+                           -444.0 ps at FF; hold -84.4, -86.7 and -124.5 ps;
+                           output setup -259.4 ps at SS (``gv_data``, 71 of
+                           564) and -31.2 ps at TT
+electrical     open        661 pins over 0.32 ns at SS, 222 at TT, 205 at
+                           FF; worst 1.798 ns on the merged reset register's
+                           net into ``arr_credit[6]``
+clocks         open        port skew 104.9, 117.0 and 127.0 ps at SS, TT and
+                           FF against 58.8 ps; clock slew 189.3 ps at TT
+levels         open        the slice's own run is OPEN
+goals          error       no ``bench_elements_per_cycle`` figure while the
+                           workload run fails
+record         open        no row for the top in ``runs/signoff.csv``
+=============  ==========  ===================================================
+
+The run read the pending list as it stood at its start, written for R38.
+Gatesim, power, ir, goals and the output-setup items of slack had no row
+there, so they failed; each is a listed miss now, with the figures of
+this run, and no run since has judged the list. frozen, antenna, rebuilt
+and faults did not apply.
+
+7. Left open
+============
+
+- Timing of the top. The flat figures above and R38's reading of the
+  worst paths by unit set the next step: the register tree (port skew,
+  clock slew), the distribution bus and the index unit's clock-gate
+  enables at placement and the tree stage, and the merged reset
+  register's net, whose 1.8 ns slew no repair has touched. The top's ECO
+  round (``make top-eco``, the split form of commit 00941c8) has not run
+  on this top.
+- Memory: the top's sign-off peaks near 37 GB of the machine's 47 with
+  its equivalence and gate-level tools, so neither flat timing nor a
+  second sign-off run fits beside it.

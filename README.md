@@ -51,20 +51,20 @@ The targets and the measured figures are given below.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.969 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.912 mean over seeds 1 to 40, lowest 6.791 (seed 5), highest 6.992, every seed under 7.0: **missed** | bench `workload`, r35; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; r38's rebuild gave the same figures | `signoff run`, r36, r38 |
-| Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); at TT setup -536.9 ps (1,722) and hold -86.7 ps (242); in the shift mode setup is met and hold misses by 45.1, 52.8 and 68.8 ps at SS, TT and FF | `scripts/flat_timing.tcl`, r39 |
-| Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group) | `signoff run`, r36 |
+| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; the rebuilds of r38 and r39 gave the same figures | `signoff run`, r36, r38, r39 |
+| Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); at TT setup -536.9 ps (1,722) and hold -86.7 ps (242); in the shift mode setup is met and hold misses by 45.1, 52.8 and 68.8 ps at SS, TT and FF ; in the sign-off's timing on the slice views, output setup -259.4 ps at SS on `gv_data` (71 of 564 outputs) | `scripts/flat_timing.tcl`, `signoff run`, r39 |
+| Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group). Top of r39 before any ECO round: 661 pins over at SS, 222 at TT, 205 at FF, worst 1.798 ns on the merged reset register's net and 0.946 ns on the distribution bus into slice 0 (**missed**, electrical group); clock slew 189.3 ps at TT on 216 pins (**missed**, clocks group) | `signoff run`, r36, r39 |
 | Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes; top of r39 clean after 8 passes in 1 h 46 min on twelve threads (25.3 GB, 2,985.7 mm, 1,500,759 vias) | r36, r39 |
 | Slice size | 111,000 cells planned (twice the trial synthesis of the frozen RTL) | 64,846 cells at synthesis on the RTL of record, 69,344 on the routed slice of r36; the size check passes | `signoff run`, r36 |
-| Top size | 94,000 cells planned | 48,270 cells at synthesis on the RTL before r33 (size check passes, r31) | `signoff run`, r31 |
+| Top size | 94,000 cells planned | 48,295 cells at synthesis on the RTL of record, 76,221 own cells on the routed top of r39; the size check passes | `signoff run`, r39 |
 | Slice utilization | 52% routed | 56.7% on the r36 slice after its ECO round, over the 50 to 54% band (**missed**): the mends since r33 add 5,150 cells at synthesis (64,846 against 59,696) and the tree stage 3,326 hold buffers, most of them for the input budgets | `scripts/check_routed.tcl`, r36 |
-| Insertion delay, skew | 595 ps, 100 ps | routed top of r32 (RTL before r33) before its ECO round: latest flop 733.8 ps at SS, 624.8 ps at TT and 572.9 ps at FF, skew 247.7, 239.0 and 237.8 ps, worst tree slew 448 ps at SS. Top of r33 at its tree stage: slice clock pins 274.3 to 276.6 ps at SS on placement parasitics | `scripts/clock_tree_check.tcl`, r32, r33 |
-| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, r35 or r36, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top: the ir group has not judged a top since r16 (2.73% VSS) | `signoff run`, r16, r33 |
-| Power | none | slice not measured on r33, r35 or r36 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) | `signoff run`, r31, r33 |
-| SLVT share | at most 32% | slice of r36 and r38: 1,979 of 69,344 cells (2.9%); top of r38 with its slices 18,325 of 630,973 (2.9%) | `scripts/check_vt_share.py`, r36, r38 |
+| Insertion delay, skew | 595 ps, 100 ps | routed top of r39 before any ECO round: latest `clk` sink 766.6 ps at SS, 650.9 ps at TT and 601.3 ps at FF, skew 212.5, 215.7 and 229.6 ps (**missed**); port registers 104.9 ps from the mean at SS against 58.8 ps (clocks group) | `scripts/clock_tree_check.tcl`, `signoff run`, r39 |
+| Static IR drop | top 2.0%, slice 1.0% | slice: not measured on r33, r35 or r36, since the tool takes the currents from the workload run, which fails; 0.60% VDD, 0.59% VSS on the slice of r24 (estimate); top of r39: not measured for the same reason, last judged on the top of r16 (2.73% VSS) | `signoff run`, r16, r39 |
+| Power | none | slice not measured on r33, r35 or r36 for the same reason; 54.18 mW at TT on the slice of r24 (r31, estimate); top of r31 before its ECO round 480.8 mW with the eight slices at their own figure (estimate) ; top of r39 not measured for the same reason | `signoff run`, r31, r33, r39 |
+| SLVT share | at most 32% | slice of r36: 1,979 of 69,344 cells (2.9%); top of r39: 2,493 of 76,221 (3.3%), with its slices 18,325 of 630,973 (2.9%) | `scripts/check_vt_share.py`, r36, r39 |
 | Outline | die at most 244,888 um2, slice at most 20,544 um2 (frozen at RTL freeze) | die 923.616 x 265.14 um (244,887 um2, 3.48:1), slice 110.592 x 185.76 um (20,543 um2) | floorplans |
-| Channels between slices | at most 10 um | 5.184 um, all seven; all 77,584 signal nets of the r38 top routed | `scripts/check_routed.tcl`, r38 |
-| Scan | full scan, ICG gating | both chains of the r36 slice flushed (5,359 flops each); all 19 chains of the routed top of r16 flushed | `scripts/scan_shift_sim.sh`, r16, r36 |
+| Channels between slices | at most 10 um | 5.184 um, all seven; all 77,584 signal nets of the r39 top routed | `scripts/check_routed.tcl`, r39 |
+| Scan | full scan, ICG gating | both chains of the r36 slice flushed (5,359 flops each); all 19 chains of the routed top of r39 flushed | `scripts/scan_shift_sim.sh`, r36, r39 |
 | Coverage | 90% of lines and branches | not measurable on the RTL of record: the tool measures it only when every bench run passes, and the workload run fails its 7.0 check. Before r33's mends: slice 100% of 495 lines and 99.3% of 144 branches (frozen RTL), top 100% of 1,364 lines and 99.7% of 377 branches (r32) | `signoff run --only coverage` |
 | Mutants | as `signoff` bars | not run on the RTL of record, for the same reason. Before r33's mends: slice 30 of 30 and 19 of 20 (r31), top 29 of 30 and 15 of 20 (r32, 1,456 s); the survivors are answered in the design review record, section Surviving mutants | `signoff run --only mutants` |
 
@@ -117,7 +117,14 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   at the east end drives to all eight slices, the index unit's clock-gate
   enables, the emitter's paths between its row groups with about 200 ps
   of register-tree skew against them, and at FF the merged reset
-  register's net. Its sign-off is in runs/r39, section 6. The next step
+  register's net. Its whole sign-off gave SIGNOFF FAIL with 18 groups passing, drc, lvs and routing
+  among them (runs/r39, section 6): the run read the pending list written
+  for r38, without rows for the top's gatesim, power, ir and goals items
+  (the workload run's miss) or its output setup, which are listed now and
+  have not been judged by a run since. `bank_phase`,
+  `store_after_transfer` and `ring_reset_copies` pass in its bench group
+  and in its gate-level runs on the synthesized and the final netlist,
+  from every start state. The next step
   is the register tree and the placement of those units, read at
   placement and the tree stage, then the top's ECO round.
 - The top's ECO round (`make top-eco`) repairs in one session and routes
