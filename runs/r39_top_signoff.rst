@@ -187,8 +187,13 @@ record         open        no row for the top in ``runs/signoff.csv``
 The run read the pending list as it stood at its start, written for R38.
 Gatesim, power, ir, goals and the output-setup items of slack had no row
 there, so they failed; each is a listed miss now, with the figures of
-this run, and no run since has judged the list. frozen, antenna, rebuilt
-and faults did not apply.
+this run. A run of those groups alone on the new list (``--only
+gatesim,power,ir,goals,slack``, SIGNOFF PARTIAL by its nature) then gave
+gatesim, power, ir and slack OPEN on the listed rows, and goals still
+ERROR: with the workload run failing no ``bench_elements_per_cycle`` is
+measured, and the tool does not take the listed row for that item (in a
+partial run ``die_area_um2`` is not measured either). frozen, antenna,
+rebuilt and faults did not apply.
 
 7. Left open
 ============

@@ -120,8 +120,10 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   register's net. Its whole sign-off gave SIGNOFF FAIL with 18 groups passing, drc, lvs and routing
   among them (runs/r39, section 6): the run read the pending list written
   for r38, without rows for the top's gatesim, power, ir and goals items
-  (the workload run's miss) or its output setup, which are listed now and
-  have not been judged by a run since. `bank_phase`,
+  (the workload run's miss) or its output setup, which are listed now. A
+  run of those groups alone on the new list gave gatesim, power, ir and
+  slack OPEN; goals stays an error, since no throughput figure is
+  measured while the workload run fails. `bank_phase`,
   `store_after_transfer` and `ring_reset_copies` pass in its bench group
   and in its gate-level runs on the synthesized and the final netlist,
   from every start state. The next step
