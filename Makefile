@@ -93,11 +93,12 @@ early-top:
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The slice's run must be whole, because
-# the top's levels check reads its report.
+# the top's levels check reads its report. It comes before the top's flow,
+# so that the slice is signed off whatever becomes of the top.
 signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/sge_slice.toml --out $(BUILD)/signoff/sge_slice
 
-signoff-top: top-eco signoff-slice
+signoff-top: signoff-slice top-eco
 	$(SIGNOFF) run signoff/sge_top.toml --out $(BUILD)/signoff/sge_top
 
 # signoff/sge_top_bumps.toml is generated here from the routed top: the
@@ -152,8 +153,10 @@ signoff-top-eco: top-eco-late signoff-top
 	$(SIGNOFF) run signoff/sge_top_eco.toml --out $(BUILD)/signoff/sge_top_eco
 	$(MAKE) --no-print-directory eco-checks
 
-# Every level to GDS, the sign-off command on each, and the own checks
-signoff: signoff-top scan-sim vt-check routed-check clock-check flat-timing signoff-top-eco
+# Every level to GDS, the sign-off command on each, and the own checks, in
+# this order. A verdict of SIGNOFF FAIL exits 1 and stops make; make -k
+# signoff goes on to every target whose inputs were made.
+signoff: signoff-slice signoff-top scan-sim vt-check routed-check clock-check flat-timing signoff-top-eco
 
 # ----------------------------------------------------------------------------
 # Late change

@@ -14,17 +14,30 @@ TOP_CONFIG  = flow/sge_top/config.mk
 # timing-driven placement chased those outputs.
 TOP_FRONT_VIEWS = build/flow/sge_slice/abstract_placed
 
-# The stages from the tree on read the views of the routed slice after its
-# ECO round. TOP_VIEWS=grt takes the globally routed slice's views (its
-# built tree, wires estimated from placement), so that the top's tree and
-# routing can start while the slice is in detailed routing. The tree stage
-# reruns once the routed views differ. TOP_VIEWS=placed is CI's early top,
-# in a work folder of its own.
-TOP_VIEWS       ?= routed
+# The stages from the tree to the finished top read the globally routed
+# slice's views (TOP_VIEWS=grt, the default): its built tree, with wires
+# estimated from its placement. The top's base layout is made against that
+# one set of views, and its tree and routing can start while the slice is
+# in detailed routing. The top's ECO round and the late change read the
+# views of the routed slice after its ECO round, and the round repairs the
+# finished top against them; the sign-off reads the same views.
+#
+# TOP_VIEWS=routed builds the base from the tree on against the routed
+# slice's views instead. On the RTL of record (commit 5a00ca6) that tree
+# leaves the first global route with a total overflow of 65, above the
+# stage's limit of 10, where the base on the globally routed slice's views
+# had none (r39), so that the global-route stage failed. That run was of
+# commit 8de1f3d from a clean checkout. TOP_VIEWS=placed is CI's
+# early top, in a work folder of its own.
+TOP_VIEWS       ?= grt
 TOP_VIEW_NAME    = $(if $(filter placed,$(TOP_VIEWS)),abstract_placed,$(if $(filter grt,$(TOP_VIEWS)),abstract_grt,abstract_eco))
 TOP_VIEW_DIR     = build/flow/sge_slice/$(TOP_VIEW_NAME)
 TOP_VIEW_TARGET  = $(if $(filter placed,$(TOP_VIEWS)),slice-views-placed,$(if $(filter grt,$(TOP_VIEWS)),slice-views-grt,slice-abstract-eco))
 TOP_WORK         = build/flow/sge_top$(if $(filter placed,$(TOP_VIEWS)),_early)
+
+# The views of the routed slice after its ECO round, for the top's ECO
+# round, the late change and the sign-off
+TOP_FINAL_VIEW_DIR = build/flow/sge_slice/abstract_eco
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
@@ -34,11 +47,14 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
 
 # The stages after placement read the back-end settings on eight threads,
 # and the slice views whose clock pin carries the slice's built tree, for
-# the tree builder.
-TOP_BACKEND   = flow/sge_top/backend.mk
-TOP_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-                SGE_SLICE_VIEWS=$(abspath $(TOP_VIEW_DIR)) NUM_CORES=8
+# the tree builder: TOP_BACK_ORFS those of TOP_VIEWS, TOP_FINAL_ORFS those
+# of the routed slice after its ECO round.
+TOP_BACKEND    = flow/sge_top/backend.mk
+top_back_orfs  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+                 SGE_SLICE_VIEWS=$(abspath $(1)) NUM_CORES=8
+TOP_BACK_ORFS  = $(call top_back_orfs,$(TOP_VIEW_DIR))
+TOP_FINAL_ORFS = $(call top_back_orfs,$(TOP_FINAL_VIEW_DIR))
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -126,13 +142,17 @@ TOP_GRT_INPUTS = $(TOP_BACKEND) $(addprefix flow/sge_top/,fastroute.tcl global_r
 
 # The flow's global-route script stops on any overflow left (global_route.tcl
 # gives the reason), so the top runs its own, which writes grt.ok when done.
+# The two commands are separated by ';', so that the shell's -e stops the
+# stage, with no stamp written, when either fails.
 top-grt: top-cts
-	$(call top_stage,grt,cts,$(TOP_GRT_INPUTS),$(TOP_GRT_OUTPUTS),run RUN_SCRIPT=$(CURDIR)/flow/sge_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_WORK)/reports/asap7/sge_top/base/grt.ok)
+	$(call top_stage,grt,cts,$(TOP_GRT_INPUTS),$(TOP_GRT_OUTPUTS),run RUN_SCRIPT=$(CURDIR)/flow/sge_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; test -f $(TOP_WORK)/reports/asap7/sge_top/base/grt.ok)
 
-# Detailed routing runs on twelve threads, since the slice's route, which
-# the top's views wait for, is done by then. pre_route.tcl narrows the
-# slice trunk's rule on M4 and M5 before it (the reason is in the script).
-top-route: top-grt
+# Detailed routing runs on twelve threads after the slice's ECO round: the
+# detailed route of each level peaks near 25 GB, so under make -j the two
+# do not run side by side, and the finish stage merges the slice's GDS.
+# pre_route.tcl narrows the slice trunk's rule on M4 and M5 before it (the
+# reason is in the script).
+top-route: top-grt slice-eco
 	$(call top_stage,route,grt,$(TOP_BACKEND) flow/sge_top/pre_route.tcl,$(TOP_ROUTE_OUTPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=12 PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sge_top/pre_route.tcl)
 
 top-finish: top-route
@@ -147,20 +167,21 @@ top-finish: top-route
 # detailed route runs on twelve threads like the base route's, since
 # nothing else of the flow runs beside it (about 24 GB).
 #
-# A slice change that keeps its LEF can be taken by the round alone: make
-# top-eco TOP_ECO_BASE=X.odb, with X.spef beside it, repairs a routed top
-# built on earlier views against the current ones. The views and the
-# slice's GDS are then inputs of the round.
+# The round reads the views of the routed slice after its ECO round, which
+# are inputs of the round. A slice change that keeps its LEF can be taken
+# by the round alone: make top-eco TOP_ECO_BASE=X.odb, with X.spef beside
+# it, repairs a routed top built on earlier views against the current ones.
+# That database and the slice's GDS are then inputs of the round too.
 #
 # The round's repair and its detailed route run in two sessions (eco.tcl
 # gives the reason). make top-eco TOP_ECO_ROUTE_ONLY=1 runs the route
 # session alone, from the legalized database of the same inputs.
 TOP_ECO_BASE    ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sge_top/eco
-TOP_ECO_ORFS    = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=12
+TOP_ECO_ORFS    = $(TOP_FINAL_ORFS) FLOW_VARIANT=eco NUM_CORES=12
 TOP_ECO_INPUTS  = $(TOP_BACKEND) flow/sge_top/eco.tcl flow/common/vt_swap.tcl flow/sge_top/fastroute.tcl constraints/sge_top.sdc \
+                  $(addprefix $(TOP_FINAL_VIEW_DIR)/,sge_slice.lef sge_slice_slow.lib sge_slice_typical.lib sge_slice_fast.lib) \
                   $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),,$(TOP_ECO_BASE) \
-                  $(addprefix $(TOP_VIEW_DIR)/,sge_slice.lef sge_slice_slow.lib sge_slice_typical.lib sge_slice_fast.lib) \
                   build/flow/sge_slice/results/asap7/sge_slice/eco/6_final.gds)
 TOP_ECO_SESSION = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sge_top/eco.tcl ECO_SOURCE=$(abspath $(TOP_ECO_BASE))
 TOP_ECO_RUN     = $(if $(TOP_ECO_ROUTE_ONLY),,$(TOP_ECO_SESSION) RUN_LOG_NAME_STEM=6_eco;) \
@@ -169,7 +190,7 @@ TOP_ECO_RUN     = $(if $(TOP_ECO_ROUTE_ONLY),,$(TOP_ECO_SESSION) RUN_LOG_NAME_ST
 
 .PHONY: top-eco top-eco-report
 
-top-eco: $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),top-finish,$(TOP_VIEW_TARGET) $(TOP_ECO_BASE))
+top-eco: $(if $(filter $(TOP_RESULTS)/6_final.odb,$(TOP_ECO_BASE)),top-finish,$(TOP_ECO_BASE)) slice-abstract-eco
 	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_FINISH_OUTPUTS),do-6_final.sdc do-6_report do-gds,$(TOP_ECO_RUN),$(TOP_ECO_RESULTS))
 
 # Each sign-off mode timed alone on the finished top, before and after the
@@ -194,7 +215,7 @@ top-eco-report: top-eco
 # final database, SPEF and GDS from it.
 TOP_ECO_LATE_BASE    ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO_LATE_RESULTS  = $(TOP_WORK)/results/asap7/sge_top/eco_late
-TOP_ECO_LATE_ORFS     = $(TOP_BACK_ORFS) FLOW_VARIANT=eco_late NUM_CORES=3
+TOP_ECO_LATE_ORFS     = $(TOP_FINAL_ORFS) FLOW_VARIANT=eco_late NUM_CORES=3
 TOP_ECO_LATE_INPUTS   = $(TOP_BACKEND) flow/sge_top/eco_late.tcl flow/sge_top/fastroute.tcl \
                         $(addprefix constraints/,sge_top_eco_func.sdc sge_top_func.sdc sge_top.sdc) \
                         $(TOP_ECO_LATE_BASE)
