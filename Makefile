@@ -155,7 +155,7 @@ signoff-top-eco: top-eco-late signoff-top
 
 # Every level to GDS, the sign-off command on each, and the own checks, in
 # this order. A verdict of SIGNOFF FAIL exits 1 and stops make; make -k
-# signoff goes on to every target whose inputs were made.
+# signoff goes on to every target whose prerequisites were made.
 signoff: signoff-slice signoff-top scan-sim vt-check routed-check clock-check flat-timing signoff-top-eco
 
 # ----------------------------------------------------------------------------

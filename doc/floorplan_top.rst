@@ -540,9 +540,11 @@ M7     0.10        vertical wires, the only layer over a slice
 =====  ==========  ==========================================
 
 The top is placed against the placed slice's timing views, whose clock
-carries the planned 280 ps insertion as ideal latency, and its clock tree
-and routing are built against the routed slice's views, whose clock pin
-carries the slice's built tree.
+carries the planned 280 ps insertion as ideal latency. Its clock tree and
+routing are built against the globally routed slice's views, whose clock
+pin carries the slice's built tree, and its ECO round repairs the finished
+top against the views of the routed slice after the slice's own ECO
+round, which the sign-off also reads.
 
 Checks
 ======

@@ -66,3 +66,6 @@ r38,00941c8,sge_top,6_final,-0.665,-1349.619,,,0,,"flat timing in the functional
 r39,51c0c85,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"rebuilt from an empty build on RTL 5a00ca6, every figure as r36 and r38; whole sign-off SIGNOFF OPEN, 21 groups pass, bank_phase, store_after_transfer and ring_reset_copies pass on the RTL and both netlists"
 r39,51c0c85,sge_top,5_2_route,-0.731,-1068.957,-0.204,0,0,,"rebuilt as r38 with TOP_VIEWS=grt, every stage figure equal to r38's; global-route stage 8,341 s; detailed route clean after 8 passes, 6,604 s, 25.3 GB, 2,985.7 mm, 1,500,759 vias"
 r39,51c0c85,sge_top,6_final,-0.665,-1349.619,-0.125,,0,,"flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints), -444.0 ps at FF; hold -124.5 ps at FF (594), -84.4 ps at SS (51)"
+r40,2e920f4,sge_slice,6_eco,0.015,0,0.006,0,0,9887.1,"rebuilt from an empty build by make's targets with their defaults, every figure as r39; make signoff-slice: SIGNOFF OPEN, 21 groups pass, setup +6.2 ps, hold +6.0 ps"
+r40,2e920f4,sge_top,4_cts,-0.518,,,,,,"make top-grt with the default TOP_VIEWS=grt: placement repair and tree as r39 (setup repair to -518.1 ps, 4,445 endpoints, 2,388 hold buffers)"
+r40,2e920f4,sge_top,5_1_grt,-0.731,-1068.957,-0.204,0,,,"make top-grt with the default TOP_VIEWS=grt, every figure as r39: first global route no overflow after 30 extra iterations (7,102 s), stage 12,310 s on a slower machine; the detailed route was not run in the session"

@@ -41,7 +41,9 @@ are in section Status. Every miss is listed in `signoff/pending`. The
 figures come from the runs named in the last column, those of r36 from
 commits 5a00ca6 to 305762c, those of r38 and r39 from the flow of commit
 00941c8 on that RTL (r39 at commit 51c0c85, whose later changes are to
-documents only, and the top's sign-off configuration of f617e6e). Every SRAM timing and power figure rests on the register
+documents only, and the top's sign-off configuration of f617e6e), and
+those of r40 from commit 2e920f4, whose flow differs from 00941c8's only
+in make's targets. Every SRAM timing and power figure rests on the register
 files' typical-only model and is an estimate.
 
 The targets and the measured figures are given below.
@@ -51,7 +53,7 @@ The targets and the measured figures are given below.
 | Throughput, uniform banks, 2% conflicting | at least 7.0 elements per cycle | 6.969 on the bench seed over 20,000 cycles, with the aimed stores drawn at random per element taken; 6.912 mean over seeds 1 to 40, lowest 6.791 (seed 5), highest 6.992, every seed under 7.0: **missed** | bench `workload`, r35; performance model document, section Bench workload |
 | Peak throughput, permutation traffic | 8 elements per cycle | 7.984 | bench `peak`, r33 |
 | Store bound | 7 cycles | held in every bench run | bench `hazard`, `same_bank_stores`, `model_cases` |
-| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; the rebuilds of r38 and r39 gave the same figures | `signoff run`, r36, r38, r39 |
+| Slice setup and hold, routed and extracted | met | met: slice of r36 after its ECO round, sign-off setup +6.2 ps and hold +6.0 ps; the round read +15.3 ps at SS and +6.0 ps at FF on the flow SDC, its base route -61.7 ps and +4.2 ps; the rebuilds of r38, r39 and r40 gave the same figures | `signoff run`, r36, r38, r39, r40 |
 | Top setup and hold, routed and extracted | met | **missed**: routed top of r39 (RTL of record) before any ECO round, flat timing in the functional mode: setup -664.6 ps at SS (4,603 endpoints) and -444.0 ps at FF (57 endpoints, worst from the merged reset register `slice_reset_n[0]` into `arr_credit[6]`); hold -84.4 ps at SS (51 endpoints) and -124.5 ps at FF (594 endpoints, from the index unit's registers into the crossbars); at TT setup -536.9 ps (1,722) and hold -86.7 ps (242); in the shift mode setup is met and hold misses by 45.1, 52.8 and 68.8 ps at SS, TT and FF ; in the sign-off's timing on the slice views, output setup -259.4 ps at SS on `gv_data` (71 of 564 outputs) | `scripts/flat_timing.tcl`, `signoff run`, r39 |
 | Slew | 0.32 ns | slice of r36: none over the limit in the electrical group (the flow SDC reads 372 ps at the output port `bank_req_addr[3]`); clock slew inside the slice 71.6 ps at TT on 6 pins against the clock limit of 60 ps (**missed**, clocks group). Top of r39 before any ECO round: 661 pins over at SS, 222 at TT, 205 at FF, worst 1.798 ns on the merged reset register's net and 0.946 ns on the distribution bus into slice 0 (**missed**, electrical group); clock slew 189.3 ps at TT on 216 pins (**missed**, clocks group) | `signoff run`, r36, r39 |
 | Detailed routing | no violation | slice of r36 clean after 8 passes in 38 min 34 s on eight threads (24.1 GB, 637.7 mm, 850,048 vias), its ECO round clean after four passes; top of r39 clean after 8 passes in 1 h 46 min on twelve threads (25.3 GB, 2,985.7 mm, 1,500,759 vias) | r36, r39 |
@@ -106,9 +108,9 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   rebuilt slice moved against r24's) and bench, coverage, mutants,
   gatesim, power and ir (the workload run's miss) are open on the pending
   list.
-- The finished top is r39's (`make top-finish TOP_VIEWS=grt`, on the
-  globally routed slice's views, then timed and signed off with the
-  finished slice's), before any ECO round. It holds the slice of r36, so
+- The finished top is r39's (`make top-finish`, on the globally routed
+  slice's views, then timed and signed off with the finished slice's),
+  before any ECO round. It holds the slice of r36, so
   the mends of 777d3bb, 19fb920, b89484b and 5a00ca6 are in the layout,
   and it is placed under the specification's 320 ps transition limit on
   the whole top. It routed clean in eight passes. It misses timing by
@@ -129,6 +131,26 @@ Open, and listed in `signoff/pending` where `signoff` judges them:
   from every start state. The next step
   is the register tree and the placement of those units, read at
   placement and the tree stage, then the top's ECO round.
+- `make signoff` (r40, commit 2e920f4): from an empty build, make's own
+  targets with their defaults rebuilt the slice through its ECO round and
+  its sign-off (`make signoff-slice`: SIGNOFF OPEN, 21 groups pass, the
+  figures of r36 and r39), and the top through placement, its tree
+  (-518.1 ps, 2,388 hold buffers, as r39) and its first global route,
+  which ended with no overflow. The global-route stage then ran to its
+  end (12,310 s) with r39's figures: no overflow after its repairs, setup
+  -730.8 ps at SS and hold -204.2 ps on global-route wires. The top's
+  detailed route
+  and finish, its ECO round, the late change, the top's sign-off and the
+  own checks on its ECO revision did not run, so `make signoff` has not
+  been seen to pass `top-eco`, whose split form has never run to its end.
+  The top's tree is balanced on the globally routed slice's views, whose
+  clock-tree arcs are about half the routed slice's (the mean of the rise
+  arcs is 149.3 ps against 315.4 ps at SS), so the routed slice's flops
+  come about 166 ps later at SS than the tree aims (read from the views,
+  runs/r40, section 4): a cause of the top's clock insertion and skew
+  miss. On the routed slice's views (`TOP_VIEWS=routed`) the first global
+  route left a total overflow of 65, above the stage's limit of 10 (a run
+  of commit 8de1f3d from a clean checkout).
 - The top's ECO round (`make top-eco`) repairs in one session and routes
   every signal net afresh from its guides in another, the form of commit
   00941c8; it has not run on the top of r39. The earlier one-session form
@@ -239,19 +261,29 @@ whole of `make ci` took 30 min on a clean clone beside the slice's sign-off run 
 When the top's mutants can run they take about 24 min (1,456 s in r32),
 over the 20 minutes that CI aims at, so CI would then take about 50 min.
 
-`make signoff` takes both levels to GDS through their ECO rounds
-(`slice-eco`, `slice-abstract-eco`, `top-eco`), runs `signoff` on the slice
-and then the top, runs the own checks (`scan-sim`, `vt-check`,
-`routed-check`, `clock-check`, `flat-timing`), and then builds the
-late-change revision (`top-eco-late`) and runs its sign-off and
-`eco-checks`. It takes hours (the slice's detailed routing took 54 min on eight
-threads in r21, the top's stage 1 h 31 min on twelve in r31)
-and runs outside CI. `make bumps` writes `signoff/sge_top_bumps.toml`, the
-top's supply feed points, from its routed database, and `make
-picture-slice` and `make picture-top` draw the layout pictures. The top's
-synthesis and placement read the placed slice's timing views; its tree and
-routing read the routed slice's, or the globally routed slice's with
-`TOP_VIEWS=grt`. Other entry points are `make model` (Murphi models), `make
+`make signoff` takes the slice to GDS through its ECO round and runs
+`signoff` on it first, then takes the top to GDS through its ECO round
+(`top-finish`, `slice-abstract-eco`, `top-eco`) and runs `signoff` on it,
+runs the own checks (`scan-sim`, `vt-check`, `routed-check`,
+`clock-check`, `flat-timing`), and then builds the late-change revision
+(`top-eco-late`) and runs its sign-off and `eco-checks`. A verdict of
+`SIGNOFF FAIL` exits 1 and stops make there; `make -k signoff` goes on to
+every target whose prerequisites were made. It takes many hours and runs outside
+CI: in series, the stage times of r39 add up to about 2 h 15 min for the slice
+to its ECO round and its sign-off, and 5 h for the top from synthesis to its
+finished base, on a machine where r40's stages took 1.3 to 2.1 times as
+long.
+What of it has run on the RTL of record is in section Status. `make bumps`
+writes `signoff/sge_top_bumps.toml`, the top's supply feed points, from its
+routed database, and `make picture-slice` and `make picture-top` draw the
+layout pictures. The top's synthesis and placement read the placed slice's
+timing views; its tree, routing and finish read the globally routed
+slice's (`TOP_VIEWS=grt`, the default), and its ECO round, the late change
+and the sign-off the views of the routed slice after its ECO round.
+`TOP_VIEWS=routed` builds the tree and routing on those instead; on the
+RTL of record its first global route left a total overflow of 65, above
+the stage's limit of 10 (a run of commit 8de1f3d from a clean checkout),
+and the stage fails. Other entry points are `make model` (Murphi models), `make
 perf` (throughput model) and the stage targets `slice-place`, `slice-cts`,
 `slice-grt`, `slice-route`, `slice-eco`, `slice-eco-report`,
 `slice-abstract-eco`, `top-place`, `top-report`, `top-cts`, `top-grt`,
